@@ -1,0 +1,118 @@
+# =============================================================================
+# flow.mk
+# Floorplan, power grid, placement and views of both levels
+# =============================================================================
+
+.PHONY: floorplan place abstract pictures check-floorplan
+
+LANE_PNR  := $(BUILD)/search_lane/pnr
+TOP_PNR   := $(BUILD)/picabo_acq/pnr
+FLOW_LIB  := $(wildcard flow/lib/*.tcl)
+CORNERS   := slow fast typ
+IMAGES    := doc/images
+
+floorplan: $(LANE_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.odb
+place: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
+abstract: $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib) $(LANE_PNR)/search_lane.lef
+pictures: $(IMAGES)/search_lane.png $(IMAGES)/picabo_acq.png
+
+# -----------------------------------------------------------------------------
+# Stage runner
+# -----------------------------------------------------------------------------
+
+# $(call run_stage,LEVEL,STAGE,LOG,ENVIRONMENT) runs flow/LEVEL/STAGE.tcl on
+# the place-and-route tool, keeps its log and prints its run time.
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/pnr/logs
+	@echo "pnr: $(1) $(2)"
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(BUILD)/$(1)/pnr THREADS=$(THREADS) $(4) \
+	    $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }; \
+	echo "pnr: $(1) $(3) took $$(( $$(date +%s) - start )) s"
+endef
+
+# -----------------------------------------------------------------------------
+# Search lane
+# -----------------------------------------------------------------------------
+
+LANE_ENV := NETLIST=$(LANE_SYNTH)/search_lane.v SDC=constraints/search_lane/flow.sdc
+
+$(LANE_PNR)/floorplan.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/search_lane/setup.tcl \
+	    flow/search_lane/floorplan.tcl $(LANE_SYNTH)/search_lane.v constraints/search_lane/*.sdc
+
+$(LANE_PNR)/1_floorplan.odb: $(LANE_PNR)/floorplan.sha256 $(LANE_SYNTH)/search_lane.v
+	$(call run_stage,search_lane,floorplan,floorplan,$(LANE_ENV))
+
+$(LANE_PNR)/pdn.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/search_lane/setup.tcl flow/search_lane/pdn.tcl
+
+$(LANE_PNR)/2_pdn.odb: $(LANE_PNR)/pdn.sha256 $(LANE_PNR)/1_floorplan.odb
+	$(call run_stage,search_lane,pdn,pdn,$(LANE_ENV))
+
+$(LANE_PNR)/place.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/search_lane/setup.tcl flow/search_lane/place.tcl
+
+$(LANE_PNR)/3_place.odb: $(LANE_PNR)/place.sha256 $(LANE_PNR)/2_pdn.odb
+	$(call run_stage,search_lane,place,place,$(LANE_ENV))
+
+# Views of the placed lane, one session a corner. The LEF comes with the slow view.
+$(LANE_PNR)/abstract.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/search_lane/setup.tcl flow/search_lane/abstract.tcl
+
+$(LANE_PNR)/search_lane_%.lib: $(LANE_PNR)/abstract.sha256 $(LANE_PNR)/3_place.odb
+	$(call run_stage,search_lane,abstract,abstract_$*,$(LANE_ENV) CORNER=$* ABSTRACT_STAGE=3_place)
+
+$(LANE_PNR)/search_lane.lef: $(LANE_PNR)/search_lane_slow.lib
+
+# -----------------------------------------------------------------------------
+# Top level
+# -----------------------------------------------------------------------------
+
+TOP_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_PNR)
+LANE_VIEW_FILES := $(LANE_PNR)/search_lane.lef $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib)
+
+$(TOP_PNR)/floorplan.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl \
+	    flow/picabo_acq/floorplan.tcl $(TOP_SYNTH)/picabo_acq.v constraints/picabo_acq/*.sdc
+
+$(TOP_PNR)/1_floorplan.odb: $(TOP_PNR)/floorplan.sha256 $(TOP_SYNTH)/picabo_acq.v $(LANE_VIEW_FILES)
+	$(call run_stage,picabo_acq,floorplan,floorplan,$(TOP_ENV))
+
+$(TOP_PNR)/pdn.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl flow/picabo_acq/pdn.tcl
+
+$(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/pdn.sha256 $(TOP_PNR)/1_floorplan.odb
+	$(call run_stage,picabo_acq,pdn,pdn,$(TOP_ENV))
+
+$(TOP_PNR)/place.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl flow/picabo_acq/place.tcl
+
+$(TOP_PNR)/3_place.odb: $(TOP_PNR)/place.sha256 $(TOP_PNR)/2_pdn.odb
+	$(call run_stage,picabo_acq,place,place,$(TOP_ENV))
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# Drawn by OpenROAD from the placed DEF. Each PNG carries the name of its
+# generator in a text chunk.
+$(IMAGES)/search_lane.png: $(LANE_PNR)/3_place.odb flow/lib/picture.tcl
+	@mkdir -p $(@D) $(LANE_PNR)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE_PNR)/3_place.def BLOCK_LEFS= IMAGE=$@ IMAGE_WIDTH=640 \
+	    openroad -no_splash -exit flow/lib/picture.tcl > $(LANE_PNR)/logs/picture.log 2>&1
+	python3 flow/lib/png_note.py $@ "Generated by flow/lib/picture.tcl (make pictures) from the placed search_lane DEF"
+
+$(IMAGES)/picabo_acq.png: $(TOP_PNR)/3_place.odb $(LANE_PNR)/search_lane.lef flow/lib/picture.tcl
+	@mkdir -p $(@D) $(TOP_PNR)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_PNR)/3_place.def BLOCK_LEFS=$(LANE_PNR)/search_lane.lef IMAGE=$@ \
+	    IMAGE_WIDTH=1000 openroad -no_splash -exit flow/lib/picture.tcl > $(TOP_PNR)/logs/picture.log 2>&1
+	python3 flow/lib/png_note.py $@ "Generated by flow/lib/picture.tcl (make pictures) from the placed picabo_acq DEF"
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+
+check-floorplan: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
+	python3 scripts/check_floorplan.py --build $(BUILD)

@@ -1,0 +1,106 @@
+# =============================================================================
+# setup.tcl
+# Top level settings by stage of the flow
+# =============================================================================
+
+set design      picabo_acq
+set flow_lib    [file join [file dirname [info script]] .. lib]
+set block_views [list $::env(LANE_VIEWS)/search_lane]
+
+foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl} {
+  source [file join $flow_lib $file]
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Lane origins and the die edge stay on the 3.36 x 3.78 um grid, so that the
+# pins of mirrored lanes stay on the top's Metal2 and Metal4 tracks.
+set grid_x              3.36
+set grid_y              3.78
+set site_width          0.48
+set edge_margin         {3.36 3.78}
+set lane_channel        36.96
+set spine_height        551.88
+set lane_orientation {
+  u_lane0 R0
+  u_lane1 MY
+  u_lane2 MX
+  u_lane3 R180
+}
+
+# Banks in two rows with their pins on the corridor between them. The hub
+# column between the left and right pairs spans both lane port windows.
+set hub_width           480.0
+set bank_orientation {
+  u_bank0 R0
+  u_bank1 R0
+  u_bank2 MX
+  u_bank3 MX
+}
+set sram_pin_halo       20.0
+set sram_side_halo      0.96
+set row_min_width       10.0
+
+# All ports on the west edge of the spine
+set port_edge           left
+set port_layers         {Metal3 Metal5}
+
+set scan_enable         scan_en
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set min_routing_layer   Metal2
+set max_routing_layer   TopMetal2
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# TopMetal2 lines stay at most 5 um wide, so that the wide-line spacing rule
+# (TM2.bR) never applies between them. The spine's TopMetal1 columns stop
+# column_end_gap short of the lanes.
+set rail_width          0.44
+set vertical_layer      TopMetal1
+set vertical_width      4.0
+set vertical_pitch      53.76
+set vertical_offset     6.72
+set horizontal_layer    TopMetal2
+set horizontal_width    4.0
+set horizontal_pitch    30.24
+set column_end_gap      3.15
+set sram_strap_layer    Metal5
+set sram_strap_width    2.0
+set sram_strap_pitch    26.88
+set sram_strap_offset   6.72
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density       0.70
+set place_overflow      0.05
+set density_limit       0.75
+set sram_clock_advance  0.3
+set density_bin         {60.48 37.8}
+
+# -----------------------------------------------------------------------------
+# Bands
+# -----------------------------------------------------------------------------
+
+# Parts of the spine, derived from where the banks stand
+proc spine_bands {} {
+  lassign [die_size] width height
+  lassign [macro_box u_bank0] bank0_x1 bank0_y1 bank0_x2 bank0_y2
+  lassign [macro_box u_bank1] bank1_x1 bank1_y1 bank1_x2 bank1_y2
+  lassign [macro_box u_bank2] bank2_x1 bank2_y1 bank2_x2 bank2_y2
+  return [list \
+    [list west     0         $bank2_y1 $bank0_x1 $bank0_y2] \
+    [list corridor $bank0_x1 $bank2_y2 $bank0_x2 $bank0_y1] \
+    [list hub      $bank0_x2 $bank2_y1 $bank1_x1 $bank0_y2] \
+    [list corridor $bank1_x1 $bank2_y2 $bank1_x2 $bank0_y1] \
+    [list east     $bank1_x2 $bank2_y1 $width    $bank0_y2]]
+}

@@ -1,0 +1,97 @@
+# =============================================================================
+# setup.tcl
+# Search lane settings by stage of the flow
+# =============================================================================
+
+set design      search_lane
+set flow_lib    [file join [file dirname [info script]] .. lib]
+set block_views {}
+
+foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl} {
+  source [file join $flow_lib $file]
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Width: two working memories side by side and an 80 um channel, rounded up
+# to the 3.36 um grid of lane origins (433 x 3.36 um). The height is the
+# first multiple of 3.78 um that gives the start utilization, unless fixed.
+set lane_width          1454.88
+set lane_height         {}
+set start_utilization   0.66
+set row_height          3.78
+set site_width          0.48
+
+# Stack from the port edge up: u_acc, power unit band, u_wm0 and u_wm1,
+# datapath band, u_wm2 and u_wm3.
+set power_band_height   30.24
+set sram_pin_halo       20.0
+set sram_side_halo      0.96
+set sram_edge_gap       0.96
+set row_min_width       10.0
+set macro_orientation {
+  u_wm0 MX
+  u_wm1 MX
+  u_wm2 R0
+  u_wm3 R0
+  u_acc MX
+}
+
+# All signal ports on the bottom edge, in a window at the right end
+set port_edge           bottom
+set port_window         {1250.88 1450.08}
+set port_layers         {Metal2 Metal4}
+
+set scan_enable         scan_en
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set min_routing_layer   Metal2
+set max_routing_layer   TopMetal1
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width          0.44
+set strap_layer         TopMetal1
+set strap_width         4.0
+set strap_pitch         53.76
+set strap_offset        6.72
+set sram_strap_layer    Metal5
+set sram_strap_width    2.0
+set sram_strap_pitch    26.88
+set sram_strap_offset   6.72
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density       uniform
+set place_overflow      0.10
+set density_limit       0.75
+set sram_clock_advance  0.3
+set density_bin         {60.48 37.8}
+
+# -----------------------------------------------------------------------------
+# Bands
+# -----------------------------------------------------------------------------
+
+# Bands of the lane, derived from where the memories stand
+proc lane_bands {} {
+  lassign [die_size] width height
+  lassign [macro_box u_acc] acc_x1 acc_y1 acc_x2 acc_y2
+  lassign [macro_box u_wm0] wm0_x1 wm0_y1 wm0_x2 wm0_y2
+  lassign [macro_box u_wm2] wm2_x1 wm2_y1 wm2_x2 wm2_y2
+  return [list \
+    [list upper_srams 0 $wm2_y1 $width $height] \
+    [list datapath    0 $wm0_y2 $width $wm2_y1] \
+    [list lower_srams 0 $wm0_y1 $width $wm0_y2] \
+    [list power_unit  0 $acc_y2 $acc_x2 $wm0_y1] \
+    [list accumulator 0 0 $acc_x2 $acc_y2] \
+    [list port_logic  $acc_x2 0 $width $wm0_y1]]
+}

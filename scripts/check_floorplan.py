@@ -1,0 +1,443 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py
+# Floorplan targets of both levels on their placed DEFs
+# =============================================================================
+import argparse
+import os
+import re
+import sys
+
+KIT_REF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CELL_LEF = os.path.join(KIT_REF, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+SRAM_LEFS = [
+    os.path.join(KIT_REF, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
+    os.path.join(KIT_REF, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
+]
+
+# DEF orientation names against the ones the settings use
+ORIENT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY",
+          "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+ROTATED = {"R90", "R270", "MXR90", "MYR90"}
+EPSILON = 1e-3
+
+
+class InputMissing(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+def read_settings(path):
+    """Reads the top-level `set NAME VALUE` lines of a Tcl settings file."""
+    if not os.path.exists(path):
+        raise InputMissing(path)
+    text = open(path).read()
+    settings = {}
+    position = 0
+    pattern = re.compile(r"^set[ \t]+(\w+)[ \t]+", re.M)
+    while True:
+        match = pattern.search(text, position)
+        if not match:
+            break
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for index in range(start, len(text)):
+                if text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+            value = text[start + 1:index].split()
+            position = index + 1
+        else:
+            end = text.find("\n", start)
+            value = text[start:end].strip()
+            position = end
+        settings[match.group(1)] = value
+    return settings
+
+
+def as_pairs(words):
+    return dict(zip(words[0::2], words[1::2]))
+
+
+# -----------------------------------------------------------------------------
+# LEF and DEF
+# -----------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        if not os.path.exists(path):
+            raise InputMissing(path)
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+class Def:
+    def __init__(self, path):
+        if not os.path.exists(path):
+            raise InputMissing(path)
+        self.path = path
+        self.units = 1000.0
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+        self._parse(open(path).read())
+
+    def _sections(self, text, name):
+        match = re.search(r"^%s\b.*?;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        if not match:
+            return []
+        return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+    def _parse(self, text):
+        match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        if match:
+            self.units = float(match.group(1))
+        match = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if match:
+            self.die = tuple(int(value) / self.units for value in match.groups())
+
+        for statement in self._sections(text, "COMPONENTS"):
+            words = statement.split()
+            if words[0] != "-":
+                continue
+            name, master = words[1], words[2]
+            location, orient = None, None
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER"):
+                    location = (int(words[index + 2]) / self.units, int(words[index + 3]) / self.units)
+                    orient = ORIENT.get(words[index + 5], words[index + 5])
+            self.components[name] = {"master": master, "location": location, "orient": orient}
+
+        for statement in self._sections(text, "PINS"):
+            words = statement.split()
+            if words[0] != "-":
+                continue
+            pin = {"layers": [], "use": "SIGNAL", "location": None}
+            for index, word in enumerate(words):
+                if word == "USE":
+                    pin["use"] = words[index + 1]
+                elif word == "LAYER":
+                    pin["layers"].append(words[index + 1])
+                elif word in ("PLACED", "FIXED", "COVER"):
+                    pin["location"] = (int(words[index + 2]) / self.units, int(words[index + 3]) / self.units)
+            self.pins[words[1]] = pin
+
+        for statement in self._sections(text, "BLOCKAGES"):
+            words = statement.split()
+            if "PLACEMENT" not in words or "SOFT" in words or "PARTIAL" in words:
+                continue
+            numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+            if len(numbers) >= 4:
+                x1, y1, x2, y2 = (value / self.units for value in numbers[:4])
+                self.blockages.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+
+        for statement in self._sections(text, "NETS"):
+            words = statement.split()
+            if words[0] != "-":
+                continue
+            name = words[1]
+            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+                self.nets[(match.group(1), match.group(2))] = name
+
+
+def component_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ROTATED:
+        width, height = height, width
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > EPSILON and min(a[3], b[3]) - max(a[1], b[1]) > EPSILON
+
+
+def find_macro(design, wrapper):
+    pattern = re.compile(r"(^|[./])%s(\\?[./]|$)" % re.escape(wrapper))
+    for name, component in design.components.items():
+        if pattern.search(name) and not component["master"].startswith("sg13g2_"):
+            return name, component
+    return None, None
+
+
+def on_grid(value, pitch):
+    steps = value / pitch
+    return abs(steps - round(steps)) < 1e-4
+
+
+def pin_edge(orient):
+    """Side of the placed instance on which the master's bottom edge lies."""
+    return "bottom" if orient in ("R0", "MY") else "top"
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print("%-4s %-34s %s" % ("PASS" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failures += 1
+
+
+def check_halos(checker, level, design, sizes, orientations, halo_min, halo_max):
+    cells = [(name, component) for name, component in design.components.items()
+             if component["master"].startswith("sg13g2_") and component["location"]]
+    for wrapper, planned in orientations.items():
+        name, macro = find_macro(design, wrapper)
+        if macro is None:
+            checker.check("%s macro %s" % (level, wrapper), False, "not in the DEF")
+            continue
+        orient = macro["orient"]
+        checker.check("%s orientation %s" % (level, wrapper),
+                      orient == planned and orient not in ROTATED,
+                      "%s, planned %s" % (orient, planned))
+
+        x1, y1, x2, y2 = component_box(macro, sizes)
+        if pin_edge(orient) == "bottom":
+            wanted = (x1, y1 - halo_min, x2, y1)
+        else:
+            wanted = (x1, y2, x2, y2 + halo_min)
+        depth = 0.0
+        for blockage in design.blockages:
+            covers_width = blockage[0] <= x1 + EPSILON and blockage[2] >= x2 - EPSILON
+            if not covers_width:
+                continue
+            if pin_edge(orient) == "bottom" and abs(blockage[3] - y1) < EPSILON:
+                depth = max(depth, blockage[3] - blockage[1])
+            if pin_edge(orient) == "top" and abs(blockage[1] - y2) < EPSILON:
+                depth = max(depth, blockage[3] - blockage[1])
+        checker.check("%s keep-out %s" % (level, wrapper),
+                      halo_min - EPSILON <= depth <= halo_max + EPSILON,
+                      "pin edge %s, %.2f um deep (%.0f to %.0f um)" % (pin_edge(orient), depth, halo_min, halo_max))
+
+        intruders = [cell for cell, component in cells
+                     if overlap(component_box(component, sizes), (x1, y1, x2, y2))
+                     or overlap(component_box(component, sizes), wanted)]
+        checker.check("%s cells clear of %s" % (level, wrapper), not intruders,
+                      "%d cells on the macro or its pin keep-out%s" % (
+                          len(intruders), (", first " + intruders[0]) if intruders else ""))
+
+
+def check_scan(checker, level, design, scan_enable):
+    plain = [name for name, component in design.components.items()
+             if re.match(r"sg13g2_df", component["master"])]
+    scan = [name for name, component in design.components.items()
+            if re.match(r"sg13g2_sdf", component["master"])]
+    checker.check("%s scan flops" % level, not plain and scan,
+                  "%d scan flops, %d plain flops" % (len(scan), len(plain)))
+    # Follow the enable through its buffer tree, counting inversions
+    loads = {}
+    for (instance, pin), net in design.nets.items():
+        loads.setdefault(net, []).append((instance, pin))
+    reached = set()
+    visited = set()
+    pending = [(scan_enable, False)]
+    while pending:
+        net, inverted = pending.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for instance, pin in loads.get(net, []):
+            master = design.components.get(instance, {}).get("master", "")
+            if pin == "SCE" and not inverted:
+                reached.add(instance)
+            elif pin == "A" and master.startswith("sg13g2_buf_") and (instance, "X") in design.nets:
+                pending.append((design.nets[(instance, "X")], inverted))
+            elif pin == "A" and master.startswith("sg13g2_inv_") and (instance, "Y") in design.nets:
+                pending.append((design.nets[(instance, "Y")], not inverted))
+    loose = [name for name in scan if name not in reached]
+    checker.check("%s scan enable" % level, not loose,
+                  "%d scan flops whose SCE does not follow %s%s" % (
+                      len(loose), scan_enable, (", first " + loose[0]) if loose else ""))
+
+
+def check_density(checker, level, report, limit):
+    if not os.path.exists(report):
+        raise InputMissing(report)
+    worst, worst_band = 0.0, None
+    for line in open(report):
+        match = re.match(r"^(\w+)\s+(?:[-\d.]+\s+){6}([\d.]+)%", line)
+        if match:
+            density = float(match.group(2)) / 100.0
+            if density > worst:
+                worst, worst_band = density, match.group(1)
+    checker.check("%s band density" % level, worst_band is not None and worst <= limit + EPSILON,
+                  "worst %.1f%% (%s) at global placement, limit %.0f%%" % (
+                      100 * worst, worst_band, 100 * limit))
+
+
+def check_supply_pins(checker, level, design, layer):
+    supply = {name: pin for name, pin in design.pins.items() if pin["use"] in ("POWER", "GROUND")}
+    wrong = [name for name, pin in supply.items() if set(pin["layers"]) != {layer}]
+    checker.check("%s supply pins" % level, supply and not wrong,
+                  "%s on %s%s" % (", ".join(sorted(supply)) or "none", layer,
+                                  (", not so: " + ", ".join(wrong)) if wrong else ""))
+
+
+def check_lane(checker, build, flow, sizes):
+    settings = read_settings(os.path.join(flow, "search_lane", "setup.tcl"))
+    floorplan = Def(os.path.join(build, "search_lane", "pnr", "1_floorplan.def"))
+    placed = Def(os.path.join(build, "search_lane", "pnr", "3_place.def"))
+    orientations = as_pairs(settings["macro_orientation"])
+
+    # Outline and start utilization
+    x1, y1, x2, y2 = placed.die
+    width, height = x2 - x1, y2 - y1
+    checker.check("lane outline grid", on_grid(width, 3.36) and on_grid(height, 3.78),
+                  "%.2f x %.2f um on the 3.36 x 3.78 um grid" % (width, height))
+    cell_area = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
+                    for component in floorplan.components.values()
+                    if component["master"].startswith("sg13g2_"))
+    macro_area = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
+                     for component in floorplan.components.values()
+                     if component["master"].startswith("RM_IHPSG13"))
+    utilization = cell_area / (width * height - macro_area)
+    target = float(settings["start_utilization"])
+    row_share = 3.78 * width * target / (width * height - macro_area)
+    checker.check("lane start utilization", target - row_share - EPSILON <= utilization <= target + EPSILON,
+                  "%.2f%% of the core less SRAMs, target %.0f%% (one row %.2f%%)" % (
+                      100 * utilization, 100 * target, 100 * row_share))
+
+    # Memories
+    check_halos(checker, "lane", placed, sizes, orientations, float(settings["sram_pin_halo"]), 40.0)
+
+    # Ports in one window on one edge
+    window_start, window_end = (float(value) for value in settings["port_window"])
+    edge = settings["port_edge"]
+    signal = {name: pin for name, pin in placed.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    outside = []
+    for name, pin in signal.items():
+        x, y = pin["location"]
+        on_edge = {"bottom": abs(y - y1), "top": abs(y - y2), "left": abs(x - x1), "right": abs(x - x2)}[edge] < 1.0
+        along = x if edge in ("bottom", "top") else y
+        if not on_edge or not window_start <= along <= window_end:
+            outside.append(name)
+    checker.check("lane signal pins", signal and not outside,
+                  "%d pins, %d outside the %s window %.2f to %.2f um%s" % (
+                      len(signal), len(outside), edge, window_start, window_end,
+                      (", first " + outside[0]) if outside else ""))
+    check_supply_pins(checker, "lane", placed, settings["max_routing_layer"])
+
+    # Layers, scan and density
+    checker.check("lane routing layers",
+                  settings["min_routing_layer"] == "Metal2" and settings["max_routing_layer"] == "TopMetal1",
+                  "%s to %s" % (settings["min_routing_layer"], settings["max_routing_layer"]))
+    check_scan(checker, "lane", placed, settings["scan_enable"])
+    check_density(checker, "lane", os.path.join(build, "search_lane", "pnr", "reports", "3_1_global.density.rpt"),
+                  float(settings["density_limit"]))
+    return settings
+
+
+def check_top(checker, build, flow, sizes, lane_settings):
+    settings = read_settings(os.path.join(flow, "picabo_acq", "setup.tcl"))
+    placed = Def(os.path.join(build, "picabo_acq", "pnr", "3_place.def"))
+    lane_orientations = as_pairs(settings["lane_orientation"])
+    bank_orientations = as_pairs(settings["bank_orientation"])
+    grid_x, grid_y = float(settings["grid_x"]), float(settings["grid_y"])
+    x1, y1, x2, y2 = placed.die
+    center = (x1 + x2) / 2.0
+
+    # Ports on the west edge
+    signal = {name: pin for name, pin in placed.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    outside = [name for name, pin in signal.items() if abs(pin["location"][0] - x1) >= 1.0]
+    checker.check("top ports", signal and not outside,
+                  "%d ports, %d off the west edge%s" % (len(signal), len(outside),
+                                                        (", first " + outside[0]) if outside else ""))
+    check_supply_pins(checker, "top", placed, settings["max_routing_layer"])
+
+    # Lanes: orientation, grid, port edge toward the spine, window toward the middle
+    window_start, window_end = (float(value) for value in lane_settings["port_window"])
+    boxes = {}
+    for lane, planned in lane_orientations.items():
+        component = placed.components.get(lane)
+        if component is None:
+            checker.check("top lane %s" % lane, False, "not in the DEF")
+            continue
+        orient = component["orient"]
+        lane_x, lane_y = component["location"]
+        box = component_box(component, sizes)
+        boxes[lane] = box
+        checker.check("top orientation %s" % lane, orient == planned and orient not in ROTATED,
+                      "%s, planned %s" % (orient, planned))
+        checker.check("top grid %s" % lane, on_grid(lane_x - x1, grid_x) and on_grid(lane_y - y1, grid_y),
+                      "origin (%.2f, %.2f) um" % (lane_x, lane_y))
+
+        upper = box[1] > (y1 + y2) / 2.0
+        ports_side = pin_edge(orient)
+        checker.check("top port edge %s" % lane, ports_side == ("bottom" if upper else "top"),
+                      "ports on the %s edge of a lane %s the spine" % (ports_side, "above" if upper else "below"))
+        if orient in ("R0", "MX"):
+            window = (box[0] + window_start, box[0] + window_end)
+        else:
+            window = (box[2] - window_end, box[2] - window_start)
+        window_gap = abs((window[0] + window[1]) / 2.0 - center)
+        lane_gap = abs((box[0] + box[2]) / 2.0 - center)
+        checker.check("top port window %s" % lane, window_gap < lane_gap,
+                      "window %.2f to %.2f um, die centre %.2f um" % (window[0], window[1], center))
+
+    # Channels between neighbouring lanes
+    channel_limit = 40.0
+    for left, right in (("u_lane0", "u_lane1"), ("u_lane2", "u_lane3")):
+        if left in boxes and right in boxes:
+            gap = boxes[right][0] - boxes[left][2]
+            checker.check("top channel %s-%s" % (left, right), 0 < gap <= channel_limit,
+                          "%.2f um, at most %.0f um" % (gap, channel_limit))
+
+    check_halos(checker, "top", placed, sizes, bank_orientations, float(settings["sram_pin_halo"]), 40.0)
+    checker.check("top routing layers",
+                  settings["min_routing_layer"] == "Metal2" and settings["max_routing_layer"] == "TopMetal2",
+                  "%s to %s" % (settings["min_routing_layer"], settings["max_routing_layer"]))
+    check_scan(checker, "top", placed, settings["scan_enable"])
+    check_density(checker, "top", os.path.join(build, "picabo_acq", "pnr", "reports", "3_1_global.density.rpt"),
+                  float(settings["density_limit"]))
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan targets on the placed DEFs")
+    parser.add_argument("--build", default="build", help="build folder with LEVEL/pnr/ inside")
+    parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
+                        help="flow folder with the settings")
+    arguments = parser.parse_args()
+
+    checker = Checker()
+    try:
+        lane_lef = os.path.join(arguments.build, "search_lane", "pnr", "search_lane.lef")
+        sizes = read_lef_sizes([CELL_LEF] + SRAM_LEFS + [lane_lef])
+        lane_settings = check_lane(checker, arguments.build, arguments.flow, sizes)
+        check_top(checker, arguments.build, arguments.flow, sizes, lane_settings)
+    except InputMissing as missing:
+        # A check that cannot read its input fails
+        print("FAIL missing input %s" % missing)
+        return 2
+
+    print("check_floorplan: %d failed" % checker.failures)
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
