@@ -1,0 +1,345 @@
+// =============================================================================
+// acq_sequencer.sv
+// Phase control, hypothesis list and lane dispatch
+// =============================================================================
+
+module acq_sequencer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             capture_start,
+  input  logic             capture_done,
+  output logic             fft_start,
+  input  logic             fft_done,
+  output logic             phase_idle,
+  output logic             phase_capture,
+  output logic             phase_transform,
+  output logic             phase_ready,
+  output logic             phase_search,
+
+  input  logic             start_search,
+  input  logic             start_release,
+  input  logic             release_snapshot,
+
+  input  logic             list_write,
+  input  logic [1:0]       list_field,
+  input  logic [31:0]      list_data,
+  input  logic             list_commit,
+  input  logic [4:0]       list_length,
+  input  logic             list_abort,
+  output logic             list_ready,
+
+  input  logic [3:0]       slot_valid,
+  input  logic [3:0][5:0]  slot_sat,
+
+  output logic [3:0]       hyp_valid,
+  output logic [3:0][10:0] hyp_doppler,
+  output logic [3:0][7:0]  hyp_tag,
+  input  logic [3:0]       hyp_credit,
+
+  output logic             request,
+  output logic [1:0]       request_lane,
+  output logic [5:0]       request_sat,
+  output logic [1:0]       request_slot,
+  output logic [31:0]      request_epoch,
+  output logic [31:0]      request_start,
+
+  output logic             absent_valid,
+  output logic [7:0]       absent_tag,
+  input  logic             absent_ready,
+  input  logic [3:0]       result_taken
+);
+
+  // -------------------------------------------------------------------------
+  // Phases
+  // -------------------------------------------------------------------------
+
+  logic search_end;
+  logic release_after;
+
+  // Every flop clears at reset, so IDLE is the absence of the other phases
+  assign phase_idle = !(phase_capture || phase_transform || phase_ready || phase_search);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_capture   <= 1'b0;
+      phase_transform <= 1'b0;
+      phase_ready     <= 1'b0;
+      phase_search    <= 1'b0;
+      fft_start       <= 1'b0;
+      release_after   <= 1'b0;
+    end else begin
+      fft_start <= phase_capture && capture_done;
+
+      if (phase_idle && capture_start) begin
+        phase_capture <= 1'b1;
+      end
+
+      if (phase_capture && capture_done) begin
+        phase_capture   <= 1'b0;
+        phase_transform <= 1'b1;
+      end
+
+      if (phase_transform && fft_done) begin
+        phase_transform <= 1'b0;
+        phase_ready     <= 1'b1;
+      end
+
+      if (phase_ready && start_search) begin
+        phase_ready   <= 1'b0;
+        phase_search  <= 1'b1;
+        release_after <= start_release;
+      end
+
+      if (phase_ready && release_snapshot) begin
+        phase_ready <= 1'b0;
+      end
+
+      if (search_end) begin
+        phase_search <= 1'b0;
+        phase_ready  <= !release_after;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Hypothesis list
+  // -------------------------------------------------------------------------
+
+  // Thirty-two entries in a ring that only shifts, position 31 being the tail.
+  // The current list sits in positions 16 to 31 at rest and a new list is
+  // shifted in behind it, so a LIST that ends badly is undone by rotating the
+  // old list back into place. ring_count counts shifts modulo 32 and the ring
+  // is at rest when it is 0.
+
+  logic [24:0] head_ring  [31];
+  logic [31:0] epoch_ring [31];
+  logic [31:0] start_ring [31];
+  logic [24:0] head_tail;
+  logic [31:0] epoch_tail;
+  logic [31:0] start_tail;
+  logic [4:0]  ring_count;
+  logic [4:0]  list_count;
+  logic [4:0]  dispatch_index;
+  logic        writing;
+  logic        shift;
+  logic        realign;
+  logic        step;
+  logic        write_head;
+  logic        write_epoch;
+  logic        write_start;
+  logic        ring_clk;
+  logic        epoch_clk;
+  logic        start_clk;
+  logic        dispatching;
+  logic [7:0]  entry_tag;
+  logic [5:0]  entry_sat;
+  logic [10:0] entry_doppler;
+
+  assign write_head  = list_write && list_field == 2'd0;
+  assign write_epoch = list_write && list_field == 2'd1;
+  assign write_start = list_write && list_field == 2'd2;
+
+  assign dispatching = phase_search && dispatch_index != list_count;
+  assign realign     = ring_count != 5'd0 && !writing && !write_head && !(dispatching && dispatch_index != 5'd0);
+  assign shift       = write_head || step || realign;
+  assign list_ready  = ring_count == 5'd0 && !phase_search;
+
+  clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (shift),
+    .test_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
+  clock_gate u_epoch_gate (
+    .clk       (clk),
+    .enable    (shift || write_epoch),
+    .test_en   (scan_en),
+    .gated_clk (epoch_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (shift || write_start),
+    .test_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 31; i++) begin
+        head_ring[i]  <= '0;
+        epoch_ring[i] <= '0;
+        start_ring[i] <= '0;
+      end
+      head_tail <= '0;
+    end else begin
+      for (int i = 0; i < 30; i++) begin
+        head_ring[i]  <= head_ring[i + 1];
+        epoch_ring[i] <= epoch_ring[i + 1];
+        start_ring[i] <= start_ring[i + 1];
+      end
+      head_ring[30]  <= head_tail;
+      epoch_ring[30] <= epoch_tail;
+      start_ring[30] <= start_tail;
+      if (write_head) begin
+        head_tail <= {list_data[31:24], list_data[21:16], list_data[10:0]};
+      end else begin
+        head_tail <= head_ring[0];
+      end
+    end
+  end
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_tail <= '0;
+    end else if (write_epoch) begin
+      epoch_tail <= list_data;
+    end else begin
+      epoch_tail <= epoch_ring[0];
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_tail <= '0;
+    end else if (write_start) begin
+      start_tail <= list_data;
+    end else begin
+      start_tail <= start_ring[0];
+    end
+  end
+
+  // A commit leaves the new list 16 - N positions short of rest, so the count
+  // jumps by 16 and the realignment rotates it into positions 16 to 31.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_count <= '0;
+      list_count <= '0;
+      writing    <= 1'b0;
+    end else begin
+      if (list_commit) begin
+        ring_count <= ring_count + 5'd16 + {4'd0, shift};
+        list_count <= list_length;
+      end else if (shift) begin
+        ring_count <= ring_count + 5'd1;
+      end
+
+      if (list_commit || list_abort) begin
+        writing <= 1'b0;
+      end else if (write_head) begin
+        writing <= 1'b1;
+      end
+    end
+  end
+
+  assign entry_tag     = head_ring[16][24:17];
+  assign entry_sat     = head_ring[16][16:11];
+  assign entry_doppler = head_ring[16][10:0];
+
+  // -------------------------------------------------------------------------
+  // Dispatch
+  // -------------------------------------------------------------------------
+
+  logic [3:0] credit_in;
+  logic [3:0] lane_busy;
+  logic [3:0] waiting;
+  logic [3:0] key_match;
+  logic       key_found;
+  logic [1:0] key_slot;
+  logic       lane_found;
+  logic [1:0] lane;
+  logic       send_absent;
+  logic       send_lane;
+
+  for (genvar s = 0; s < 4; s++) begin : g_match
+    assign key_match[s] = slot_valid[s] && slot_sat[s] == entry_sat;
+  end
+
+  always_comb begin
+    key_found = key_match != 4'd0;
+    key_slot  = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      if (key_match[s]) begin
+        key_slot = 2'(s);
+      end
+    end
+
+    lane_found = lane_busy != 4'hf;
+    lane       = 2'd0;
+    for (int l = 3; l >= 0; l--) begin
+      if (!lane_busy[l]) begin
+        lane = 2'(l);
+      end
+    end
+  end
+
+  // The first entry waits until the ring is at rest
+  assign send_absent = dispatching && (dispatch_index != 5'd0 || ring_count == 5'd0) && !key_found && absent_ready;
+  assign send_lane   = dispatching && (dispatch_index != 5'd0 || ring_count == 5'd0) && key_found && lane_found;
+  assign step        = send_absent || send_lane;
+
+  assign absent_valid  = send_absent;
+  assign absent_tag    = entry_tag;
+
+  assign request       = send_lane;
+  assign request_lane  = lane;
+  assign request_sat   = entry_sat;
+  assign request_slot  = key_slot;
+  assign request_epoch = epoch_ring[16];
+  assign request_start = start_ring[16];
+
+  assign search_end = phase_search && !dispatching && waiting == 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_index <= '0;
+    end else if (phase_ready && start_search) begin
+      dispatch_index <= '0;
+    end else if (step) begin
+      dispatch_index <= dispatch_index + 5'd1;
+    end
+  end
+
+  // One hypothesis credit a lane is held here after reset, so a lane starts free
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_in <= '0;
+      lane_busy <= '0;
+      waiting   <= '0;
+    end else begin
+      credit_in <= hyp_credit;
+      for (int l = 0; l < 4; l++) begin
+        if (send_lane && lane == 2'(l)) begin
+          lane_busy[l] <= 1'b1;
+          waiting[l]   <= 1'b1;
+        end else begin
+          if (credit_in[l]) begin
+            lane_busy[l] <= 1'b0;
+          end
+          if (result_taken[l]) begin
+            waiting[l] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Every lane sees the entry at the ring output, and only the chosen lane gets a valid pulse
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hyp_valid   <= '0;
+      hyp_doppler <= '0;
+      hyp_tag     <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        hyp_valid[l]   <= send_lane && lane == 2'(l);
+        hyp_doppler[l] <= entry_doppler;
+        hyp_tag[l]     <= entry_tag;
+      end
+    end
+  end
+
+endmodule

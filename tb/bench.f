@@ -1,0 +1,44 @@
+// =============================================================================
+// bench.f
+// Source list of the top-level testbench
+// =============================================================================
+
+// kit models of the macros and the clock-gate cell
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+// design
+rtl/common/clock_gate.sv
+rtl/common/reset_sync.sv
+rtl/common/sram_1p_512x64.sv
+rtl/common/sram_2p_512x32.sv
+rtl/common/twiddle_rom.sv
+rtl/lane/butterfly.sv
+rtl/lane/code_loader.sv
+rtl/lane/fft_engine.sv
+rtl/lane/lane_ctrl.sv
+rtl/lane/peak_tracker.sv
+rtl/lane/power_unit.sv
+rtl/lane/product_port.sv
+rtl/lane/search_lane.sv
+rtl/top/acq_sequencer.sv
+rtl/top/aes_key_step.sv
+rtl/top/aes_round.sv
+rtl/top/aes_sbox.sv
+rtl/top/bank_arbiter.sv
+rtl/top/capture_writer.sv
+rtl/top/cmd_parser.sv
+rtl/top/code_gen.sv
+rtl/top/picabo_acq.sv
+rtl/top/read_xbar.sv
+rtl/top/result_writer.sv
+rtl/top/snapshot_fft.sv
+
+// reference model and testbench
+model/picabo_model_pkg.sv
+tb/picabo_tb_pkg.sv
+tb/picabo_tb.sv
