@@ -33,6 +33,8 @@ module butterfly (
   // ---------------------------------------------------------------------------
   // Operand stage
   // ---------------------------------------------------------------------------
+  // The stage registers carry no reset. Their values are used only behind a
+  // valid item of the engine, which is always loaded before it is read.
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
   logic signed [15:0] b_re;

@@ -30,11 +30,11 @@ module code_loader (
   // place of a load multiplexer.
   localparam int BEATS = 8;
 
-  logic [2:0]  write_beat;
-  logic [2:0]  read_beat;
-  logic [3:0]  stored_beats;
+  logic [2:0]             write_beat;
+  logic [2:0]             read_beat;
+  logic [3:0]             stored_beats;
   logic [BEATS-1:0][31:0] beat_q;
-  logic        beat_done;
+  logic                   beat_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

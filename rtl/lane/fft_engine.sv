@@ -391,7 +391,7 @@ module fft_engine (
     .wr_data (write_data[3])
   );
 
-  // SRAM output registers
+  // SRAM output registers, without reset like the rest of the datapath
   logic [3:0][31:0] read_q;
 
   always_ff @(posedge datapath_clk) begin

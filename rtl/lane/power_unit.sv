@@ -85,6 +85,7 @@ module power_unit (
     end
   end
 
+  // Power and sum registers carry no reset, since only valid items read them
   logic [3:0]       square_high;
   logic [3:0][15:0] square_power;
 
