@@ -20,7 +20,7 @@ State                Written by                                      After reset
 ===================  ==============================================  =========================
 Phase                Samples, START, RELEASE, end of a search        ``IDLE``
 Key table            KEY, one slot ``{valid, sat, key}`` at a time   4 slots, none valid
-Hypothesis list      LIST, replaced whole                            Empty (never loaded)
+Hypothesis list      LIST, replaced whole                            Empty
 ===================  ==============================================  =========================
 
 The phases and the snapshot life cycle are described in Picabo-ACQ
@@ -203,10 +203,12 @@ returns the sequencer to ``IDLE`` at once.
 4.2 Rejections
 --------------
 
-A packet that breaks a rule is rejected. It has no effect at all, and exactly
-one STATUS packet reports it. A packet whose ``cmd_tlast`` comes later than its
-length is discarded up to and including that word. The reasons are listed in
-the following table.
+A packet that breaks a rule is rejected, and one STATUS packet reports it. A
+rejected packet has no effect, except that a LIST rejected with BAD_LENGTH
+leaves the hypothesis list empty. Its entries are stored as they arrive, and
+the length is known to be wrong only at its last word. A packet whose
+``cmd_tlast`` comes later than its length is discarded up to and including that
+word. The reasons are listed in the following table.
 
 ======  ================  ===================================================================
 Code    Reason            Raised when
@@ -280,12 +282,15 @@ RELEASE       NOT_READY    NOT_READY    NOT_READY    accepted, IDLE      BUSY
 Other type    BAD_TYPE     BAD_TYPE     BAD_TYPE     BAD_TYPE            BAD_TYPE
 ============  ===========  ===========  ===========  ==================  =============
 
-A LIST replaces the whole list and persists until the next accepted LIST or a
-reset, across searches and releases. A START searches the whole current list. A
-START before any LIST has been accepted ends the search at once with no packet.
-The parser can hold ``cmd_tready`` low outside reset, for example while a
-STATUS waits for the result writer or while it stores a list. A host that holds
-``res_tready`` low can therefore stall ``cmd_``. No command word is lost.
+An accepted LIST replaces the whole list, which persists across searches and
+releases until a reset, the next accepted LIST or a LIST rejected with
+BAD_LENGTH. A LIST rejected with BAD_COUNT or BUSY leaves the current list as it
+was, because these reasons are decided at the header. A START searches the whole
+current list. A START on an empty list, after reset or after a LIST rejected
+with BAD_LENGTH, ends the search at once with no packet. The parser can hold
+``cmd_tready`` low outside reset while a STATUS waits for the result writer. A
+host that holds ``res_tready`` low can therefore stall ``cmd_``. No command word
+is lost.
 
 5.2 Samples
 -----------

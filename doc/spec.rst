@@ -428,9 +428,10 @@ KEY_ABSENT status instead and uses no lane. The code generator serves the lanes
 that hold a code credit in round-robin order, which keeps a lane that waits for
 credits from blocking the others. A search ends when all entries have been
 dispatched or rejected and every dispatched result has been taken by the result
-writer. A START before any LIST has been accepted ends at once. Each list entry
-yields one packet on ``res_``, a RESULT or a KEY_ABSENT STATUS, and the host
-knows that a search has ended when it has counted them.
+writer. A START on an empty list ends at once. The list is empty after reset
+and after a LIST rejected with BAD_LENGTH (Picabo-ACQ Interfaces, section 4.2).
+Each list entry yields one packet on ``res_``, a RESULT or a KEY_ABSENT STATUS,
+and the host knows that a search has ended when it has counted them.
 
 8 Clocks, reset and modes
 =========================

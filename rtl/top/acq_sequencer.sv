@@ -28,7 +28,6 @@ module acq_sequencer (
   input  logic             list_commit,
   input  logic [4:0]       list_length,
   input  logic             list_abort,
-  output logic             list_ready,
 
   input  logic [3:0]       slot_valid,
   input  logic [3:0][5:0]  slot_sat,
@@ -107,19 +106,19 @@ module acq_sequencer (
   // Hypothesis list
   // -------------------------------------------------------------------------
 
-  // Thirty-two entries in a ring that only shifts, position 31 being the tail.
-  // The current list sits in positions 16 to 31 at rest and a new list is
-  // shifted in behind it, so a LIST that ends badly is undone by rotating the
-  // old list back into place. ring_count counts shifts modulo 32 and the ring
-  // is at rest when it is 0.
+  // Sixteen entries in a ring that only shifts, position 15 being the tail
+  // and position 0 the entry offered to dispatch. A list of N entries is
+  // shifted in at the tail and then rotated 16 - N more times, and a search
+  // rotates the list once round, so the ring is at rest with entry k in
+  // position k whenever ring_count is 0.
 
-  logic [24:0] head_ring  [31];
-  logic [31:0] epoch_ring [31];
-  logic [31:0] start_ring [31];
+  logic [24:0] head_ring  [15];
+  logic [31:0] epoch_ring [15];
+  logic [31:0] start_ring [15];
   logic [24:0] head_tail;
   logic [31:0] epoch_tail;
   logic [31:0] start_tail;
-  logic [4:0]  ring_count;
+  logic [3:0]  ring_count;
   logic [4:0]  list_count;
   logic [4:0]  dispatch_index;
   logic        writing;
@@ -142,9 +141,8 @@ module acq_sequencer (
   assign write_start = list_write && list_field == 2'd2;
 
   assign dispatching = phase_search && dispatch_index != list_count;
-  assign realign     = ring_count != 5'd0 && !writing && !write_head && !(dispatching && dispatch_index != 5'd0);
+  assign realign     = ring_count != 4'd0 && !writing && !write_head && !(dispatching && dispatch_index != 5'd0);
   assign shift       = write_head || step || realign;
-  assign list_ready  = ring_count == 5'd0 && !phase_search;
 
   clock_gate u_ring_gate (
     .clk       (clk),
@@ -169,21 +167,21 @@ module acq_sequencer (
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 31; i++) begin
+      for (int i = 0; i < 15; i++) begin
         head_ring[i]  <= '0;
         epoch_ring[i] <= '0;
         start_ring[i] <= '0;
       end
       head_tail <= '0;
     end else begin
-      for (int i = 0; i < 30; i++) begin
+      for (int i = 0; i < 14; i++) begin
         head_ring[i]  <= head_ring[i + 1];
         epoch_ring[i] <= epoch_ring[i + 1];
         start_ring[i] <= start_ring[i + 1];
       end
-      head_ring[30]  <= head_tail;
-      epoch_ring[30] <= epoch_tail;
-      start_ring[30] <= start_tail;
+      head_ring[14]  <= head_tail;
+      epoch_ring[14] <= epoch_tail;
+      start_ring[14] <= start_tail;
       if (write_head) begin
         head_tail <= {list_data[31:24], list_data[21:16], list_data[10:0]};
       end else begin
@@ -212,19 +210,25 @@ module acq_sequencer (
     end
   end
 
-  // A commit leaves the new list 16 - N positions short of rest, so the count
-  // jumps by 16 and the realignment rotates it into positions 16 to 31.
+  // The first entry of a LIST restarts the shift count, because whatever
+  // the ring held before is no longer part of any list. A LIST that ends
+  // with BAD_LENGTH leaves the list empty.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_count <= '0;
       list_count <= '0;
       writing    <= 1'b0;
     end else begin
-      if (list_commit) begin
-        ring_count <= ring_count + 5'd16 + {4'd0, shift};
-        list_count <= list_length;
+      if (write_head && !writing) begin
+        ring_count <= 4'd1;
       end else if (shift) begin
-        ring_count <= ring_count + 5'd1;
+        ring_count <= ring_count + 4'd1;
+      end
+
+      if (list_commit) begin
+        list_count <= list_length;
+      end else if (list_abort) begin
+        list_count <= '0;
       end
 
       if (list_commit || list_abort) begin
@@ -235,9 +239,9 @@ module acq_sequencer (
     end
   end
 
-  assign entry_tag     = head_ring[16][24:17];
-  assign entry_sat     = head_ring[16][16:11];
-  assign entry_doppler = head_ring[16][10:0];
+  assign entry_tag     = head_ring[0][24:17];
+  assign entry_sat     = head_ring[0][16:11];
+  assign entry_doppler = head_ring[0][10:0];
 
   // -------------------------------------------------------------------------
   // Dispatch
@@ -277,8 +281,8 @@ module acq_sequencer (
   end
 
   // The first entry waits until the ring is at rest
-  assign send_absent = dispatching && (dispatch_index != 5'd0 || ring_count == 5'd0) && !key_found && absent_ready;
-  assign send_lane   = dispatching && (dispatch_index != 5'd0 || ring_count == 5'd0) && key_found && lane_found;
+  assign send_absent = dispatching && (dispatch_index != 5'd0 || ring_count == 4'd0) && !key_found && absent_ready;
+  assign send_lane   = dispatching && (dispatch_index != 5'd0 || ring_count == 4'd0) && key_found && lane_found;
   assign step        = send_absent || send_lane;
 
   assign absent_valid  = send_absent;
@@ -288,8 +292,8 @@ module acq_sequencer (
   assign request_lane  = lane;
   assign request_sat   = entry_sat;
   assign request_slot  = key_slot;
-  assign request_epoch = epoch_ring[16];
-  assign request_start = start_ring[16];
+  assign request_epoch = epoch_ring[0];
+  assign request_start = start_ring[0];
 
   assign search_end = phase_search && !dispatching && waiting == 4'd0;
 
@@ -327,19 +331,28 @@ module acq_sequencer (
     end
   end
 
-  // Every lane sees the entry at the ring output, and only the chosen lane gets a valid pulse
+  // One doppler and tag register drives all four lanes, and only the chosen
+  // lane gets a valid pulse
+  logic [10:0] doppler_q;
+  logic [7:0]  tag_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hyp_valid   <= '0;
-      hyp_doppler <= '0;
-      hyp_tag     <= '0;
+      hyp_valid <= '0;
+      doppler_q <= '0;
+      tag_q     <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        hyp_valid[l]   <= send_lane && lane == 2'(l);
-        hyp_doppler[l] <= entry_doppler;
-        hyp_tag[l]     <= entry_tag;
+        hyp_valid[l] <= send_lane && lane == 2'(l);
       end
+      doppler_q <= entry_doppler;
+      tag_q     <= entry_tag;
     end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_hyp
+    assign hyp_doppler[l] = doppler_q;
+    assign hyp_tag[l]     = tag_q;
   end
 
 endmodule

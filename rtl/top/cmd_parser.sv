@@ -28,7 +28,6 @@ module cmd_parser (
   output logic        list_commit,
   output logic [4:0]  list_length,
   output logic        list_abort,
-  input  logic        list_ready,
 
   output logic        start_search,
   output logic        start_release,
@@ -175,10 +174,8 @@ module cmd_parser (
 
   assign last_word = head_valid && head_last;
 
-  // Stall for a full status slot, and before the first entry of a list until
-  // the previous one has been rotated back into place
-  assign stall = (last_word && reason != 8'h00 && !status_ready)
-        || (is_list && writes_enabled && index == 7'd1 && !list_ready);
+  // Stall for a full status slot
+  assign stall = last_word && reason != 8'h00 && !status_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -451,17 +451,24 @@ module code_gen (
     end
   end
 
-  // Every lane sees the same chip bus, and only the addressed lane gets a valid pulse
+  // One chip register drives all four lanes, and only the addressed lane
+  // gets a valid pulse
+  logic [31:0] chips_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= '0;
-      code_chips <= '0;
+      chips_q    <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         code_valid[l] <= emitting && emit_lane == 2'(l);
-        code_chips[l] <= group[32*emit_beat +: 32];
       end
+      chips_q <= group[32*emit_beat +: 32];
     end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_chips
+    assign code_chips[l] = chips_q;
   end
 
 endmodule

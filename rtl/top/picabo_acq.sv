@@ -323,7 +323,6 @@ module picabo_acq (
   logic             list_commit;
   logic [4:0]       list_length;
   logic             list_abort;
-  logic             list_ready;
   logic             start_search;
   logic             start_release;
   logic             release_snapshot;
@@ -363,7 +362,6 @@ module picabo_acq (
     .list_commit      (list_commit),
     .list_length      (list_length),
     .list_abort       (list_abort),
-    .list_ready       (list_ready),
     .start_search     (start_search),
     .start_release    (start_release),
     .release_snapshot (release_snapshot),
@@ -395,7 +393,6 @@ module picabo_acq (
     .list_commit      (list_commit),
     .list_length      (list_length),
     .list_abort       (list_abort),
-    .list_ready       (list_ready),
     .slot_valid       (slot_valid),
     .slot_sat         (slot_sat),
     .hyp_valid        (hyp_valid),
