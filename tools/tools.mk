@@ -1,0 +1,104 @@
+# =============================================================================
+# tools.mk
+# Synthesis, layout, simulation and equivalence commands
+# =============================================================================
+# Every command line of the team's four tools stands here, so that another
+# tool set needs only this file, the synthesis script and the hooks.
+
+THREADS ?= 4
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+$(LANE_SYNTH)/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION)" -- tools/synth.tcl $(LANE_RTL) constraints/search_lane/*.sdc
+
+$(LANE_SYNTH)/search_lane.v: $(LANE_SYNTH)/inputs.sha256
+	gatesyn tools/synth.tcl -top search_lane -out $(LANE_SYNTH) -sdc constraints/search_lane/flow.sdc \
+	    -threads $(THREADS) -- $(LANE_RTL) 2>&1 | tee $(LANE_SYNTH)/synth.log
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION)" -- tools/synth.tcl $(TOP_RTL) constraints/picabo_acq/*.sdc
+
+$(TOP_SYNTH)/picabo_acq.v: $(TOP_SYNTH)/inputs.sha256
+	gatesyn tools/synth.tcl -top picabo_acq -out $(TOP_SYNTH) -sdc constraints/picabo_acq/flow.sdc \
+	    -blackbox search_lane -threads $(THREADS) -- $(TOP_RTL) 2>&1 | tee $(TOP_SYNTH)/synth.log
+
+# -----------------------------------------------------------------------------
+# Place and route
+# -----------------------------------------------------------------------------
+# The layout scripts hold OpenROAD commands only. Settings that this tool
+# needs beyond them are hooks, which the scripts source from FLOW_HOOKS.
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+PNR_RUN      = laypnr -no_init -no_splash -threads $(THREADS) -exit
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+$(BUILD)/model/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ "$(SIM_VERSION)" -- tests/model/model_check.f \
+	    $$(sed -e 's/#.*//' tests/model/model_check.f)
+
+$(BUILD)/model/model_check.passed: $(BUILD)/model/inputs.sha256
+	rm -f $@
+	poppy sim -f tests/model/model_check.f --top model_check_tb --threads $(THREADS) 2>&1 \
+	    | tee $(BUILD)/model/model_check.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/model/model_check.log
+	touch $@
+
+$(BUILD)/bench/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ "$(SIM_VERSION)" $(BENCH_RUNS) -- designs/picabo_acq.json tb/bench.f \
+	    $(TOP_RTL) $(BENCH_FILES)
+
+$(BUILD)/bench/bench.passed: $(BUILD)/bench/inputs.sha256
+	rm -f $@
+	tools/bench.sh $(BUILD)/bench tb/bench.f picabo_tb 7.8125 $(BENCH_RUNS)
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+EQ_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# The last netlist of the flow: the placed layout once it exists, else the
+# synthesized netlist.
+eq_layout  = $(lastword $(foreach stage,3_place 6_final,$(if $(wildcard $(BUILD)/$(1)/pnr/$(stage).odb),$(BUILD)/$(1)/pnr/$(stage).def)))
+eq_netlist = $(if $(call eq_layout,$(1)),$(BUILD)/$(1)/equivalence/layout.v,$(BUILD)/$(1)/synth/$(1).v)
+
+eq_views = $(if $(filter picabo_acq,$(1)),$(BUILD)/search_lane/pnr/search_lane)
+
+$(BUILD)/%/equivalence/layout.v: FORCE
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$(call eq_layout,$*) BLOCK_VIEWS="$(call eq_views,$*)" NETLIST_OUT=$@.next \
+	    $(PNR_RUN) scripts/def_netlist.tcl > $(@D)/layout.log 2>&1
+	@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
+
+$(BUILD)/search_lane/equivalence/inputs.sha256: FORCE $(call eq_netlist,search_lane)
+	@scripts/stamp.sh $@ "$(EQ_VERSION)" "$(SYNTH_VERSION)" -- tools/eqcheck.sh $(LANE_RTL) \
+	    $(call eq_netlist,search_lane) $(LANE_SYNTH)/search_lane.v
+
+$(BUILD)/search_lane/equivalence/passed: $(BUILD)/search_lane/equivalence/inputs.sha256 $(LANE_SYNTH)/search_lane.v
+	rm -f $@
+	tools/eqcheck.sh -top search_lane -netlist $(call eq_netlist,search_lane) -stages $(LANE_SYNTH)/stages \
+	    -out $(@D) -threads $(THREADS) -- $(LANE_RTL)
+	touch $@
+
+$(BUILD)/picabo_acq/equivalence/inputs.sha256: FORCE $(call eq_netlist,picabo_acq)
+	@scripts/stamp.sh $@ "$(EQ_VERSION)" "$(SYNTH_VERSION)" -- tools/eqcheck.sh $(TOP_RTL) \
+	    $(call eq_netlist,picabo_acq) $(TOP_SYNTH)/picabo_acq.v
+
+$(BUILD)/picabo_acq/equivalence/passed: $(BUILD)/picabo_acq/equivalence/inputs.sha256 $(TOP_SYNTH)/picabo_acq.v
+	rm -f $@
+	tools/eqcheck.sh -top picabo_acq -netlist $(call eq_netlist,picabo_acq) -stages $(TOP_SYNTH)/stages \
+	    -blackbox search_lane -out $(@D) -threads $(THREADS) -- $(TOP_RTL)
+	touch $@
