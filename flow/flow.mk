@@ -1,9 +1,9 @@
 # =============================================================================
 # flow.mk
-# Floorplan, power grid, placement and views of both levels
+# Floorplan to GDS of both levels, and the lane's views
 # =============================================================================
 
-.PHONY: floorplan place abstract pictures check-floorplan
+.PHONY: floorplan place cts route gds abstract views pictures check-floorplan
 
 LANE_PNR  := $(BUILD)/search_lane/pnr
 TOP_PNR   := $(BUILD)/picabo_acq/pnr
@@ -11,9 +11,18 @@ FLOW_LIB  := $(wildcard flow/lib/*.tcl)
 CORNERS   := slow fast typ
 IMAGES    := doc/images
 
+# The top is placed against the placed lane's views, so that placement never
+# waits for the lane's routing. Routing the top takes the routed lane's views
+# (make route LANE_VIEW_STAGE=6_final), which starts the top again from its
+# floorplan.
+LANE_VIEW_STAGE ?= 3_place
+
 floorplan: $(LANE_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.odb
 place: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
-abstract: $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib) $(LANE_PNR)/search_lane.lef
+cts: $(LANE_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
+route: $(LANE_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+gds: $(LANE_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
+abstract views: $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib) $(LANE_PNR)/search_lane.lef
 pictures: $(IMAGES)/search_lane.png $(IMAGES)/picabo_acq.png
 
 # -----------------------------------------------------------------------------
@@ -30,6 +39,17 @@ define run_stage
 	    $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }; \
 	echo "pnr: $(1) $(3) took $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call later_stage,LEVEL,SCRIPT,OUTPUT,INPUT,ENVIRONMENT) makes OUTPUT.odb
+# from INPUT.odb with flow/LEVEL/SCRIPT.tcl, again whenever the script, the
+# settings or the input change.
+define later_stage
+$(BUILD)/$(1)/pnr/$(2).sha256: FORCE
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl
+
+$(BUILD)/$(1)/pnr/$(3).odb: $(BUILD)/$(1)/pnr/$(2).sha256 $(BUILD)/$(1)/pnr/$(4).odb
+	$$(call run_stage,$(1),$(2),$(2),$$($(5)))
 endef
 
 # -----------------------------------------------------------------------------
@@ -57,12 +77,17 @@ $(LANE_PNR)/place.sha256: FORCE
 $(LANE_PNR)/3_place.odb: $(LANE_PNR)/place.sha256 $(LANE_PNR)/2_pdn.odb
 	$(call run_stage,search_lane,place,place,$(LANE_ENV))
 
-# Views of the placed lane, one session a corner. The LEF comes with the slow view.
-$(LANE_PNR)/abstract.sha256: FORCE
-	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/search_lane/setup.tcl flow/search_lane/abstract.tcl
+$(eval $(call later_stage,search_lane,clock,4_cts,3_place,LANE_ENV))
+$(eval $(call later_stage,search_lane,global_route,5_1_grt,4_cts,LANE_ENV))
+$(eval $(call later_stage,search_lane,route,6_final,5_1_grt,LANE_ENV))
 
-$(LANE_PNR)/search_lane_%.lib: $(LANE_PNR)/abstract.sha256 $(LANE_PNR)/3_place.odb
-	$(call run_stage,search_lane,abstract,abstract_$*,$(LANE_ENV) CORNER=$* ABSTRACT_STAGE=3_place)
+# Views of the lane, one session a corner. The LEF comes with the slow view.
+$(LANE_PNR)/abstract.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" $(LANE_VIEW_STAGE) -- $(FLOW_LIB) flow/search_lane/setup.tcl \
+	    flow/search_lane/abstract.tcl
+
+$(LANE_PNR)/search_lane_%.lib: $(LANE_PNR)/abstract.sha256 $(LANE_PNR)/$(LANE_VIEW_STAGE).odb
+	$(call run_stage,search_lane,abstract,abstract_$*,$(LANE_ENV) CORNER=$* ABSTRACT_STAGE=$(LANE_VIEW_STAGE))
 
 $(LANE_PNR)/search_lane.lef: $(LANE_PNR)/search_lane_slow.lib
 
@@ -91,6 +116,32 @@ $(TOP_PNR)/place.sha256: FORCE
 
 $(TOP_PNR)/3_place.odb: $(TOP_PNR)/place.sha256 $(TOP_PNR)/2_pdn.odb
 	$(call run_stage,picabo_acq,place,place,$(TOP_ENV))
+
+$(eval $(call later_stage,picabo_acq,clock,4_cts,3_place,TOP_ENV))
+$(eval $(call later_stage,picabo_acq,global_route,5_1_grt,4_cts,TOP_ENV))
+$(eval $(call later_stage,picabo_acq,route,6_final,5_1_grt,TOP_ENV))
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The routed DEF with the kit's cell and SRAM layouts, merged by KLayout. The
+# top takes the lane's own GDS.
+PYTHON_EXE ?= python3
+KIT        := $(PDK_ROOT)/ihp-sg13g2
+KIT_LEFS   := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+              $(foreach sram,1P_512x64 2P_512x32,$(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_c2_bm_bist.lef)
+KIT_GDS    := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach sram,1P_512x64 2P_512x32,$(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_$(sram)_c2_bm_bist.gds)
+GDS_MAP    := $(KIT)/libs.tech/klayout/tech/sg13g2.map
+
+$(LANE_PNR)/6_final.gds: $(LANE_PNR)/6_final.odb flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py --def $(LANE_PNR)/6_final.def --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+	    --map $(GDS_MAP) --top search_lane $@
+
+$(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(LANE_PNR)/6_final.gds flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py --def $(TOP_PNR)/6_final.def --lef $(KIT_LEFS) $(LANE_PNR)/search_lane.lef \
+	    --gds $(KIT_GDS) $(LANE_PNR)/6_final.gds --map $(GDS_MAP) --top picabo_acq $@
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -272,19 +272,148 @@ def check_scan(checker, level, design, scan_enable):
                       len(loose), scan_enable, (", first " + loose[0]) if loose else ""))
 
 
-def check_density(checker, level, report, limit):
+# Cells that pass a scan shift on unchanged, and those that invert it
+SCAN_REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_dlyb")
+SCAN_INVERTERS = ("sg13g2_inv_",)
+
+
+def net_loads(design):
+    loads = {}
+    for (instance, pin), net in design.nets.items():
+        loads.setdefault(net, []).append((instance, pin))
+    return loads
+
+
+def scan_successors(design, loads, net):
+    """Scan data pins and ports that a net reaches through repeaters, with the inversion on the way."""
+    found = []
+    visited = set()
+    pending = [(net, False)]
+    while pending:
+        current, inverted = pending.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for instance, pin in loads.get(current, []):
+            master = design.components.get(instance, {}).get("master", "")
+            if instance == "PIN" or pin == "SCD" or not master.startswith("sg13g2_"):
+                found.append((instance, pin, inverted))
+            elif pin == "A" and master.startswith(SCAN_REPEATERS) and (instance, "X") in design.nets:
+                pending.append((design.nets[(instance, "X")], inverted))
+            elif pin == "A" and master.startswith(SCAN_INVERTERS) and (instance, "Y") in design.nets:
+                pending.append((design.nets[(instance, "Y")], not inverted))
+    return found
+
+
+def is_synchronizer_first_stage(design, loads, instance):
+    net = design.nets.get((instance, "D"))
+    return net is not None and any(
+        design.components.get(driver, {}).get("master", "").startswith("sg13g2_tie")
+        for driver, _ in loads.get(net, []))
+
+
+def trace_chain(design, loads, scan_in, scan_out):
+    """Flops of the chain from port scan_in to port scan_out, or an error text."""
+    net = design.nets.get(("PIN", scan_in))
+    if net is None:
+        return None, "%s is not connected" % scan_in
+    flops = []
+    members = set()
+    inversions = 0
+    while True:
+        reached = [item for item in scan_successors(design, loads, net)
+                   if item[1] == "SCD" or item[:2] == ("PIN", scan_out)]
+        if len(reached) != 1:
+            where = flops[-1] if flops else scan_in
+            return flops, "%d scan successors after %s" % (len(reached), where)
+        instance, pin, inverted = reached[0]
+        inversions += inverted
+        if instance == "PIN":
+            return flops, None if inversions % 2 == 0 else "inverted %d times" % inversions
+        if instance in members:
+            return flops, "loop at %s" % instance
+        members.add(instance)
+        flops.append(instance)
+        net = design.nets.get((instance, "Q"))
+        if net is None:
+            return flops, "%s has no Q net" % instance
+
+
+def check_chains(checker, level, design, settings):
+    """Own chains scan_in[k] -> scan_out[k]: every scan flop on exactly one, balanced, no synchronizer at the end."""
+    count = int(settings["scan_chains"])
+    scan_in, scan_out = settings["scan_input"], settings["scan_output"]
+    loads = net_loads(design)
+    scan = {name for name, component in design.components.items()
+            if component["master"].startswith("sg13g2_sdf")}
+    lengths = []
+    covered = set()
+    for chain in range(count):
+        flops, error = trace_chain(design, loads, "%s[%d]" % (scan_in, chain), "%s[%d]" % (scan_out, chain))
+        checker.check("%s scan chain %d" % (level, chain), error is None and flops,
+                      "%d flops%s" % (len(flops or []), (", " + error) if error else ""))
+        if error is None and flops:
+            lengths.append(len(flops))
+            covered.update(flops)
+            checker.check("%s scan chain %d end" % (level, chain),
+                          not is_synchronizer_first_stage(design, loads, flops[-1]),
+                          "ends on %s" % flops[-1])
+    checker.check("%s scan chain balance" % level,
+                  len(lengths) == count and max(lengths) - min(lengths) <= 1,
+                  "lengths %s" % (", ".join(str(length) for length in lengths) or "none"))
+    missing = sorted(scan - covered)
+    checker.check("%s scan flops on chains" % level, not missing,
+                  "%d of %d scan flops on no chain%s" % (len(missing), len(scan),
+                                                         (", first " + missing[0]) if missing else ""))
+
+
+def check_lane_chains(checker, design, settings, lane_settings):
+    """Lane k's chains run from the top's scan ports 4k+4 to 4k+7 through its own scan ports."""
+    count = int(lane_settings["scan_chains"])
+    scan_in, scan_out = settings["scan_input"], settings["scan_output"]
+    loads = net_loads(design)
+    lanes = sorted(as_pairs(settings["lane_orientation"]))
+    wrong = []
+    for index, lane in enumerate(lanes):
+        for chain in range(count):
+            port = count * (index + 1) + chain
+            # A net lists its driver too, which is left out of what it reaches
+            source = ("PIN", "%s[%d]" % (scan_in, port))
+            net = design.nets.get(source)
+            reached = [item[:2] for item in scan_successors(design, loads, net) if item[:2] != source] if net else []
+            if reached != [(lane, "%s[%d]" % (lane_settings["scan_input"], chain))]:
+                wrong.append("%s[%d]" % (scan_in, port))
+            source = (lane, "%s[%d]" % (lane_settings["scan_output"], chain))
+            net = design.nets.get(source)
+            reached = [item[:2] for item in scan_successors(design, loads, net) if item[:2] != source] if net else []
+            if reached != [("PIN", "%s[%d]" % (scan_out, port))]:
+                wrong.append("%s[%d]" % (scan_out, port))
+    checker.check("top lane scan ports", not wrong,
+                  "%d of %d top scan ports not wired straight to their lane%s" % (
+                      len(wrong), 2 * count * len(lanes), (", first " + wrong[0]) if wrong else ""))
+
+
+def check_density(checker, level, report, limit, bin_size):
+    """Worst band density at global placement. A band with less free area than one bin is
+    left out, because unlegalized cells that overhang a macro edge dominate it."""
     if not os.path.exists(report):
         raise InputMissing(report)
-    worst, worst_band = 0.0, None
+    bin_width, bin_height = (float(value) for value in bin_size)
+    worst, worst_band, skipped = 0.0, None, []
     for line in open(report):
-        match = re.match(r"^(\w+)\s+(?:[-\d.]+\s+){6}([\d.]+)%", line)
-        if match:
-            density = float(match.group(2)) / 100.0
-            if density > worst:
-                worst, worst_band = density, match.group(1)
+        match = re.match(r"^(\w+)\s+(?:[-\d.]+\s+){4}([\d.]+)\s+[\d.]+\s+([\d.]+)%", line)
+        if not match:
+            continue
+        if float(match.group(2)) < bin_width * bin_height:
+            skipped.append(match.group(1))
+            continue
+        density = float(match.group(3)) / 100.0
+        if density > worst:
+            worst, worst_band = density, match.group(1)
     checker.check("%s band density" % level, worst_band is not None and worst <= limit + EPSILON,
-                  "worst %.1f%% (%s) at global placement, limit %.0f%%" % (
-                      100 * worst, worst_band, 100 * limit))
+                  "worst %.1f%% (%s) at global placement, limit %.0f%%%s" % (
+                      100 * worst, worst_band, 100 * limit,
+                      ", smaller than a bin: " + ", ".join(skipped) if skipped else ""))
 
 
 def check_supply_pins(checker, level, design, layer):
@@ -344,8 +473,9 @@ def check_lane(checker, build, flow, sizes):
                   settings["min_routing_layer"] == "Metal2" and settings["max_routing_layer"] == "TopMetal1",
                   "%s to %s" % (settings["min_routing_layer"], settings["max_routing_layer"]))
     check_scan(checker, "lane", placed, settings["scan_enable"])
+    check_chains(checker, "lane", placed, settings)
     check_density(checker, "lane", os.path.join(build, "search_lane", "pnr", "reports", "3_1_global.density.rpt"),
-                  float(settings["density_limit"]))
+                  float(settings["density_limit"]), settings["density_bin"])
     return settings
 
 
@@ -409,8 +539,10 @@ def check_top(checker, build, flow, sizes, lane_settings):
                   settings["min_routing_layer"] == "Metal2" and settings["max_routing_layer"] == "TopMetal2",
                   "%s to %s" % (settings["min_routing_layer"], settings["max_routing_layer"]))
     check_scan(checker, "top", placed, settings["scan_enable"])
+    check_chains(checker, "top", placed, settings)
+    check_lane_chains(checker, placed, settings, lane_settings)
     check_density(checker, "top", os.path.join(build, "picabo_acq", "pnr", "reports", "3_1_global.density.rpt"),
-                  float(settings["density_limit"]))
+                  float(settings["density_limit"]), settings["density_bin"])
 
 
 # -----------------------------------------------------------------------------

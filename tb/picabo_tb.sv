@@ -1002,7 +1002,7 @@ module picabo_tb;
     result_mode = RES_RANDOM;
     result_ready_percent = 75;
     clear_stimulus();
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       keys.push_back(random_key(stimulus_state));
       sats.push_back(6'(33 + i));
     end
@@ -1019,6 +1019,12 @@ module picabo_tb;
     // peaks at the wrap of the code phase
     add_target(8'h71, sats[1], keys[1], -20, -1.0, 1.6);
     add_target(8'h72, sats[2], keys[2], 300, 0.0, 1.6);
+
+    // Uneven split peak. Phases 41, 42, 40 and 43 follow in that order, so
+    // the four largest powers all lie within two phases of the main peak,
+    // on both sides of it. The odd main phase leaves an even number of
+    // tracker updates after the last of them is written.
+    add_target(8'h73, sats[3], keys[3], -150, 41.45, 1.6);
     synthesize(1.0);
     capture_and_load(0, keys, sats);
 
@@ -1147,6 +1153,20 @@ module picabo_tb;
     check(last_absent_cycle >= 0 && last_absent_cycle < first_cycle,
           "KEY_ABSENT status of the second entry precedes every result");
 
+    // A LIST rejected for BAD_LENGTH leaves the list empty, so the START
+    // after it ends at once and the next command is not BUSY.
+    packet = list_packet(current_list, header_junk());
+    packet.push_back(32'h0300_0000);
+    command_rejected(packet, REASON_BAD_LENGTH, TYPE_LIST, "LIST one word long in READY");
+    current_list.delete();
+    start_when_ready(1'b0, start_cycle);
+    load_list(entries, "READY after a START on the list emptied by a long LIST");
+    packet = list_packet(entries, header_junk());
+    void'(packet.pop_back());
+    command_rejected(packet, REASON_BAD_LENGTH, TYPE_LIST, "LIST one word short in READY");
+    current_list.delete();
+    start_when_ready(1'b0, start_cycle);
+
     // a second search on a new list, loaded in READY
     load_key(2'd3, sats[3], keys[3], "READY");
     entries.delete();
@@ -1196,11 +1216,16 @@ module picabo_tb;
   task automatic run_reset();
     logic [127:0] keys [$];
     logic [5:0]   sats [$];
+    logic [127:0] stale_keys [4];
+    logic [5:0]   stale_sats [3];
+    hypothesis_t  absent_entries [$];
+    hypothesis_t  cut_list [$];
     bit           completed;
     int           start_cycle;
     int           last_cycle;
     int           first_cycle;
     int           key_cycle;
+    int           absent_count;
 
     sample_gap_percent = 10;
     command_gap_percent = 10;
@@ -1211,12 +1236,28 @@ module picabo_tb;
       sats.push_back(6'(7 + 5 * i));
       add_target(8'(8'ha0 + i), sats[i], keys[i], 55 - 80 * i, real'(10 + 20 * i), 1.6);
     end
+    for (int i = 0; i < 4; i++) begin
+      stale_keys[i] = random_key(stimulus_state);
+    end
     synthesize(1.0);
 
-    // reset in the middle of a capture
+    // Keys loaded before a reset must not outlive it. Sat 0 is included
+    // because a slot holds it after reset.
+    stale_sats = '{6'd50, 6'd51, 6'd0};
+    foreach (stale_sats[i]) begin
+      hypothesis_t entry;
+      entry = entries[i % 2];
+      entry.tag = 8'(8'ha8 + i);
+      entry.sat = stale_sats[i];
+      absent_entries.push_back(entry);
+    end
+
+    // reset in the middle of a capture, with slots 2 and 3 loaded
     fork
       send_snapshot(0, completed);
       begin
+        load_key(2'd2, stale_sats[0], stale_keys[2], "CAPTURE");
+        load_key(2'd3, stale_sats[1], stale_keys[3], "CAPTURE");
         wait (beats_accepted >= 400);
         reset_in_traffic(key_packet(2'd0, sats[0], keys[0], '0), "reset in CAPTURE");
       end
@@ -1224,19 +1265,24 @@ module picabo_tb;
     check(!completed, "capture cut by the reset");
 
     // The KEY header and the tuser beat are on the ports in the first cycle
-    // after the reset. Gaps stay off until both have been taken.
+    // after the reset. Gaps stay off until both have been taken. Slots 0
+    // and 1 get keys that the search after the next reset must not use.
     sample_gap_percent = 0;
     command_gap_percent = 0;
+    cut_list = absent_entries;
+    foreach (entries[i]) begin
+      cut_list.push_back(entries[i]);
+    end
     fork
       send_snapshot(0, completed);
       begin
-        send_command(key_packet(2'd0, sats[0], keys[0], '0), key_cycle);
+        send_command(key_packet(2'd0, sats[0], stale_keys[0], '0), key_cycle);
         expect_accepted("KEY in the first cycle after reset");
         key_valid[0] = 1'b1;
         key_sat[0] = sats[0];
-        key_value[0] = keys[0];
-        load_key(2'd1, sats[1], keys[1], "CAPTURE");
-        load_list(entries, "CAPTURE");
+        key_value[0] = stale_keys[0];
+        load_key(2'd1, sats[1], stale_keys[1], "CAPTURE");
+        load_list(cut_list, "CAPTURE");
       end
     join
     check(completed, "snapshot captured from a tuser beat in the first cycle after reset");
@@ -1247,18 +1293,30 @@ module picabo_tb;
     wait (partial_length == 1);
     wait_cycles(3);
     check(res_tvalid === 1'b1, "result packet waits after its first word");
+    absent_count = 0;
+    foreach (received[i]) begin
+      foreach (absent_entries[j]) begin
+        if (received[i].words[0] == status_word(REASON_KEY_ABSENT, TYPE_LIST, absent_entries[j].tag)) begin
+          absent_count++;
+        end
+      end
+    end
+    check(absent_count == absent_entries.size(), $sformatf("KEY_ABSENT for %0d of %0d entries after the reset in CAPTURE",
+                                                           absent_count, absent_entries.size()));
     reset_in_traffic(key_packet(2'd1, sats[1], keys[1], '0), "reset in SEARCH");
 
-    // a new capture from the first cycle after the reset
+    // A new capture from the first cycle after the reset. The keys go to
+    // slots 2 and 3, so that a lower slot kept through the reset would take
+    // the search with its stale key.
     fork
       send_snapshot(0, completed);
       begin
-        send_command(key_packet(2'd0, sats[0], keys[0], '0), key_cycle);
+        send_command(key_packet(2'd2, sats[0], keys[0], '0), key_cycle);
         expect_accepted("KEY in the first cycle after reset");
-        key_valid[0] = 1'b1;
-        key_sat[0] = sats[0];
-        key_value[0] = keys[0];
-        load_key(2'd1, sats[1], keys[1], "CAPTURE");
+        key_valid[2] = 1'b1;
+        key_sat[2] = sats[0];
+        key_value[2] = keys[0];
+        load_key(2'd3, sats[1], keys[1], "CAPTURE");
       end
     join
     check(completed, "snapshot captured after the reset in SEARCH");
@@ -1267,6 +1325,10 @@ module picabo_tb;
     sample_gap_percent = 10;
     command_gap_percent = 10;
     start_when_ready(1'b0, start_cycle);
+    foreach (absent_entries[i]) begin
+      entries.push_back(absent_entries[i]);
+      design_phase.push_back(-1);
+    end
     load_list(entries, "READY after a START on the cleared list");
     start_when_ready(1'b0, start_cycle);
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);

@@ -7,6 +7,7 @@ set kit_ref   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef  $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef  $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 set sram_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -53,13 +54,15 @@ proc read_lefs {block_views} {
   }
 }
 
-proc read_libs {corner block_views} {
-  read_liberty $::kit_ref/sg13g2_stdcell/lib/$::cell_corner($corner).lib
+# With several corners in one session, each library is tagged with its corner.
+proc read_libs {corner block_views {tagged 0}} {
+  set tag [expr {$tagged ? [list -corner $corner] : {}}]
+  read_liberty {*}$tag $::kit_ref/sg13g2_stdcell/lib/$::cell_corner($corner).lib
   foreach master $::sram_masters {
-    read_liberty [sram_lib $master $corner]
+    read_liberty {*}$tag [sram_lib $master $corner]
   }
   foreach view $block_views {
-    read_liberty ${view}_$corner.lib
+    read_liberty {*}$tag ${view}_$corner.lib
   }
 }
 

@@ -94,3 +94,51 @@ proc sram_clock_pins {} {
   }
   return $pins
 }
+
+# -----------------------------------------------------------------------------
+# Antenna diodes at hardened blocks
+# -----------------------------------------------------------------------------
+
+proc place_beside {inst x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# A block's abstract states no antenna values, so a net across its edge can
+# break the rule unseen. Each of its inputs and each gate that its outputs
+# drive gets a diode beside it.
+proc protect_block_pins {block_master diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] != $block_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        lappend places [iterm_center $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend places [iterm_center $load]
+          }
+        }
+      }
+      foreach place $places {
+        set diode_inst [odb::dbInst_create $block $diode_master "antenna_[incr count]"]
+        [$diode_inst findITerm A] connect $net
+        place_beside $diode_inst {*}$place
+      }
+    }
+  }
+  puts "antenna: $count diodes at the pins of $block_master"
+  global_connect
+  detailed_placement
+}

@@ -22,8 +22,15 @@ proc open_netlist {corner} {
   link_design $::design
 }
 
-proc open_stage {name corner} {
-  read_libs $corner $::block_views
+proc open_stage {name corner args} {
+  set corners [list $corner {*}$args]
+  set tagged [expr {[llength $corners] > 1}]
+  if {$tagged} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    read_libs $corner $::block_views $tagged
+  }
   read_db $::results_dir/$name.odb
 }
 
@@ -63,7 +70,8 @@ proc report_stage_timing {name} {
 
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
-  puts [format "%-12s WNS %8.3f ns   TNS %10.3f ns" $name $wns $tns]
+  set hold [sta::worst_slack -min]
+  puts [format "%-12s WNS %8.3f ns   TNS %10.3f ns   hold %8.3f ns" $name $wns $tns $hold]
   return $wns
 }
 

@@ -60,7 +60,7 @@ set datapath_height [expr {$upper_y - $lower_y - $wm_height - 2 * $sram_pin_halo
 puts [format "floorplan: datapath band %.2f um between halos, power band %.2f um" \
   $datapath_height [expr {$lower_y - $acc_height - $sram_pin_halo}]]
 
-cut_rows -halo_width_x $sram_side_halo -halo_width_y $sram_side_halo -row_min_width $row_min_width
+cut_rows -halo_width_x $sram_row_gap -halo_width_y $sram_side_halo -row_min_width $row_min_width
 dict for {wrapper orientation} $macro_orientation {
   keep_out_pin_edge $wrapper $orientation $sram_pin_halo
 }
@@ -77,7 +77,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 lassign $port_window window_start window_end
 set_io_pin_constraint -pin_names $signal_ports -region $port_edge:$window_start-$window_end
-place_pins -hor_layers Metal3 -ver_layers $port_layers
+
+# Each strap has a stack of supply vias on the edge rail, which a pin
+# under it would short.
+set strap_gaps {}
+for {set center $strap_offset} {$center < $lane_width} {set center [expr {$center + $strap_pitch / 2.0}]} {
+  set reach [expr {$strap_width / 2.0 + $pin_strap_clearance}]
+  lappend strap_gaps -exclude $port_edge:[expr {$center - $reach}]-[expr {$center + $reach}]
+}
+place_pins -hor_layers Metal3 -ver_layers $port_layers {*}$strap_gaps
 
 # -----------------------------------------------------------------------------
 # Scan flops

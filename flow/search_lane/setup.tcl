@@ -7,7 +7,7 @@ set design      search_lane
 set flow_lib    [file join [file dirname [info script]] .. lib]
 set block_views {}
 
-foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl} {
+foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl} {
   source [file join $flow_lib $file]
 }
 
@@ -26,9 +26,13 @@ set site_width          0.48
 
 # Stack from the port edge up: u_acc, power unit band, u_wm0 and u_wm1,
 # datapath band, u_wm2 and u_wm3.
+# Rows end 2.88 um beside an SRAM, clear of the TopMetal1 strap at the
+# right edge of u_acc, which would get a rail via of one cut there (minimum
+# cut rule on TopVia1).
 set power_band_height   30.24
 set sram_pin_halo       20.0
 set sram_side_halo      0.96
+set sram_row_gap        2.88
 set sram_edge_gap       0.96
 set row_min_width       10.0
 set macro_orientation {
@@ -43,6 +47,7 @@ set macro_orientation {
 set port_edge           bottom
 set port_window         {1250.88 1450.08}
 set port_layers         {Metal2 Metal4}
+set pin_strap_clearance 0.5
 
 set scan_enable         scan_en
 
@@ -76,6 +81,55 @@ set place_overflow      0.10
 set density_limit       0.75
 set sram_clock_advance  0.3
 set density_bin         {60.48 37.8}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Chains of the lane's own flops, stitched after global placement
+set scan_chains         4
+set scan_input          scan_in
+set scan_output         scan_out
+set scan_output_buffer  sg13g2_buf_2
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree's leaves too. Each SRAM is hung
+# on the tap of the built tree that clocks it nearest the middle of the
+# window ahead of its read-data registers, of the best few tried. Hold is
+# repaired at both corners, with 0.1 ns in hand for the SRAM inputs.
+set timing_corners      {slow fast}
+set cluster_size        8
+set cluster_diameter    60.0
+set clock_max_fanout    8
+set sram_clock_window   {0.3 0.5}
+set sram_tap_trials     12
+set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+set setup_margin        0.0
+set hold_margin         0.1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Global routing holds back this share of each layer, most on the crowded
+# lower layers, which halves detailed routing time.
+set layer_adjustments {
+  Metal2    0.65
+  Metal3    0.5
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+set route_iterations    64
+
+# Fill cells only, since the decap cells break rule M1.b
+set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # -----------------------------------------------------------------------------
 # Bands

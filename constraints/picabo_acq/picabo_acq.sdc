@@ -1,0 +1,118 @@
+# =============================================================================
+# picabo_acq.sdc
+# Top-level constraints shared by every mode
+# =============================================================================
+# The mode file sets sdc_mode to func, capture, shift or flow. The flow mode
+# runs at the functional period and leaves scan_en and test_mode free, so that
+# placement and repair see the shift paths too.
+if {![info exists sdc_mode] || $sdc_mode ni {func capture shift flow}} {
+    error "picabo_acq.sdc: set sdc_mode to func, capture, shift or flow first"
+}
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+if {$sdc_mode in {func flow}} {
+    set clock_period 7.8125
+} else {
+    set clock_period 40.0
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# -----------------------------------------------------------------------------
+# Test controls
+# -----------------------------------------------------------------------------
+if {$sdc_mode eq "func"} {
+    # Functional mode: reset synchronizers in use and scan muxes on the data path
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$sdc_mode eq "capture"} {
+    # Capture mode: resets bypassed, scan_en stays free so its fall is timed
+    set_case_analysis 1 [get_ports test_mode]
+}
+if {$sdc_mode eq "shift"} {
+    # Shift mode: resets bypassed and every scan mux on the chain input
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The sample front end is adjacent, the navigation processor is across the
+# die, and every port gets 10 ns under test.
+if {$sdc_mode in {func flow}} {
+    set sample_budget  3.1
+    set command_budget 3.9
+    set result_budget  3.9
+    set other_budget   3.9
+} else {
+    set sample_budget  10.0
+    set command_budget 10.0
+    set result_budget  10.0
+    set other_budget   10.0
+}
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set sample_inputs  [get_ports {smp_tdata[*] smp_tvalid smp_tuser}]
+set sample_outputs [get_ports smp_tready]
+set_input_delay  {*}$outside -max $sample_budget $sample_inputs
+set_input_delay  {*}$outside -min 0.0            $sample_inputs
+set_output_delay {*}$outside -max $sample_budget $sample_outputs
+set_output_delay {*}$outside -min 0.0            $sample_outputs
+
+set command_inputs  [get_ports {cmd_tdata[*] cmd_tvalid cmd_tlast}]
+set command_outputs [get_ports cmd_tready]
+set_input_delay  {*}$outside -max $command_budget $command_inputs
+set_input_delay  {*}$outside -min 0.0             $command_inputs
+set_output_delay {*}$outside -max $command_budget $command_outputs
+set_output_delay {*}$outside -min 0.0             $command_outputs
+
+set result_inputs  [get_ports res_tready]
+set result_outputs [get_ports {res_tdata[*] res_tvalid res_tlast}]
+set_input_delay  {*}$outside -max $result_budget $result_inputs
+set_input_delay  {*}$outside -min 0.0            $result_inputs
+set_output_delay {*}$outside -max $result_budget $result_outputs
+set_output_delay {*}$outside -min 0.0            $result_outputs
+
+set test_inputs  [get_ports {test_mode scan_en scan_in[*]}]
+set test_outputs [get_ports scan_out[*]]
+set_input_delay  {*}$outside -max $other_budget $test_inputs
+set_input_delay  {*}$outside -min 0.0           $test_inputs
+set_output_delay {*}$outside -max $other_budget $test_outputs
+set_output_delay {*}$outside -min 0.0           $test_outputs
+
+# -----------------------------------------------------------------------------
+# Reset
+# -----------------------------------------------------------------------------
+if {$sdc_mode in {func flow}} {
+    # rst_n is asynchronous here and only reaches the synchronizers' clear pins
+    # (and the test bypass in flow mode), so it gets a one-period bound instead
+    # of a port budget, and removal is not checked.
+    set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+} else {
+    # Under test the synchronizers are bypassed and the tester drives rst_n on
+    # the scan clock, so recovery and removal are timed as for any input.
+    set_input_delay  {*}$outside -max $other_budget [get_ports rst_n]
+    set_input_delay  {*}$outside -min 0.0           [get_ports rst_n]
+}

@@ -1,0 +1,92 @@
+# =============================================================================
+# search_lane.toml
+# Sign-off configuration of the search lane partition
+# =============================================================================
+include = "signoff/search_lane.limits.toml"
+design  = "designs/search_lane.json"
+
+[files]
+synth = "build/search_lane/synth/search_lane.v"
+def   = "build/search_lane/pnr/6_final.def"
+gds   = "build/search_lane/pnr/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+# The layout is built on the kit's own LEFs. The flow platform's copy of the
+# technology LEF names the TopMetal via rules differently (viagen56, viagen67
+# against viaTop1Array, viaTop2Array), so a DEF of this layout reads only
+# against the kit's.
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/search_lane/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/search_lane/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/search_lane/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budget
+# -----------------------------------------------------------------------------
+# First budget: each side of a boundary path gets half the period less half
+# the setup uncertainty. The driver and load stand for the top's port
+# registers and the wire to them.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 3.78]
+output_ns = [0.0, 3.78]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture", "shift"]
+input_ns  = [0.0, 19.87]
+output_ns = [0.0, 19.87]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan and reset
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset, released through the lane's own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode bypasses reset_sync, and the tester drives rst_n on the scan clock, where it is timed as an input"
+
