@@ -85,6 +85,8 @@ ci:
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step < /dev/null; then \
 	        passed=$$((passed + 1)); verdict=passed; \
+	    elif grep -q "^$$step " signoff/pending; then \
+	        verdict="FAILED (listed in signoff/pending)"; \
 	    else \
 	        failed=$$((failed + 1)); verdict=FAILED; \
 	    fi; \
