@@ -1038,6 +1038,7 @@ module picabo_tb;
     logic [127:0] other_key;
     hypothesis_t  long_list [$];
     hypothesis_t  absent_entry;
+    hypothesis_t  first_entry;
     word_queue_t  packet;
     int           start_cycle;
     int           last_cycle;
@@ -1169,11 +1170,12 @@ module picabo_tb;
 
     // a second search on a new list, loaded in READY
     load_key(2'd3, sats[3], keys[3], "READY");
+    first_entry = entries[0];
     entries.delete();
     design_phase.delete();
-    entries.push_back(current_list[0]);
+    entries.push_back(first_entry);
     entries[0].tag = 8'h06;
-    entries.push_back(current_list[0]);
+    entries.push_back(first_entry);
     entries[1].tag = 8'h07;
     entries[1].sat = sats[3];
     entries[1].doppler = 11'd200;
