@@ -65,9 +65,10 @@ module picabo_tb;
   localparam int POLL_LIMIT         = 200;
   localparam int SEARCH_LIMIT       = 30000;
   localparam int BLOCK_LIMIT        = 13000;
-  localparam int HOLD_AFTER_FIRST   = 8000;
+  localparam int HOLD_AFTER_FIRST   = 30000;
   localparam int WATCHDOG_CYCLES    = 400000;
   localparam int ERROR_PRINT_LIMIT  = 20;
+  localparam int BURST_COMMANDS     = 600;
 
   localparam int RES_ALWAYS         = 0;
   localparam int RES_RANDOM         = 1;
@@ -839,7 +840,9 @@ module picabo_tb;
     result_mode = RES_ALWAYS;
     clear_stimulus();
     key = random_key(stimulus_state);
-    add_target(8'h5a, 6'd41, key, -13, 21.0, 2.0);
+
+    // strong enough that the power saturates at the peak in both blocks
+    add_target(8'h5a, 6'd41, key, -13, 21.0, 5.0);
     synthesize(1.0);
     fork
       send_snapshot(0, completed);
@@ -973,11 +976,16 @@ module picabo_tb;
       sats.push_back(6'(50 + i));
       add_target(8'(8'hc0 + i), sats[i], keys[i], 100 * i - 150, real'(random_below(stimulus_state, 40)), 1.5);
     end
+    for (int i = 0; i < 4; i++) begin
+      entries.push_back(entries[i]);
+      entries[4 + i].tag = 8'(8'hc4 + i);
+      design_phase.push_back(design_phase[i]);
+    end
     synthesize(1.0);
     capture_and_load(0, keys, sats);
 
-    // Lanes on unrelated bins finish within a few hundred cycles of each
-    // other, so the hold lasts well past the first pending result.
+    // The hold outlasts a second round of hypotheses, so every lane ends it
+    // with a result that has no free slot in the result writer.
     start_when_ready(1'b0, start_cycle);
     result_mode = RES_HOLD;
     wait (res_tvalid === 1'b1);
@@ -1032,6 +1040,22 @@ module picabo_tb;
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
   endtask
 
+  // STARTs back to back from the first result on, against a slow result
+  // port. Parser statuses then meet lane results in one cycle, and the
+  // parser stalls with its status slot full.
+  task automatic send_busy_burst(input int count);
+    int last_cycle;
+    wait (res_tvalid === 1'b1 && res_tdata[31:24] == HEADER_RESULT);
+    result_mode = RES_RANDOM;
+    result_ready_percent = 70;
+    command_gap_percent = 0;
+    repeat (count) begin
+      send_command(start_packet(1'b0, header_junk()), last_cycle);
+    end
+    result_mode = RES_ALWAYS;
+    command_gap_percent = 20;
+  endtask
+
   task automatic run_commands();
     logic [127:0] keys [$];
     logic [5:0]   sats [$];
@@ -1040,6 +1064,7 @@ module picabo_tb;
     hypothesis_t  absent_entry;
     hypothesis_t  first_entry;
     word_queue_t  packet;
+    int           busy_count;
     int           start_cycle;
     int           last_cycle;
     int           first_cycle;
@@ -1061,6 +1086,12 @@ module picabo_tb;
     entries.push_back(entries[0]);
     entries[3].tag = 8'h05;
     entries[3].doppler = 11'd61;
+    design_phase.push_back(-1);
+
+    // a fifth lane entry keeps the search running past the first four results
+    entries.push_back(entries[1]);
+    entries[4].tag = 8'h08;
+    entries[4].doppler = 11'd1958;
     design_phase.push_back(-1);
     absent_entry = entries[1];
     absent_entry.tag = 8'h02;
@@ -1111,6 +1142,11 @@ module picabo_tb;
     packet = list_packet(entries, header_junk());
     packet.push_back(32'h0300_0000);
     command_rejected(packet, REASON_BAD_LENGTH, TYPE_LIST, "LIST one word long");
+    packet = list_packet(entries, header_junk());
+    while (packet.size() < 130) begin
+      packet.push_back(32'h0300_0000);
+    end
+    command_rejected(packet, REASON_BAD_LENGTH, TYPE_LIST, "LIST of 130 words");
 
     // capture
     fork
@@ -1150,7 +1186,20 @@ module picabo_tb;
     command_rejected(packet, REASON_BAD_LENGTH, TYPE_START, "START of two words in SEARCH");
     packet = one_word(32'h0200_0000);
     command_rejected(packet, REASON_BAD_COUNT, TYPE_LIST, "LIST count 0 in SEARCH");
-    check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+    fork
+      check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+      send_busy_burst(BURST_COMMANDS);
+    join
+    wait_cycles(STATUS_WINDOW);
+    busy_count = 0;
+    for (int i = received.size() - 1; i >= 0; i--) begin
+      if (received[i].words[0] == status_word(REASON_BUSY, TYPE_START, 8'h00)) begin
+        busy_count++;
+        received.delete(i);
+      end
+    end
+    check(busy_count == BURST_COMMANDS, $sformatf("%0d BUSY statuses for %0d STARTs sent among the results", busy_count,
+                                                  BURST_COMMANDS));
     check(last_absent_cycle >= 0 && last_absent_cycle < first_cycle,
           "KEY_ABSENT status of the second entry precedes every result");
 
