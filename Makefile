@@ -6,7 +6,7 @@
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth model-check bench equivalence early floorplan-targets ci signoff lock clean FORCE
+.PHONY: all synth model-check bench equivalence early floorplan-targets route-targets ci signoff lock clean FORCE
 
 BUILD   ?= build
 THREADS ?= 4
@@ -65,7 +65,8 @@ lock:
 # -----------------------------------------------------------------------------
 # Every step runs, even after a failure, and the last line counts them. The
 # sign-off runs of both levels include the mutants, which take most of the time.
-CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets equivalence
+CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets \
+            route route-targets gds views equivalence
 CI_TIMES := $(BUILD)/ci_times.txt
 
 design-%:
@@ -77,6 +78,12 @@ floorplan-targets:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory check-floorplan 2>&1 | tee $(BUILD)/check_floorplan.log || true
 	python3 scripts/open_items.py check_floorplan signoff/pending $(BUILD)/check_floorplan.log
+
+# Router violations, antennas and final slack, on the same terms
+route-targets:
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory check-route 2>&1 | tee $(BUILD)/check_route.log || true
+	python3 scripts/open_items.py check_route signoff/pending $(BUILD)/check_route.log
 
 ci:
 	@mkdir -p $(BUILD); : > $(CI_TIMES); passed=0; failed=0; \
@@ -102,11 +109,82 @@ ci:
 # Sign-off
 # -----------------------------------------------------------------------------
 # The lane signs off first, since the top reads its views and its verdict.
-signoff: gds abstract
-	signoff run signoff/search_lane.toml
-	signoff run signoff/picabo_acq.toml
+# Then the project's own checks run, every one even after a failure, and the
+# target fails if any did.
+SIGNOFF_CHECKS := check-floorplan check-route flat-timing check-tm2 check-current \
+                  scan-flush reset-xcheck read-loop sim-checks-fail
+
+signoff: gds views
+	@mkdir -p $(BUILD); : > $(BUILD)/signoff_checks.txt
+	signoff run signoff/search_lane.toml -j $(THREADS) || echo "search_lane signoff FAILED" >> $(BUILD)/signoff_checks.txt
+	signoff run signoff/picabo_acq.toml -j $(THREADS) || echo "picabo_acq signoff FAILED" >> $(BUILD)/signoff_checks.txt
+	@for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check < /dev/null; then verdict=passed; else verdict=FAILED; fi; \
+	    echo "$$check $$verdict" >> $(BUILD)/signoff_checks.txt; \
+	done
+	@cat $(BUILD)/signoff_checks.txt
+	@! grep -q FAILED $(BUILD)/signoff_checks.txt
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+# Both levels' routed netlists and extractions, timed flat, one corner a
+# session.
+FLAT_TIMING := $(BUILD)/picabo_acq/flat
+.PHONY: flat-timing
+flat-timing: $(FLAT_TIMING)/slow.rpt $(FLAT_TIMING)/fast.rpt
+
+$(FLAT_TIMING)/%.rpt: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/picabo_acq/func.sdc \
+        constraints/picabo_acq/picabo_acq.sdc $(TOP_PNR)/6_final.odb $(LANE_PNR)/6_final.odb
+	@mkdir -p $(@D)
+	TOP_NETLIST=$(TOP_PNR)/6_final.v TOP_SPEF=$(TOP_PNR)/6_final.spef \
+	LANE_NETLIST=$(LANE_PNR)/6_final.v LANE_SPEF=$(LANE_PNR)/6_final.spef \
+	CORNER=$* SDC=constraints/picabo_acq/func.sdc REPORT=$@.next \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -20 $(@D)/$*.log; exit 1; }
+	mv $@.next $@
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) model bench synth_area.txt)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Own layout checks
+# -----------------------------------------------------------------------------
+# Each check first runs on its small inputs, where every bad_* input must
+# fail and every good_* input must pass, then on the layout.
+.PHONY: check-tm2 check-current
+
+CHECKS       := $(BUILD)/checks
+CURRENT_RUNS ?= $(BUILD)/signoff/search_lane $(BUILD)/signoff/picabo_acq
+
+check-tm2: $(TOP_PNR)/6_final.gds
+	@rm -rf $(CHECKS)/tm2
+	$(PYTHON_EXE) tests/checks/make_tm2_cases.py $(CHECKS)/tm2
+	@for input in $(CHECKS)/tm2/*.gds; do \
+	    name=$$(basename $$input .gds); \
+	    if $(PYTHON_EXE) scripts/check_tm2_spacing.py $$input --top tm2_case > $(CHECKS)/tm2/$$name.log; \
+	    then verdict=pass; else verdict=fail; fi; \
+	    case $$name in bad_*) expected=fail ;; *) expected=pass ;; esac; \
+	    echo "check-tm2: $$name $$verdict"; \
+	    if [ $$verdict != $$expected ]; then cat $(CHECKS)/tm2/$$name.log; exit 1; fi; \
+	done
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_PNR)/6_final.gds --top picabo_acq
+
+check-current:
+	@rm -rf $(CHECKS)/current
+	$(PYTHON_EXE) tests/checks/make_current_cases.py $(firstword $(CURRENT_RUNS)) $(CHECKS)/current
+	@for input in $(CHECKS)/current/*/; do \
+	    name=$$(basename $$input); lef=; \
+	    if [ -f $$input/tech.lef ]; then lef="--tech-lef $$input/tech.lef"; fi; \
+	    if $(PYTHON_EXE) scripts/check_current_density.py $$input $$lef > $(CHECKS)/current/$$name.log; \
+	    then verdict=pass; else verdict=fail; fi; \
+	    case $$name in bad_*) expected=fail ;; *) expected=pass ;; esac; \
+	    echo "check-current: $$name $$verdict"; \
+	    if [ $$verdict != $$expected ]; then cat $(CHECKS)/current/$$name.log; exit 1; fi; \
+	done
+	@for run in $(CURRENT_RUNS); do \
+	    echo "check-current: $$run"; \
+	    $(PYTHON_EXE) scripts/check_current_density.py $$run --lef $(KIT_LEFS) $(LANE_PNR)/search_lane.lef || exit 1; \
+	done

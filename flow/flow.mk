@@ -3,7 +3,7 @@
 # Floorplan to GDS of both levels, and the lane's views
 # =============================================================================
 
-.PHONY: floorplan place cts route gds abstract views pictures check-floorplan
+.PHONY: floorplan place cts route gds abstract views pictures check-floorplan check-route
 
 LANE_PNR  := $(BUILD)/search_lane/pnr
 TOP_PNR   := $(BUILD)/picabo_acq/pnr
@@ -11,11 +11,9 @@ FLOW_LIB  := $(wildcard flow/lib/*.tcl)
 CORNERS   := slow fast typ
 IMAGES    := doc/images
 
-# The top is placed against the placed lane's views, so that placement never
-# waits for the lane's routing. Routing the top takes the routed lane's views
-# (make route LANE_VIEW_STAGE=6_final), which starts the top again from its
-# floorplan.
-LANE_VIEW_STAGE ?= 3_place
+# The top is built against the routed lane's views. LANE_VIEW_STAGE=3_place
+# lets a trial of the top start from the placed lane instead.
+LANE_VIEW_STAGE ?= 6_final
 
 floorplan: $(LANE_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.odb
 place: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
@@ -167,3 +165,10 @@ $(IMAGES)/picabo_acq.png: $(TOP_PNR)/3_place.odb $(LANE_PNR)/search_lane.lef flo
 
 check-floorplan: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 	python3 scripts/check_floorplan.py --build $(BUILD)
+
+# -----------------------------------------------------------------------------
+# Route check
+# -----------------------------------------------------------------------------
+
+check-route: $(LANE_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+	python3 scripts/check_route.py --build $(BUILD) search_lane picabo_acq

@@ -10,6 +10,7 @@ given GDS files and writes one GDS with NAME as its top cell.
 """
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -24,6 +25,11 @@ def main() -> int:
     parser.add_argument("--top", required=True)
     parser.add_argument("output")
     arguments = parser.parse_args()
+
+    # KLayout finds a relative LEF from the DEF's folder, and a block it
+    # can't find becomes a dummy of the wrong size, placed wrongly.
+    arguments.lef = [os.path.abspath(path) for path in arguments.lef]
+    arguments.gds = [os.path.abspath(path) for path in arguments.gds]
 
     # Cell layouts, each cell taken from the first file that has it
     sources = []

@@ -36,6 +36,26 @@ if {$routed} {
 }
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 
+# Shapes within 5 um of the edge stay as drawn, so that the top's router
+# reaches the pins. Closing every occupied layer over the whole die buried
+# them (no access point at the top).
+#
+# The top layer is then closed over the whole die in one piece. Its pieces
+# along the edge kept the top's power grid from joining the supply pins of
+# the lower, mirrored lanes (a cut-off VSS in the top's grid check).
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+  set lef $results_dir/$design.lef
+  write_abstract_lef -edge_detail 5 $lef
+
+  lassign [die_size] width height
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set pattern "(\n    LAYER $max_routing_layer ;\n)(?:     RECT \[^\n\]*\n)+(  END\nEND $design)"
+  if {![regsub $pattern $text "\\1     RECT  0 0 $width $height ;\n\\2" text]} {
+    error "abstract: no $max_routing_layer obstruction in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
 }

@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_route.py
+# Router violations, antennas and final slack of each level
+# =============================================================================
+import argparse
+import os
+import re
+import sys
+
+TIMING = re.compile(r"^6_final\s+WNS\s+(-?[\d.]+) ns\s+TNS\s+(-?[\d.]+) ns\s+hold\s+(-?[\d.]+) ns", re.M)
+VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+ANTENNAS = re.compile(r"Found (\d+) net violations")
+
+
+def report(failures, name, passed, detail):
+    print("%s %s  %s" % ("PASS" if passed else "FAIL", name, detail))
+    return failures + (0 if passed else 1)
+
+
+def check_level(build, level, failures):
+    log = os.path.join(build, level, "pnr", "logs", "route.log")
+    if not os.path.exists(log):
+        return report(failures, "%s route" % level, False, "no route log at %s" % log)
+    text = open(log, errors="replace").read()
+
+    timing = TIMING.findall(text)
+    violations = VIOLATIONS.findall(text)
+    antennas = ANTENNAS.findall(text)
+    if not timing or not violations or not antennas:
+        return report(failures, "%s route" % level, False,
+                      "the route log lacks its final timing, violation count or antenna count")
+
+    wns, tns, hold = (float(value) for value in timing[-1])
+    failures = report(failures, "%s drc" % level, int(violations[-1]) == 0,
+                      "%s violations after the last detailed route" % violations[-1])
+    failures = report(failures, "%s antenna" % level, int(antennas[-1]) == 0,
+                      "%s nets over the antenna ratio" % antennas[-1])
+    failures = report(failures, "%s setup" % level, wns >= 0.0,
+                      "WNS %+.3f ns, TNS %.3f ns on extracted wires" % (wns, tns))
+    failures = report(failures, "%s hold" % level, hold >= 0.0, "worst hold %+.3f ns" % hold)
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Router violations and final slack")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("levels", nargs="+")
+    arguments = parser.parse_args()
+
+    failures = 0
+    for level in arguments.levels:
+        failures = check_level(arguments.build, level, failures)
+    print("check_route: %d failed" % failures)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
