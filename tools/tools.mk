@@ -102,3 +102,53 @@ $(BUILD)/picabo_acq/equivalence/passed: $(BUILD)/picabo_acq/equivalence/inputs.s
 	tools/eqcheck.sh -top picabo_acq -netlist $(call eq_netlist,picabo_acq) -stages $(TOP_SYNTH)/stages \
 	    -blackbox search_lane -out $(@D) -threads $(THREADS) -- $(TOP_RTL)
 	touch $@
+
+# -----------------------------------------------------------------------------
+# Netlist and read loop simulations
+# -----------------------------------------------------------------------------
+.PHONY: scan-flush reset-xcheck read-loop sim-checks-fail
+
+GATE_CELLS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+LANE_NETLIST  = $(call eq_netlist,search_lane)
+TOP_NETLISTS  = $(call eq_netlist,picabo_acq) $(call eq_netlist,search_lane)
+
+scan-flush: $(LANE_NETLIST) $(TOP_NETLISTS)
+	tools/scan_flush.sh -out $(BUILD)/gate/search_lane/scan_flush search_lane $(LANE_NETLIST)
+	tools/scan_flush.sh -out $(BUILD)/gate/picabo_acq/scan_flush picabo_acq $(TOP_NETLISTS)
+
+reset-xcheck: $(LANE_NETLIST) $(TOP_NETLISTS)
+	tools/reset_xcheck.sh -out $(BUILD)/gate/search_lane/reset_xcheck search_lane $(LANE_NETLIST)
+	tools/reset_xcheck.sh -out $(BUILD)/gate/picabo_acq/reset_xcheck picabo_acq $(TOP_NETLISTS)
+
+read-loop:
+	@mkdir -p $(BUILD)/read_loop
+	poppy sim -f tests/readloop/read_loop.f --top read_loop_tb --threads $(THREADS) \
+	    > $(BUILD)/read_loop/read_loop.log 2>&1 || { grep -E '^(FAIL|ERROR)' $(BUILD)/read_loop/read_loop.log; exit 1; }
+	grep -E '^(INFO  lane|FIGURE)' $(BUILD)/read_loop/read_loop.log
+	grep -qx 'BENCH PASS' $(BUILD)/read_loop/read_loop.log
+
+# Each check must fail on a netlist copy with one fault, and the read loop
+# bench on a limit below the measured loop.
+FAULTS := $(BUILD)/gate/faults
+
+sim-checks-fail: $(LANE_NETLIST) $(TOP_NETLISTS)
+	@mkdir -p $(FAULTS)
+	python3 scripts/netlist_fault.py $(LANE_NETLIST) $(FAULTS)/lane_unstitched.v --top search_lane \
+	    --cells $(GATE_CELLS) --unstitch 2
+	! tools/scan_flush.sh -out $(FAULTS)/lane_unstitched search_lane $(FAULTS)/lane_unstitched.v
+	grep -Eq '^chain +2 .*FAIL' $(FAULTS)/lane_unstitched/scan_flush.log
+	python3 scripts/netlist_fault.py $(call eq_netlist,picabo_acq) $(FAULTS)/top_hold.v --top picabo_acq \
+	    --cells $(GATE_CELLS) --hold 1
+	! tools/scan_flush.sh -out $(FAULTS)/top_hold picabo_acq $(FAULTS)/top_hold.v $(LANE_NETLIST)
+	grep -Eq '^chain +1 .*FAIL' $(FAULTS)/top_hold/scan_flush.log
+	python3 scripts/netlist_fault.py $(LANE_NETLIST) $(FAULTS)/lane_no_reset.v --top search_lane \
+	    --cells $(GATE_CELLS) --no-reset rd_valid
+	! tools/reset_xcheck.sh -out $(FAULTS)/lane_no_reset search_lane $(FAULTS)/lane_no_reset.v
+	grep -q '^control rd_valid FAIL' $(FAULTS)/lane_no_reset/reset_xcheck.log
+	python3 scripts/netlist_fault.py $(call eq_netlist,picabo_acq) $(FAULTS)/top_no_reset.v --top picabo_acq \
+	    --cells $(GATE_CELLS) --no-reset res_tvalid
+	! tools/reset_xcheck.sh -out $(FAULTS)/top_no_reset picabo_acq $(FAULTS)/top_no_reset.v $(LANE_NETLIST)
+	grep -q '^control res_tvalid FAIL' $(FAULTS)/top_no_reset/reset_xcheck.log
+	! poppy sim -f tests/readloop/read_loop.f --top read_loop_tb --threads $(THREADS) +read_loop_limit=4 \
+	    > $(FAULTS)/read_loop_limit.log 2>&1
+	grep -q '^FAIL .*over the limit of 4' $(FAULTS)/read_loop_limit.log
