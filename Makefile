@@ -9,7 +9,8 @@ SHELL       := bash
 .PHONY: all synth model-check bench equivalence early floorplan-targets route-targets ci signoff lock clean FORCE
 
 BUILD   ?= build
-THREADS ?= 4
+# Layout runs repeat exactly only at a fixed thread count
+THREADS ?= 6
 LEVELS  := search_lane picabo_acq
 
 all: synth
@@ -135,7 +136,7 @@ FLAT_TIMING := $(BUILD)/picabo_acq/flat
 flat-timing: $(FLAT_TIMING)/slow.rpt $(FLAT_TIMING)/fast.rpt
 
 $(FLAT_TIMING)/%.rpt: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/picabo_acq/func.sdc \
-        constraints/picabo_acq/picabo_acq.sdc $(TOP_PNR)/6_final.odb $(LANE_PNR)/6_final.odb
+        constraints/picabo_acq/picabo_acq.sdc $(TOP_PNR)/6_final.spef $(LANE_PNR)/6_final.spef
 	@mkdir -p $(@D)
 	TOP_NETLIST=$(TOP_PNR)/6_final.v TOP_SPEF=$(TOP_PNR)/6_final.spef \
 	LANE_NETLIST=$(LANE_PNR)/6_final.v LANE_SPEF=$(LANE_PNR)/6_final.spef \

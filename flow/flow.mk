@@ -18,7 +18,7 @@ LANE_VIEW_STAGE ?= 6_final
 floorplan: $(LANE_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.odb
 place: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 cts: $(LANE_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
-route: $(LANE_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+route: $(LANE_PNR)/6_final.spef $(TOP_PNR)/6_final.spef
 gds: $(LANE_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
 abstract views: $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib) $(LANE_PNR)/search_lane.lef
 pictures: $(IMAGES)/search_lane.png $(IMAGES)/picabo_acq.png
@@ -50,6 +50,16 @@ $(BUILD)/$(1)/pnr/$(3).odb: $(BUILD)/$(1)/pnr/$(2).sha256 $(BUILD)/$(1)/pnr/$(4)
 	$$(call run_stage,$(1),$(2),$(2),$$($(5)))
 endef
 
+# $(call extract_stage,LEVEL,ENVIRONMENT) extracts the routed layout and
+# times it, in a session of its own.
+define extract_stage
+$(BUILD)/$(1)/pnr/extract.sha256: FORCE
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/extract.tcl
+
+$(BUILD)/$(1)/pnr/6_final.spef: $(BUILD)/$(1)/pnr/extract.sha256 $(BUILD)/$(1)/pnr/6_final.odb
+	$$(call run_stage,$(1),extract,extract,$$($(2)))
+endef
+
 # -----------------------------------------------------------------------------
 # Search lane
 # -----------------------------------------------------------------------------
@@ -78,13 +88,16 @@ $(LANE_PNR)/3_place.odb: $(LANE_PNR)/place.sha256 $(LANE_PNR)/2_pdn.odb
 $(eval $(call later_stage,search_lane,clock,4_cts,3_place,LANE_ENV))
 $(eval $(call later_stage,search_lane,global_route,5_1_grt,4_cts,LANE_ENV))
 $(eval $(call later_stage,search_lane,route,6_final,5_1_grt,LANE_ENV))
+$(eval $(call extract_stage,search_lane,LANE_ENV))
 
 # Views of the lane, one session a corner. The LEF comes with the slow view.
 $(LANE_PNR)/abstract.sha256: FORCE
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" $(LANE_VIEW_STAGE) -- $(FLOW_LIB) flow/search_lane/setup.tcl \
 	    flow/search_lane/abstract.tcl
 
-$(LANE_PNR)/search_lane_%.lib: $(LANE_PNR)/abstract.sha256 $(LANE_PNR)/$(LANE_VIEW_STAGE).odb
+LANE_VIEW_INPUTS := $(LANE_PNR)/$(LANE_VIEW_STAGE).odb $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_PNR)/6_final.spef)
+
+$(LANE_PNR)/search_lane_%.lib: $(LANE_PNR)/abstract.sha256 $(LANE_VIEW_INPUTS)
 	$(call run_stage,search_lane,abstract,abstract_$*,$(LANE_ENV) CORNER=$* ABSTRACT_STAGE=$(LANE_VIEW_STAGE))
 
 $(LANE_PNR)/search_lane.lef: $(LANE_PNR)/search_lane_slow.lib
@@ -118,6 +131,7 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/place.sha256 $(TOP_PNR)/2_pdn.odb
 $(eval $(call later_stage,picabo_acq,clock,4_cts,3_place,TOP_ENV))
 $(eval $(call later_stage,picabo_acq,global_route,5_1_grt,4_cts,TOP_ENV))
 $(eval $(call later_stage,picabo_acq,route,6_final,5_1_grt,TOP_ENV))
+$(eval $(call extract_stage,picabo_acq,TOP_ENV))
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -170,5 +184,5 @@ check-floorplan: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 # Route check
 # -----------------------------------------------------------------------------
 
-check-route: $(LANE_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+check-route: $(LANE_PNR)/6_final.spef $(TOP_PNR)/6_final.spef
 	python3 scripts/check_route.py --build $(BUILD) search_lane picabo_acq

@@ -9,7 +9,7 @@ import re
 import sys
 
 TIMING = re.compile(r"^6_final\s+WNS\s+(-?[\d.]+) ns\s+TNS\s+(-?[\d.]+) ns\s+hold\s+(-?[\d.]+) ns", re.M)
-VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+VIOLATIONS = re.compile(r"^route: (\d+) violations left", re.M)
 ANTENNAS = re.compile(r"Found (\d+) net violations")
 
 
@@ -23,17 +23,20 @@ def check_level(build, level, failures):
     if not os.path.exists(log):
         return report(failures, "%s route" % level, False, "no route log at %s" % log)
     text = open(log, errors="replace").read()
+    extract_log = os.path.join(build, level, "pnr", "logs", "extract.log")
+    if not os.path.exists(extract_log):
+        return report(failures, "%s route" % level, False, "no extraction log at %s" % extract_log)
 
-    timing = TIMING.findall(text)
+    timing = TIMING.findall(open(extract_log, errors="replace").read())
     violations = VIOLATIONS.findall(text)
     antennas = ANTENNAS.findall(text)
     if not timing or not violations or not antennas:
         return report(failures, "%s route" % level, False,
-                      "the route log lacks its final timing, violation count or antenna count")
+                      "the logs lack the final timing, violation count or antenna count")
 
     wns, tns, hold = (float(value) for value in timing[-1])
     failures = report(failures, "%s drc" % level, int(violations[-1]) == 0,
-                      "%s violations after the last detailed route" % violations[-1])
+                      "%s violations left after the route, its ECO and fill" % violations[-1])
     failures = report(failures, "%s antenna" % level, int(antennas[-1]) == 0,
                       "%s nets over the antenna ratio" % antennas[-1])
     failures = report(failures, "%s setup" % level, wns >= 0.0,

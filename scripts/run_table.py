@@ -12,12 +12,12 @@ STAGES = [
     ("3_place", "place.log"),
     ("4_cts", "clock.log"),
     ("5_1_grt", "global_route.log"),
-    ("6_final", "route.log"),
+    ("6_final", "extract.log"),
 ]
 TIMING = re.compile(r"^(\S+)\s+WNS\s+(-?[\d.]+) ns\s+TNS\s+(-?[\d.]+) ns\s+hold\s+(-?[\d.]+) ns", re.M)
 CELLS = re.compile(r"^(\S+)\s+cells\s+(\d+)\s+registers\s+(\d+)\s+cell area\s+(\d+) um2", re.M)
 OVERFLOW = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)", re.M)
-VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+VIOLATIONS = re.compile(r"^route: (\d+) violations left", re.M)
 
 
 def stage_figures(logs, stage, log_name):
@@ -42,9 +42,11 @@ def stage_figures(logs, stage, log_name):
     overflow = OVERFLOW.findall(text)
     if stage == "5_1_grt" and overflow:
         figures["overflow"] = int(overflow[-1])
-    violations = VIOLATIONS.findall(text)
-    if stage == "6_final" and violations:
-        figures["drc"] = int(violations[-1])
+    if stage == "6_final":
+        route_log = os.path.join(logs, "route.log")
+        violations = VIOLATIONS.findall(open(route_log, errors="replace").read()) if os.path.exists(route_log) else []
+        if violations:
+            figures["drc"] = int(violations[-1])
     return figures
 
 

@@ -5,6 +5,10 @@
 include = "signoff/picabo_acq.limits.toml"
 design  = "designs/picabo_acq.json"
 
+# The die is 7 mm2 with four lanes merged into its GDS, so DRC and the
+# netlist simulations take longer than the default time-outs allow.
+patience = 2
+
 [files]
 synth = "build/picabo_acq/synth/picabo_acq.v"
 def   = "build/picabo_acq/pnr/6_final.def"
@@ -73,3 +77,11 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["capture", "shift"]
 reason = "test_mode bypasses reset_sync, and the tester drives rst_n on the scan clock, where it is timed as an input"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The extra rules run on one core and are left out of a release over 10,000
+# cells anyway.
+[decks]
+extra_rules = false

@@ -90,3 +90,10 @@ from   = ["rst_n"]
 modes  = ["capture", "shift"]
 reason = "test_mode bypasses reset_sync, and the tester drives rst_n on the scan clock, where it is timed as an input"
 
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The extra rules run on one core and are left out of a release over 10,000
+# cells anyway.
+[decks]
+extra_rules = false

@@ -28,6 +28,9 @@ global_placement -timing_driven -density $place_density -overflow $place_overflo
 
 stitch_scan_chains $scan_chains $scan_input $scan_output $scan_output_buffer
 
+# Every switching port meets a buffer first
+buffer_ports -inputs -outputs
+
 set worst [report_density 3_1_global [spine_bands] {*}$density_bin]
 puts [format "density: worst band %.1f%%, limit %.1f%%" [expr {100.0 * $worst}] [expr {100.0 * $density_limit}]]
 save_stage 3_1_global

@@ -7,7 +7,7 @@ set design      picabo_acq
 set flow_lib    [file join [file dirname [info script]] .. lib]
 set block_views [list $::env(LANE_VIEWS)/search_lane]
 
-foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl} {
+foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tcl} {
   source [file join $flow_lib $file]
 }
 
@@ -116,6 +116,8 @@ set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set setup_margin        0.0
 set hold_margin         0.1
+set hold_pad_cell       sg13g2_dlygate4sd3_1
+set hold_pad_delay      0.5
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -134,6 +136,7 @@ set layer_adjustments {
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set route_iterations    64
+set eco_rounds          2
 
 # Fill cells only, since the decap cells break rule M1.b
 set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

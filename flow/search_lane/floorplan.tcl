@@ -65,6 +65,13 @@ dict for {wrapper orientation} $macro_orientation {
   keep_out_pin_edge $wrapper $orientation $sram_pin_halo
 }
 
+# The channel between the lower working memories carries the wires between
+# the datapath and the port and power bands. Cells placed in it left the
+# router 12 shorts at the pin edge of u_wm1, so it holds no cells.
+lassign [macro_box u_wm0] wm0_x1 wm0_y1 wm0_x2 wm0_y2
+lassign [macro_box u_wm1] wm1_x1 wm1_y1 wm1_x2 wm1_y2
+create_blockage -region [list $wm0_x2 $wm0_y1 $wm1_x1 $wm0_y2]
+
 # -----------------------------------------------------------------------------
 # Ports
 # -----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ set design      search_lane
 set flow_lib    [file join [file dirname [info script]] .. lib]
 set block_views {}
 
-foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl} {
+foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tcl} {
   source [file join $flow_lib $file]
 }
 
@@ -67,9 +67,12 @@ set strap_layer         TopMetal1
 set strap_width         4.0
 set strap_pitch         53.76
 set strap_offset        6.72
+# Straps over the memories stand twice as far apart as the top's, to leave
+# Metal5 to the wires that cross them. The lane's drop stays far inside its
+# share of the budget.
 set sram_strap_layer    Metal5
 set sram_strap_width    2.0
-set sram_strap_pitch    26.88
+set sram_strap_pitch    53.76
 set sram_strap_offset   6.72
 
 # -----------------------------------------------------------------------------
@@ -110,16 +113,19 @@ set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set setup_margin        0.0
 set hold_margin         0.1
+set hold_pad_cell       sg13g2_dlygate4sd3_1
+set hold_pad_delay      0.5
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-# Global routing holds back this share of each layer, most on the crowded
-# lower layers, which halves detailed routing time.
+# Global routing holds back this share of each layer. Holding back more of
+# Metal2 and Metal3 sent the wires that cross the memories up to Metal5 and
+# TopMetal1, where they shorted at the memories' pin edge.
 set layer_adjustments {
-  Metal2    0.65
-  Metal3    0.5
+  Metal2    0.3
+  Metal3    0.3
   Metal4    0.15
   Metal5    0.15
   TopMetal1 0.15
@@ -127,6 +133,7 @@ set layer_adjustments {
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set route_iterations    64
+set eco_rounds          2
 
 # Fill cells only, since the decap cells break rule M1.b
 set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

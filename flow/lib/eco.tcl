@@ -1,0 +1,102 @@
+# =============================================================================
+# eco.tcl
+# Reroute of the nets that the router left in violation
+# =============================================================================
+
+proc violation_count {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Signal nets named in a router violation report
+proc violating_nets {report} {
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets [string map {\\ {}} $name]
+      }
+    }
+  }
+  close $handle
+  return [lsort -unique $nets]
+}
+
+# Each round counts what is left, takes the wires off every signal net in a
+# violation and routes them again around the rest. The supply nets stay.
+proc reroute_violations {report_base rounds min_layer max_layer} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set report $report_base.$round.rpt
+    detailed_route -check_only -output_drc $report \
+      -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+    set nets [violating_nets $report]
+    if {[violation_count $report] == 0} {
+      puts "eco: round $round, no violations left"
+      return 0
+    }
+
+    set cleared 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: round $round, [llength $nets] nets in violation, wires of $cleared taken off"
+    if {$cleared == 0} {
+      break
+    }
+    detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  }
+
+  set report $report_base.final.rpt
+  detailed_route -check_only -output_drc $report \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+  set left [violation_count $report]
+  puts "eco: $left violations left"
+  return $left
+}
+
+# -----------------------------------------------------------------------------
+# Hold padding on extracted wires
+# -----------------------------------------------------------------------------
+
+# The timing repair knows only estimated wires, on which the memories' data
+# and address pins met hold. Extracted, some miss by up to a third of a
+# nanosecond, since the memories want about 1 ns of hold. Each pin that
+# misses gets delay cells in front of it, as many as its miss asks for at the
+# slow corner.
+proc pad_hold_pins {margin cell cell_delay} {
+  set padded 0
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set misses {}
+  foreach path_end $ends {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set misses [get_full_name $pin] [$path_end slack]
+  }
+  dict for {pin slack} $misses {
+    set count [expr {int(ceil(($margin - $slack) / $cell_delay))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+      incr padded
+    }
+  }
+  puts "eco: [dict size $misses] pins under $margin ns of hold slack, $padded delay cells"
+  return $padded
+}
