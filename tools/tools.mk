@@ -5,7 +5,7 @@
 # Every command line of the team's four tools stands here, so that another
 # tool set needs only this file, the synthesis script and the hooks.
 
-THREADS ?= 4
+THREADS ?= 6
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
