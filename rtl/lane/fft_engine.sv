@@ -286,7 +286,7 @@ module fft_engine (
   logic [3:0][1:0] read_banks;
   logic [9:0]      twiddle_index;
   logic [1:0]      operand_kind;
-  logic            w_from_x;
+  logic [1:0]      w_from_x;
   logic            w_rotate;
   logic [1:0]      product_kind;
   logic [1:0]      result_kind;
@@ -305,7 +305,7 @@ module fft_engine (
       read_banks    <= '0;
       twiddle_index <= 10'd0;
       operand_kind  <= 2'd0;
-      w_from_x      <= 1'b0;
+      w_from_x      <= 2'b00;
       w_rotate      <= 1'b0;
       product_kind  <= 2'd0;
       result_kind   <= 2'd0;
@@ -315,7 +315,7 @@ module fft_engine (
       read_banks    <= banks_of(points_of(item_access.fused, item_access.bit_index, item_access.c));
       twiddle_index <= 10'({1'b0, item_access.c} << (4'd10 - item_access.bit_index));
       operand_kind  <= kind_of(item_access.fused, item_access.upper, item_access.inverse);
-      w_from_x      <= item_read.fused;
+      w_from_x      <= {2{item_read.fused}};
       w_rotate      <= !item_read.fused && (item_read.bit_index == 4'd10);
       product_kind  <= operand_kind;
       result_kind   <= product_kind;
@@ -414,14 +414,25 @@ module fft_engine (
   // ---------------------------------------------------------------------------
   // Index (point mod 2^a) << (10 - a) serves both directions. Butterfly 1 of
   // the a = 10 stages needs W^(k+512) = -j W^k, taken by swapping the parts.
-  logic signed [15:0] twiddle_re;
-  logic signed [15:0] twiddle_im;
+  // One table for each butterfly, so that each table's registers drive one
+  // multiplier pair. A single table missed the period on its fan-out.
+  logic signed [15:0] twiddle_re_0;
+  logic signed [15:0] twiddle_im_0;
+  logic signed [15:0] twiddle_re_1;
+  logic signed [15:0] twiddle_im_1;
 
-  twiddle_rom u_twiddle_rom (
+  twiddle_rom u_twiddle_rom_0 (
     .clk   (datapath_clk),
     .index (twiddle_index),
-    .wr    (twiddle_re),
-    .wi    (twiddle_im)
+    .wr    (twiddle_re_0),
+    .wi    (twiddle_im_0)
+  );
+
+  twiddle_rom u_twiddle_rom_1 (
+    .clk   (datapath_clk),
+    .index (twiddle_index),
+    .wr    (twiddle_re_1),
+    .wi    (twiddle_im_1)
   );
 
   // Spectrum samples wait for the code operands
@@ -441,16 +452,19 @@ module fft_engine (
   logic [15:0] w1_im;
 
   always_comb begin
-    if (w_from_x) begin
+    if (w_from_x[0]) begin
       w0_re = x_delay_3[15:0];
       w0_im = x_delay_3[31:16];
+    end else begin
+      w0_re = twiddle_re_0;
+      w0_im = twiddle_im_0;
+    end
+    if (w_from_x[1]) begin
       w1_re = x_delay_3[47:32];
       w1_im = x_delay_3[63:48];
     end else begin
-      w0_re = twiddle_re;
-      w0_im = twiddle_im;
-      w1_re = w_rotate ? twiddle_im : twiddle_re;
-      w1_im = w_rotate ? twiddle_re : twiddle_im;
+      w1_re = w_rotate ? twiddle_im_1 : twiddle_re_1;
+      w1_im = w_rotate ? twiddle_re_1 : twiddle_im_1;
     end
   end
 
