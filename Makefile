@@ -71,7 +71,7 @@ CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place e
 CI_TIMES := $(BUILD)/ci_times.txt
 
 design-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # A failure of the floorplan check passes here only while signoff/pending
 # lists it, and a row that no failure matches fails.

@@ -100,3 +100,38 @@ proc pad_hold_pins {margin cell cell_delay} {
   puts "eco: [dict size $misses] pins under $margin ns of hold slack, $padded delay cells"
   return $padded
 }
+
+# -----------------------------------------------------------------------------
+# Buffers on slow nets
+# -----------------------------------------------------------------------------
+
+# Cells that spill across a memory row leave single gates driving a millimetre
+# of wire, which the timing repair does not see on estimated wires. Each
+# driver whose extracted output slew passes the limit gets a buffer behind it.
+proc buffer_slow_nets {limit cell} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  # A loose design limit leaves the library's own limits in force again
+  set_max_transition 100.0 [current_design]
+
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin == {} || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net != {}} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+
+  foreach net [dict keys $nets] {
+    insert_buffer -buffer_cell $cell -net $net -buffer_name slew_buffer -net_name slew_net
+  }
+  puts "eco: [dict size $nets] nets over $limit ns of slew, buffered"
+  return [dict size $nets]
+}

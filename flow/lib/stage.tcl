@@ -99,3 +99,14 @@ proc report_stage_cells {name} {
   puts $out $line
   close $out
 }
+
+# With several corners loaded, extract_parasitics annotates none of them for
+# the timer (32,489 drivers unannotated on the lane, +0.502 ns reported
+# against -1.419 ns). The extraction is written and read back for each.
+proc annotate_extraction {spef corners} {
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  report_parasitic_annotation
+}

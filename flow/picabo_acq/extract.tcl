@@ -20,7 +20,7 @@ if {[llength [violating_nets $reports_dir/route_final.rpt]] > 0} {
   set extract_options -allow_connection_faults
 }
 extract_parasitics -ext_model_file $rcx_rules {*}$extract_options
-write_spef $results_dir/6_final.spef
+annotate_extraction $results_dir/6_final.spef $timing_corners
 
 report_stage_timing 6_final
 report_stage_cells 6_final

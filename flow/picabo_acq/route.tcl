@@ -36,12 +36,13 @@ set extract_options [expr {$violations > 0 ? "-allow_connection_faults" : ""}]
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 
-# Hold into the SRAMs reads worse on extracted wires than on global routes,
-# so one round of repair follows with the touched nets routed again. Only
-# the kind of slack that misses is repaired: a setup repair here is judged
-# on global-route wires, and one that was taken back still left 5,310 nets
-# to route again and lost 0.9 ns.
+# Setup and hold read worse on extracted wires than on global routes, so one
+# round of repair follows with the touched nets routed again. The timing
+# repair would work on global-route wires here and take the detailed wires
+# off every net that it touches (5,310 in one run), so the slow nets get
+# buffers and the memory pins delay cells, both judged on the extraction.
 extract_parasitics -ext_model_file $rcx_rules {*}$extract_options
+annotate_extraction $results_dir/5_2_route.spef $timing_corners
 report_stage_timing 5_2_route
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss  [expr {[sta::worst_slack -min] < 0}]
@@ -50,14 +51,16 @@ if {$setup_miss || $hold_miss} {
   # given the extraction again.
   global_route -start_incremental
   extract_parasitics -ext_model_file $rcx_rules {*}$extract_options
+  annotate_extraction $results_dir/5_2_route.spef $timing_corners
   if {$setup_miss} {
-    repair_timing -setup -setup_margin $setup_margin
+    buffer_slow_nets $slew_limit $slew_buffer_cell
   }
   if {$hold_miss} {
     pad_hold_pins $hold_margin $hold_pad_cell $hold_pad_delay
   }
   detailed_placement
   global_route -end_incremental
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -output_drc $reports_dir/5_3_repair.drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_iterations -verbose 1

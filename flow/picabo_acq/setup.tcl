@@ -40,7 +40,7 @@ set bank_orientation {
   u_bank3 MX
 }
 set sram_pin_halo       20.0
-set sram_side_halo      0.96
+set sram_side_halo      1.92
 set row_min_width       10.0
 
 # All ports on the west edge of the spine
@@ -118,6 +118,8 @@ set setup_margin        0.0
 set hold_margin         0.1
 set hold_pad_cell       sg13g2_dlygate4sd3_1
 set hold_pad_delay      0.5
+set slew_limit          1.0
+set slew_buffer_cell    sg13g2_buf_4
 
 # -----------------------------------------------------------------------------
 # Routing

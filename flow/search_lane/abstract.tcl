@@ -36,16 +36,17 @@ if {$routed} {
 }
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 
-# Shapes within 5 um of the edge stay as drawn, so that the top's router
+# Shapes within 1 um of the edge stay as drawn, so that the top's router
 # reaches the pins. Closing every occupied layer over the whole die buried
-# them (no access point at the top).
+# them (no access point at the top), and a band of 5 um let the top's wires
+# in beside the lane's own (Metal4 spacing at the top).
 #
 # The top layer is then closed over the whole die in one piece. Its pieces
 # along the edge kept the top's power grid from joining the supply pins of
 # the lower, mirrored lanes (a cut-off VSS in the top's grid check).
 if {$corner == "slow"} {
   set lef $results_dir/$design.lef
-  write_abstract_lef -edge_detail 5 $lef
+  write_abstract_lef -edge_detail 1 $lef
 
   lassign [die_size] width height
   set handle [open $lef]

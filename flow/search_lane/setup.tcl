@@ -28,10 +28,12 @@ set site_width          0.48
 # datapath band, u_wm2 and u_wm3.
 # Rows end 2.88 um beside an SRAM, clear of the TopMetal1 strap at the
 # right edge of u_acc, which would get a rail via of one cut there (minimum
-# cut rule on TopVia1).
+# cut rule on TopVia1). Above and below an SRAM they keep 1.92 um, since a
+# row 1.44 um above u_acc brought its N-well within 1.8 um of the memory's
+# own (NW.b1).
 set power_band_height   30.24
 set sram_pin_halo       20.0
-set sram_side_halo      0.96
+set sram_side_halo      1.92
 set sram_row_gap        2.88
 set sram_edge_gap       0.96
 set row_min_width       10.0
@@ -115,6 +117,8 @@ set setup_margin        0.0
 set hold_margin         0.1
 set hold_pad_cell       sg13g2_dlygate4sd3_1
 set hold_pad_delay      0.5
+set slew_limit          1.0
+set slew_buffer_cell    sg13g2_buf_4
 
 # -----------------------------------------------------------------------------
 # Routing
