@@ -67,6 +67,13 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n"]
+modes  = ["func"]
+reason = "each lane synchronizes rst_n in its own reset_sync, whose structure the lane's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]

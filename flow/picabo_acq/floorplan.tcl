@@ -69,7 +69,7 @@ place_fixed u_bank1 [list $right_bank_x $upper_bank_y] [dict get $bank_orientati
 place_fixed u_bank2 [list $left_bank_x  $spine_y]      [dict get $bank_orientation u_bank2]
 place_fixed u_bank3 [list $right_bank_x $spine_y]      [dict get $bank_orientation u_bank3]
 
-cut_rows -halo_width_x $sram_side_halo -halo_width_y $sram_side_halo -row_min_width $row_min_width
+cut_rows -halo_width_x $sram_row_gap -halo_width_y $sram_side_halo -row_min_width $row_min_width
 dict for {bank orientation} $bank_orientation {
   keep_out_pin_edge $bank $orientation $sram_pin_halo
 }

@@ -40,6 +40,9 @@ set bank_orientation {
   u_bank3 MX
 }
 set sram_pin_halo       20.0
+# Rows keep 2.88 um beside a bank and 1.92 um above and below it, since
+# closer rows brought their N-wells within 1.8 um of the bank's own (NW.b1).
+set sram_row_gap        2.88
 set sram_side_halo      1.92
 set row_min_width       10.0
 
