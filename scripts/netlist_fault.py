@@ -47,6 +47,9 @@ def port_flop(tracer, module, port):
             return instance
         if PASS_CELLS.match(cell) and pin == "X":
             net = pins["A"][0]
+        elif INVERT_CELLS.match(cell) and pin == "Y":
+            # Repair may drive a port through a pair of inverters
+            net = pins["A"][0]
         else:
             break
     raise SystemExit(f"netlist_fault.py: port {port} is not driven by a flop with a reset")
