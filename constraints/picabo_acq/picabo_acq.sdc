@@ -94,18 +94,22 @@ set_input_delay  {*}$outside -min 0.0            $result_inputs
 set_output_delay {*}$outside -max $result_budget $result_outputs
 set_output_delay {*}$outside -min 0.0            $result_outputs
 
-# The flow times test inputs from the edge itself. Their own budget is 10 ns
-# of the 40 ns scan period, more than the functional period holds, and a
-# functional budget here would send repair after paths that only shift uses.
-set test_inputs  [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports scan_out[*]]
+# The flow times the test controls from the edge itself. Their own budget is
+# 10 ns of the 40 ns scan period, more than the functional period holds, and a
+# functional budget here would send repair after their trees into every flop.
+# The chain inputs keep their functional budget, which the lanes' views time.
+set test_controls [get_ports {test_mode scan_en}]
+set chain_inputs  [get_ports scan_in[*]]
+set test_outputs  [get_ports scan_out[*]]
 if {$sdc_mode eq "flow"} {
-    set test_budget 0.0
+    set control_budget 0.0
 } else {
-    set test_budget $other_budget
+    set control_budget $other_budget
 }
-set_input_delay  {*}$outside -max $test_budget  $test_inputs
-set_input_delay  {*}$outside -min 0.0           $test_inputs
+set_input_delay  {*}$outside -max $control_budget $test_controls
+set_input_delay  {*}$outside -min 0.0             $test_controls
+set_input_delay  {*}$outside -max $other_budget   $chain_inputs
+set_input_delay  {*}$outside -min 0.0             $chain_inputs
 set_output_delay {*}$outside -max $other_budget $test_outputs
 set_output_delay {*}$outside -min 0.0           $test_outputs
 

@@ -62,12 +62,12 @@ lassign [macro_size u_bank0] bank_width bank_height
 set center_x     [expr {$die_width / 2.0}]
 set left_bank_x  [on_grid [expr {$center_x - $hub_width / 2.0 - $bank_width}] $site_width]
 set right_bank_x [expr {ceil(($center_x + $hub_width / 2.0) / $site_width) * $site_width}]
-set upper_bank_y [expr {$upper_lane_y - $bank_height}]
+set upper_bank_y [expr {$upper_lane_y - $bank_height - $bank_lane_gap}]
 
 place_fixed u_bank0 [list $left_bank_x  $upper_bank_y] [dict get $bank_orientation u_bank0]
 place_fixed u_bank1 [list $right_bank_x $upper_bank_y] [dict get $bank_orientation u_bank1]
-place_fixed u_bank2 [list $left_bank_x  $spine_y]      [dict get $bank_orientation u_bank2]
-place_fixed u_bank3 [list $right_bank_x $spine_y]      [dict get $bank_orientation u_bank3]
+place_fixed u_bank2 [list $left_bank_x  [expr {$spine_y + $bank_lane_gap}]] [dict get $bank_orientation u_bank2]
+place_fixed u_bank3 [list $right_bank_x [expr {$spine_y + $bank_lane_gap}]] [dict get $bank_orientation u_bank3]
 
 cut_rows -halo_width_x $sram_row_gap -halo_width_y $sram_side_halo -row_min_width $row_min_width
 dict for {bank orientation} $bank_orientation {

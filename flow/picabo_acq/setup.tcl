@@ -44,6 +44,10 @@ set sram_pin_halo       20.0
 # closer rows brought their N-wells within 1.8 um of the bank's own (NW.b1).
 set sram_row_gap        2.88
 set sram_side_halo      1.92
+
+# A bank flush with the spine's edge met the lane's u_acc across it, and the
+# two memories' N-wells came within 1.8 um at the bank's corners (NW.b1).
+set bank_lane_gap       3.78
 set row_min_width       10.0
 
 # All ports on the west edge of the spine
@@ -117,7 +121,9 @@ set sram_clock_window   {0.3 0.5}
 set sram_tap_trials     12
 set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
-set setup_margin        0.0
+# Repair before routing aims 0.1 ns past zero, since the code generator's
+# AES round came out 0.063 ns short on extracted wires with no margin.
+set setup_margin        0.1
 set hold_margin         0.1
 set hold_pad_cell       sg13g2_dlygate4sd3_1
 set hold_pad_delay      0.5
