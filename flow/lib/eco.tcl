@@ -108,11 +108,17 @@ proc pad_hold_pins {margin cell cell_delay} {
 # Cells that spill across a memory row leave single gates driving a millimetre
 # of wire, which the timing repair does not see on estimated wires. Each
 # driver whose extracted output slew passes the limit gets a buffer behind it.
-proc buffer_slow_nets {limit cell} {
+proc buffer_slow_nets {limit cell {with_capacitance 0}} {
   set_max_transition $limit [current_design]
   with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
   # A loose design limit leaves the library's own limits in force again
   set_max_transition 100.0 [current_design]
+
+  # Drivers over their Liberty load limit, a memory output among them
+  if {$with_capacitance} {
+    with_output_to_variable loads {report_check_types -max_capacitance -violators -digits 3}
+    append report "\n" $loads
+  }
 
   set nets {}
   foreach line [split $report "\n"] {
@@ -132,6 +138,6 @@ proc buffer_slow_nets {limit cell} {
   foreach net [dict keys $nets] {
     insert_buffer -buffer_cell $cell -net $net -buffer_name slew_buffer -net_name slew_net
   }
-  puts "eco: [dict size $nets] nets over $limit ns of slew, buffered"
+  puts "eco: [dict size $nets] nets over $limit ns of slew or over their load limit, buffered"
   return [dict size $nets]
 }

@@ -44,28 +44,25 @@ set extract_options [expr {$violations > 0 ? "-allow_connection_faults" : ""}]
 extract_parasitics -ext_model_file $rcx_rules {*}$extract_options
 annotate_extraction $results_dir/5_2_route.spef $timing_corners
 report_stage_timing 5_2_route
-set setup_miss [expr {[sta::worst_slack -max] < 0}]
-set hold_miss  [expr {[sta::worst_slack -min] < 0}]
-if {$setup_miss || $hold_miss} {
-  # The incremental route times by its own estimates, so the repair is
-  # given the extraction again.
-  global_route -start_incremental
-  extract_parasitics -ext_model_file $rcx_rules {*}$extract_options
-  annotate_extraction $results_dir/5_2_route.spef $timing_corners
-  if {$setup_miss} {
-    buffer_slow_nets $slew_limit $slew_buffer_cell
-  }
-  if {$hold_miss} {
-    pad_hold_pins $hold_margin $hold_pad_cell $hold_pad_delay
-  }
-  detailed_placement
-  global_route -end_incremental
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_route -output_drc $reports_dir/5_3_repair.drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_iterations -verbose 1
-  set violations [reroute_violations $reports_dir/5_4_eco $eco_rounds $min_routing_layer $max_routing_layer]
+set hold_miss [expr {[sta::worst_slack -min] < 0}]
+
+# The incremental route times by its own estimates, so the repair is given
+# the extraction again. Loads over their limit are buffered even where slack
+# is met.
+global_route -start_incremental
+extract_parasitics -ext_model_file $rcx_rules {*}$extract_options
+annotate_extraction $results_dir/5_2_route.spef $timing_corners
+buffer_slow_nets $slew_limit $slew_buffer_cell 1
+if {$hold_miss} {
+  pad_hold_pins $hold_margin $hold_pad_cell $hold_pad_delay
 }
+detailed_placement
+global_route -end_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_route -output_drc $reports_dir/5_3_repair.drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_iterations -verbose 1
+set violations [reroute_violations $reports_dir/5_4_eco $eco_rounds $min_routing_layer $max_routing_layer]
 
 check_antennas -report_file $reports_dir/5_3_repair.antenna.rpt
 
