@@ -65,7 +65,10 @@ def main() -> int:
         print("gds.py: no layout for %s" % ", ".join(empty), file=sys.stderr)
         return 1
 
-    layout.write(arguments.output)
+    # No time stamps, so that the same layout streams to the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.output, save_options)
     print("gds.py: wrote %s, %d cells placed in %s" % (arguments.output, len(placed), arguments.top))
     return 0
 
