@@ -113,7 +113,7 @@ ci:
 # The lane signs off first, since the top reads its views and its verdict.
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
-SIGNOFF_CHECKS := check-floorplan check-route flat-timing check-tm2 check-current \
+SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing check-tm2 check-current \
                   scan-flush reset-xcheck read-loop sim-checks-fail
 
 signoff: gds views

@@ -55,8 +55,8 @@ following table. Bench runs are named by their ``+test`` argument.
      - Each band is sized from its own cells plus its halos, and no band may
        exceed about 75% local density at the first placement. The lane
        floorplan changes if the datapath band cannot meet that.
-     - Lane placement density map (runs record), and global route without
-       overflow
+     - Lane band densities of runs 01 and 03, open at 84.3 %, and the
+       lane's global and detailed route of run 03
    * - 4
      - Raw beats stored in arrival order and a decimation-in-frequency
        transform leave each block bit-reversed, so word 0 holds S[0] and
@@ -116,7 +116,8 @@ following table. Bench runs are named by their ``+test`` argument.
      - Capture mode leaves ``scan_en`` free and times it as a 25 MHz input. The
        layout flow's constraints leave it free too, so the shift paths get
        hold repair.
-     - Capture-mode timing report of the first full sign-off
+     - Capture-mode timing of sign-off run 04 (slack passed in ``capture``
+       at both levels)
    * - 10
      - A lane 1,455 um wide is not a multiple of 0.48 um or 0.42 um. In the MY
        and R180 instances each port-edge pin lands 0.12 um off the top's
@@ -125,8 +126,8 @@ following table. Bench runs are named by their ``+test`` argument.
      - The lane width is a multiple of 3.36 um and its height a multiple of
        3.78 um, all instance origins lie on those grids, and the channel
        between lanes is 36.96 um.
-     - Floorplan check script (``scripts/check_floorplan.py``) and router DRC
-       at the top
+     - Floorplan check script (``scripts/check_floorplan.py``) and the top's
+       router and DRC results of run 04
 
 2 Specification review
 ======================

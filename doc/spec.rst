@@ -36,7 +36,7 @@ One block of one hypothesis            at most 13,000 cycles without bank collis
 Four hypotheses, one a lane            at most 30,000 cycles from the start
 Planned size                           26,000 cells a lane, 28,000 at the top
 SRAMs                                  24 (8 of 512x64 single-port, 16 of 512x32 two-port)
-Die, estimate                          2,946.72 x 2,373.84 um (6.995 mm2)
+Die, fixed at RTL freeze               2,953.44 x 2,358.72 um (6.966 mm2)
 =====================================  ==========================================
 
 2 Units and data flow
@@ -604,6 +604,27 @@ estimate. A lane that is 0.01 mm2 larger adds about 10.4 um of height, or 0.061
 mm2 of die with both lane rows, and only a narrower corridor can recover that.
 The die area is therefore checked against the limit from the first synthesis,
 before the outline is fixed.
+
+9.4 Fixed outline
+-----------------
+
+The outline was fixed at RTL freeze by the derivation of section 9.1, from the
+synthesized lane with scan flops mapped, and the top was sized around it. The
+top adds a margin of 3.36 um at the west and east edges and 3.78 um at the
+north and south edges, and its spine is 551.88 um high, with the banks 3.78 um
+inside its edges. The fixed figures are given in the following table.
+
+=========================================  ==================================  ======================
+Quantity                                   Derivation                          Value
+=========================================  ==================================  ======================
+Lane standard cells with scan flops        first synthesis at freeze           0.3636 mm2
+Lane height                                rows for 66%, rounded up            899.64 um (238 x 3.78)
+Lane outline                                                                   1,454.88 x 899.64 um
+Lane utilization                           0.3636 / (1.3089 - 0.7527)          65.4%
+Die width                                  2 x 1,454.88 + 36.96 + 2 x 3.36     2,953.44 um
+Die height                                 2 x 899.64 + 551.88 + 2 x 3.78      2,358.72 um
+Die area                                                                       6.966 mm2
+=========================================  ==================================  ======================
 
 10 Timing plan
 ==============

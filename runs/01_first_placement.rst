@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 01: first placement of both levels
-=====================================
+======================================
 
 Both levels were synthesized from the RTL as it stood before the search
 lane and the top's control units were first committed, then floorplanned,

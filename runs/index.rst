@@ -1,0 +1,30 @@
+====
+Runs
+====
+
+Each layout run that decided something is listed in the fol lowing table, with
+the last stage that it reached. Rows of the form ``04 search_lane 6_final ...``
+are printed by ``scripts/run_table.py`` from a run's logs. Slack is at the slow
+corner, hold over the slow and fast corners, overflow is the global router's
+total, DRC is the router's count after its ECO and fill, and area is the
+standard-cell area in um2. A dash marks a figure the run did not reach.
+
+===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
+Run  Level        Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area      Record
+===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
+01   search_lane  3_place     +0.380    0          -0.036     -         -      411,878   ``01_first_placement.rst``
+01   picabo_acq   3_place     +0.009    0          -0.076     -         -      709,392   ``01_first_placement.rst``
+r1   search_lane  route       -0.407    -9.171     +0.101     3,164     12     422,612   ``03_lane_route.rst``, slack at global route
+E7   search_lane  route       -1.475    -53.194    +0.017     1,279     0      427,300   ``03_lane_route.rst``, slack at global route
+F1   search_lane  route       -0.993    -59.689    +0.009     697       0      424,542   ``03_lane_route.rst``, slack at global route
+r2   search_lane  6_final     +0.502    0          +0.049     352       0      419,177   ``04_first_signoff.rst``, wires not annotated
+r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      632,641   ``04_first_signoff.rst``, wires not annotated
+04   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   ``04_first_signoff.rst``, commit 69cb94a
+04   picabo_acq   6_final     +0.351    0          +0.072     1,989     0      628,960   ``04_first_signoff.rst``, commit 69cb94a
+05   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      621,993   ``04_first_signoff.rst``, commit 8e276e3
+06   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   ``04_first_signoff.rst``, commit 73e8690
+06   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      622,007   ``04_first_signoff.rst``, commit 73e8690
+===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
+
+Run r2's final slack was reported with no extraction annotated for the timer,
+which the flow then still allowed. Its lane missed by 1.586 ns at sign-off.
