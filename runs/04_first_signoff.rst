@@ -105,7 +105,9 @@ top passed 28 checks, DRC among them, with +0.081 ns of setup and +0.077 ns
 of hold on its own paths, and failed only on the minimum period at the lane
 clock pins (-0.113 ns), the lane's own miss as its view carries it; its level
 check stayed open while the lane is open. That item now stands in
-``signoff/pending`` as well. The grid's current density, checked by
+``signoff/pending`` as well, and a run of the top on the same layout with
+that row ended SIGNOFF OPEN, with slack and the level check open and 28
+checks passed. The lane's run ended SIGNOFF OPEN with slack open. The grid's current density, checked by
 ``make check-current`` on both runs' extractions, is at most 13 % of the
 technology LEF's limit (Metal1 rails of the top at 11 %, of the lane at 13 %).
 
