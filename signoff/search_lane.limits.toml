@@ -23,3 +23,8 @@ name = "*"
 modes = ["capture", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Lane outline fixed at RTL freeze from the 66% start (1,454.88 x 899.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1308870
