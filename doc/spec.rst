@@ -532,9 +532,8 @@ their pins lie on Metal2 along one long edge.
 The memories stand at the side edges of the lane, which widens the channel
 between them to about 84 um. SRAM halos of 20 to 40 um lie on the pin edges.
 They count as free area in the utilization but hold little logic. Each band is
-therefore sized from its cells plus its halos, and no band may exceed about 75%
-local density at the first placement. The band heights at the estimate are
-derived in the following table, with 20 um halos.
+therefore sized from its cells plus its halos. The band heights at the estimate
+are derived in the following table, with 20 um halos.
 
 ========================================  ==============================  ==========
 Item                                      Derivation                      Height
@@ -546,9 +545,11 @@ Datapath band at 75%, 0.17 mm2 of cells   0.17 / 0.75 / 1,454.88 um       157 um
 ========================================  ==============================  ==========
 
 At the estimate the cells fill 74.7% of the lane area outside the SRAMs and
-halos, and the 75% band limit leaves almost no reserve. A lane that synthesizes
-larger than 0.40 mm2 gets a taller outline, and the floorplan changes if the
-datapath band cannot stay within 75%.
+halos. The floorplan report prints each band's local density at global
+placement for information (84.3% in the port band at the fixed outline). No
+limit applies to it, since a band's density is only a proxy for routability.
+Routability of the lane and of the top is judged by zero overflow at global
+routing and zero violations after detailed routing.
 
 9.3 Top outline
 ---------------

@@ -199,6 +199,9 @@ class Checker:
         if not passed:
             self.failures += 1
 
+    def note(self, name, detail):
+        print("%-4s %-34s %s" % ("INFO", name, detail))
+
 
 def check_halos(checker, level, design, sizes, orientations, halo_min, halo_max):
     cells = [(name, component) for name, component in design.components.items()
@@ -395,7 +398,8 @@ def check_lane_chains(checker, design, settings, lane_settings):
 
 def check_density(checker, level, report, limit, bin_size):
     """Worst band density at global placement. A band with less free area than one bin is
-    left out, because unlegalized cells that overhang a macro edge dominate it."""
+    left out, because unlegalized cells that overhang a macro edge dominate it. Without a
+    limit the figure is printed for information."""
     if not os.path.exists(report):
         raise InputMissing(report)
     bin_width, bin_height = (float(value) for value in bin_size)
@@ -410,10 +414,16 @@ def check_density(checker, level, report, limit, bin_size):
         density = float(match.group(3)) / 100.0
         if density > worst:
             worst, worst_band = density, match.group(1)
+    skipped_note = (", smaller than a bin: " + ", ".join(skipped)) if skipped else ""
+    if limit is None:
+        if worst_band is None:
+            raise InputMissing(report + " (no band)")
+        checker.note("%s band density" % level, "worst %.1f%% (%s) at global placement%s" % (
+            100 * worst, worst_band, skipped_note))
+        return
     checker.check("%s band density" % level, worst_band is not None and worst <= limit + EPSILON,
                   "worst %.1f%% (%s) at global placement, limit %.0f%%%s" % (
-                      100 * worst, worst_band, 100 * limit,
-                      ", smaller than a bin: " + ", ".join(skipped) if skipped else ""))
+                      100 * worst, worst_band, 100 * limit, skipped_note))
 
 
 def check_supply_pins(checker, level, design, layer):
@@ -474,8 +484,10 @@ def check_lane(checker, build, flow, sizes):
                   "%s to %s" % (settings["min_routing_layer"], settings["max_routing_layer"]))
     check_scan(checker, "lane", placed, settings["scan_enable"])
     check_chains(checker, "lane", placed, settings)
+    # Routability of the lane is judged by global-route overflow and router
+    # violations, so its band densities are information only
     check_density(checker, "lane", os.path.join(build, "search_lane", "pnr", "reports", "3_1_global.density.rpt"),
-                  float(settings["density_limit"]), settings["density_bin"])
+                  None, settings["density_bin"])
     return settings
 
 

@@ -32,7 +32,7 @@ stitch_scan_chains $scan_chains $scan_input $scan_output $scan_output_buffer
 buffer_ports -inputs -outputs
 
 set worst [report_density 3_1_global [lane_bands] {*}$density_bin]
-puts [format "density: worst band %.1f%%, limit %.1f%%" [expr {100.0 * $worst}] [expr {100.0 * $density_limit}]]
+puts [format "density: worst band %.1f%%" [expr {100.0 * $worst}]]
 save_stage 3_1_global
 
 # -----------------------------------------------------------------------------

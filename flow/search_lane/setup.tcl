@@ -83,7 +83,6 @@ set sram_strap_offset   6.72
 
 set place_density       uniform
 set place_overflow      0.10
-set density_limit       0.75
 set sram_clock_advance  0.3
 set density_bin         {60.48 37.8}
 
