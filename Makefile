@@ -130,18 +130,26 @@ signoff: gds views
 # -----------------------------------------------------------------------------
 # Flat timing
 # -----------------------------------------------------------------------------
-# Both levels' routed netlists and extractions, timed flat, one corner a
-# session.
-FLAT_TIMING := $(BUILD)/picabo_acq/flat
+# Both levels' routed netlists and extractions, timed flat, one mode and
+# corner a session. Each report ends in its verdict, which is read again at
+# every call, so that a report kept from an earlier run can't pass unseen.
+FLAT_TIMING  := $(BUILD)/picabo_acq/flat
+FLAT_REPORTS := $(foreach mode,func capture shift,$(foreach corner,slow fast,$(FLAT_TIMING)/$(mode)_$(corner).rpt))
 .PHONY: flat-timing
-flat-timing: $(FLAT_TIMING)/slow.rpt $(FLAT_TIMING)/fast.rpt
+flat-timing: $(FLAT_REPORTS)
+	@for report in $^; do \
+	    grep -q '^flat timing: [0-9]* failed$$' $$report || { echo "flat-timing: $$report has no verdict"; exit 1; }; \
+	done
+	@! grep -H '^FAIL' $^
 
-$(FLAT_TIMING)/%.rpt: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/picabo_acq/func.sdc \
-        constraints/picabo_acq/picabo_acq.sdc $(TOP_PNR)/6_final.spef $(LANE_PNR)/6_final.spef
+$(FLAT_TIMING)/%.rpt: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/picabo_acq/picabo_acq.sdc \
+        constraints/picabo_acq/func.sdc constraints/picabo_acq/capture.sdc constraints/picabo_acq/shift.sdc \
+        $(TOP_PNR)/6_final.spef $(LANE_PNR)/6_final.spef
 	@mkdir -p $(@D)
 	TOP_NETLIST=$(TOP_PNR)/6_final.v TOP_SPEF=$(TOP_PNR)/6_final.spef \
 	LANE_NETLIST=$(LANE_PNR)/6_final.v LANE_SPEF=$(LANE_PNR)/6_final.spef \
-	CORNER=$* SDC=constraints/picabo_acq/func.sdc REPORT=$@.next \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	SDC=constraints/picabo_acq/$(word 1,$(subst _, ,$*)).sdc REPORT=$@.next \
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.next $@

@@ -39,6 +39,10 @@ proc existing {paths kind} {
 }
 
 set corner [setting CORNER]
+set mode   [setting MODE]
+if {$mode ni {func capture shift}} {
+  fail "mode $mode is none of capture func shift"
+}
 if {![info exists cell_corner($corner)]} {
   fail "corner $corner is none of [lsort [array names cell_corner]]"
 }
@@ -137,7 +141,27 @@ if {$placed_top} {
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
   }
 }
+# The timer has no query for clock uncertainty, and the outputs' budgets
+# need it, so the SDC's own values are recorded as it is read.
+set uncertainty {}
+rename set_clock_uncertainty sdc_set_clock_uncertainty
+proc set_clock_uncertainty {args} {
+  foreach check {setup hold} {
+    if {"-$check" in $args} {
+      dict set ::uncertainty $check [lindex $args end-1]
+    }
+  }
+  sdc_set_clock_uncertainty {*}$args
+}
 read_sdc $sdc_file
+rename set_clock_uncertainty {}
+rename sdc_set_clock_uncertainty set_clock_uncertainty
+foreach check {setup hold} {
+  if {![dict exists $uncertainty $check] || ![string is double -strict [dict get $uncertainty $check]]} {
+    fail "$sdc_file sets no plain $check uncertainty"
+  }
+}
+set clock_period [get_property [get_clocks $top_clock] period]
 
 proc lane_side_pins {lane port} {
   set pins {}
@@ -237,6 +261,42 @@ if {[llength $missing]} {
 }
 
 # -----------------------------------------------------------------------------
+# Mean clock arrival
+# -----------------------------------------------------------------------------
+
+# A property of a pin that no timed path reaches reads empty or infinite.
+proc as_number {value} {
+  if {[string is double -strict $value] && abs($value) < 1e6} {
+    return $value
+  }
+  return ""
+}
+
+# Budgets count from the mean clock arrival at each block's registers,
+# midway between early and late, as the sign-off helper takes it. Macros
+# and clock gates are no sinks of the tree and are left out.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -rise_clock $top_clock -clock_pins] {
+  set cell [get_property $pin instance]
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  set early [as_number [get_property $pin arrival_min_rise]]
+  set late [as_number [get_property $pin arrival_max_rise]]
+  if {$early ne "" && $late ne ""} {
+    dict lappend arrivals [lane_of [get_full_name $pin]] [expr {($early + $late) / 2}]
+  }
+}
+foreach region [concat $lanes top] {
+  if {![dict exists $arrivals $region]} {
+    fail "no register of $region has a clock arrival"
+  }
+  set values [dict get $arrivals $region]
+  set clock_mean($region) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set register_count($region) [llength $values]
+}
+
+# -----------------------------------------------------------------------------
 # Slack by region
 # -----------------------------------------------------------------------------
 
@@ -244,28 +304,17 @@ proc leaf_cells {pattern} {
   return [get_cells -quiet $pattern -filter "is_hierarchical == false"]
 }
 
-proc worst_path {delay args} {
-  set worst {}
-  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
-    set slack [get_property $end slack]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]]]
-    }
+proc path_rows {delay count args} {
+  set rows {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count $count \
+                 -endpoint_path_count 1 {*}$args] {
+    lappend rows [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]]
   }
-  return $worst
+  return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
 }
 
-proc worse {first second} {
-  if {$first eq ""} {
-    return $second
-  }
-  if {$second eq "" || [lindex $first 0] <= [lindex $second 0]} {
-    return $first
-  }
-  return $second
-}
-
+set region_count 5
 set top_ends [concat [leaf_cells *] [all_inputs] [all_outputs]]
 foreach lane $lanes {
   set lane_cells($lane) [leaf_cells $lane/*]
@@ -281,19 +330,38 @@ foreach lane $lanes {
   }
   foreach delay {max min} {
     dict set regions "$lane inside" $delay \
-      [worst_path $delay -from $lane_cells($lane) -to $lane_cells($lane)]
-    dict set regions "$lane boundary" $delay [worse \
-      [worst_path $delay -from $lane_cells($lane) -to $others] \
-      [worst_path $delay -from $others -to $lane_cells($lane)]]
+      [path_rows $delay $region_count -from $lane_cells($lane) -to $lane_cells($lane)]
+    set crossing [concat \
+      [path_rows $delay $region_count -from $lane_cells($lane) -to $others] \
+      [path_rows $delay $region_count -from $others -to $lane_cells($lane)]]
+    dict set regions "$lane boundary" $delay \
+      [lrange [lsort -real -index 0 $crossing] 0 [expr {$region_count - 1}]]
   }
 }
 foreach delay {max min} {
-  dict set regions "top inside" $delay [worst_path $delay -from $top_ends -to $top_ends]
+  dict set regions "top inside" $delay [path_rows $delay $region_count -from $top_ends -to $top_ends]
 }
 
 # -----------------------------------------------------------------------------
-# Slack by lane port
+# Lane ports
 # -----------------------------------------------------------------------------
+
+# Ports that carry no timed path in a mode, by delay, with the reason
+set untimed {}
+switch $mode {
+  func {
+    dict set untimed test_mode {max min} "case analysis"
+    dict set untimed scan_en   {max min} "case analysis"
+    dict set untimed rst_n     {min}     "asynchronous"
+  }
+  capture {
+    dict set untimed test_mode {max min} "case analysis"
+  }
+  shift {
+    dict set untimed test_mode {max min} "case analysis"
+    dict set untimed scan_en   {max min} "case analysis"
+  }
+}
 
 # Paths through a port are those through its net's pins on the far side: the
 # lane's loads of an input, the top's loads of an output (and the loads in
@@ -325,9 +393,75 @@ proc far_side_pins {lane port direction} {
   return $pins
 }
 
+# The leaf pin or top port that drives a lane port's net
+proc port_driver {lane port direction} {
+  if {$direction eq "output"} {
+    foreach pin [lane_side_pins $lane $port] {
+      if {[get_property $pin direction] eq "output"} {
+        return $pin
+      }
+    }
+    return ""
+  }
+  set net [get_nets -quiet -of_objects [get_pins $lane/$port]]
+  set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {$driver ne ""} {
+    return $driver
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {![get_property $pin is_hierarchical]} {
+      return $pin
+    }
+    set other [lane_of [get_full_name $pin]]
+    if {$other ne "top" && $other ne $lane} {
+      return [port_driver $other [get_property $pin name] output]
+    }
+  }
+  return ""
+}
+
+proc extreme {side values} {
+  set values [lmap value $values {as_number $value}]
+  set values [lsearch -all -inline -not -exact $values ""]
+  if {![llength $values]} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$values]
+}
+
+# The required time at the lane's driver of an output, on the worst path
+# from it to the top's loads
+proc required_at {delay driver loads} {
+  set name [get_full_name $driver]
+  set times {}
+  foreach end [find_timing_paths -path_delay $delay -through $driver -through $loads \
+                 -group_path_count 1] {
+    foreach point [get_property $end points] {
+      if {[get_full_name [get_property $point pin]] eq $name} {
+        lappend times [get_property $point required]
+      }
+    }
+  }
+  return [extreme [expr {$delay eq "max" ? "min" : "max"}] $times]
+}
+
+proc worst_slack {delay pins} {
+  if {![llength $pins]} {
+    return ""
+  }
+  return [lindex [path_rows $delay 1 -through $pins] 0]
+}
+
+# The delay outside the lane, against the lane's mean clock arrival: the
+# arrival at the lane's loads of an input; for an output, the part of the
+# period that the top's side takes after the lane's driver.
 set port_rows {}
 foreach lane $lanes {
   set groups {}
+  set directions {}
   foreach port [get_pins $lane/*] {
     set name [get_property $port name]
     regsub {\[\d+\]$} $name {} group
@@ -338,20 +472,56 @@ foreach lane $lanes {
     set bits [dict get $groups $group]
     set direction [dict get $directions $group]
     if {$group eq $lane_clock} {
-      lappend port_rows [list $lane $group $direction [llength $bits] clock clock]
       continue
     }
     set pins {}
+    set outside {max {} min {}}
+    set drive {}
+    set load {}
+    set slew {}
     foreach bit $bits {
-      lappend pins {*}[far_side_pins $lane $bit $direction]
+      set far [far_side_pins $lane $bit $direction]
+      lappend pins {*}$far
+      set driver [port_driver $lane $bit $direction]
+      if {$driver eq "" || ![llength $far]} {
+        continue
+      }
+      if {[get_property $driver is_port]} {
+        lappend drive [list 0 port]
+      } else {
+        set library_port [get_property $driver liberty_port]
+        lappend drive [list [get_property $library_port drive_resistance] \
+          [get_property [get_property $library_port lib_cell] name]]
+      }
+      lappend load [get_property [get_nets -of_objects $driver] capacitance]
+      if {$direction eq "input"} {
+        foreach pin $far {
+          lappend slew [get_property $pin slew_max]
+          foreach delay {max min} {
+            set arrival [as_number [get_property $pin arrival_$delay]]
+            if {$arrival ne ""} {
+              dict lappend outside $delay [expr {$arrival - $clock_mean($lane)}]
+            }
+          }
+        }
+      } else {
+        lappend slew [get_property $driver slew_max]
+        set required [required_at max $driver $far]
+        if {$required ne ""} {
+          dict lappend outside max [expr {$clock_period - [dict get $uncertainty setup] \
+            + $clock_mean($lane) - $required}]
+        }
+        set required [required_at min $driver $far]
+        if {$required ne ""} {
+          dict lappend outside min [expr {$clock_mean($lane) + [dict get $uncertainty hold] - $required}]
+        }
+      }
     }
-    set setup {}
-    set hold {}
-    if {[llength $pins]} {
-      set setup [worst_path max -through $pins]
-      set hold [worst_path min -through $pins]
-    }
-    lappend port_rows [list $lane $group $direction [llength $bits] $setup $hold]
+    set weakest [lindex [lsort -real -decreasing -index 0 $drive] 0]
+    lappend port_rows [dict create lane $lane group $group direction $direction width [llength $bits] \
+      max [worst_slack max $pins] min [worst_slack min $pins] \
+      outside_max [extreme max [dict get $outside max]] outside_min [extreme min [dict get $outside min]] \
+      driver [lindex $weakest 1] drive [lindex $weakest 0] load [extreme max $load] slew [extreme max $slew]]
   }
 }
 
@@ -361,37 +531,76 @@ foreach lane $lanes {
 
 proc worst_paths {delay count} {
   set rows {}
-  foreach end [find_timing_paths -path_delay $delay -group_path_count $count \
-                 -endpoint_path_count 1 -sort_by_slack] {
-    set start [get_full_name [get_property $end startpoint]]
-    set finish [get_full_name [get_property $end endpoint]]
+  foreach row [path_rows $delay $count] {
+    lassign $row slack start finish
     set from [lane_of $start]
     set to [lane_of $finish]
-    set region [expr {$from eq $to ? "$from inside" : "$from to $to"}]
-    lappend rows [list [get_property $end slack] $region $start $finish]
+    lappend rows [list $slack [expr {$from eq $to ? "$from inside" : "$from to $to"}] $start $finish]
   }
-  return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
+  return $rows
 }
 
 set worst_setup [worst_paths max $path_count]
 set worst_hold [worst_paths min $path_count]
 
 # -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+set failures {}
+foreach region [dict keys $regions] {
+  foreach delay {max min} check {setup hold} {
+    set rows [dict get $regions $region $delay]
+    if {![llength $rows]} {
+      if {[string match "* boundary" $region] || $delay eq "max"} {
+        lappend failures "$corner $mode $check $region  no path"
+      }
+      continue
+    }
+    lassign [lindex $rows 0] slack start finish
+    if {$slack < 0} {
+      lappend failures [format "%s %s %s %s  %.3f ns, %s -> %s" $corner $mode $check $region $slack $start $finish]
+    }
+  }
+}
+foreach row $port_rows {
+  foreach delay {max min} check {setup hold} {
+    set worst [dict get $row $delay]
+    set where "[dict get $row lane] [dict get $row group]"
+    if {$worst eq ""} {
+      if {![dict exists $untimed [dict get $row group]] \
+          || $delay ni [lindex [dict get $untimed [dict get $row group]] 0]} {
+        lappend failures "$corner $mode $check $where  no timed path through the port"
+      }
+    } elseif {[lindex $worst 0] < 0} {
+      lappend failures [format "%s %s %s %s  %.3f ns through the port" $corner $mode $check $where [lindex $worst 0]]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
-proc slack_text {worst} {
-  if {$worst eq ""} {
-    return "no path"
+proc number {value {digits 3}} {
+  if {$value eq ""} {
+    return -
   }
-  if {$worst eq "clock"} {
-    return clock
+  return [format %.${digits}f $value]
+}
+
+proc slack_text {rows group delay} {
+  if {[llength $rows]} {
+    return [number [lindex $rows 0 0]]
   }
-  return [format %.3f [lindex $worst 0]]
+  if {[dict exists $::untimed $group] && $delay in [lindex [dict get $::untimed $group] 0]} {
+    return [lindex [dict get $::untimed $group] 1]
+  }
+  return "no path"
 }
 
 set out [open $report_file w]
-puts $out "Flat timing of $design, corner $corner"
+puts $out "Flat timing of $design, mode $mode, corner $corner"
 puts $out ""
 puts $out [format "%-18s %s" "Top netlist" $top_netlist]
 puts $out [format "%-18s %s" "Lane netlist" $lane_netlist]
@@ -406,9 +615,19 @@ foreach lane $lanes spef $lane_spefs {
   puts $out [format "%-18s %s" "$lane parasitics" $spef]
 }
 puts $out [format "%-18s %s" "Constraints" $sdc_file]
+puts $out [format "%-18s %.4f ns, uncertainty %.3f ns setup and %.3f ns hold" "Clock" $clock_period \
+  [dict get $uncertainty setup] [dict get $uncertainty hold]]
 foreach library $libraries {
   puts $out [format "%-18s %s" "Library" $library]
 }
+set drives {}
+foreach size {1 2 4 8 16} {
+  set library_port [get_lib_pins -quiet */sg13g2_buf_$size/X]
+  if {$library_port ne ""} {
+    lappend drives [format "sg13g2_buf_%d %.2f" $size [get_property [lindex $library_port 0] drive_resistance]]
+  }
+}
+puts $out [format "%-18s %s" "Buffer drive" [join $drives ", "]]
 if {$placed_top} {
   puts $out [format "%-18s %d drivers without loads, %d top and boundary drivers without parasitics" \
     "Annotation" $dangling $excused]
@@ -417,9 +636,14 @@ if {$placed_top} {
 }
 puts $out ""
 
-puts $out "1 Worst slack by region (ns)"
+puts $out "1 Mean clock arrival at the registers (ns)"
 puts $out ""
-puts $out [format "%-18s %9s %9s  %s" region setup hold "worst setup path"]
+puts $out [format "%-18s %9s %9s" region registers mean]
+foreach region [concat $lanes top] {
+  puts $out [format "%-18s %9d %9.3f" $region $register_count($region) $clock_mean($region)]
+}
+puts $out ""
+
 set order {}
 foreach lane $lanes {
   lappend order "$lane inside"
@@ -428,26 +652,56 @@ lappend order "top inside"
 foreach lane $lanes {
   lappend order "$lane boundary"
 }
+
+puts $out "2 Worst slack by region (ns)"
+puts $out ""
+puts $out [format "%-18s %9s %9s  %s" region setup hold "worst setup path"]
 foreach region $order {
   set setup [dict get $regions $region max]
   set hold [dict get $regions $region min]
-  set path [expr {$setup eq "" ? "" : "[lindex $setup 1] -> [lindex $setup 2]"}]
-  puts $out [format "%-18s %9s %9s  %s" $region [slack_text $setup] [slack_text $hold] $path]
+  set path [expr {[llength $setup] ? "[lindex $setup 0 1] -> [lindex $setup 0 2]" : ""}]
+  puts $out [format "%-18s %9s %9s  %s" $region [slack_text $setup {} max] [slack_text $hold {} min] $path]
 }
 puts $out ""
 
-puts $out "2 Worst slack of paths through each lane port (ns)"
+puts $out "3 Lane ports (ns, fF)"
 puts $out ""
-puts $out [format "%-9s %-13s %-6s %5s %9s %9s" instance port dir bits setup hold]
+puts $out "Slack is the worst of the paths through the port. Outside is the top's side of"
+puts $out "them against the lane's mean clock arrival, the latest (max) and earliest (min)."
+puts $out "Driver is the weakest cell that drives the port's net (drive in kOhm), load"
+puts $out "the largest capacitance of that net and slew the worst at the lane's side."
+puts $out ""
+puts $out [format "%-9s %-13s %-6s %4s %13s %13s %8s %8s  %-22s %6s %7s %6s" \
+  instance port dir bits setup hold out_max out_min driver drive load slew]
 foreach row $port_rows {
-  lassign $row lane group direction width setup hold
-  puts $out [format "%-9s %-13s %-6s %5d %9s %9s" $lane $group $direction $width \
-    [slack_text $setup] [slack_text $hold]]
+  dict with row {
+    puts $out [format "%-9s %-13s %-6s %4d %13s %13s %8s %8s  %-22s %6s %7s %6s" \
+      $lane $group $direction $width [slack_text $max $group max] [slack_text $min $group min] \
+      [number $outside_max] [number $outside_min] [expr {$driver eq "" ? "-" : $driver}] \
+      [number $drive 2] [number [expr {$load eq "" ? "" : $load * 1000}] 1] [number $slew]]
+  }
 }
 puts $out ""
 
-foreach {title rows} [list setup $worst_setup hold $worst_hold] {
-  puts $out "[expr {$title eq "setup" ? 3 : 4}] The $path_count worst flat $title paths (ns)"
+puts $out "4 The $region_count worst paths of each region (ns)"
+foreach region $order {
+  foreach delay {max min} check {setup hold} {
+    puts $out ""
+    puts $out "$region, $check"
+    set rows [dict get $regions $region $delay]
+    if {![llength $rows]} {
+      puts $out [format "%9s" "no path"]
+    }
+    foreach row $rows {
+      lassign $row slack start finish
+      puts $out [format "%9.3f  %s -> %s" $slack $start $finish]
+    }
+  }
+}
+puts $out ""
+
+foreach {number title rows} [list 5 setup $worst_setup 6 hold $worst_hold] {
+  puts $out "$number The $path_count worst flat $title paths (ns)"
   puts $out ""
   puts $out [format "%9s  %-26s %s" slack region "startpoint -> endpoint"]
   foreach row $rows {
@@ -456,8 +710,15 @@ foreach {title rows} [list setup $worst_setup hold $worst_hold] {
   }
   puts $out ""
 }
+
+puts $out "7 Verdict"
+puts $out ""
+foreach failure $failures {
+  puts $out "FAIL $failure"
+}
 puts $out "Run time [expr {[clock seconds] - $started}] s"
+puts $out "flat timing: [llength $failures] failed"
 close $out
 
-puts "flat timing: corner $corner, setup [slack_text [lindex $worst_setup 0]] ns,\
-  hold [slack_text [lindex $worst_hold 0]] ns, report $report_file"
+puts "flat timing: mode $mode, corner $corner, setup [number [lindex $worst_setup 0 0]] ns,\
+  hold [number [lindex $worst_hold 0 0]] ns, [llength $failures] failed, report $report_file"
