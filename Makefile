@@ -154,6 +154,13 @@ $(FLAT_TIMING)/%.rpt: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/picab
 	    || { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.next $@
 
+# The lane's revised port budget in the port budget document, from the flat
+# reports. BUDGET_RUN names the layouts that they timed.
+BUDGET_RUN ?= the layouts in $(BUILD)
+.PHONY: port-budget
+port-budget: $(FLAT_REPORTS)
+	python3 scripts/port_budget.py $(FLAT_TIMING) doc/budget.rst --run "$(BUDGET_RUN)"
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) model bench synth_area.txt)
 

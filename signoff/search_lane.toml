@@ -41,9 +41,109 @@ sdc  = ["constraints/search_lane/shift.sdc"]
 # -----------------------------------------------------------------------------
 # Port budget
 # -----------------------------------------------------------------------------
-# First budget: each side of a boundary path gets half the period less half
-# the setup uncertainty. The driver and load stand for the top's port
-# registers and the wire to them.
+# Revised from the flat timing of both levels (Search Lane Port Budget,
+# section 4). The first entry that matches a port binds it, so the groups
+# stand ahead of the "*" entries, which keep the first budget for the clock.
+
+# Functional groups, the same in every mode
+[[timing.port]]
+name      = "hyp_*"
+input_ns  = [-0.05, 2.95]
+output_ns = [-0.22, 0.56]
+driver    = "sg13g2_buf_1"
+load_ff   = 150
+
+[[timing.port]]
+name      = "code_*"
+input_ns  = [0.01, 2.97]
+output_ns = [0.02, 1.35]
+driver    = "sg13g2_buf_1"
+load_ff   = 130
+
+[[timing.port]]
+name      = "rd_*"
+input_ns  = [0.03, 3.01]
+output_ns = [0.03, 3.59]
+driver    = "sg13g2_buf_1"
+load_ff   = 190
+
+[[timing.port]]
+name      = "pk_*"
+input_ns  = [-0.04, 1.53]
+output_ns = [-0.16, 4.20]
+driver    = "sg13g2_buf_1"
+load_ff   = 190
+
+# Scan chains
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [-0.09, 5.08]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [-0.02, 5.27]
+load_ff   = 65
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["capture", "shift"]
+input_ns  = [-0.09, 11.18]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["capture", "shift"]
+output_ns = [-0.02, 11.37]
+load_ff   = 65
+
+# Test controls and reset. scan_en is timed only in capture, and test_mode
+# in no mode, so both keep the first budget elsewhere. rst_n has a budget
+# only under test, where the tester drives it on the scan clock.
+[[timing.port]]
+name      = "scan_en"
+modes     = ["capture"]
+input_ns  = [0.65, 13.90]
+driver    = "sg13g2_buf_1"
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 3.78]
+driver    = "sg13g2_buf_1"
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 19.87]
+driver    = "sg13g2_buf_1"
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 3.78]
+driver    = "sg13g2_buf_1"
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["capture", "shift"]
+input_ns  = [0.0, 19.87]
+driver    = "sg13g2_buf_1"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["capture", "shift"]
+input_ns  = [0.48, 12.58]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+driver    = "sg13g2_buf_2"
+
+# First budget, for the clock
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -12,14 +12,10 @@ if {![info exists sdc_mode] || $sdc_mode ni {func capture shift flow}} {
 # -----------------------------------------------------------------------------
 # Clock
 # -----------------------------------------------------------------------------
-# Each side of a register-to-register path across the lane boundary gets half
-# the period less half the setup uncertainty as its first port budget.
 if {$sdc_mode in {func flow}} {
     set clock_period 7.8125
-    set port_budget  3.78
 } else {
     set clock_period 40.0
-    set port_budget  19.87
 }
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -52,51 +48,91 @@ if {$sdc_mode eq "shift"} {
 }
 
 # -----------------------------------------------------------------------------
+# Port groups
+# -----------------------------------------------------------------------------
+set hyp_inputs     [get_ports {hyp_valid hyp_doppler[*] hyp_tag[*]}]
+set hyp_outputs    [get_ports hyp_credit]
+set code_inputs    [get_ports {code_valid code_chips[*]}]
+set code_outputs   [get_ports code_credit]
+set read_inputs    [get_ports {rd_data_valid rd_data[*]}]
+set read_outputs   [get_ports {rd_valid rd_addr[*]}]
+set result_inputs  [get_ports pk_credit]
+set result_outputs [get_ports {pk_valid pk_tag[*] pk_phase[*] pk_peak[*] pk_second[*]}]
+set chain_inputs   [get_ports scan_in[*]]
+set chain_outputs  [get_ports scan_out[*]]
+set test_controls  [get_ports {test_mode scan_en}]
+
+# -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# The weakest drivers and the largest loads that the top's extracted port
+# nets put on any instance, the loads with 20% to spare.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_1 -pin X \
+    [concat $hyp_inputs $code_inputs $read_inputs $result_inputs $test_controls]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [concat $chain_inputs [get_ports rst_n]]
+
+set_load 0.150 $hyp_outputs
+set_load 0.130 $code_outputs
+set_load 0.190 $read_outputs
+set_load 0.190 $result_outputs
+set_load 0.065 $chain_outputs
 
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
+# Each figure is the top's side of the slowest instance plus 0.2 ns (max), or
+# of the quickest less 0.2 ns (min), from the flat timing of both levels. The
+# functional groups keep their figures under test, where the top's logic on
+# them is the same.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set hyp_inputs  [get_ports {hyp_valid hyp_doppler[*] hyp_tag[*]}]
-set hyp_outputs [get_ports hyp_credit]
-set_input_delay  {*}$outside -max $port_budget $hyp_inputs
-set_input_delay  {*}$outside -min 0.0          $hyp_inputs
-set_output_delay {*}$outside -max $port_budget $hyp_outputs
-set_output_delay {*}$outside -min 0.0          $hyp_outputs
+set_input_delay  {*}$outside -max  2.95 $hyp_inputs
+set_input_delay  {*}$outside -min -0.05 $hyp_inputs
+set_output_delay {*}$outside -max  0.56 $hyp_outputs
+set_output_delay {*}$outside -min -0.22 $hyp_outputs
 
-set code_inputs  [get_ports {code_valid code_chips[*]}]
-set code_outputs [get_ports code_credit]
-set_input_delay  {*}$outside -max $port_budget $code_inputs
-set_input_delay  {*}$outside -min 0.0          $code_inputs
-set_output_delay {*}$outside -max $port_budget $code_outputs
-set_output_delay {*}$outside -min 0.0          $code_outputs
+set_input_delay  {*}$outside -max  2.97 $code_inputs
+set_input_delay  {*}$outside -min  0.01 $code_inputs
+set_output_delay {*}$outside -max  1.35 $code_outputs
+set_output_delay {*}$outside -min  0.02 $code_outputs
 
-set read_inputs  [get_ports {rd_data_valid rd_data[*]}]
-set read_outputs [get_ports {rd_valid rd_addr[*]}]
-set_input_delay  {*}$outside -max $port_budget $read_inputs
-set_input_delay  {*}$outside -min 0.0          $read_inputs
-set_output_delay {*}$outside -max $port_budget $read_outputs
-set_output_delay {*}$outside -min 0.0          $read_outputs
+set_input_delay  {*}$outside -max  3.01 $read_inputs
+set_input_delay  {*}$outside -min  0.03 $read_inputs
+set_output_delay {*}$outside -max  3.59 $read_outputs
+set_output_delay {*}$outside -min  0.03 $read_outputs
 
-set result_inputs  [get_ports pk_credit]
-set result_outputs [get_ports {pk_valid pk_tag[*] pk_phase[*] pk_peak[*] pk_second[*]}]
-set_input_delay  {*}$outside -max $port_budget $result_inputs
-set_input_delay  {*}$outside -min 0.0          $result_inputs
-set_output_delay {*}$outside -max $port_budget $result_outputs
-set_output_delay {*}$outside -min 0.0          $result_outputs
+set_input_delay  {*}$outside -max  1.53 $result_inputs
+set_input_delay  {*}$outside -min -0.04 $result_inputs
+set_output_delay {*}$outside -max  4.20 $result_outputs
+set_output_delay {*}$outside -min -0.16 $result_outputs
 
-set test_inputs  [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports scan_out[*]]
-set_input_delay  {*}$outside -max $port_budget $test_inputs
-set_input_delay  {*}$outside -min 0.0          $test_inputs
-set_output_delay {*}$outside -max $port_budget $test_outputs
-set_output_delay {*}$outside -min 0.0          $test_outputs
+# Scan chains: the top's chain ports come in at 3.9 ns in functional mode
+# and at 10 ns under test.
+if {$sdc_mode in {func flow}} {
+    set_input_delay  {*}$outside -max  5.08 $chain_inputs
+    set_output_delay {*}$outside -max  5.27 $chain_outputs
+} else {
+    set_input_delay  {*}$outside -max 11.18 $chain_inputs
+    set_output_delay {*}$outside -max 11.37 $chain_outputs
+}
+set_input_delay  {*}$outside -min -0.09 $chain_inputs
+set_output_delay {*}$outside -min -0.02 $chain_outputs
+
+# Test controls: held by case analysis, except scan_en in capture and both
+# in flow, where they keep the first budget. The capture figure comes from
+# the top's scan_en tree.
+if {$sdc_mode eq "capture"} {
+    set_input_delay {*}$outside -max 19.87 [get_ports test_mode]
+    set_input_delay {*}$outside -min  0.0  [get_ports test_mode]
+    set_input_delay {*}$outside -max 13.90 [get_ports scan_en]
+    set_input_delay {*}$outside -min  0.65 [get_ports scan_en]
+} else {
+    set control_budget [expr {$sdc_mode eq "shift" ? 19.87 : 3.78}]
+    set_input_delay {*}$outside -max $control_budget $test_controls
+    set_input_delay {*}$outside -min 0.0             $test_controls
+}
 
 # -----------------------------------------------------------------------------
 # Reset
@@ -110,6 +146,6 @@ if {$sdc_mode in {func flow}} {
 } else {
     # Under test the synchronizer is bypassed and the tester drives rst_n on
     # the scan clock, so recovery and removal are timed as for any input.
-    set_input_delay  {*}$outside -max $port_budget [get_ports rst_n]
-    set_input_delay  {*}$outside -min 0.0          [get_ports rst_n]
+    set_input_delay  {*}$outside -max 12.58 [get_ports rst_n]
+    set_input_delay  {*}$outside -min  0.48 [get_ports rst_n]
 }
