@@ -126,12 +126,15 @@ set slew_buffer_cell    sg13g2_buf_4
 # Global routing holds back this share of each layer. Holding back more of
 # Metal2 and Metal3 sent the wires that cross the memories up to Metal5 and
 # TopMetal1, where they shorted at the memories' pin edge.
+# TopMetal1 keeps its full capacity. It is the only vertical layer over the
+# memories, and a 7.2 um gcell holds two of its 3.28 um tracks, so any share
+# held back rounds down to one track and halves it there.
 set layer_adjustments {
   Metal2    0.3
   Metal3    0.3
   Metal4    0.15
   Metal5    0.15
-  TopMetal1 0.15
+  TopMetal1 0.0
 }
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
