@@ -17,10 +17,77 @@ run_hook place
 set_clock_latency -$sram_clock_advance [sram_clock_pins]
 
 # -----------------------------------------------------------------------------
+# Crossbar registers
+# -----------------------------------------------------------------------------
+
+# Each lane's return registers (rd_data, rd_data_valid) are held to a box in
+# the hub beside the lane's rd_data pins, and the grant pipeline that selects
+# their banks to a box in the middle of the hub. Left free, the grant pipeline
+# followed the arbiter to the east end and drew the return multiplexers of
+# all four lanes after it, so that every return word crossed the right
+# corridor. The boxes bind global placement only, because the placer keeps
+# every other cell out of them.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+lassign [lsearch -index 0 -inline [spine_bands] hub] band hub_x1 hub_y1 hub_x2 hub_y2
+
+set boxes {}
+lassign $return_box_size box_width box_depth
+foreach lane {0 1 2 3} {
+  set lane_inst [find_macro u_lane$lane]
+  set pin_xs {}
+  foreach iterm [$lane_inst getITerms] {
+    if {[string match {rd_data\[*} [[$iterm getMTerm] getName]]} {
+      lappend pin_xs [lindex [iterm_center $iterm] 0]
+    }
+  }
+  set center [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
+  if {[dbu_to_um [[$lane_inst getBBox] yMin]] > $hub_y1} {
+    set y1 [expr {$hub_y2 - $box_depth}]
+  } else {
+    set y1 $hub_y1
+  }
+  dict set boxes return_$lane [list [expr {$center - $box_width / 2.0}] $y1 \
+    [expr {$center + $box_width / 2.0}] [expr {$y1 + $box_depth}]]
+}
+lassign $grant_box_size box_width box_height
+set center_x [expr {($hub_x1 + $hub_x2) / 2.0}]
+set center_y [expr {($hub_y1 + $hub_y2) / 2.0}]
+dict set boxes grant [list [expr {$center_x - $box_width / 2.0}] [expr {$center_y - $box_height / 2.0}] \
+  [expr {$center_x + $box_width / 2.0}] [expr {$center_y + $box_height / 2.0}]]
+
+set groups {}
+dict for {name box} $boxes {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_read_xbar\.rd_data\\?\[(\d+)\\?\]} $name -> bit]} {
+    [dict get $groups return_[expr {$bit / 64}]] addInst $inst
+  } elseif {[regexp {^u_read_xbar\.rd_data_valid\\?\[(\d+)\\?\]} $name -> lane]} {
+    [dict get $groups return_$lane] addInst $inst
+  } elseif {[regexp {^u_read_xbar\.(access|data)_(valid|lane)} $name]} {
+    [dict get $groups grant] addInst $inst
+  }
+}
+dict for {name group} $groups {
+  puts [format "crossbar: %d registers held to %s at %.2f %.2f %.2f %.2f" \
+    [llength [$group getInsts]] $name {*}[dict get $boxes $name]]
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -overflow $place_overflow
+
+dict for {name group} $groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -93,6 +93,11 @@ set place_overflow      0.05
 set density_limit       0.75
 set sram_clock_advance  0.3
 set density_bin         {60.48 37.8}
+# Boxes in the hub for the crossbar's registers, each filled to about half
+# at global placement: 65 return registers beside a lane's rd_data pins,
+# and the 24 registers of the grant pipeline in the middle
+set return_box_size     {161.28 45.36}
+set grant_box_size      {60.48 45.36}
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -134,15 +139,20 @@ set slew_buffer_cell    sg13g2_buf_4
 # Routing
 # -----------------------------------------------------------------------------
 
-# Global routing holds back this share of each layer, most on the crowded
-# lower layers, which halves detailed routing time.
+# Global routing holds back this share of each layer, rounded down to whole
+# tracks of a 7.2 um gcell. The banks block Metal2 to Metal4, so the corridors
+# carry all the spine's Metal3 and meet the banks' Metal2 pins, about three
+# to a gcell. Shares of 0.65 and 0.5 left five Metal2 and eight Metal3
+# tracks a gcell there, and global routing overflowed along the corridors.
+# TopMetal1 and TopMetal2 keep their full capacity, because a gcell holds
+# only two of their tracks and any share rounds one of them away.
 set layer_adjustments {
-  Metal2    0.65
-  Metal3    0.5
+  Metal2    0.3
+  Metal3    0.3
   Metal4    0.15
   Metal5    0.15
-  TopMetal1 0.15
-  TopMetal2 0.15
+  TopMetal1 0.0
+  TopMetal2 0.0
 }
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
