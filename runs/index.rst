@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each layout run that decided something is listed in the fol lowing table, with
+Each layout run that decided something is listed in the following table, with
 the last stage that it reached. Rows of the form ``04 search_lane 6_final ...``
 are printed by ``scripts/run_table.py`` from a run's logs. Slack is at the slow
 corner, hold over the slow and fast corners, overflow is the global router's
@@ -24,6 +24,8 @@ r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      6
 05   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      621,993   ``04_first_signoff.rst``, commit 8e276e3
 06   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   ``04_first_signoff.rst``, commit 73e8690
 06   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      622,007   ``04_first_signoff.rst``, commit 73e8690
+07   search_lane  6_final     -0.080    -0.190     +0.075     31        0      405,107   ``05_congestion.rst``, commit 3dbc44f
+07   picabo_acq   6_final     +0.066    0          +0.023     39        0      637,469   ``05_congestion.rst``, commit 3dbc44f
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
