@@ -26,7 +26,7 @@ def twiddle(k):
 
 
 # -----------------------------------------------------------------------------
-# Octant folding, as the RTL does it
+# Octant folding, as the FFT engine does it before the table
 # -----------------------------------------------------------------------------
 def folded(k, cos_table, sin_table):
     quadrant = k >> 9
@@ -74,14 +74,13 @@ def render(cos_table, sin_table):
     emit("")
     emit("module twiddle_rom (")
     emit("  input  logic               clk,")
-    emit("  input  logic [9:0]         index,")
+    emit("  input  logic [8:0]         entry,")
+    emit("  input  logic               swap,")
+    emit("  input  logic               quadrant,")
     emit("  output logic signed [15:0] wr,")
     emit("  output logic signed [15:0] wi")
     emit(");")
     emit("")
-    emit("  logic [8:0]  offset;")
-    emit("  logic [8:0]  entry;")
-    emit("  logic        swap;")
     emit("  logic [29:0] octant_value;")
     emit("  logic [14:0] cos_value;")
     emit("  logic [14:0] sin_value;")
@@ -89,13 +88,6 @@ def render(cos_table, sin_table):
     emit("  logic [15:0] sine;")
     emit("  logic [15:0] next_wr;")
     emit("  logic [15:0] next_wi;")
-    emit("")
-    emit("  // -----------------------------------------------------------------------------")
-    emit("  // Octant folding")
-    emit("  // -----------------------------------------------------------------------------")
-    emit("  assign offset = index[8:0];")
-    emit("  assign swap   = offset > 9'd256;")
-    emit("  assign entry  = swap ? 9'd0 - offset : offset;")
     emit("")
     emit("  // -----------------------------------------------------------------------------")
     emit("  // First octant, cos and sin times 16384")
@@ -116,8 +108,8 @@ def render(cos_table, sin_table):
     emit("  // -----------------------------------------------------------------------------")
     emit("  assign cosine  = swap ? {1'b0, sin_value} : {1'b0, cos_value};")
     emit("  assign sine    = swap ? {1'b0, cos_value} : {1'b0, sin_value};")
-    emit("  assign next_wr = index[9] ? 16'd0 - sine : cosine;")
-    emit("  assign next_wi = index[9] ? 16'd0 - cosine : 16'd0 - sine;")
+    emit("  assign next_wr = quadrant ? 16'd0 - sine : cosine;")
+    emit("  assign next_wi = quadrant ? 16'd0 - cosine : 16'd0 - sine;")
     emit("")
     emit("  always_ff @(posedge clk) begin")
     emit("    wr <= next_wr;")

@@ -5,14 +5,13 @@
 
 module twiddle_rom (
   input  logic               clk,
-  input  logic [9:0]         index,
+  input  logic [8:0]         entry,
+  input  logic               swap,
+  input  logic               quadrant,
   output logic signed [15:0] wr,
   output logic signed [15:0] wi
 );
 
-  logic [8:0]  offset;
-  logic [8:0]  entry;
-  logic        swap;
   logic [29:0] octant_value;
   logic [14:0] cos_value;
   logic [14:0] sin_value;
@@ -20,13 +19,6 @@ module twiddle_rom (
   logic [15:0] sine;
   logic [15:0] next_wr;
   logic [15:0] next_wi;
-
-  // -----------------------------------------------------------------------------
-  // Octant folding
-  // -----------------------------------------------------------------------------
-  assign offset = index[8:0];
-  assign swap   = offset > 9'd256;
-  assign entry  = swap ? 9'd0 - offset : offset;
 
   // -----------------------------------------------------------------------------
   // First octant, cos and sin times 16384
@@ -302,8 +294,8 @@ module twiddle_rom (
   // -----------------------------------------------------------------------------
   assign cosine  = swap ? {1'b0, sin_value} : {1'b0, cos_value};
   assign sine    = swap ? {1'b0, cos_value} : {1'b0, sin_value};
-  assign next_wr = index[9] ? 16'd0 - sine : cosine;
-  assign next_wi = index[9] ? 16'd0 - cosine : 16'd0 - sine;
+  assign next_wr = quadrant ? 16'd0 - sine : cosine;
+  assign next_wi = quadrant ? 16'd0 - cosine : 16'd0 - sine;
 
   always_ff @(posedge clk) begin
     wr <= next_wr;

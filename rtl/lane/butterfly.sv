@@ -14,6 +14,8 @@ module butterfly (
   // multiplier stage
   input  logic [15:0] w_re,
   input  logic [15:0] w_im,
+
+  // sum stage
   input  logic [1:0]  product_kind,
   input  logic        negate_m1,
   input  logic        negate_m2,
@@ -109,35 +111,54 @@ module butterfly (
   // ---------------------------------------------------------------------------
   // Multiplier stage
   // ---------------------------------------------------------------------------
+  // |x| <= 65535 and |w| <= 32768, so each product fits 32 bits exactly.
+  logic signed [31:0] product_0;
+  logic signed [31:0] product_1;
+  logic signed [31:0] product_2;
+  logic signed [31:0] product_3;
+  logic        [31:0] side_2;
+
+  always_ff @(posedge clk) begin
+    product_0 <= x_re * signed'(w_re);
+    product_1 <= x_im * signed'(w_im);
+    product_2 <= x_re * signed'(w_im);
+    product_3 <= x_im * signed'(w_re);
+    side_2    <= side_1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sum stage
+  // ---------------------------------------------------------------------------
   // Both products of a part are summed in one tree with the rounding constant
   // of the later shift (15, 14 or 2) and the carry-in of a negated product,
-  // which is never set together with bit 0.
-  logic signed [34:0] x_re_wide;
-  logic signed [34:0] x_im_wide;
-  logic signed [34:0] w_re_wide;
-  logic signed [34:0] w_im_wide;
-  logic        [34:0] round_constant;
-  logic signed [34:0] raw_re;
-  logic signed [34:0] raw_im;
-  logic        [31:0] side_2;
+  // which is never set together with bit 0. The sums fit 33 bits, so the tree
+  // is built at that width.
+  logic        [32:0] round_constant;
+  logic        [32:0] term_0;
+  logic        [32:0] term_1;
+  logic        [32:0] term_2;
+  logic        [32:0] term_3;
+  logic signed [32:0] raw_re;
+  logic signed [32:0] raw_im;
+  logic        [31:0] side_3;
 
   always_comb begin
     case (product_kind)
-      KIND_DIF: round_constant = 35'd16384;
-      KIND_DIT: round_constant = 35'd8192;
-      default:  round_constant = 35'd2;
+      KIND_DIF: round_constant = 33'd16384;
+      KIND_DIT: round_constant = 33'd8192;
+      default:  round_constant = 33'd2;
     endcase
   end
 
-  assign x_re_wide = 35'(x_re);
-  assign x_im_wide = 35'(x_im);
-  assign w_re_wide = 35'(signed'(w_re));
-  assign w_im_wide = 35'(signed'(w_im));
+  assign term_0 = 33'(product_0);
+  assign term_1 = 33'(product_1) ^ {33{negate_m1}};
+  assign term_2 = 33'(product_2) ^ {33{negate_m2}};
+  assign term_3 = 33'(product_3) ^ {33{negate_m3}};
 
   always_ff @(posedge clk) begin
-    raw_re <= x_re_wide * w_re_wide + ((x_im_wide * w_im_wide) ^ {35{negate_m1}}) + signed'(round_constant | 35'(negate_m1));
-    raw_im <= ((x_re_wide * w_im_wide) ^ {35{negate_m2}}) + ((x_im_wide * w_re_wide) ^ {35{negate_m3}}) + signed'(round_constant | 35'(negate_m2) | 35'(negate_m3));
-    side_2 <= side_1;
+    raw_re <= term_0 + term_1 + (round_constant | 33'(negate_m1));
+    raw_im <= term_2 + term_3 + (round_constant | 33'(negate_m2) | 33'(negate_m3));
+    side_3 <= side_2;
   end
 
   // ---------------------------------------------------------------------------
@@ -187,16 +208,16 @@ module butterfly (
   always_comb begin
     case (result_kind)
       KIND_DIF: begin
-        scaled_re = raw_re >>> 15;
-        scaled_im = raw_im >>> 15;
+        scaled_re = 35'(raw_re) >>> 15;
+        scaled_im = 35'(raw_im) >>> 15;
       end
       KIND_DIT: begin
-        scaled_re = raw_re >>> 14;
-        scaled_im = raw_im >>> 14;
+        scaled_re = 35'(raw_re) >>> 14;
+        scaled_im = 35'(raw_im) >>> 14;
       end
       default: begin
-        scaled_re = raw_re >>> 2;
-        scaled_im = raw_im >>> 2;
+        scaled_re = 35'(raw_re) >>> 2;
+        scaled_im = 35'(raw_im) >>> 2;
       end
     endcase
   end
@@ -208,8 +229,8 @@ module butterfly (
   assign t_re = (result_kind == KIND_DIT) ? scaled_re[18:0] : 19'(signed'(scaled_re_saturated));
   assign t_im = (result_kind == KIND_DIT) ? scaled_im[18:0] : 19'(signed'(scaled_im_saturated));
 
-  assign side_re = side_2[15:0];
-  assign side_im = side_2[31:16];
+  assign side_re = side_3[15:0];
+  assign side_im = side_3[31:16];
 
   assign sum_out_re  = add_halve_saturate(side_re, t_re, 1'b0);
   assign sum_out_im  = add_halve_saturate(side_im, t_im, 1'b0);
@@ -219,12 +240,12 @@ module butterfly (
   always_comb begin
     case (result_kind)
       KIND_DIF: begin
-        next_a = side_2;
+        next_a = side_3;
         next_b = {scaled_im_saturated, scaled_re_saturated};
       end
       KIND_LOWER: begin
         next_a = {scaled_im_saturated, scaled_re_saturated};
-        next_b = side_2;
+        next_b = side_3;
       end
       default: begin
         next_a = {sum_out_im, sum_out_re};

@@ -147,12 +147,14 @@ module fft_engine (
   // Forward and inverse stages follow each other without a drain. A point is
   // issued by the next stage at most 256 places earlier in c than by the
   // stage before, so it is read at least 256 cycles after that stage read
-  // it, long after its write 6 edges later. The fused pass visits points in
+  // it, long after its write 7 edges later. The fused pass visits points in
   // bit-reversed order, so the inverse pass waits until its last write lands.
-  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+  localparam logic [2:0] DRAIN_CYCLES = 3'd6;
 
-  // The first fused read returns at least 5 cycles after its request, which
-  // keeps the fused reads behind the last writes of forward stage 10.
+  // The first step returns at least 7 cycles after fetch_start, two in the
+  // product port and five in the read loop, so it never arrives while forward
+  // stage 10 still issues. The fused reads then stay at least 30 cycles
+  // behind that stage's writes of the same points.
   localparam logic [8:0] FETCH_LEAD_C = 9'd507;
 
   state_t     state;
@@ -256,11 +258,16 @@ module fft_engine (
     end
   end
 
-  // Item pipeline: SRAM access, SRAM output register, operands, products, results
+  // Item pipeline: SRAM access, SRAM output register, operands, products,
+  // product sums, results. An upper fused step reads what its lower step
+  // wrote and is issued at least eight steps after it, which leaves room for
+  // one more stage. A deeper pipeline needs a longer lead of the lower half in
+  // the product port.
   item_t item_access;
   item_t item_read;
   item_t item_operand;
   item_t item_product;
+  item_t item_sum;
   item_t item_result;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,22 +276,29 @@ module fft_engine (
       item_read    <= '0;
       item_operand <= '0;
       item_product <= '0;
+      item_sum     <= '0;
       item_result  <= '0;
     end else begin
       item_access  <= issue;
       item_read    <= item_access;
       item_operand <= item_read;
       item_product <= item_operand;
-      item_result  <= item_product;
+      item_sum     <= item_product;
+      item_result  <= item_sum;
     end
   end
 
-  assign busy = (state != ST_IDLE) || item_access.valid || item_read.valid || item_operand.valid || item_product.valid || item_result.valid;
+  assign busy = (state != ST_IDLE) || item_access.valid || item_read.valid || item_operand.valid
+             || item_product.valid || item_sum.valid || item_result.valid;
 
   // Controls decoded one stage ahead of their use, to keep the decode off the
   // operand, twiddle and product paths
   logic [3:0][1:0] read_banks;
   logic [9:0]      twiddle_index;
+  logic [8:0]      twiddle_offset;
+  logic [8:0]      twiddle_entry;
+  logic            twiddle_swap;
+  logic            twiddle_quadrant;
   logic [1:0]      operand_kind;
   logic [1:0]      w_from_x;
   logic            w_rotate;
@@ -297,30 +311,39 @@ module fft_engine (
 
   // Product signs: re = m0 +- m1, im = +-m2 +- m3 (m0 = x.re w.re, m1 = x.im w.im,
   // m2 = x.re w.im, m3 = x.im w.re). The fused pass forms conj(C) X.
-  assign flip_0 = item_read.inverse;
-  assign flip_1 = item_read.inverse ^ (item_read.bit_index == 4'd10);
+  assign flip_0 = item_operand.inverse;
+  assign flip_1 = item_operand.inverse ^ (item_operand.bit_index == 4'd10);
+
+  // The table index is folded to its octant entry a stage ahead of the table,
+  // so that the table's case starts from a register
+  assign twiddle_index  = 10'({1'b0, item_access.c} << (4'd10 - item_access.bit_index));
+  assign twiddle_offset = twiddle_index[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_banks    <= '0;
-      twiddle_index <= 10'd0;
-      operand_kind  <= 2'd0;
-      w_from_x      <= 2'b00;
-      w_rotate      <= 1'b0;
-      product_kind  <= 2'd0;
-      result_kind   <= 2'd0;
-      negate_0      <= 3'd0;
-      negate_1      <= 3'd0;
+      read_banks       <= '0;
+      twiddle_entry    <= 9'd0;
+      twiddle_swap     <= 1'b0;
+      twiddle_quadrant <= 1'b0;
+      operand_kind     <= 2'd0;
+      w_from_x         <= 2'b00;
+      w_rotate         <= 1'b0;
+      product_kind     <= 2'd0;
+      result_kind      <= 2'd0;
+      negate_0         <= 3'd0;
+      negate_1         <= 3'd0;
     end else begin
-      read_banks    <= banks_of(points_of(item_access.fused, item_access.bit_index, item_access.c));
-      twiddle_index <= 10'({1'b0, item_access.c} << (4'd10 - item_access.bit_index));
-      operand_kind  <= kind_of(item_access.fused, item_access.upper, item_access.inverse);
-      w_from_x      <= {2{item_read.fused}};
-      w_rotate      <= !item_read.fused && (item_read.bit_index == 4'd10);
-      product_kind  <= operand_kind;
-      result_kind   <= product_kind;
-      negate_0      <= item_read.fused ? 3'b100 : {1'b0, flip_0, !flip_0};
-      negate_1      <= item_read.fused ? 3'b100 : {1'b0, flip_1, !flip_1};
+      read_banks       <= banks_of(points_of(item_access.fused, item_access.bit_index, item_access.c));
+      twiddle_entry    <= (twiddle_offset > 9'd256) ? 9'd0 - twiddle_offset : twiddle_offset;
+      twiddle_swap     <= twiddle_offset > 9'd256;
+      twiddle_quadrant <= twiddle_index[9];
+      operand_kind     <= kind_of(item_access.fused, item_access.upper, item_access.inverse);
+      w_from_x         <= {2{item_read.fused}};
+      w_rotate         <= !item_read.fused && (item_read.bit_index == 4'd10);
+      product_kind     <= kind_of(item_operand.fused, item_operand.upper, item_operand.inverse);
+      result_kind      <= product_kind;
+      negate_0         <= item_operand.fused ? 3'b100 : {1'b0, flip_0, !flip_0};
+      negate_1         <= item_operand.fused ? 3'b100 : {1'b0, flip_1, !flip_1};
     end
   end
 
@@ -422,17 +445,21 @@ module fft_engine (
   logic signed [15:0] twiddle_im_1;
 
   twiddle_rom u_twiddle_rom_0 (
-    .clk   (datapath_clk),
-    .index (twiddle_index),
-    .wr    (twiddle_re_0),
-    .wi    (twiddle_im_0)
+    .clk      (datapath_clk),
+    .entry    (twiddle_entry),
+    .swap     (twiddle_swap),
+    .quadrant (twiddle_quadrant),
+    .wr       (twiddle_re_0),
+    .wi       (twiddle_im_0)
   );
 
   twiddle_rom u_twiddle_rom_1 (
-    .clk   (datapath_clk),
-    .index (twiddle_index),
-    .wr    (twiddle_re_1),
-    .wi    (twiddle_im_1)
+    .clk      (datapath_clk),
+    .entry    (twiddle_entry),
+    .swap     (twiddle_swap),
+    .quadrant (twiddle_quadrant),
+    .wr       (twiddle_re_1),
+    .wi       (twiddle_im_1)
   );
 
   // Spectrum samples wait for the code operands
@@ -542,9 +569,9 @@ module fft_engine (
   // Power unit feed
   // ---------------------------------------------------------------------------
   // Stage a = 10 gives phases c, c + 512, c + 1024 and c + 1536 in this order.
-  assign power_lookahead_valid = item_product.valid && item_product.inverse && (item_product.bit_index == 4'd10);
-  assign power_lookahead_block = item_product.block;
-  assign power_lookahead_c     = item_product.c;
+  assign power_lookahead_valid = item_sum.valid && item_sum.inverse && (item_sum.bit_index == 4'd10);
+  assign power_lookahead_block = item_sum.block;
+  assign power_lookahead_c     = item_sum.c;
   assign power_valid           = item_result.valid && final_stage;
   assign power_block           = item_result.block;
   assign power_c               = item_result.c;

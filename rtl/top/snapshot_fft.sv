@@ -229,14 +229,24 @@ module snapshot_fft (
   // Twiddle table
   // ---------------------------------------------------------------------------
 
+  logic [8:0]         twiddle_offset;
+  logic               twiddle_swap;
+  logic [8:0]         twiddle_entry;
   logic signed [15:0] twiddle_re;
   logic signed [15:0] twiddle_im;
 
+  // Octant fold
+  assign twiddle_offset = twiddle_index[8:0];
+  assign twiddle_swap   = twiddle_offset > 9'd256;
+  assign twiddle_entry  = twiddle_swap ? 9'd0 - twiddle_offset : twiddle_offset;
+
   twiddle_rom u_twiddle (
-    .clk   (clk),
-    .index (twiddle_index),
-    .wr    (twiddle_re),
-    .wi    (twiddle_im)
+    .clk      (clk),
+    .entry    (twiddle_entry),
+    .swap     (twiddle_swap),
+    .quadrant (twiddle_index[9]),
+    .wr       (twiddle_re),
+    .wi       (twiddle_im)
   );
 
   // ---------------------------------------------------------------------------
