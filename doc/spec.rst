@@ -674,11 +674,14 @@ path into the SRAM gives up the same time, and with an address setup of up to
 10.4 Arithmetic
 ---------------
 
-A full adder or multiplexer takes about 0.4 to 0.6 ns at the slow corner, and a
-16 x 16 multiply does not fit one cycle. The complex multiply of each butterfly
-has at least two register stages and the butterfly add a third. An AES round
-with its on-the-fly key step is about one cycle deep and gets no extra stage
-unless placed timing asks for one.
+A full adder or multiplexer takes about 0.4 to 0.6 ns at the slow corner, and
+a complex multiply does not fit one cycle together with the sum of its
+products. The complex multiply of each butterfly therefore registers its
+operands, its four partial products and their sums in three stages, and the
+butterfly add takes a fourth. The twiddle table index is folded to its octant
+entry a stage ahead of the table, so that the table's lookup starts from a
+register. An AES round with its on-the-fly key step is about one cycle deep and
+gets no extra stage unless placed timing asks for one.
 
 10.5 Read loop
 --------------
@@ -734,8 +737,31 @@ exception in the constraints carries its reason beside it.
 11 Cycle budget
 ===============
 
+The FFT engine issues one item, the two butterflies of four points, each
+cycle. An item is loaded into the registers of the following table, counted
+from the edge at which the working memories sample its read address.
+
+=====  ==============================================================================
+Edge   Registers loaded
+=====  ==============================================================================
+1      Working-memory read address
+2      SRAM output registers, folded twiddle table entry with its swap and quadrant flags
+3      Butterfly operands, twiddle table outputs
+4      Four partial products of each complex multiply
+5      Sums of the partial products with the rounding constant
+6      Butterfly results
+7      Working-memory write (the last inverse stage feeds the power unit instead)
+=====  ==============================================================================
+
+Forward and inverse stages follow each other without a gap, because no stage
+reads a point within 256 cycles of the previous stage's read of it. Between
+the last fused step and the first inverse item the engine waits 6 cycles, so
+that the inverse pass reads only after the last fused write has landed. The
+upper fused step of each ``k`` reads what its lower step wrote and comes at
+least eight steps later.
+
 The lane's budget for one block at ``BUTTERFLIES`` = 2 is given in the
-following table. The pipeline drains for up to 14 cycles between passes, to
+following table. The pipeline drains for up to 15 cycles between passes, to
 avoid reading a point that the previous stage has not yet written.
 
 =================================================  ===========
@@ -745,8 +771,8 @@ Code load, four samples a cycle                    512
 Forward FFT, stages 1 to 10                        5,120
 Fused pass (stage 11, product, inverse stage 1)    1,024
 Inverse FFT, stages 2 to 11                        5,120
-Pipeline drain, 22 passes of up to 14 cycles       308
-One block                                          12,084
+Pipeline drain, 22 passes of up to 15 cycles       330
+One block                                          12,106
 =================================================  ===========
 
 The fused pass runs the last forward stage, the product with the snapshot
