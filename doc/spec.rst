@@ -796,7 +796,22 @@ Top          Metal1 to TopMetal2    TopMetal2 straps joined to the lanes' TopMet
 ===========  =====================  ======================================================
 
 The static IR drop limit of 3% per rail is shared as 1.5% for each level,
-because the drops of the two levels add. The grid stays within the DC current
+because the drops of the two levels add. Each level is analysed with ideal
+supplies at the points where it is fed, as listed in the following table.
+
+===========  ==================================================================
+Level        Feed points
+===========  ==================================================================
+Top          Both ends of each TopMetal2 strap on the die edge, where the chip's
+             core ring joins it (156 a rail)
+Lane         The TopVia2 vias by which the top's TopMetal2 straps join the
+             lane's TopMetal1 pins (810 a rail in each instance)
+===========  ==================================================================
+
+Every lane instance has the same number of feed points, and the lane is
+analysed with those of ``u_lane0``. For each lane instance and rail, the top's
+worst drop at that instance's feed points and the lane's own worst drop must
+add up to no more than 3% of the supply. The grid stays within the DC current
 density limits of the technology LEF. A TopMetal2 line wider than 5 um keeps 5
 um from its neighbours wherever they run side by side for more than 50 um (rule
 TM2.bR of the PDK), and this holds for power straps and rings too.

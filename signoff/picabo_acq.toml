@@ -2,7 +2,7 @@
 # picabo_acq.toml
 # Sign-off configuration of the top level
 # =============================================================================
-include = "signoff/picabo_acq.limits.toml"
+include = ["signoff/picabo_acq.limits.toml", "signoff/picabo_acq.feed.toml"]
 design  = "designs/picabo_acq.json"
 
 # The die is 7 mm2 with four lanes merged into its GDS, so DRC and the

@@ -2,8 +2,13 @@
 # search_lane.toml
 # Sign-off configuration of the search lane partition
 # =============================================================================
-include = "signoff/search_lane.limits.toml"
+include = ["signoff/search_lane.limits.toml", "$feed"]
 design  = "designs/search_lane.json"
+
+# The lane is fed where the top's straps join its TopMetal1 pins, in one
+# instance. Another instance's points can be given with -D feed=FILE.
+[vars]
+feed = "signoff/search_lane.feed.toml"
 
 [files]
 synth = "build/search_lane/synth/search_lane.v"
