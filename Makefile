@@ -114,7 +114,7 @@ ci:
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
 SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing check-tm2 check-current \
-                  scan-flush reset-xcheck read-loop sim-checks-fail
+                  check-ir-sum scan-flush reset-xcheck read-loop sim-checks-fail
 
 signoff: gds views
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff_checks.txt
@@ -156,10 +156,11 @@ FORCE:
 # -----------------------------------------------------------------------------
 # Each check first runs on its small inputs, where every bad_* input must
 # fail and every good_* input must pass, then on the layout.
-.PHONY: check-tm2 check-current
+.PHONY: check-tm2 check-current check-ir-sum
 
 CHECKS       := $(BUILD)/checks
 CURRENT_RUNS ?= $(BUILD)/signoff/search_lane $(BUILD)/signoff/picabo_acq
+IR_RUNS      ?= $(BUILD)/signoff/search_lane $(BUILD)/signoff/picabo_acq
 
 check-tm2: $(TOP_PNR)/6_final.gds
 	@rm -rf $(CHECKS)/tm2
@@ -190,3 +191,21 @@ check-current:
 	    echo "check-current: $$run"; \
 	    $(PYTHON_EXE) scripts/check_current_density.py $$run --lef $(KIT_LEFS) $(LANE_PNR)/search_lane.lef || exit 1; \
 	done
+
+# The sum of both levels' drops needs both sign-off runs, so it runs only
+# with them and not in CI.
+IR_SUM = $(PYTHON_EXE) scripts/check_ir_sum.py --lane-lef $(LANE_PNR)/search_lane.lef
+
+check-ir-sum:
+	@rm -rf $(CHECKS)/ir_sum
+	$(PYTHON_EXE) tests/checks/make_ir_sum_cases.py $(IR_RUNS) $(CHECKS)/ir_sum
+	@for input in $(CHECKS)/ir_sum/*/; do \
+	    input=$${input%/}; \
+	    name=$$(basename $$input); \
+	    if $(IR_SUM) --lane-run $$input/search_lane --top-run $$input/picabo_acq > $(CHECKS)/ir_sum/$$name.log; \
+	    then verdict=pass; else verdict=fail; fi; \
+	    case $$name in bad_*) expected=fail ;; *) expected=pass ;; esac; \
+	    echo "check-ir-sum: $$name $$verdict"; \
+	    if [ $$verdict != $$expected ]; then cat $(CHECKS)/ir_sum/$$name.log; exit 1; fi; \
+	done
+	$(IR_SUM) --lane-run $(word 1,$(IR_RUNS)) --top-run $(word 2,$(IR_RUNS))
