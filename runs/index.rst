@@ -28,3 +28,6 @@ r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      6
 
 Run r2's final slack was reported with no extraction annotated for the timer,
 which the flow then still allowed. Its lane missed by 1.586 ns at sign-off.
+
+The supply feed points of both levels were analysed on the layouts of run 06
+without a new layout run (``05_supply_feed.rst``).
