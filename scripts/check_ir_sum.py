@@ -221,6 +221,8 @@ def main():
             for lane in sorted(top.lanes):
                 worst = (-1.0, None)
                 points = top.join_points(lane, net)
+                if not points:
+                    raise layout.CheckError("%s %s: the top joins no pin of the lane" % (lane, net))
                 for x, y in points:
                     half = 2.0
                     for placed in shapes["vias"][CUT].containing(x, y):
