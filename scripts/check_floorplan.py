@@ -454,9 +454,18 @@ def check_lane(checker, build, flow, sizes):
     utilization = cell_area / (width * height - macro_area)
     target = float(settings["start_utilization"])
     row_share = 3.78 * width * target / (width * height - macro_area)
-    checker.check("lane start utilization", target - row_share - EPSILON <= utilization <= target + EPSILON,
-                  "%.2f%% of the core less SRAMs, target %.0f%% (one row %.2f%%)" % (
-                      100 * utilization, 100 * target, 100 * row_share))
+    fixed = settings.get("lane_height")
+    if fixed:
+        # After RTL freeze the outline is held instead, and the utilization follows the cells
+        checker.check("lane fixed outline",
+                      abs(width - float(settings["lane_width"])) < EPSILON and abs(height - float(fixed)) < EPSILON,
+                      "%.2f x %.2f um, fixed %.2f x %.2f um" % (width, height, float(settings["lane_width"]), float(fixed)))
+        checker.note("lane utilization", "%.2f%% of the core less SRAMs, %.0f%% at the start" % (
+            100 * utilization, 100 * target))
+    else:
+        checker.check("lane start utilization", target - row_share - EPSILON <= utilization <= target + EPSILON,
+                      "%.2f%% of the core less SRAMs, target %.0f%% (one row %.2f%%)" % (
+                          100 * utilization, 100 * target, 100 * row_share))
 
     # Memories
     check_halos(checker, "lane", placed, sizes, orientations, float(settings["sram_pin_halo"]), 40.0)

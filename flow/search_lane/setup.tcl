@@ -16,10 +16,11 @@ foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tc
 # -----------------------------------------------------------------------------
 
 # Width: two working memories side by side and an 80 um channel, rounded up
-# to the 3.36 um grid of lane origins (433 x 3.36 um). The height is the
-# first multiple of 3.78 um that gives the start utilization, unless fixed.
+# to the 3.36 um grid of lane origins (433 x 3.36 um). The height was fixed
+# at RTL freeze, as the first multiple of 3.78 um that gave the start
+# utilization then. An empty height is sized from the start utilization.
 set lane_width          1454.88
-set lane_height         {}
+set lane_height         899.64
 set start_utilization   0.66
 set row_height          3.78
 set site_width          0.48
@@ -103,7 +104,8 @@ set scan_output_buffer  sg13g2_buf_2
 # The kit's fanout limit of 8 binds the tree's leaves too. Each SRAM is hung
 # on the tap of the built tree that clocks it nearest the middle of the
 # window ahead of its read-data registers, of the best few tried. Hold is
-# repaired at both corners, with 0.1 ns in hand for the SRAM inputs.
+# repaired at both corners, with 0.1 ns in hand for the SRAM inputs. Setup
+# keeps 0.1 ns in hand too, since a smaller margin was lost at sign-off.
 set timing_corners      {slow fast}
 set cluster_size        8
 set cluster_diameter    60.0
@@ -112,7 +114,7 @@ set sram_clock_window   {0.3 0.5}
 set sram_tap_trials     12
 set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
-set setup_margin        0.0
+set setup_margin        0.1
 set hold_margin         0.1
 set hold_pad_cell       sg13g2_dlygate4sd3_1
 set hold_pad_delay      0.5
