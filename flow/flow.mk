@@ -44,7 +44,8 @@ endef
 # settings or the input change.
 define later_stage
 $(BUILD)/$(1)/pnr/$(2).sha256: FORCE
-	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl \
+	    $$(wildcard $$(FLOW_HOOKS)/$(1).$(2).tcl)
 
 $(BUILD)/$(1)/pnr/$(3).odb: $(BUILD)/$(1)/pnr/$(2).sha256 $(BUILD)/$(1)/pnr/$(4).odb
 	$$(call run_stage,$(1),$(2),$(2),$$($(5)))
@@ -87,7 +88,8 @@ $(LANE_PNR)/3_place.odb: $(LANE_PNR)/place.sha256 $(LANE_PNR)/2_pdn.odb
 
 $(eval $(call later_stage,search_lane,clock,4_cts,3_place,LANE_ENV))
 $(eval $(call later_stage,search_lane,global_route,5_1_grt,4_cts,LANE_ENV))
-$(eval $(call later_stage,search_lane,route,6_final,5_1_grt,LANE_ENV))
+$(eval $(call later_stage,search_lane,route,5_5_route,5_1_grt,LANE_ENV))
+$(eval $(call later_stage,search_lane,eco,6_final,5_5_route,LANE_ENV))
 $(eval $(call extract_stage,search_lane,LANE_ENV))
 
 # Views of the lane, one session a corner. The LEF comes with the slow view.
@@ -130,7 +132,8 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/place.sha256 $(TOP_PNR)/2_pdn.odb
 
 $(eval $(call later_stage,picabo_acq,clock,4_cts,3_place,TOP_ENV))
 $(eval $(call later_stage,picabo_acq,global_route,5_1_grt,4_cts,TOP_ENV))
-$(eval $(call later_stage,picabo_acq,route,6_final,5_1_grt,TOP_ENV))
+$(eval $(call later_stage,picabo_acq,route,5_5_route,5_1_grt,TOP_ENV))
+$(eval $(call later_stage,picabo_acq,eco,6_final,5_5_route,TOP_ENV))
 $(eval $(call extract_stage,picabo_acq,TOP_ENV))
 
 # -----------------------------------------------------------------------------

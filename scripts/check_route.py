@@ -19,9 +19,9 @@ def report(failures, name, passed, detail):
 
 
 def check_level(build, level, failures):
-    log = os.path.join(build, level, "pnr", "logs", "route.log")
+    log = os.path.join(build, level, "pnr", "logs", "eco.log")
     if not os.path.exists(log):
-        return report(failures, "%s route" % level, False, "no route log at %s" % log)
+        return report(failures, "%s route" % level, False, "no ECO log at %s" % log)
     text = open(log, errors="replace").read()
     extract_log = os.path.join(build, level, "pnr", "logs", "extract.log")
     if not os.path.exists(extract_log):
@@ -36,7 +36,7 @@ def check_level(build, level, failures):
 
     wns, tns, hold = (float(value) for value in timing[-1])
     failures = report(failures, "%s drc" % level, int(violations[-1]) == 0,
-                      "%s violations left after the route, its ECO and fill" % violations[-1])
+                      "%s violations left after the route, the timing ECO and fill" % violations[-1])
     failures = report(failures, "%s antenna" % level, int(antennas[-1]) == 0,
                       "%s nets over the antenna ratio" % antennas[-1])
     failures = report(failures, "%s setup" % level, wns >= 0.0,

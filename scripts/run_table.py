@@ -43,7 +43,7 @@ def stage_figures(logs, stage, log_name):
     if stage == "5_1_grt" and overflow:
         figures["overflow"] = int(overflow[-1])
     if stage == "6_final":
-        route_log = os.path.join(logs, "route.log")
+        route_log = os.path.join(logs, "eco.log")
         violations = VIOLATIONS.findall(open(route_log, errors="replace").read()) if os.path.exists(route_log) else []
         if violations:
             figures["drc"] = int(violations[-1])

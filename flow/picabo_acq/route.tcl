@@ -66,17 +66,4 @@ set violations [reroute_violations $reports_dir/5_4_eco $eco_rounds $min_routing
 
 check_antennas -report_file $reports_dir/5_3_repair.antenna.rpt
 
-# -----------------------------------------------------------------------------
-# Fill
-# -----------------------------------------------------------------------------
-
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# The count after fill is the layout's own
-detailed_route -check_only -output_drc $reports_dir/route_final.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-puts "route: [violation_count $reports_dir/route_final.rpt] violations left"
-save_stage 6_final
-write_verilog $results_dir/6_final.v
+save_stage 5_5_route

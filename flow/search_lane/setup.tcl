@@ -138,6 +138,11 @@ set layer_adjustments {
   Metal5    0.15
   TopMetal1 0.0
 }
+# The timing ECO on the routed layout aims at 0.1 ns of setup on extracted
+# wires, which the first sign-off showed was needed to keep any, and at
+# 0.05 ns of hold.
+set eco_setup_margin    0.1
+set eco_hold_margin     0.05
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set route_iterations    64

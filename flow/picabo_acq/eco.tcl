@@ -1,0 +1,37 @@
+# =============================================================================
+# eco.tcl
+# Timing ECO on the routed top, then fill
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 5_5_route {*}$timing_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+
+# The repair on extracted wires is the router's own command, so it stands in
+# the stage's hook. It sizes and buffers against the extraction, routes the
+# changes and undoes a round that made timing worse.
+run_hook eco
+check_antennas -report_file $reports_dir/5_6_eco.antenna.rpt
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# The count after fill is the layout's own
+detailed_route -check_only -output_drc $reports_dir/route_final.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+puts "route: [violation_count $reports_dir/route_final.rpt] violations left"
+save_stage 6_final
+write_verilog $results_dir/6_final.v
