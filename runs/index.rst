@@ -26,6 +26,9 @@ r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      6
 06   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      622,007   ``04_first_signoff.rst``, commit 73e8690
 07   search_lane  6_final     -0.080    -0.190     +0.075     31        0      405,107   ``05_congestion.rst``, commit 3dbc44f
 07   picabo_acq   6_final     +0.066    0          +0.023     39        0      637,469   ``05_congestion.rst``, commit 3dbc44f
+T1   picabo_acq   5_1_grt     -0.192    -0.351     +0.100     1,414     -      -         ``07_top_closure.rst``, not kept
+T2   picabo_acq   5_1_grt     +0.133    0          +0.100     2,008     -      -         ``07_top_closure.rst``, not kept
+T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      630,756   ``07_top_closure.rst``, not kept
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,

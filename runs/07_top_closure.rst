@@ -1,0 +1,84 @@
+=====================================
+Run 07: top overflow and round timing
+=====================================
+
+The top was placed and globally routed on six threads from commit ad3dfa5,
+against the lane views of run 05, with three placement changes tried one
+after another. None reached zero overflow, so none was routed in detail and
+the flow is unchanged. Overflow is the total of the global router's final
+congestion table, and slack is the router's own figure after repair on
+global routes, at the slow corner.
+
+1 Cause of the remaining overflow
+=================================
+
+Most of the overflow of 39 in run 05 lies in three columns of gcells across
+the corridors, all horizontal: at the right corridor mouth (x = 1720 to
+1780 um), 110 um inside the left corridor (x = 1100 to 1140 um) and near the
+east end of the right corridor (x = 2420 to 2450 um). The pins of about 830
+nets lie on both sides of each column, more than the corridor's Metal3 and
+Metal5 tracks carry.
+
+Two groups of cells were traced as the source of the crossings.
+
+* The read crossbar's return multiplexers. Every ``bank_data`` register
+  also drives the snapshot FFT (``fft_rdata``) in the east end, so its net
+  runs through the right corridor anyway, and the placer put about 110 of
+  the 240 return gates of each lane along it. Each lane's partial words then
+  crossed the right corridor mouth back to the return registers in the hub.
+* The code generator's AES round. Its state and round key registers stood
+  in the west end and the left corridor, while about 40% of its S-box logic
+  (38,000 of 87,000 um2) stood in the hub. The worst path of run 05 runs from
+  ``u_code_gen.state[105]`` at x = 405 um to the hub at x = 1290 um and back
+  to ``state[49]`` at x = 447 um. Before the return boxes (the layout of
+  commit 73e8690) the same logic stood mostly in the hub and the left
+  corridor. The boxes took room in the hub and pushed the registers west,
+  and the column in the left corridor is this traffic.
+
+2 Trials
+========
+
+The trials are listed in the following table. Each kept the return and
+grant boxes of run 05.
+
+=====  ============================================================  ========  ===========
+Trial  Change                                                        Overflow  WNS at 5_1
+=====  ============================================================  ========  ===========
+05     Run 05, for reference                                         39        +0.337 ns
+T1     Return gates in the return boxes, boxes 83.16 um deep,        1,414     -0.192 ns
+       AES registers in a box at the west edge of the hub
+T2     As T1, with the AES box 164 x 166 um west of the grant box    2,008     +0.133 ns
+T3     Return gates in the return boxes only                         1,286     +0.531 ns
+=====  ============================================================  ========  ===========
+
+Holding the return gates in the boxes worked as intended. In T3 all 987
+gates stood in the hub and the right corridor mouth was clear. The round's
+slack at global route rose by 0.19 ns. The right corridor, however, then
+overflowed along its whole length (Metal3 552, Metal5 549), with about the
+same number of nets across each cut as in run 05. Most nets in its
+overflowed gcells join unnamed gates, and what changed there was not found.
+
+An AES box in the hub moved the S-boxes out of the hub, but the round also
+reads the key slots (``g_slot``, 512 registers) and lane state (``g_lane``,
+288 registers) in the west end. That traffic then crossed the east end of
+the left corridor, which overflowed in both T1 and T2. The round needs about
+105,000 um2, so the corridors cannot hold it, and only the west end or the
+hub has room in both directions.
+
+3 Open items
+============
+
+Top overflow remains at 39 (run 05), and setup and hold slack remain at
++0.066 ns and +0.023 ns. The next steps are:
+
+* to find what overflows the right corridor once the return gates are in
+  the hub, before T3 is taken further;
+* to place the AES round together with its key slots, either all in the
+  west end or with the key slots moved to the hub, rather than the round
+  registers alone;
+* to repair hold after routing whenever it is under the margin, not only
+  when it is negative, since detailed routing took 0.077 ns from it in run 05
+  (+0.100 ns on global routes to +0.023 ns extracted).
+
+No trial was routed in detail, and neither ``make check-route`` nor
+``make check-floorplan`` was run on them.
