@@ -11,6 +11,7 @@ import sys
 TIMING = re.compile(r"^6_final\s+WNS\s+(-?[\d.]+) ns\s+TNS\s+(-?[\d.]+) ns\s+hold\s+(-?[\d.]+) ns", re.M)
 VIOLATIONS = re.compile(r"^route: (\d+) violations left", re.M)
 ANTENNAS = re.compile(r"Found (\d+) net violations")
+OVERFLOW = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)", re.M)
 
 
 def report(failures, name, passed, detail):
@@ -33,6 +34,15 @@ def check_level(build, level, failures):
     if not timing or not violations or not antennas:
         return report(failures, "%s route" % level, False,
                       "the logs lack the final timing, violation count or antenna count")
+
+    # Detailed routing starts only from a global route without overflow
+    route_log = os.path.join(build, level, "pnr", "logs", "global_route.log")
+    overflow = OVERFLOW.findall(open(route_log, errors="replace").read()) if os.path.exists(route_log) else []
+    if overflow:
+        failures = report(failures, "%s overflow" % level, int(overflow[0]) == 0,
+                          "%s at global route, %s after the incremental route" % (overflow[0], overflow[-1]))
+    else:
+        failures = report(failures, "%s overflow" % level, False, "no congestion table in %s" % route_log)
 
     wns, tns, hold = (float(value) for value in timing[-1])
     failures = report(failures, "%s drc" % level, int(violations[-1]) == 0,
