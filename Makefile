@@ -114,7 +114,7 @@ ci:
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
 SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing check-tm2 check-current \
-                  scan-flush reset-xcheck read-loop sim-checks-fail
+                  check-antenna-strict scan-flush reset-xcheck read-loop sim-checks-fail
 
 signoff: gds views
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff_checks.txt
@@ -156,7 +156,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 # Each check first runs on its small inputs, where every bad_* input must
 # fail and every good_* input must pass, then on the layout.
-.PHONY: check-tm2 check-current
+.PHONY: check-tm2 check-current check-antenna-strict
 
 CHECKS       := $(BUILD)/checks
 CURRENT_RUNS ?= $(BUILD)/signoff/search_lane $(BUILD)/signoff/picabo_acq
@@ -190,3 +190,29 @@ check-current:
 	    echo "check-current: $$run"; \
 	    $(PYTHON_EXE) scripts/check_current_density.py $$run --lef $(KIT_LEFS) $(LANE_PNR)/search_lane.lef || exit 1; \
 	done
+
+# Antenna ratios of the assembled GDS. The top's GDS holds the lanes, so only
+# the top is checked at sign-off, and ANTENNA_LEVELS="search_lane picabo_acq"
+# adds the lane by itself. The deck takes about 25 minutes on the top, so CI
+# leaves this check out.
+ANTENNA_LEVELS ?= picabo_acq
+
+check-antenna-strict: $(foreach level,$(ANTENNA_LEVELS),$(BUILD)/$(level)/pnr/6_final.gds)
+	@rm -rf $(CHECKS)/antenna
+	$(PYTHON_EXE) tests/checks/make_antenna_cases.py $(CHECKS)/antenna
+	@for input in $(CHECKS)/antenna/*.gds; do \
+	    name=$$(basename $$input .gds); \
+	    if $(PYTHON_EXE) scripts/check_antenna_strict.py $$input --top antenna_case \
+	        --out $(CHECKS)/antenna/$$name > $(CHECKS)/antenna/$$name.log; \
+	    then verdict=pass; else verdict=fail; fi; \
+	    case $$name in bad_*) expected=fail ;; *) expected=pass ;; esac; \
+	    echo "check-antenna-strict: $$name $$verdict"; \
+	    if [ $$verdict != $$expected ]; then cat $(CHECKS)/antenna/$$name.log; exit 1; fi; \
+	done
+	head -c 2000 $(CHECKS)/antenna/good_short/antenna_case.lyrdb > $(CHECKS)/antenna/bad_cut_short.lyrdb
+	! $(PYTHON_EXE) scripts/check_antenna_strict.py --report $(CHECKS)/antenna/bad_cut_short.lyrdb
+	@for level in $(ANTENNA_LEVELS); do \
+	    $(PYTHON_EXE) scripts/check_antenna_strict.py $(BUILD)/$$level/pnr/6_final.gds --top $$level \
+	        --out $(BUILD)/$$level/antenna || failed=1; \
+	done; \
+	exit $${failed:-0}
