@@ -24,6 +24,7 @@ r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      6
 05   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      621,993   ``04_first_signoff.rst``, commit 8e276e3
 06   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   ``04_first_signoff.rst``, commit 73e8690
 06   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      622,007   ``04_first_signoff.rst``, commit 73e8690
+a1   picabo_acq   6_final     +0.203    0          +0.081     3,803     0      622,486   ``06_antenna.rst``, no diodes at the lane pins
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
