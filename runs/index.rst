@@ -29,6 +29,7 @@ r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      6
 T1   picabo_acq   5_1_grt     -0.192    -0.351     +0.100     1,414     -      -         ``07_top_closure.rst``, not kept
 T2   picabo_acq   5_1_grt     +0.133    0          +0.100     2,008     -      -         ``07_top_closure.rst``, not kept
 T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      630,756   ``07_top_closure.rst``, not kept
+a1   picabo_acq   6_final     +0.203    0          +0.081     3,803     0      622,486   ``06_antenna.rst``, no diodes at the lane pins
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
