@@ -36,4 +36,4 @@ Run r2's final slack was reported with no extraction annotated for the timer,
 which the flow then still allowed. Its lane missed by 1.586 ns at sign-off.
 
 The supply feed points of both levels were analysed on the layouts of run 06
-without a new layout run (``05_supply_feed.rst``).
+without a new layout run (``09_supply_feed.rst``).
