@@ -29,8 +29,8 @@ r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      6
 T1   picabo_acq   5_1_grt     -0.192    -0.351     +0.100     1,414     -      -         ``07_top_closure.rst``, not kept
 T2   picabo_acq   5_1_grt     +0.133    0          +0.100     2,008     -      -         ``07_top_closure.rst``, not kept
 T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      630,756   ``07_top_closure.rst``, not kept
-08   search_lane  6_final     +0.185    0          +0.072    3         0      416,613   ``08_lane_closure.rst``, commit c56886e
-08   picabo_acq   6_final     +0.257    0          +0.078    938       0      631,741   ``08_lane_closure.rst``, commit c56886e
+08   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``08_lane_closure.rst``, commit c56886e
+08   picabo_acq   6_final     +0.257    0          +0.078     938       0      631,741   ``08_lane_closure.rst``, commit c56886e
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
