@@ -135,8 +135,20 @@ proc buffer_slow_nets {limit cell {with_capacitance 0}} {
     }
   }
 
+  # A kept port buffer may drive such a net. It stays, and the new buffer
+  # goes behind it.
   foreach net [dict keys $nets] {
+    set kept {}
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        lappend kept [$iterm getInst]
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
     insert_buffer -buffer_cell $cell -net $net -buffer_name slew_buffer -net_name slew_net
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
   }
   puts "eco: [dict size $nets] nets over $limit ns of slew or over their load limit, buffered"
   return [dict size $nets]

@@ -98,6 +98,18 @@ stitch_scan_chains $scan_chains $scan_input $scan_output $scan_output_buffer
 # Every switching port meets a buffer first
 buffer_ports -inputs -outputs
 
+# The buffers at the ports are kept from later repairs, which removed those
+# of two lightly loaded sample inputs at the clock tree stage.
+set port_buffers 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "place: $port_buffers port buffers kept"
+
 set worst [report_density 3_1_global [spine_bands] {*}$density_bin]
 puts [format "density: worst band %.1f%%, limit %.1f%%" [expr {100.0 * $worst}] [expr {100.0 * $density_limit}]]
 save_stage 3_1_global
