@@ -56,12 +56,97 @@ set center_y [expr {($hub_y1 + $hub_y2) / 2.0}]
 dict set boxes grant [list [expr {$center_x - $box_width / 2.0}] [expr {$center_y - $box_height / 2.0}] \
   [expr {$center_x + $box_width / 2.0}] [expr {$center_y + $box_height / 2.0}]]
 
+# -----------------------------------------------------------------------------
+# Code generator
+# -----------------------------------------------------------------------------
+
+# Each gate takes the unit that most of its neighbours have, starting from the
+# registers, whose names keep their module. Nets of more pins than
+# unit_net_limit (clock, reset, scan enable) carry no unit.
+set members {}
+set cell_nets {}
+set labels {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend cells [$inst getName]
+    }
+  }
+  set count [llength $cells]
+  if {$count < 2 || $count > $unit_net_limit} continue
+  set weight [expr {1.0 / ($count - 1)}]
+  set index [llength $members]
+  lappend members $cells
+  foreach cell $cells {
+    dict lappend cell_nets $cell [list $index $weight]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+    dict set labels $name $unit
+  }
+}
+set seeds $labels
+
+for {set round 0} {$round < $unit_rounds} {incr round} {
+  set tallies [lmap cells $members {
+    set tally {}
+    foreach cell $cells {
+      if {[dict exists $labels $cell]} {
+        dict incr tally [dict get $labels $cell]
+      }
+    }
+    set tally
+  }]
+  set changes 0
+  dict for {cell nets} $cell_nets {
+    if {[dict exists $seeds $cell]} continue
+    array unset score
+    foreach pair $nets {
+      lassign $pair index weight
+      dict for {unit count} [lindex $tallies $index] {
+        set score($unit) [expr {[info exists score($unit)] ? $score($unit) + $count * $weight : $count * $weight}]
+      }
+    }
+    if {[array size score] == 0} continue
+    set best [lindex [lsort -stride 2 -index 1 -real -decreasing [array get score]] 0]
+    if {![dict exists $labels $cell] || [dict get $labels $cell] ne $best} {
+      dict set labels $cell $best
+      incr changes
+    }
+  }
+  if {$changes == 0} break
+}
+puts "units: settled after $round rounds"
+
+# The code generator and the command parser are held to the west end, the
+# left corridor and a strip on the west side of the hub, beside the lanes'
+# code ports. Left free, the placer spread the code generator over the whole
+# spine, and its own nets were most of the traffic through both corridors.
+lassign [lsearch -index 0 -inline [spine_bands] west] band west_x1 west_y1 west_x2 west_y2
+lassign [lsearch -index 0 -inline [spine_bands] corridor] band corridor_x1 corridor_y1 corridor_x2 corridor_y2
+lassign $return_box_size box_width box_depth
+set west_boxes [list \
+  [list $west_x1 $west_y1 $west_x2 $west_y2] \
+  [list $corridor_x1 $corridor_y1 $corridor_x2 $corridor_y2] \
+  [list $hub_x1 [expr {$hub_y1 + $box_depth}] [expr {$hub_x1 + $west_strip_width}] [expr {$hub_y2 - $box_depth}]]]
+
 set groups {}
 dict for {name box} $boxes {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   dict set groups $name [odb::dbGroup_create $region $name]
 }
+set region [odb::dbRegion_create $block west_units]
+foreach box $west_boxes {
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+}
+dict set groups west_units [odb::dbGroup_create $region west_units]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_read_xbar\.rd_data\\?\[(\d+)\\?\]} $name -> bit]} {
@@ -70,12 +155,16 @@ foreach inst [$block getInsts] {
     [dict get $groups return_$lane] addInst $inst
   } elseif {[regexp {^u_read_xbar\.(access|data)_(valid|lane)} $name]} {
     [dict get $groups grant] addInst $inst
+  } elseif {[dict exists $labels $name] && [dict get $labels $name] in $west_units} {
+    [dict get $groups west_units] addInst $inst
   }
 }
-dict for {name group} $groups {
+dict for {name box} $boxes {
   puts [format "crossbar: %d registers held to %s at %.2f %.2f %.2f %.2f" \
-    [llength [$group getInsts]] $name {*}[dict get $boxes $name]]
+    [llength [[dict get $groups $name] getInsts]] $name {*}$box]
 }
+puts [format "units: %d cells of %s held west of x = %.2f" \
+  [llength [[dict get $groups west_units] getInsts]] [join $west_units { and }] [expr {$hub_x1 + $west_strip_width}]]
 
 # -----------------------------------------------------------------------------
 # Global placement
