@@ -82,3 +82,70 @@ Top overflow remains at 39 (run 05), and setup and hold slack remain at
 
 No trial was routed in detail, and neither ``make check-route`` nor
 ``make check-floorplan`` was run on them.
+
+4 Code generator held west of the hub
+=====================================
+
+The top was placed and globally routed again on six threads from commit
+112c9e7, against the lane views of commit c56886e, and once against the lane
+views of run 05. Every gate was given the unit of most of its neighbours,
+starting from the registers, whose names keep their module, and the nets that
+cross each corridor were counted by unit. At the floorplan of commit c56886e
+(overflow 938) the code generator's own nets were the largest share of both
+corridors, as the following counts of the placed layout show.
+
+===============  ==================  ============  =====================
+Cut              Nets across         Code gen      Read crossbar
+===============  ==================  ============  =====================
+x = 1135 um      702                 321           102
+x = 1900 um      737                 172           293
+x = 2430 um      666                 93            244
+===============  ==================  ============  =====================
+
+The code generator (about 247,000 um2, 42% of the top's logic) stood in every
+band of the spine, with 28,600 um2 in the right corridor and 9,200 um2 in the
+east end. The sequencer held 72,000 um2 of the west end and had pushed it
+there. The read crossbar's nets across the right corridor are mostly the
+banks' read data, which every lane port and the snapshot FFT need, and they
+were left as they are.
+
+During global placement the code generator and the command parser are now
+held to the west end, the left corridor and a strip of the hub 100.8 um wide
+between the return boxes (15,190 cells). Every other cell is kept out of
+that region, so the sequencer moved to the hub and the right corridor. The
+results are given in the following table.
+
+==========================  =============  =============  =============
+Figure at 5_1_grt           c56886e        112c9e7        112c9e7,
+                                                          run 05 views
+==========================  =============  =============  =============
+Overflow, Metal2            35             4              9
+Overflow, Metal3            419            28             43
+Overflow, Metal4            114            66             58
+Overflow, Metal5            370            23             36
+Overflow, total             938            121            146
+WNS                         +0.305 ns      +0.317 ns      +0.249 ns
+Hold, worst                 +0.099 ns      +0.098 ns      +0.100 ns
+Cell area                   627,051 um2    621,194 um2    621,015 um2
+==========================  =============  =============  =============
+
+The right corridor is clear in both runs. What remains is horizontal
+overflow in the last 250 um of the left corridor before the hub (63 of 121),
+and vertical Metal4 overflow at the corridor mouths in the west end and the
+hub. The left corridor now carries the code generator's nets between its
+round in the west end and its output stage (``g_cache``, ``group``) at the
+hub, about 290 nets, besides about 215 nets of the left banks' pins and the
+ports' nets to the hub::
+
+    [INFO GRT-9010] 113 gcell edges exceed the adjusted capacity by 121 tracks; all have free tracks.
+
+Two variants were tried and not kept. A separate strip of the hub 151.2 um
+wide for the output stage alone gave 256, because the round's data to it then
+all crossed at the corridor mouth. The single region with a strip 151.2 um
+wide gave 260. Run 05 reached 39 with the earlier flow on its own views, so
+the region narrows the spread between lane views but does not yet beat the
+best placement.
+
+Neither run was routed in detail, since neither reached zero overflow, and
+``make check-route`` was not run. ``make check-floorplan`` passes on the
+placement of commit 112c9e7 (worst band 66.0%).

@@ -29,6 +29,8 @@ r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      6
 T1   picabo_acq   5_1_grt     -0.192    -0.351     +0.100     1,414     -      -         ``07_top_closure.rst``, not kept
 T2   picabo_acq   5_1_grt     +0.133    0          +0.100     2,008     -      -         ``07_top_closure.rst``, not kept
 T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      630,756   ``07_top_closure.rst``, not kept
+U1   picabo_acq   5_1_grt     +0.317    0          +0.098     121       -      621,194   ``07_top_closure.rst``, commit 112c9e7
+U2   picabo_acq   5_1_grt     +0.249    0          +0.100     146       -      621,015   ``07_top_closure.rst``, run 05 lane views
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
