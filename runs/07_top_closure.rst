@@ -92,15 +92,16 @@ views of run 05. Every gate was given the unit of most of its neighbours,
 starting from the registers, whose names keep their module, and the nets that
 cross each corridor were counted by unit. At the floorplan of commit c56886e
 (overflow 938) the code generator's own nets were the largest share of both
-corridors, as the following counts of the placed layout show.
+corridors, as the following counts of the placed layout show. A net is
+counted where it has pins in the spine on both sides of the cut.
 
-===============  ==================  ============  =====================
-Cut              Nets across         Code gen      Read crossbar
-===============  ==================  ============  =====================
-x = 1135 um      702                 321           102
-x = 1900 um      737                 172           293
-x = 2430 um      666                 93            244
-===============  ==================  ============  =====================
+===============  ==================  ======================  ======================
+Cut              Nets across         Driven by code gen      Driven by crossbar
+===============  ==================  ======================  ======================
+x = 1135 um      702                 349                     106
+x = 1900 um      737                 191                     311
+x = 2430 um      666                 104                     260
+===============  ==================  ======================  ======================
 
 The code generator (about 247,000 um2, 42% of the top's logic) stood in every
 band of the spine, with 28,600 um2 in the right corridor and 9,200 um2 in the
