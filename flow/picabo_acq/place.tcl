@@ -124,17 +124,24 @@ for {set round 0} {$round < $unit_rounds} {incr round} {
 }
 puts "units: settled after $round rounds"
 
-# The code generator and the command parser are held to the west end, the
-# left corridor and a strip on the west side of the hub, beside the lanes'
-# code ports. Left free, the placer spread the code generator over the whole
-# spine, and its own nets were most of the traffic through both corridors.
+# The code generator and the command parser are held to the west end and to
+# a strip on the west side of the hub, beside the lanes' code ports, around
+# the grant box. Left free, the placer spread the code generator over the
+# whole spine, and its nets were most of the traffic through both corridors.
+# The left corridor is left out because the banks block Metal2 to Metal4, so
+# nets from cells in it are held to the corridor's few tracks. Nets between
+# the west end and the hub take the Metal5 over the banks instead.
 lassign [lsearch -index 0 -inline [spine_bands] west] band west_x1 west_y1 west_x2 west_y2
-lassign [lsearch -index 0 -inline [spine_bands] corridor] band corridor_x1 corridor_y1 corridor_x2 corridor_y2
 lassign $return_box_size box_width box_depth
+set strip_x2 [expr {$hub_x1 + $west_strip_width}]
+set strip_y1 [expr {$hub_y1 + $box_depth}]
+set strip_y2 [expr {$hub_y2 - $box_depth}]
+lassign [dict get $boxes grant] grant_x1 grant_y1 grant_x2 grant_y2
 set west_boxes [list \
   [list $west_x1 $west_y1 $west_x2 $west_y2] \
-  [list $corridor_x1 $corridor_y1 $corridor_x2 $corridor_y2] \
-  [list $hub_x1 [expr {$hub_y1 + $box_depth}] [expr {$hub_x1 + $west_strip_width}] [expr {$hub_y2 - $box_depth}]]]
+  [list $hub_x1 $strip_y1 $grant_x1 $strip_y2] \
+  [list $grant_x1 $strip_y1 $strip_x2 $grant_y1] \
+  [list $grant_x1 $grant_y2 $strip_x2 $strip_y2]]
 
 set groups {}
 dict for {name box} $boxes {

@@ -98,9 +98,9 @@ set density_bin         {60.48 37.8}
 # and the 24 registers of the grant pipeline in the middle
 set return_box_size     {161.28 45.36}
 set grant_box_size      {60.48 45.36}
-# Units held to the west end, the left corridor and a strip of the hub
+# Units held to the west end and a strip on the west side of the hub
 set west_units          {u_code_gen u_cmd_parser}
-set west_strip_width    100.8
+set west_strip_width    252.0
 set unit_net_limit      60
 set unit_rounds         20
 
