@@ -86,14 +86,15 @@ No trial was routed in detail, and neither ``make check-route`` nor
 4 Code generator held west of the hub
 =====================================
 
-The top was placed and globally routed again on six threads from commit
-112c9e7, against the lane views of commit c56886e, and once against the lane
-views of run 05. Every gate was given the unit of most of its neighbours,
-starting from the registers, whose names keep their module, and the nets that
-cross each corridor were counted by unit. At the floorplan of commit c56886e
-(overflow 938) the code generator's own nets were the largest share of both
-corridors, as the following counts of the placed layout show. A net is
-counted where it has pins in the spine on both sides of the cut.
+The top was placed and globally routed again on six threads, against the
+lane views of commit c56886e and, to check that the result does not depend
+on one placement, against the lane views of run 05. Every gate was given the
+unit of most of its neighbours, starting from the registers, whose names keep
+their module, and the nets that cross each corridor were counted by unit. At
+commit c56886e (overflow 938) the code generator's nets were the largest
+share of the left corridor and the second of the right one, as the following
+counts of the placed layout show. A net is counted where it has pins in the
+spine on both sides of the cut.
 
 ===============  ==================  ======================  ======================
 Cut              Nets across         Driven by code gen      Driven by crossbar
@@ -105,48 +106,74 @@ x = 2430 um      666                 104                     260
 
 The code generator (about 247,000 um2, 42% of the top's logic) stood in every
 band of the spine, with 28,600 um2 in the right corridor and 9,200 um2 in the
-east end. The sequencer held 72,000 um2 of the west end and had pushed it
-there. The read crossbar's nets across the right corridor are mostly the
-banks' read data, which every lane port and the snapshot FFT need, and they
-were left as they are.
+east end, because the sequencer held 72,000 um2 of the west end. The read
+crossbar's nets across the right corridor are mostly the banks' read data,
+which every lane port and the snapshot FFT need, and they were left alone.
 
-During global placement the code generator and the command parser are now
+During global placement the code generator and the command parser were first
 held to the west end, the left corridor and a strip of the hub 100.8 um wide
-between the return boxes (15,190 cells). Every other cell is kept out of
-that region, so the sequencer moved to the hub and the right corridor. The
-results are given in the following table.
+(commit 112c9e7). The right corridor cleared and the overflow fell to 121,
+all of it in the last 250 um of the left corridor and at its mouths. The
+banks block Metal2 to Metal4, so a net with a pin in a corridor can leave it
+only on the corridor's own Metal3 and Metal5 or on TopMetal1, and the code
+generator's cells there tied about 290 of its nets to those tracks. Since
+commit ed1a8e7 the left corridor is left out of the region, and the strip is
+252 um wide, around the grant box. The nets between the west end and the hub
+now take the Metal5 over the banks.
 
-==========================  =============  =============  =============
-Figure at 5_1_grt           c56886e        112c9e7        112c9e7,
-                                                          run 05 views
-==========================  =============  =============  =============
-Overflow, Metal2            35             4              9
-Overflow, Metal3            419            28             43
-Overflow, Metal4            114            66             58
-Overflow, Metal5            370            23             36
-Overflow, total             938            121            146
-WNS                         +0.305 ns      +0.317 ns      +0.249 ns
-Hold, worst                 +0.099 ns      +0.098 ns      +0.100 ns
-Cell area                   627,051 um2    621,194 um2    621,015 um2
-==========================  =============  =============  =============
+The results are given in the following table. Overflow is from the first
+global route, and the figure after repair on global routes is in brackets.
 
-The right corridor is clear in both runs. What remains is horizontal
-overflow in the last 250 um of the left corridor before the hub (63 of 121),
-and vertical Metal4 overflow at the corridor mouths in the west end and the
-hub. The left corridor now carries the code generator's nets between its
-round in the west end and its output stage (``g_cache``, ``group``) at the
-hub, about 290 nets, besides about 215 nets of the left banks' pins and the
-ports' nets to the hub::
+==========================  =============  =============  =============  =============
+Figure at 5_1_grt           c56886e        112c9e7        ed1a8e7        ed1a8e7,
+                                                                         run 05 views
+==========================  =============  =============  =============  =============
+Overflow, Metal2            35             4              2              2
+Overflow, Metal3            419            28             1              0
+Overflow, Metal4            114            66             15             15
+Overflow, Metal5            370            23             2              1
+Overflow, total             938 (943)      121 (112)      20 (27)        18 (22)
+Overflow, run 05 views      -              146 (153)      18 (22)        -
+WNS                         +0.305 ns      +0.317 ns      +0.464 ns      +0.511 ns
+Hold, worst                 +0.099 ns      +0.098 ns      +0.100 ns      +0.100 ns
+Cell area                   627,051 um2    621,194 um2    616,689 um2    617,761 um2
+==========================  =============  =============  =============  =============
 
-    [INFO GRT-9010] 113 gcell edges exceed the adjusted capacity by 121 tracks; all have free tracks.
+What remains is single tracks over the limit, most of them on Metal4 in the
+middle of the hub (x = 1537 to 1645 um), where the read crossbar's return
+logic of all four lanes now stands beside the strip, and at the hub end of
+the left corridor::
 
-Two variants were tried and not kept. A separate strip of the hub 151.2 um
-wide for the output stage alone gave 256, because the round's data to it then
-all crossed at the corridor mouth. The single region with a strip 151.2 um
-wide gave 260. Run 05 reached 39 with the earlier flow on its own views, so
-the region narrows the spread between lane views but does not yet beat the
-best placement.
+    [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
+
+The variants in the following table were tried on the current lane views and
+not kept.
+
+============================================================  ===========  =============
+Change                                                        Overflow     Note
+============================================================  ===========  =============
+Region with the corridor, hub strip 151.2 um                  260
+Region with the corridor, output stage in its own hub strip   256          all crossed
+                                                                           at the mouth
+Region with half the corridor, hub strip 151.2 um             132
+As the last, global route without timing priority             142
+Region without the corridor, strip 201.6 um                   28           west 76.8%
+As ed1a8e7, strip overlapping the grant box                   16           16 on run 05
+                                                                           views
+As ed1a8e7, command parser free, strip 201.6 um               16           28 (66) on
+                                                                           run 05 views
+As the last, placement density 0.62                           25 (31)
+As ed1a8e7, return gates in return boxes 225 um wide          14 (27)      64 gates a lane
+As ed1a8e7, strip in the bank rows only, 302.4 um             70           west 77.6%
+============================================================  ===========  =============
+
+The antenna diodes at the lane pins (1,054, placed before the first global
+route) cost more than expected. On the placement of the half-corridor
+variant, global routes without timing priority gave 142 with them and 27
+without, and 143 and 101 on the placement of commit 112c9e7 with the lane
+views of run 05. Legalizing them first changed nothing. This
+was not traced further.
 
 Neither run was routed in detail, since neither reached zero overflow, and
 ``make check-route`` was not run. ``make check-floorplan`` passes on the
-placement of commit 112c9e7 (worst band 66.0%).
+placement of commit ed1a8e7 (worst band 71.1%, west end).

@@ -31,6 +31,8 @@ T2   picabo_acq   5_1_grt     +0.133    0          +0.100     2,008     -      -
 T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      630,756   ``07_top_closure.rst``, not kept
 U1   picabo_acq   5_1_grt     +0.317    0          +0.098     121       -      621,194   ``07_top_closure.rst``, commit 112c9e7
 U2   picabo_acq   5_1_grt     +0.249    0          +0.100     146       -      621,015   ``07_top_closure.rst``, run 05 lane views
+U3   picabo_acq   5_1_grt     +0.464    0          +0.100     20        -      616,689   ``07_top_closure.rst``, commit ed1a8e7
+U4   picabo_acq   5_1_grt     +0.511    0          +0.100     18        -      617,761   ``07_top_closure.rst``, ed1a8e7, run 05 lane views
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
