@@ -82,3 +82,98 @@ Top overflow remains at 39 (run 05), and setup and hold slack remain at
 
 No trial was routed in detail, and neither ``make check-route`` nor
 ``make check-floorplan`` was run on them.
+
+4 Code generator held west of the hub
+=====================================
+
+The top was placed and globally routed again on six threads, against the
+lane views of commit c56886e and, to check that the result does not depend
+on one placement, against the lane views of run 05. Every gate was given the
+unit of most of its neighbours, starting from the registers, whose names keep
+their module, and the nets that cross each corridor were counted by unit. At
+commit c56886e (overflow 938) the code generator's nets were the largest
+share of the left corridor and the second of the right one, as the following
+counts of the placed layout show. A net is counted where it has pins in the
+spine on both sides of the cut.
+
+===============  ==================  ======================  ======================
+Cut              Nets across         Driven by code gen      Driven by crossbar
+===============  ==================  ======================  ======================
+x = 1135 um      702                 349                     106
+x = 1900 um      737                 191                     311
+x = 2430 um      666                 104                     260
+===============  ==================  ======================  ======================
+
+The code generator (about 247,000 um2, 42% of the top's logic) stood in every
+band of the spine, with 28,600 um2 in the right corridor and 9,200 um2 in the
+east end, because the sequencer held 72,000 um2 of the west end. The read
+crossbar's nets across the right corridor are mostly the banks' read data,
+which every lane port and the snapshot FFT need, and they were left alone.
+
+During global placement the code generator and the command parser were first
+held to the west end, the left corridor and a strip of the hub 100.8 um wide
+(commit 112c9e7). The right corridor cleared and the overflow fell to 121,
+all of it in the last 250 um of the left corridor and at its mouths. The
+banks block Metal2 to Metal4, so a net with a pin in a corridor can leave it
+only on the corridor's own Metal3 and Metal5 or on TopMetal1, and the code
+generator's cells there tied about 290 of its nets to those tracks. Since
+commit ed1a8e7 the left corridor is left out of the region, and the strip is
+252 um wide, around the grant box. The nets between the west end and the hub
+now take the Metal5 over the banks.
+
+The results are given in the following table. Overflow is from the first
+global route, and the figure after repair on global routes is in brackets.
+
+==========================  =============  =============  =============  =============
+Figure at 5_1_grt           c56886e        112c9e7        ed1a8e7        ed1a8e7,
+                                                                         run 05 views
+==========================  =============  =============  =============  =============
+Overflow, Metal2            35             4              2              2
+Overflow, Metal3            419            28             1              0
+Overflow, Metal4            114            66             15             15
+Overflow, Metal5            370            23             2              1
+Overflow, total             938 (943)      121 (112)      20 (27)        18 (22)
+Overflow, run 05 views      -              146 (153)      18 (22)        -
+WNS                         +0.305 ns      +0.317 ns      +0.464 ns      +0.511 ns
+Hold, worst                 +0.099 ns      +0.098 ns      +0.100 ns      +0.100 ns
+Cell area                   627,051 um2    621,194 um2    616,689 um2    617,761 um2
+==========================  =============  =============  =============  =============
+
+What remains is single tracks over the limit, most of them on Metal4 in the
+middle of the hub (x = 1537 to 1645 um), where the read crossbar's return
+logic of all four lanes now stands beside the strip, and at the hub end of
+the left corridor::
+
+    [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
+
+The variants in the following table were tried on the current lane views and
+not kept.
+
+============================================================  ===========  =============
+Change                                                        Overflow     Note
+============================================================  ===========  =============
+Region with the corridor, hub strip 151.2 um                  260
+Region with the corridor, output stage in its own hub strip   256          all crossed
+                                                                           at the mouth
+Region with half the corridor, hub strip 151.2 um             132
+As the last, global route without timing priority             142
+Region without the corridor, strip 201.6 um                   28           west 76.8%
+As ed1a8e7, strip overlapping the grant box                   16           16 on run 05
+                                                                           views
+As ed1a8e7, command parser free, strip 201.6 um               16           28 (66) on
+                                                                           run 05 views
+As the last, placement density 0.62                           25 (31)
+As ed1a8e7, return gates in return boxes 225 um wide          14 (27)      64 gates a lane
+As ed1a8e7, strip in the bank rows only, 302.4 um             70           west 77.6%
+============================================================  ===========  =============
+
+The antenna diodes at the lane pins (1,054, placed before the first global
+route) cost more than expected. On the placement of the half-corridor
+variant, global routes without timing priority gave 142 with them and 27
+without, and 143 and 101 on the placement of commit 112c9e7 with the lane
+views of run 05. Legalizing them first changed nothing. This
+was not traced further.
+
+Neither run was routed in detail, since neither reached zero overflow, and
+``make check-route`` was not run. ``make check-floorplan`` passes on the
+placement of commit ed1a8e7 (worst band 71.1%, west end).

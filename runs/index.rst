@@ -32,6 +32,10 @@ T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      6
 a1   picabo_acq   6_final     +0.203    0          +0.081     3,803     0      622,486   ``06_antenna.rst``, no diodes at the lane pins
 08   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``08_lane_closure.rst``, commit c56886e
 08   picabo_acq   6_final     +0.257    0          +0.078     938       0      631,741   ``08_lane_closure.rst``, commit c56886e
+U1   picabo_acq   5_1_grt     +0.317    0          +0.098     121       -      621,194   ``07_top_closure.rst``, commit 112c9e7
+U2   picabo_acq   5_1_grt     +0.249    0          +0.100     146       -      621,015   ``07_top_closure.rst``, run 05 lane views
+U3   picabo_acq   5_1_grt     +0.464    0          +0.100     20        -      616,689   ``07_top_closure.rst``, commit ed1a8e7
+U4   picabo_acq   5_1_grt     +0.511    0          +0.100     18        -      617,761   ``07_top_closure.rst``, ed1a8e7, run 05 lane views
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
