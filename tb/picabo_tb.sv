@@ -922,9 +922,11 @@ module picabo_tb;
     end
     wrong_key = random_key(stimulus_state);
 
-    add_target(8'h90, sats[0], keys[0], 12, 40.0, 1.3);
+    // Odd bins throughout, so a lane reads the leading word of a half from
+    // every slot of its read window over its passes
+    add_target(8'h90, sats[0], keys[0], 13, 40.0, 1.3);
     add_target(8'h91, sats[1], keys[1], -33, 5.0, 1.3);
-    add_target(8'h92, sats[2], keys[2], 250, 17.0, 1.3);
+    add_target(8'h92, sats[2], keys[2], 251, 17.0, 1.3);
     signals[2].start_chip = 32'hFFFF_FD80;
     entries[2].start_chip = 32'hFFFF_FD80;
 
@@ -934,7 +936,7 @@ module picabo_tb;
       entry = entries[i % 3];
       entry.tag = 8'(8'h93 + i);
       if (i >= 3) begin
-        entry.doppler = entry.doppler + 11'(5 + i);
+        entry.doppler = entry.doppler + 11'(2 * i);
       end
       entries.push_back(entry);
       design_phase.push_back(i < 3 ? design_phase[i] : -1);
@@ -976,10 +978,13 @@ module picabo_tb;
       sats.push_back(6'(50 + i));
       add_target(8'(8'hc0 + i), sats[i], keys[i], 100 * i - 150, real'(random_below(stimulus_state, 40)), 1.5);
     end
+    // The second round starts 64 chips later, so no lane repeats its first
+    // result while it waits for a result slot
     for (int i = 0; i < 4; i++) begin
       entries.push_back(entries[i]);
       entries[4 + i].tag = 8'(8'hc4 + i);
-      design_phase.push_back(design_phase[i]);
+      entries[4 + i].start_chip = entries[i].start_chip + 32'd64;
+      design_phase.push_back(-1);
     end
     synthesize(1.0);
     capture_and_load(0, keys, sats);
