@@ -67,8 +67,8 @@ lock:
 # Every step runs, even after a failure, and the last line counts them. The
 # sign-off runs of both levels include the mutants, which take most of the time.
 CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets \
-            route route-targets gds views equivalence flat-timing check-tm2 read-loop scan-flush \
-            reset-xcheck sim-checks-fail
+            route route-targets gds views equivalence mutant-proofs flat-timing check-tm2 read-loop \
+            scan-flush reset-xcheck sim-checks-fail
 CI_TIMES := $(BUILD)/ci_times.txt
 
 design-%:

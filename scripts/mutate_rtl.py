@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# =============================================================================
+# mutate_rtl.py
+# Copies a level's RTL with one mutation applied
+# =============================================================================
+"""Usage: mutate_rtl.py NAME OUT_DIR
+       mutate_rtl.py --list
+
+Copies the RTL of the mutation's level into OUT_DIR/rtl, applies the edits of
+mutation NAME and writes OUT_DIR/files.txt with the copied file list, in the
+order of the design description. Every edit must match its file exactly
+once, so a mutation that no longer fits the RTL stops the script. --list
+prints each mutation with the module of tests/mutants/harness.sv that its
+proof compares and the expected verdict.
+"""
+
+import json
+import os
+import sys
+
+# -----------------------------------------------------------------------------
+# Mutations
+# -----------------------------------------------------------------------------
+# Each one restates a sign-off mutant in RTL. A lost reset becomes a plain
+# flip-flop with the same next-state logic, which is what the mutant does
+# while the rest of the level is held in reset.
+MUTATIONS = {
+    "upper_word_unreset": {
+        "level": "search_lane",
+        "change": "product_port upper_word is never reset",
+        "proof": ("product_port_synced", "equivalent"),
+        "edits": [
+            ("rtl/lane/product_port.sv",
+             "      upper_word    <= 10'd0;\n      rd_valid      <= 1'b0;\n",
+             "      rd_valid      <= 1'b0;\n"),
+        ],
+    },
+    "hyp_credit_unreset": {
+        "level": "search_lane",
+        "change": "lane_ctrl hyp_credit is never reset",
+        "proof": ("hyp_credit_capture", "equivalent"),
+        "edits": [
+            ("rtl/lane/lane_ctrl.sv",
+             "      hyp_credit   <= 1'b0;\n      pk_valid     <= 1'b0;\n      pk_tag",
+             "      pk_valid     <= 1'b0;\n      pk_tag"),
+            ("rtl/lane/lane_ctrl.sv",
+             "      hyp_credit   <= 1'b0;\n      pk_valid     <= 1'b0;\n\n",
+             "      pk_valid     <= 1'b0;\n\n"),
+            ("rtl/lane/lane_ctrl.sv",
+             "          hyp_credit <= 1'b1;\n",
+             ""),
+            ("rtl/lane/lane_ctrl.sv",
+             "  // One result slot",
+             "  always_ff @(posedge clk) begin\n"
+             "    hyp_credit <= (state == ST_RELEASE);\n"
+             "  end\n\n"
+             "  // One result slot"),
+        ],
+    },
+    "code_credit_unreset": {
+        "level": "search_lane",
+        "change": "code_loader code_credit is never reset",
+        "proof": ("code_credit_capture", "equivalent"),
+        "edits": [
+            ("rtl/lane/code_loader.sv",
+             "      code_credit   <= 1'b0;\n",
+             ""),
+            ("rtl/lane/code_loader.sv",
+             "      code_credit <= advance && (row[5:0] == 6'd63);\n",
+             ""),
+            ("rtl/lane/code_loader.sv",
+             "endmodule",
+             "  always_ff @(posedge clk) begin\n"
+             "    code_credit <= advance && (row[5:0] == 6'd63);\n"
+             "  end\n\n"
+             "endmodule"),
+        ],
+    },
+
+    # Faults that the same proofs must find
+    "upper_word_not_cleared": {
+        "level": "search_lane",
+        "change": "product_port upper_word is never reset and not cleared at fetch_start",
+        "proof": ("product_port_synced", "different"),
+        "edits": [
+            ("rtl/lane/product_port.sv",
+             "      upper_word    <= 10'd0;\n      rd_valid      <= 1'b0;\n",
+             "      rd_valid      <= 1'b0;\n"),
+            ("rtl/lane/product_port.sv",
+             "        upper_word    <= 10'd0;\n      end else if (issue) begin",
+             "      end else if (issue) begin"),
+        ],
+    },
+    "hyp_credit_held": {
+        "level": "search_lane",
+        "change": "lane_ctrl hyp_credit holds its value through a reset",
+        "proof": ("hyp_credit_capture", "different"),
+        "edits": [
+            ("rtl/lane/lane_ctrl.sv",
+             "      hyp_credit   <= 1'b0;\n      pk_valid     <= 1'b0;\n      pk_tag",
+             "      pk_valid     <= 1'b0;\n      pk_tag"),
+        ],
+    },
+}
+
+
+def copy_level(name, out_dir):
+    mutation = MUTATIONS[name]
+    with open(f"designs/{mutation['level']}.json") as handle:
+        files = json.load(handle)["files"]
+
+    contents = {}
+    for path in files:
+        with open(path) as handle:
+            contents[path] = handle.read()
+
+    for path, old, new in mutation["edits"]:
+        if path not in contents:
+            sys.exit(f"mutate_rtl.py: {name}: {path} is not an RTL file of {mutation['level']}")
+        count = contents[path].count(old)
+        if count != 1:
+            sys.exit(f"mutate_rtl.py: {name}: edit matches {count} times in {path}: {old.splitlines()[0]!r}")
+        contents[path] = contents[path].replace(old, new)
+
+    copied = []
+    for path in files:
+        target = os.path.join(out_dir, "rtl", path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        with open(target, "w") as handle:
+            handle.write(contents[path])
+        copied.append(target)
+    with open(os.path.join(out_dir, "files.txt"), "w") as handle:
+        handle.write(" ".join(copied) + "\n")
+    print(f"mutate_rtl.py: {name} ({mutation['level']}): {mutation['change']}")
+
+
+def main():
+    if len(sys.argv) == 2 and sys.argv[1] == "--list":
+        for name, mutation in MUTATIONS.items():
+            top, verdict = mutation["proof"]
+            print(f"{name} {top} {verdict}")
+        return
+    if len(sys.argv) != 3 or sys.argv[1] not in MUTATIONS:
+        sys.exit(__doc__)
+    copy_level(sys.argv[1], sys.argv[2])
+
+
+if __name__ == "__main__":
+    main()
