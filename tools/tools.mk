@@ -152,3 +152,30 @@ sim-checks-fail: $(LANE_NETLIST) $(TOP_NETLISTS)
 	! poppy sim -f tests/readloop/read_loop.f --top read_loop_tb --threads $(THREADS) +read_loop_limit=4 \
 	    > $(FAULTS)/read_loop_limit.log 2>&1
 	grep -q '^FAIL .*over the limit of 4' $(FAULTS)/read_loop_limit.log
+
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
+# Each mutation of scripts/mutate_rtl.py is synthesized and compared with the
+# unchanged RTL, both inside their module of tests/mutants/harness.sv, in the
+# functional mode. A proof must end equivalent and each fault different. No
+# answer or a refused input fails the target.
+.PHONY: mutant-proofs
+
+MUTANTS     := $(BUILD)/mutants
+MUTANT_KEYS := -hold test_mode=0 -key 'race: hold' -key 'unset_registers: chosen_after_reset' \
+               -key 'control_rule: off'
+
+mutant-proofs:
+	@mkdir -p $(MUTANTS); : > $(MUTANTS)/verdicts.txt
+	@python3 scripts/mutate_rtl.py --list > $(MUTANTS)/list.txt
+	@while read -r name top expected; do \
+	    python3 scripts/mutate_rtl.py $$name $(MUTANTS)/$$name; \
+	    status=0; \
+	    tools/mutant_eq.sh -top $$top -sdc constraints/search_lane/flow.sdc -out $(MUTANTS)/$$name \
+	        $(MUTANT_KEYS) -threads 1 -wall 900 -golden $(LANE_RTL) tests/mutants/harness.sv \
+	        -mutated $$(cat $(MUTANTS)/$$name/files.txt) tests/mutants/harness.sv || status=$$?; \
+	    case $$status in 0) verdict=equivalent ;; 1) verdict=different ;; *) verdict=no_answer ;; esac; \
+	    printf '%-24s %-22s %-11s expected %s\n' $$name $$top $$verdict $$expected | tee -a $(MUTANTS)/verdicts.txt; \
+	done < $(MUTANTS)/list.txt
+	@awk '$$3 != $$5 { bad = 1 } END { exit bad }' $(MUTANTS)/verdicts.txt
