@@ -888,8 +888,8 @@ Run               Content
 ``single``        One hypothesis on one lane, prints ``FIGURE block_cycles``
 ``offset``        Residual code offset of a few hundred samples
 ``spectrum``      Doppler bin 0 and an odd bin, checks spectrum order in the banks
-``dispatch``      More hypotheses than lanes, back to back, every tag once
-``backpressure``  ``res_tready`` low while all lanes finish, gaps on all streams
+``dispatch``      More hypotheses than lanes on odd Doppler bins, back to back, every tag once
+``backpressure``  ``res_tready`` low while all lanes finish, gaps on all streams, a second round 64 chips on
 ``peaks``         Split peak with a weaker second signal, peak at the phase wrap, six-largest case
 ``commands``      Malformed, early and unknown packets, then a good search
 ``convoy``        Doppler bins equal mod 8 on all four lanes, prints ``FIGURE search_cycles``

@@ -43,3 +43,6 @@ which the flow then still allowed. Its lane missed by 1.586 ns at sign-off.
 
 The supply feed points of both levels were analysed on the layouts of run 06
 without a new layout run (``09_supply_feed.rst``).
+
+The survivors of the mutant runs were settled by bench runs and proofs
+without a layout run (``10_mutant_survivors.rst``).

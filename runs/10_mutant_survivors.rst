@@ -1,5 +1,5 @@
 ===========================
-Run 05: mutant survivors
+Run 10: mutant survivors
 ===========================
 
 Sign-off run 06 left seven survivors in the lane's draws and five in the
