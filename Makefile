@@ -161,6 +161,15 @@ BUDGET_RUN ?= the layouts in $(BUILD)
 port-budget: $(FLAT_REPORTS)
 	python3 scripts/port_budget.py $(FLAT_TIMING) doc/budget.rst --run "$(BUDGET_RUN)"
 
+# The flat timing record of the layouts to be signed off, from the same
+# reports. FLAT_COMMIT and FLAT_RUN name the commit and the run that made the
+# layouts, and both must be given.
+FLAT_COMMIT ?=
+FLAT_RUN    ?=
+.PHONY: flat-record
+flat-record: $(FLAT_REPORTS)
+	python3 scripts/flat_record.py $(FLAT_TIMING) doc/budget.rst --commit "$(FLAT_COMMIT)" --run "$(FLAT_RUN)"
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) model bench synth_area.txt)
 
