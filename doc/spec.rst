@@ -627,6 +627,10 @@ Die height                                 2 x 899.64 + 551.88 + 2 x 3.78      2
 Die area                                                                       6.966 mm2
 =========================================  ==================================  ======================
 
+The outline stays fixed when the cells change. With the butterflies' product
+registers (section 11) the lane synthesizes to 0.378 mm2 with scan flops, which
+fills 67.9% of the same outline.
+
 10 Timing plan
 ==============
 
