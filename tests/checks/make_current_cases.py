@@ -49,13 +49,15 @@ def main():
 
     write_case(cases, "good_copy", source, original)
 
-    # The wire segment with the largest current, a hundred times over
+    # The wire segment with the largest current, ten thousand times over. With
+    # the supplies fed at their real points that segment is a TopMetal1 strap,
+    # whose limit a hundredfold current did not reach.
     scaled = list(lines)
     row = max((number for number in range(1, len(lines))
                if lines[number].split(",")[0] == lines[number].split(",")[3]),
               key=lambda number: abs(float(lines[number].split(",")[6])))
     fields = scaled[row].split(",")
-    fields[6] = "%.4e" % (float(fields[6]) * 100.0)
+    fields[6] = "%.4e" % (float(fields[6]) * 10000.0)
     scaled[row] = ",".join(fields)
     write_case(cases, "bad_scaled", source, dict(original, **{first: scaled}))
 
