@@ -36,6 +36,8 @@ U1   picabo_acq   5_1_grt     +0.317    0          +0.098     121       -      6
 U2   picabo_acq   5_1_grt     +0.249    0          +0.100     146       -      621,015   ``07_top_closure.rst``, run 05 lane views
 U3   picabo_acq   5_1_grt     +0.464    0          +0.100     20        -      616,689   ``07_top_closure.rst``, commit ed1a8e7
 U4   picabo_acq   5_1_grt     +0.511    0          +0.100     18        -      617,761   ``07_top_closure.rst``, ed1a8e7, run 05 lane views
+11   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``11_final_signoff.rst``, commit 808559f
+11   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   ``11_final_signoff.rst``, commit 808559f
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
