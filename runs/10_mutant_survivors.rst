@@ -63,6 +63,24 @@ The proofs hold ``test_mode`` at 0, take an edge at the end of a reset as
 before the release, and start from a reset of 4 cycles. A reset in test mode,
 where ``rst_n`` passes the synchronizer, is not covered by them.
 
+The mutant run of the final layouts (run 11) left mutant 99 of the lane's
+control draw, which drops ``item_sum.valid`` from the engine's ``busy``, the
+enable of the datapath clock gate. The item pipeline is a plain delay line of
+the issued item, so an item reaches ``item_sum`` five cycles after its issue.
+In ``ST_FORWARD``, ``ST_FUSED`` and ``ST_DRAIN`` the state alone holds
+``busy`` high, and the engine cannot leave them for ``ST_IDLE`` within five
+cycles. The engine reaches ``ST_IDLE`` only after the last item of inverse
+stage 10, and the item issued in the cycle before it is then in
+``item_result``. ``busy`` is therefore the same in every cycle, and with it
+every edge of the gated clock, whatever the latch samples.
+
+The proof (module ``fft_engine_busy``) compares ``busy`` alone. It decodes the
+pass state and the item valid bits, which run on the free clock and depend on
+no datapath value, and it is the only signal that the mutant changes. The
+proof passes in 1.5 s with synthesis. Its fault, ``busy`` without
+``item_result.valid``, differs at ``busy`` in the cycle after the last item
+of a pass leaves ``item_sum``. With the two new jobs the target takes 36 s.
+
 3 Result
 ========
 

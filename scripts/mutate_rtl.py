@@ -76,6 +76,16 @@ MUTATIONS = {
              "endmodule"),
         ],
     },
+    "item_sum_busy": {
+        "level": "search_lane",
+        "change": "fft_engine busy without the item_sum valid bit",
+        "proof": ("fft_engine_busy", "equivalent"),
+        "edits": [
+            ("rtl/lane/fft_engine.sv",
+             "|| item_product.valid || item_sum.valid || item_result.valid;",
+             "|| item_product.valid || item_result.valid;"),
+        ],
+    },
 
     # Faults that the same proofs must find
     "upper_word_not_cleared": {
@@ -99,6 +109,16 @@ MUTATIONS = {
             ("rtl/lane/lane_ctrl.sv",
              "      hyp_credit   <= 1'b0;\n      pk_valid     <= 1'b0;\n      pk_tag",
              "      pk_valid     <= 1'b0;\n      pk_tag"),
+        ],
+    },
+    "item_result_busy": {
+        "level": "search_lane",
+        "change": "fft_engine busy without the item_result valid bit",
+        "proof": ("fft_engine_busy", "different"),
+        "edits": [
+            ("rtl/lane/fft_engine.sv",
+             "|| item_product.valid || item_sum.valid || item_result.valid;",
+             "|| item_product.valid || item_sum.valid;"),
         ],
     },
 }

@@ -179,3 +179,62 @@ module code_credit_capture (
   end
 
 endmodule
+
+// Only the engine's busy is compared. It is decoded from the pass state and
+// the item valid bits, which run on the free clock and no datapath value
+// reaches, and it is the only thing that gates the datapath clock. Where it
+// matches, the whole engine does.
+
+module fft_engine_busy (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic        block,
+  input  logic        load_valid,
+  input  logic [8:0]  load_row,
+  input  logic [3:0]  load_chips,
+  input  logic        step_valid,
+  input  logic        step_upper,
+  input  logic [8:0]  step_c,
+  input  logic [63:0] step_x,
+  output logic        busy
+);
+
+  logic rst_n_sync;
+
+  reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n_sync)
+  );
+
+  fft_engine u_fft_engine (
+    .clk                   (clk),
+    .rst_n                 (rst_n_sync),
+    .scan_en               (scan_en),
+    .start                 (start),
+    .block                 (block),
+    .done                  (),
+    .fetch_start           (),
+    .busy                  (busy),
+    .load_valid            (load_valid),
+    .load_row              (load_row),
+    .load_chips            (load_chips),
+    .step_valid            (step_valid),
+    .step_upper            (step_upper),
+    .step_c                (step_c),
+    .step_x                (step_x),
+    .power_lookahead_valid (),
+    .power_lookahead_block (),
+    .power_lookahead_c     (),
+    .power_valid           (),
+    .power_block           (),
+    .power_c               (),
+    .power_low             (),
+    .power_high            ()
+  );
+
+endmodule
