@@ -123,9 +123,14 @@ lane all 8      beat 5 clock gate of ``code_loader`` on the        The beat regi
                                                                    no answer in 600 s.
 lane control    ``peak_clear`` on every idle cycle                 The tracker's invalid entries differ,
 92                                                                 but two cycles of sums drop them, and
-                                                                   ``pk_`` loads only after a whole pass. A
-                                                                   proof needs the whole lane, which gave no
-                                                                   answer in 20 minutes for a simpler mutant.
+                                                                   ``pk_`` loads only after a whole pass, so
+                                                                   no bench sees it at the lane's ports.
+                                                                   ``lane_ctrl`` and the tracker, behind a
+                                                                   model that holds ``power_busy`` until two
+                                                                   sums follow the hypothesis, gave no
+                                                                   answer in 600 s, in the equivalence
+                                                                   check and in a property check of the
+                                                                   same pair.
 top all 5       ``u_lane2`` synchronizer bypass stuck off          Lane 2 leaves a test-mode reset two
                                                                    edges after the top, which sends a lane
                                                                    nothing before ``SEARCH``. Only the whole
