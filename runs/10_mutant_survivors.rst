@@ -50,7 +50,7 @@ the pulse stays until the next edge, where the lane's outputs must already be
 0. The top's capture registers (``credit_in`` in ``acq_sequencer`` and
 ``code_gen``) are cleared by the same ``rst_n`` at once, so the harness
 compares the capture register instead of the port, and both are equivalent
-there. Compared at the port, eqcheck found exactly that pulse, and without the
+there. Compared at the port, the equivalence checker found exactly that pulse, and without the
 synchronizer it found a reset shorter than one cycle that left a credit behind.
 
 Each proof must also find two faults of the same kind. ``upper_word`` unreset
