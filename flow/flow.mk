@@ -3,7 +3,7 @@
 # Floorplan to GDS of both levels, and the lane's views
 # =============================================================================
 
-.PHONY: floorplan place cts route gds abstract views pictures congestion-maps check-floorplan check-route
+.PHONY: floorplan place cts route gds abstract views top-views pictures congestion-maps check-floorplan check-route
 
 LANE_PNR  := $(BUILD)/search_lane/pnr
 TOP_PNR   := $(BUILD)/picabo_acq/pnr
@@ -21,6 +21,7 @@ cts: $(LANE_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
 route: $(LANE_PNR)/6_final.spef $(TOP_PNR)/6_final.spef
 gds: $(LANE_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
 abstract views: $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib) $(LANE_PNR)/search_lane.lef
+top-views: $(foreach corner,$(CORNERS),$(TOP_PNR)/picabo_acq_$(corner).lib) $(TOP_PNR)/picabo_acq.lef
 pictures: $(IMAGES)/search_lane.png $(IMAGES)/picabo_acq.png
 
 # -----------------------------------------------------------------------------
@@ -135,6 +136,17 @@ $(eval $(call later_stage,picabo_acq,global_route,5_1_grt,4_cts,TOP_ENV))
 $(eval $(call later_stage,picabo_acq,route,5_5_route,5_1_grt,TOP_ENV))
 $(eval $(call later_stage,picabo_acq,eco,6_final,5_5_route,TOP_ENV))
 $(eval $(call extract_stage,picabo_acq,TOP_ENV))
+
+# Views of the top for the chip, one session a corner, each with the lanes'
+# view of its own corner. The LEF comes with the slow view.
+$(TOP_PNR)/abstract.sha256: FORCE
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl flow/picabo_acq/abstract.tcl
+
+$(TOP_PNR)/picabo_acq_%.lib: $(TOP_PNR)/abstract.sha256 $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.spef \
+        $(LANE_PNR)/search_lane_%.lib
+	$(call run_stage,picabo_acq,abstract,abstract_$*,$(TOP_ENV) CORNER=$*)
+
+$(TOP_PNR)/picabo_acq.lef: $(TOP_PNR)/picabo_acq_slow.lib
 
 # -----------------------------------------------------------------------------
 # GDS
