@@ -643,6 +643,22 @@ fast_1p32V_m55C view stands in at the fast corner. The setup uncertainty is
 0.25 ns and the hold uncertainty 50 ps in all modes, and all cells and nets get
 a 5% derate, early and late.
 
+Each level's wires are extracted once, with the kit's extraction rules, which
+hold a single nominal model. Setup at the slow corner is timed with maximum RC
+and hold at the fast corner with minimum RC, so the parasitics of each corner
+are the nominal extraction with its capacitance unit (``*C_UNIT`` in the SPEF
+header) scaled, as the sign-off command writes its own. Resistance is not
+scaled. The scale of each corner is given in the following table, and the
+hand-off's SPEF files (``make handoff``) are written with it.
+
+======  ===========  ================
+Corner  Wires        Capacitance unit
+======  ===========  ================
+slow    maximum RC   1.12 pF
+typ     nominal      1 pF
+fast    minimum RC   0.88 pF
+======  ===========  ================
+
 10.2 Top ports
 --------------
 
