@@ -68,7 +68,9 @@ endef
 
 LANE_ENV := NETLIST=$(LANE_SYNTH)/search_lane.v SDC=constraints/search_lane/flow.sdc
 
-$(LANE_PNR)/floorplan.sha256: FORCE
+# The netlist comes before the stamp. A stamp taken before synthesis named it
+# missing, and the next call redid every layout stage.
+$(LANE_PNR)/floorplan.sha256: FORCE $(LANE_SYNTH)/search_lane.v
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/search_lane/setup.tcl \
 	    flow/search_lane/floorplan.tcl $(LANE_SYNTH)/search_lane.v constraints/search_lane/*.sdc
 
@@ -112,7 +114,7 @@ $(LANE_PNR)/search_lane.lef: $(LANE_PNR)/search_lane_slow.lib
 TOP_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_PNR)
 LANE_VIEW_FILES := $(LANE_PNR)/search_lane.lef $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib)
 
-$(TOP_PNR)/floorplan.sha256: FORCE
+$(TOP_PNR)/floorplan.sha256: FORCE $(TOP_SYNTH)/picabo_acq.v
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl \
 	    flow/picabo_acq/floorplan.tcl $(TOP_SYNTH)/picabo_acq.v constraints/picabo_acq/*.sdc
 
