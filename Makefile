@@ -13,7 +13,7 @@ BUILD   ?= build
 THREADS ?= 6
 LEVELS  := search_lane picabo_acq
 
-all: synth
+all: handoff
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -67,7 +67,7 @@ lock:
 # Every step runs, even after a failure, and the last line counts them. The
 # sign-off runs of both levels include the mutants, which take most of the time.
 CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets \
-            route route-targets gds views equivalence mutant-proofs flat-timing check-tm2 read-loop \
+            route route-targets gds views equivalence mutant-proofs flat-timing handoff check-tm2 read-loop \
             scan-flush reset-xcheck sim-checks-fail
 CI_TIMES := $(BUILD)/ci_times.txt
 
@@ -171,7 +171,7 @@ flat-record: $(FLAT_REPORTS)
 	python3 scripts/flat_record.py $(FLAT_TIMING) doc/budget.rst --commit "$(FLAT_COMMIT)" --run "$(FLAT_RUN)"
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) model bench synth_area.txt)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) model bench handoff synth_area.txt)
 
 FORCE:
 
@@ -259,3 +259,8 @@ check-antenna-strict: $(foreach level,$(ANTENNA_LEVELS),$(BUILD)/$(level)/pnr/6_
 	        --out $(BUILD)/$$level/antenna || failed=1; \
 	done; \
 	exit $${failed:-0}
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+include flow/handoff.mk

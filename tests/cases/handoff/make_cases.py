@@ -206,10 +206,12 @@ def write_manifest_case(folder, removed=(), emptied=(), extra=(), changed_build=
         write(full, "" if path in emptied else content(path))
     for path in extra:
         write(os.path.join(handoff, path), content(path))
+    # The build's copy repeats the folder's, so that each case fails for one reason
     for built, name in BUILT.items():
         full = os.path.join(folder, "build", built)
         os.makedirs(os.path.dirname(full), exist_ok=True)
-        text = content("search_lane/" + name)
+        path = "search_lane/" + name
+        text = "" if path in emptied else content(path)
         write(full, text + "changed\n" if built in changed_build else text)
     write(os.path.join(folder, "expected.txt"), f"# {NOTE}\n" + "\n".join(EXPECTED) + "\n")
     write(os.path.join(folder, "signoff.toml"), SIGNOFF.format(note=NOTE))
