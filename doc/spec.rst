@@ -551,6 +551,14 @@ limit applies to it, since a band's density is only a proxy for routability.
 Routability of the lane and of the top is judged by zero overflow at global
 routing and zero violations after detailed routing.
 
+The routed lane is shown below with its port edge at the bottom. Its units
+are in colour, the SRAM pin edges and the port window in red, and the power
+straps faint. Synthesis keeps hierarchical names on registers only, so every other
+cell is drawn in the unit of most of its neighbours in the netlist.
+
+.. image:: images/search_lane_floorplan.png
+   :width: 500
+
 9.3 Top outline
 ---------------
 
