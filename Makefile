@@ -179,17 +179,31 @@ FORCE:
 # Own layout checks
 # -----------------------------------------------------------------------------
 # Each check first runs on its small inputs, where every bad_* input must
-# fail and every good_* input must pass, then on the layout.
-.PHONY: check-tm2 check-current check-ir-sum check-antenna-strict
+# fail and every good_* input must pass, then on the layout. The TopMetal2 and
+# antenna inputs are committed under tests/cases and must equal what their
+# generators write, and the others are made from the runs under check.
+.PHONY: check-tm2 check-current check-ir-sum check-antenna-strict cases
 
 CHECKS       := $(BUILD)/checks
+CASES        := tests/cases
 CURRENT_RUNS ?= $(BUILD)/signoff/search_lane $(BUILD)/signoff/picabo_acq
 IR_RUNS      ?= $(BUILD)/signoff/search_lane $(BUILD)/signoff/picabo_acq
 
-check-tm2: $(TOP_PNR)/6_final.gds
-	@rm -rf $(CHECKS)/tm2
-	$(PYTHON_EXE) tests/checks/make_tm2_cases.py $(CHECKS)/tm2
-	@for input in $(CHECKS)/tm2/*.gds; do \
+# Writes the committed inputs anew
+cases:
+	@for check in tm2 antenna; do \
+	    rm -f $(CASES)/$$check/*.gds; \
+	    $(PYTHON_EXE) $(CASES)/make_$${check}_cases.py $(CASES)/$$check || exit 1; \
+	done
+
+check-cases-%:
+	@rm -rf $(CHECKS)/cases/$*
+	$(PYTHON_EXE) $(CASES)/make_$*_cases.py $(CHECKS)/cases/$*
+	diff -r $(CASES)/$* $(CHECKS)/cases/$*
+
+check-tm2: check-cases-tm2 $(TOP_PNR)/6_final.gds
+	@rm -rf $(CHECKS)/tm2; mkdir -p $(CHECKS)/tm2
+	@for input in $(CASES)/tm2/*.gds; do \
 	    name=$$(basename $$input .gds); \
 	    if $(PYTHON_EXE) scripts/check_tm2_spacing.py $$input --top tm2_case > $(CHECKS)/tm2/$$name.log; \
 	    then verdict=pass; else verdict=fail; fi; \
@@ -201,7 +215,7 @@ check-tm2: $(TOP_PNR)/6_final.gds
 
 check-current:
 	@rm -rf $(CHECKS)/current
-	$(PYTHON_EXE) tests/checks/make_current_cases.py $(firstword $(CURRENT_RUNS)) $(CHECKS)/current
+	$(PYTHON_EXE) $(CASES)/make_current_cases.py $(firstword $(CURRENT_RUNS)) $(CHECKS)/current
 	@for input in $(CHECKS)/current/*/; do \
 	    name=$$(basename $$input); lef=; \
 	    if [ -f $$input/tech.lef ]; then lef="--tech-lef $$input/tech.lef"; fi; \
@@ -222,7 +236,7 @@ IR_SUM = $(PYTHON_EXE) scripts/check_ir_sum.py --lane-lef $(LANE_PNR)/search_lan
 
 check-ir-sum:
 	@rm -rf $(CHECKS)/ir_sum
-	$(PYTHON_EXE) tests/checks/make_ir_sum_cases.py $(IR_RUNS) $(CHECKS)/ir_sum
+	$(PYTHON_EXE) $(CASES)/make_ir_sum_cases.py $(IR_RUNS) $(CHECKS)/ir_sum
 	@for input in $(CHECKS)/ir_sum/*/; do \
 	    input=$${input%/}; \
 	    name=$$(basename $$input); \
@@ -240,10 +254,9 @@ check-ir-sum:
 # leaves this check out.
 ANTENNA_LEVELS ?= picabo_acq
 
-check-antenna-strict: $(foreach level,$(ANTENNA_LEVELS),$(BUILD)/$(level)/pnr/6_final.gds)
-	@rm -rf $(CHECKS)/antenna
-	$(PYTHON_EXE) tests/checks/make_antenna_cases.py $(CHECKS)/antenna
-	@for input in $(CHECKS)/antenna/*.gds; do \
+check-antenna-strict: check-cases-antenna $(foreach level,$(ANTENNA_LEVELS),$(BUILD)/$(level)/pnr/6_final.gds)
+	@rm -rf $(CHECKS)/antenna; mkdir -p $(CHECKS)/antenna
+	@for input in $(CASES)/antenna/*.gds; do \
 	    name=$$(basename $$input .gds); \
 	    if $(PYTHON_EXE) scripts/check_antenna_strict.py $$input --top antenna_case \
 	        --out $(CHECKS)/antenna/$$name > $(CHECKS)/antenna/$$name.log; \

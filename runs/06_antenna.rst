@@ -26,7 +26,7 @@ one. Gates from 75 % of a limit up are listed and do not fail.
 The check fails on any marker at or over a limit, on a deck that stops or
 cannot find its cell, on a missing or cut report, and on a kit deck whose
 text no longer matches one of the edits. It first runs on the small layouts
-of ``tests/checks/make_antenna_cases.py``, listed in the following table,
+of ``tests/cases/make_antenna_cases.py``, listed in the following table,
 each a 0.2 um2 gate with a Metal2 wire.
 
 ==================  ============  ==========================================

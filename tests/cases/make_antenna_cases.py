@@ -6,7 +6,8 @@
 """make_antenna_cases.py OUT_DIR
 
 Writes one GDS per case, top cell antenna_case. A file named bad_* must fail
-scripts/check_antenna_strict.py and one named good_* must pass it.
+scripts/check_antenna_strict.py and one named good_* must pass it. The
+copies in tests/cases/antenna are written by this script.
 """
 
 import os
@@ -24,6 +25,14 @@ VIA2     = (29, 0)
 METAL3   = (30, 0)
 
 WIRE_WIDTH = 0.5
+
+# Without timestamps the same cases give the same bytes, which the Makefile
+# compares against the committed copies. The library name tells where each
+# file came from.
+OPTIONS = db.SaveLayoutOptions()
+OPTIONS.format = "GDS2"
+OPTIONS.gds2_write_timestamps = False
+OPTIONS.gds2_libname = "tests/cases/make_antenna_cases.py"
 
 
 # -----------------------------------------------------------------------------
@@ -95,7 +104,7 @@ def write_case(path, shapes, top_name="antenna_case"):
     top = layout.create_cell(top_name)
     for (layer, datatype), box in shapes:
         top.shapes(layout.layer(layer, datatype)).insert(db.DBox(*box))
-    layout.write(path)
+    layout.write(path, OPTIONS)
 
 
 def main():

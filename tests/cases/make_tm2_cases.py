@@ -6,7 +6,8 @@
 """make_tm2_cases.py OUT_DIR
 
 Writes one GDS per case, top cell tm2_case. A file named bad_* must fail
-scripts/check_tm2_spacing.py and one named good_* must pass it.
+scripts/check_tm2_spacing.py and one named good_* must pass it. The copies
+in tests/cases/tm2 are written by this script.
 """
 
 import os
@@ -16,6 +17,14 @@ import klayout.db as db
 
 TOP_METAL2 = (134, 0)
 METAL5     = (67, 0)
+
+# Without timestamps the same cases give the same bytes, which the Makefile
+# compares against the committed copies. The library name tells where each
+# file came from.
+OPTIONS = db.SaveLayoutOptions()
+OPTIONS.format = "GDS2"
+OPTIONS.gds2_write_timestamps = False
+OPTIONS.gds2_libname = "tests/cases/make_tm2_cases.py"
 
 # Rectangles in um: (left, bottom, right, top)
 CASES = {
@@ -51,7 +60,7 @@ def write_case(path, boxes):
         top.shapes(metal).insert(db.DBox(left, bottom, right, top_edge))
     lower = layout.layer(*METAL5)
     top.shapes(lower).insert(db.DBox(0, 0, 100, 6))
-    layout.write(path)
+    layout.write(path, OPTIONS)
 
 
 def main():
