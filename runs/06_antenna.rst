@@ -6,7 +6,7 @@ The assembled top was checked against the kit's antenna rules with diodes
 counted only where they are joined at or below the checked layer. Both
 levels were built by ``make route gds views`` on six threads at commit
 6568c37. The top's GDS was byte for byte the one already built, with the
-figures of run 06 in ``runs/index.rst``. A trial of the top without the
+figures of run 06 in the run table. A trial of the top without the
 diodes at the lane pins (run a1) was built the same way.
 
 1 Check

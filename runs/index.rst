@@ -44,7 +44,7 @@ Run r2's final slack was reported with no extraction annotated for the timer,
 which the flow then still allowed. Its lane missed by 1.586 ns at sign-off.
 
 The supply feed points of both levels were analysed on the layouts of run 06
-without a new layout run (``09_supply_feed.rst``).
+without a new layout run (Supply feed points of both levels).
 
 The survivors of the mutant runs were settled by bench runs and proofs
-without a layout run (``10_mutant_survivors.rst``).
+without a layout run (Run 10: mutant survivors).
