@@ -6,7 +6,7 @@ The assembled top was checked against the kit's antenna rules with diodes
 counted only where they are joined at or below the checked layer. Both
 levels were built by ``make route gds views`` on six threads at commit
 6568c37. The top's GDS was byte for byte the one already built, with the
-figures of run 06 in ``runs/index.rst``. A trial of the top without the
+figures of run 06 in the run table. A trial of the top without the
 diodes at the lane pins (run a1) was built the same way.
 
 1 Check
@@ -26,7 +26,7 @@ one. Gates from 75 % of a limit up are listed and do not fail.
 The check fails on any marker at or over a limit, on a deck that stops or
 cannot find its cell, on a missing or cut report, and on a kit deck whose
 text no longer matches one of the edits. It first runs on the small layouts
-of ``tests/checks/make_antenna_cases.py``, listed in the following table,
+of ``tests/cases/make_antenna_cases.py``, listed in the following table,
 each a 0.2 um2 gate with a Metal2 wire.
 
 ==================  ============  ==========================================
