@@ -1,0 +1,518 @@
+=============================
+Picabo-ACQ Integration Notes
+=============================
+
+1 Design
+========
+
+Picabo-ACQ is delivered as one hard block, ``picabo_acq``, in IHP SG13G2. It
+runs on a single 128 MHz clock and is placed once in the chip. The block
+contains four instances of the hardened search lane ``search_lane``
+(``u_lane0`` to ``u_lane3``), four snapshot banks and the shared units of the
+spine. The lane is hardened once and placed four times inside the block, so
+the chip sees only ``picabo_acq``.
+
+The block uses every metal layer of the kit up to TopMetal2. Its supply pins
+are TopMetal2 straps that run across the whole die, and all its signal pins sit
+on the west edge. The block is delivered without metal fill.
+
+Unless a table names another source, the figures of these notes come from
+the make signoff run of commit 3db0930 on a clean checkout. That run ended
+with SIGNOFF PASS at ``search_lane`` (30 checks passed) and at
+``picabo_acq`` (31 passed), and all eleven of the project's own checks
+passed, the route targets only through their two listed open items. Global
+routing still overflows by 3 tracks in the lane and 22 in the block, and
+detailed routing ends with no violation at either level. The own checks of
+that run rebuilt both layouts after the sign-off, and the DEF and GDS of both
+levels and the lane's LEF came out equal, by SHA-256, to those that the
+sign-off had read. The sign-off's record check compared 15 figures of each
+level (slack, power, cells, area, wire length and cycle counts among them)
+with those of run 11 (Run 11: layouts and sign-off of commit 808559f) and
+found them equal within its tolerances. The worst setup and hold slack and
+the power of both levels are equal to the last recorded digit.
+
+2 Outline and orientation
+=========================
+
+2.1 Block
+---------
+
+The block's outline is a rectangle, and the lanes are placed inside it as the
+following table shows. Coordinates are the lower left corner of each
+instance's bounding box in the block's coordinates, in um.
+
+===========  ====================  ===========  ================================
+Instance     Origin                Orientation  Position
+===========  ====================  ===========  ================================
+``u_lane0``  (3.36, 1,455.30)      R0           upper left, ports facing down
+``u_lane1``  (1,495.20, 1,455.30)  MY           upper right, ports facing down
+``u_lane2``  (3.36, 3.78)          MX           lower left, ports facing up
+``u_lane3``  (1,495.20, 3.78)      R180         lower right, ports facing up
+===========  ====================  ===========  ================================
+
+The die is 2,953.44 x 2,358.72 um (6.966 mm2), with the core area equal to the
+die. The four lanes face a spine of 551.88 um through the middle, and the
+lanes keep 3.36 um from the west and east edges and 3.78 um from the north and
+south edges. The derivation is given in Picabo-ACQ Specification, section 9.4.
+
+The block was built, checked and timed in R0 only. Its sides are whole
+multiples of the 0.48 um and 0.42 um track pitches, and a mirrored placement
+(MX, MY or R180) keeps its pins on tracks and its TopMetal2 straps
+horizontal. Such a placement was not checked. A rotation by 90 degrees would
+turn the straps and the Metal3 and Metal5 pins across their preferred
+direction and must not be used.
+
+2.2 Lane
+--------
+
+The lane's outline is 1,454.88 x 899.64 um (1.309 mm2), 433 x 3.36 um by
+238 x 3.78 um, so that the pins of the mirrored instances stay on the block's
+Metal2 and Metal4 tracks. The block places the lane in R0, MY, MX and R180,
+and its layout and sign-off were run with all four. The lane's LEF carries no
+SYMMETRY statement, so a tool that honours it must be told that the lane may
+be mirrored.
+
+The lane's TopMetal1 supply pins extend up to 0.63 um past its lower and upper
+edges (from -0.63 to 900.27 um in lane coordinates). Inside the block this
+stays within the 3.78 um margin and the spine.
+
+3 Signal pins
+=============
+
+The signal pins of each level are given in the following table, from the
+block's routed DEF and the lane's LEF of the run. The lane's coordinates are
+its own, with the port edge at the bottom.
+
+=====  =====  ======  ======================  =============================  ==========  ===========
+Level  Pins   Edge    Centres (um)            Layers                         Pitch (um)  Shape (um)
+=====  =====  ======  ======================  =============================  ==========  ===========
+Block  149    west    y = 913.50 to 1,445.22  Metal3 (110), Metal5 (39)      0.84        0.72 x 0.20
+Lane   199    bottom  x = 1,251.36 to         Metal2 (115), Metal4 (84)      0.96        0.20 x 0.72
+                      1,449.12
+=====  =====  ======  ======================  =============================  ==========  ===========
+
+The pitch is the least distance between pins on one layer, two tracks of
+that layer. Most pins on the upper layer of a level stand at the position of
+a pin on the lower layer, and the lane's pins leave gaps at its TopMetal1 straps, whose via stacks reach down to the
+edge rail. Each pin reaches the edge of its level. The clock pin is on
+Metal3 at y = 1,143.66 um in the block and on Metal2 at x = 1,288.80 um in
+the lane. The port lists are given in Picabo-ACQ Interfaces, sections 2
+and 3.
+
+4 Supply
+========
+
+4.1 Pins and straps
+-------------------
+
+Both levels have one supply, VDD and VSS. The SRAMs' VDD! and VDDARRAY! pins
+are joined to VDD and their VSS! pins to VSS inside each level. The supply
+pins and straps of each level are given in the following table, from the
+layout flow's grid settings and the views of the run.
+
+=====  =========  ==========  =======  ===========  =========  ==============================
+Level  Layer      Direction   Width    Pitch a net  Count a    Use
+                                       (um)         net
+=====  =========  ==========  =======  ===========  =========  ==============================
+Block  TopMetal2  horizontal  4.0 um   30.24        78         Supply pins, across the die
+Block  TopMetal1  vertical    4.0 um   53.76                   Columns in the spine, ending
+                                                               3.15 um short of the lanes
+Block  Metal5     horizontal  2.0 um   26.88                   Straps over the banks' Metal4
+                                                               supply pins
+Lane   TopMetal1  vertical    4.0 um   53.76        27         Supply pins, over the full
+                                                               height
+Lane   Metal5     horizontal  2.0 um   53.76                   Straps over the SRAMs' Metal4
+                                                               supply pins
+Both   Metal1     horizontal  0.44 um  7.56                    Cell rails
+=====  =========  ==========  =======  ===========  =========  ==============================
+
+The block's TopMetal2 straps are centred at y = 5.46 + 30.24 k um for VSS
+and y = 20.58 + 30.24 k um for VDD (k = 0 to 77), and run from x = 0 to
+2,953.44 um. The lane's TopMetal1 straps are centred at x = 6.72 + 53.76 k um
+for VSS and x = 33.60 + 53.76 k um for VDD (k = 0 to 26), in lane
+coordinates.
+
+Inside the block, each TopMetal2 strap crosses the TopMetal1 pins of the
+lanes beneath it and joins them by TopVia2, 810 vias a rail in each instance.
+The block's TopMetal2 straps are held to 4 um, so that the TopMetal2
+wide-line spacing rule (TM2.bR of the PDK, 5 um beside a line wider than
+5 um over a common run of 50 um) does not apply between them.
+
+4.2 Joining the chip's grid
+---------------------------
+
+The chip's grid must join both ends of every TopMetal2 strap of the block on
+the west and east die edges, 78 straps and 156 ends a rail. Each pin carries
+a 2 um end shape at each die edge for this. The IR drop figures of section
+4.3 hold only with every strap end fed. A grid that joins fewer ends, or
+only one edge, must be analysed again at both levels.
+
+Each rail carries 98.4 mA in the workload (section 4.4). The current density
+check of the run (``make check-current``) found the largest current of one
+TopMetal2 strap end to be 2.39 mA, in a VSS strap at the west edge, 3.7 % of
+the layer's limit for a 4 um line. The grid's worst layer was the block's
+Metal1, at 16 % of its limit.
+
+The block covers every layer up to TopMetal2, so the chip's grid cannot cross
+it and must come round it. The chip's ring or straps on TopMetal2 next to the
+block must keep rule TM2.bR against the block's straps wherever either is
+wider than 5 um. The ring, the pads and the package are the chip's, and none
+of them is modelled in the figures of these notes.
+
+A chip that uses the lane by itself must feed its TopMetal1 pins from
+TopMetal2 straps of the same kind, 4 um wide at 30.24 um a net, with TopVia2
+vias at every crossing, as the block does. The lane's IR figures assume
+these 810 feed points a rail.
+
+4.3 IR drop
+-----------
+
+The static IR drop limit of 3 % of the supply is shared as 1.5 % for each
+level, because the drops of the two levels add at the lanes. Each level is
+analysed with ideal supplies at the points where it is fed, as Picabo-ACQ
+Specification, section 12 defines. The block is fed at both ends of each
+TopMetal2 strap on the die edge (156 points a rail). The lane is fed at the
+TopVia2 vias by which the block's TopMetal2 joins its TopMetal1 pins (810
+points a rail, taken from ``u_lane0``). The measured drops are given in the
+following table, at 1.20 V.
+
+=====  =====  ======  ===================  ==================================
+Level  Rail   Limit   Worst drop           Place
+=====  =====  ======  ===================  ==================================
+Block  VDD    1.5 %   0.1155 % (1.39 mV)   ``clkbuf_leaf_2_clk`` at
+                                           (1,467.43, 1,454.86)
+Block  VSS    1.5 %   0.1181 % (1.42 mV)   ``clkbuf_leaf_230_clk`` at
+                                           (1,703.22, 997.61)
+Lane   VDD    1.5 %   0.0459 % (0.551 mV)  ``clkbuf_leaf_93_clk`` at
+                                           (1,452.94, 11.83)
+Lane   VSS    1.5 %   0.0538 % (0.646 mV)  ``_27983_`` at (1,445.84, 105.51)
+=====  =====  ======  ===================  ==================================
+
+The sum check (``make check-ir-sum``) adds the block's worst drop at each
+instance's feed points to the lane's own worst drop, with the results in the
+following table (% of 1.20 V, limit 3 %). The lane's figure is that of its
+run fed as ``u_lane0``, for every instance.
+
+===========  ==========  ==========  ==========  ==========
+Instance     Block, VDD  Sum, VDD    Block, VSS  Sum, VSS
+===========  ==========  ==========  ==========  ==========
+``u_lane0``  0.0680      0.1139      0.0591      0.1129
+``u_lane1``  0.0683      0.1143      0.0596      0.1135
+``u_lane2``  0.0680      0.1139      0.0591      0.1129
+``u_lane3``  0.0684      0.1143      0.0597      0.1135
+===========  ==========  ==========  ==========  ==========
+
+The drop is static, at the workload's average power at the typical corner.
+Dynamic drop was not analysed.
+
+4.4 Workload power
+------------------
+
+The power of each level in the ``workload`` testbench run (four hypotheses on
+unrelated Doppler bins, one a lane) is given in the following table. It is
+computed at the typical corner (typ_1p20V_25C) from the switching activity of
+that run over 403.3 us, with the extracted wires. The current is the power
+over 1.20 V and is the same in VDD and VSS, since both levels have one
+supply.
+
+=====================================  ==========  =========
+Part                                   Power (mW)  Current
+                                                   (mA)
+=====================================  ==========  =========
+One lane                               23.86       19.9
+Block without its lanes                22.70       18.9
+Block with its four lanes              118.14      98.4
+=====================================  ==========  =========
+
+The lane's figure and the block's with its lanes are the sign-off's. The
+block without its lanes is the difference, 118.14 - 4 x 23.86 mW. Of the
+lane's 23.86 mW, 8.07 mW are taken by its five SRAMs, 2.61 mW by its clock
+network and 0.007 mW by leakage. The IR analysis of the block saw 0.118 W on
+each of VDD and VSS.
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The block's figure counts each lane with the power of the lane's own
+run, not from its Liberty view.
+
+5 Clock and reset
+=================
+
+5.1 Clock
+---------
+
+The clock enters at the ``clk`` port, at 128 MHz (7.8125 ns) in functional
+mode and 25 MHz (40 ns) under test. There is no other clock. Each level has a
+clock tree of its own from its ``clk`` pin, and the block's tree drives the
+lanes' ``clk`` pins. The insertion delay of each level, from its ``clk`` pin,
+is given in the following table (ns).
+
+=====  ================================  ===============  =============  ===============
+Level  Figure                            slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
+=====  ================================  ===============  =============  ===============
+Block  Mean arrival at port registers    2.134            1.383          0.953
+Block  Spread at port registers          0.083            0.064          0.056
+Block  Range over its own registers      1.828 to 2.067   not reported   0.814 to 0.914
+Block  Mean at the lanes' registers      1.696 to 1.700   not reported   0.776 to 0.780
+Lane   Mean arrival at port registers    1.334            0.837          0.554
+Lane   Spread at port registers          0.085            0.042          0.027
+Lane   Range over all registers          1.206 to 1.410   not reported   0.520 to 0.601
+=====  ================================  ===============  =============  ===============
+
+The mean arrival and the spread at the port registers are the sign-off's,
+whose port registers are those that drive or capture a port. The mean is the
+point from which the port budgets count (Search Lane Port Budget, section 1),
+and the spread is the largest distance of one port register from it, at most
+0.5 ns by the sign-off's limit in functional mode. The range over all
+registers comes from the layout flow's clock tree report of the final
+layout, and the mean at the lanes' registers inside the block, one figure a
+lane, from the flat timing of both routed netlists. These come from other
+timing sessions than the sign-off's and are not directly comparable with its
+figures.
+
+The block's port budgets count from the mean arrival at its port
+registers, 2.134 ns after its ``clk`` pin at the slow corner. They are given
+in Picabo-ACQ Specification, section 10.2 (3.1 ns for ``smp_``, 3.9 ns for
+``cmd_``, ``res_`` and the other ports in functional mode, 10 ns under test),
+with inputs driven by sg13g2_buf_4 and outputs loaded with 20 fF.
+
+5.2 Reset
+---------
+
+``rst_n`` is active low, asserts asynchronously and must be held low for at
+least 4 cycles of ``clk`` with the clock running (Picabo-ACQ Specification,
+section 8.2). The block's ``rst_n`` drives the lanes' ``rst_n`` pins directly,
+and each level releases its logic through a two-flop synchronizer of its own,
+at the second rising edge of ``clk`` after ``rst_n`` rises. In functional mode
+``rst_n`` reaches only the synchronizers' clear pins and is bounded by one
+clock period, without a removal check. With ``test_mode`` = 1 the
+synchronizers are bypassed and ``rst_n`` is timed as an input on the scan
+clock.
+
+6 Scan
+======
+
+Scan is full, and all flops are scan flops (2,385 in each lane and 5,166 in
+the block's own logic). The SRAMs are not on the chains, and their BIST
+inputs are tied off. The chains and their lengths are given in the following
+table, with the port bits of the block. The lengths were traced through the
+netlists of the routed layouts by the scan shift simulation of the run, in
+which every chain passed its pattern through.
+
+=================  ======  ===============  ===============  ==============
+Part               Chains  ``scan_in``      ``scan_out``     Length (flops)
+=================  ======  ===============  ===============  ==============
+Block, own logic   4       ``[3:0]``        ``[3:0]``        1,291 to 1,292
+Lane ``k``, each   4       ``[4k+7:4k+4]``  ``[4k+7:4k+4]``  596 to 597
+=================  ======  ===============  ===============  ==============
+
+Each chain has a port pair of its own, and ``scan_in`` and ``scan_out`` are
+20 bits wide at the block. The modes are set by ``test_mode`` and
+``scan_en`` as the following table shows.
+
+===========  ==========  ===============  ============
+Mode         ``clk``     ``test_mode``    ``scan_en``
+===========  ==========  ===============  ============
+``func``     7.8125 ns   0                0
+``capture``  40 ns       1                free
+``shift``    40 ns       1                1
+===========  ==========  ===============  ============
+
+Shift runs at 25 MHz. A full load takes as many shift cycles as the longest
+chain, 1,292 cycles or 51.7 us. In ``shift`` mode ``scan_en`` forces the
+clock gates open and the scan multiplexers onto the chain inputs.
+``scan_en`` is timed as an input in ``capture`` mode, which checks its fall
+after the last shift edge.
+
+7 Keep-outs and halos
+=====================
+
+The keep-outs and halos inside each level are given in the following table,
+from the layout flow's settings and the routed DEFs of the run. They are
+part of the layout and need nothing from the chip.
+
+=====  ==========================================  ===================================
+Level  Keep-out                                    Size
+=====  ==========================================  ===================================
+Block  Channel between neighbouring lanes, no      36.96 um wide, full lane height
+       cells
+Block  Margin from the die edge to the lanes       3.36 um west and east, 3.78 um
+                                                   north and south
+Block  Gap between a bank and the spine's edge     3.78 um
+Block  Halo on the banks' pin edges, no cells      20 um
+Block  Rows beside and above or below a bank       2.88 um, 1.92 um
+Lane   Halo on the SRAMs' pin edges, no cells      20 um
+Lane   Rows beside and above or below an SRAM      2.88 um, 1.92 um
+Lane   Channel between ``u_wm0`` and ``u_wm1``,    81.55 x 219.77 um
+       no cells
+Lane   TopMetal1 obstruction in the lane's LEF     whole outline, pins excepted
+=====  ==========================================  ===================================
+
+The lane's LEF keeps every shape within 1 um of its edge as drawn, so that the
+block's router can reach the pins, and closes TopMetal1 over the whole lane.
+
+The block's standard-cell rows run to the die edge in the spine, so the chip
+needs a halo of its own around the block. No halo was derived for it, and no
+check of the block inside a chip was run. The spacing rules that bind at the
+block's edge are those of the kit (N-well spacing NW.b1 among them).
+
+8 Antenna protection
+====================
+
+The lane's signal pins are protected by the block. The block places an
+sg13g2_antennanp diode at each lane input pin and at each gate that a lane
+output drives, 1,034 diodes over the four lanes in this run, and the
+router adds its own where its check asks for them (14 more). The lane's LEF
+carries the antenna areas of its signal pins
+(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and the partial metal areas), which
+the block's router reads.
+
+The antenna checks of the run are given in the following table.
+
+===============================  ==========================  ==========================================
+Check                            Layout                      Result
+===============================  ==========================  ==========================================
+Sign-off antenna check           lane, and block with        0 nets over a rule at each level
+                                 the lanes as views
+Router's check after the final   lane, and block with        0 nets over the antenna ratio at each
+route (route targets)            the lanes as views          level
+Strict deck                      block's GDS with the four   0 gates at or over a limit, worst ratio
+(``make check-antenna-strict``)  lanes merged                198.8 of 200 (Metal4, in the block),
+                                                             195.7 of 200 inside a lane (Metal5),
+                                                             264 gates listed from 75 % of a limit
+===============================  ==========================  ==========================================
+
+The strict deck (``make check-antenna-strict``) is a copy of the kit's
+antenna deck that counts a layer's area only while no diffusion is joined by
+that layer or below, and holds every gate to the limits without a diode (200
+for the cumulative metal ratio, 20 for vias). The kit's own deck treats a
+gate as protected once any diffusion joins its net, through whatever metal.
+The worst gate of the strict deck lies in the block's hub at (1,519.74,
+1,233.04) um, below the port window of ``u_lane1``, and the worst inside a
+lane lies far from the lane's pins. The margin to the limit is small, so a
+later layout can trip the check on an ordinary net of the block.
+
+Every port of the block meets a buffer first. Of the block's ports only
+``scan_in[9]`` carries a diode, which the router added for the block's own
+wire. The chip's wire to a port is counted against the buffer's gate and must
+be checked in the chip's antenna run.
+
+9 Fill, density and DRC
+=======================
+
+The block is delivered unfilled. The layout flow places filler cells
+(sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4 and sg13g2_fill_8) in the empty
+sites of the rows, and no decap cells, because these break rule M1.b. Filler
+cells are standard cells and not metal fill. The layout scripts, their hooks
+and the GDS merge of commit 3db0930 hold no metal fill command, and the
+block's GDS of the run has no shape on any of the kit's fill layers
+(datatype 22 of Metal1 to TopMetal2). The chip must add metal fill over the
+block and check density on the assembled chip.
+
+The DRC decks and what was run of them are given in the following table.
+
+===============================  ===============  ==============================================
+Deck                             Run              Result or reason
+===============================  ===============  ==============================================
+Kit's main DRC deck (KLayout,    by the sign-off  0 violations at each level
+590 rules)
+Kit's extra rules                not run          off (``[decks] extra_rules``) in a design of
+                                                  over 10,000 cells
+Density rules                    not run          the block is unfilled, so density is a check
+                                                  of the filled chip
+Metal fill                       not run          left to the chip
+TopMetal2 wide-line spacing      by make signoff  0 violations on the block's GDS
+(TM2.bR, ``make check-tm2``)
+Layout versus schematic          by the sign-off  passed at each level
+===============================  ===============  ==============================================
+
+The SRAMs are black boxes in both levels' DRC and layout-versus-schematic
+checks, as the kit's own macros. The lane is a black box in the block's DRC
+and is checked in its own run.
+
+10 Timing corners and estimates
+===============================
+
+Both levels are timed at three corners with extracted wires, as the following
+table shows. Setup is signed off at the slow corner and hold at the slow and
+fast corners, in the ``func``, ``capture`` and ``shift`` modes. The setup
+uncertainty is 0.25 ns and the hold uncertainty 50 ps, with a 5 % derate on
+cells and nets, early and late.
+
+=========  ========================  ====================  ===============
+Corner     Standard cells            SRAMs                 Wires
+=========  ========================  ====================  ===============
+Slow       slow_1p08V_125C           slow_1p08V_125C       max RC
+Typical    typ_1p20V_25C             typ_1p20V_25C         nominal RC
+Fast       fast_1p32V_m40C           fast_1p32V_m55C       min RC
+=========  ========================  ====================  ===============
+
+The worst slack of each level at each corner in functional mode is given in
+the following table (ns).
+
+=====  ===========  ==========  ===========  ==========  ===========  ==========
+Level  Setup, slow  Hold, slow  Setup, typ   Hold, typ   Setup, fast  Hold, fast
+=====  ===========  ==========  ===========  ==========  ===========  ==========
+Block  0.533        0.361       1.757        0.199       2.459        0.080
+Lane   0.112        0.257       1.242        0.167       1.639        0.108
+=====  ===========  ==========  ===========  ==========  ===========  ==========
+
+The lane's worst setup path at the slow corner runs from
+``u_product_port.tag_read[1]`` to the address of ``u_wm0``, and the block's
+from ``scan_in[19]`` into ``u_lane3``. Under test (``capture`` and ``shift``
+at 40 ns) the least setup slack is 22.83 ns in the lane and 23.06 ns in the
+block, and the least hold slack the same as in functional mode.
+
+The flat timing of both routed netlists (``make flat-timing``) reported no
+failure in any mode at the slow and fast corners. In functional mode it gave
+the same worst slack in each region as Search Lane Port Budget, section 5
+records for run 11, with 0.767 ns of setup and 0.244 ns of hold as the least
+across a lane boundary.
+
+Some figures rest on models that stand in for a measurement, and are
+estimates to that extent:
+
+* The kit's SRAM Liberty files exist at slow_1p08V_125C, typ_1p20V_25C and
+  fast_1p32V_m55C only. The SRAMs have no view at -40 C, and their -55 C view
+  stands in at the fast corner, so every fast-corner figure of a path through
+  an SRAM is an estimate.
+* The extraction rules are nominal only. The max and min RC corners are the
+  nominal capacitance scaled by 1.12 and 0.88.
+* Power (section 4.4) and IR drop (section 4.3) are computed at the typical
+  corner only, with the SRAMs' typical Liberty power tables, and no figure
+  exists for them at the slow or fast corner.
+* The block's power counts each lane with the figure of the lane's own run,
+  because the lane's Liberty views are timing models without power.
+* The lane's Liberty views are abstract timing models of the routed lane,
+  written in a session of their own for each corner without
+  ``set_driving_cell``. The block's sign-off times the lanes through these
+  views, and the flat timing is the check across the lane boundary.
+
+11 Delivery
+===========
+
+The delivery is built by ``make handoff`` into ``build/handoff/``. It holds
+a folder for each level, the port budget record and a manifest, as the
+following table shows.
+
+===============================  =========================================================
+Path                             Contents
+===============================  =========================================================
+``build/handoff/search_lane/``   LEF, GDS, Liberty at the slow, typical and fast corners,
+                                 routed netlist, SPEF of each corner, and SDC of the
+                                 ``func``, ``capture`` and ``shift`` modes
+``build/handoff/picabo_acq/``    LEF, GDS with the four lanes merged, Liberty at the three
+                                 corners, routed netlist, SPEF of each corner, and SDC of
+                                 each mode
+``build/handoff/``               Port budget record and manifest
+===============================  =========================================================
+
+Each file is named after its level, with its corner or mode in the name where
+it has one. The manifest lists every file with its size and SHA-256 checksum,
+and the commit from which the delivery was built.
+
+The lane's Liberty views are each written in a session of its own for its
+corner, without ``set_driving_cell``, so that no port driver of the
+constraints is counted into their arcs. The GDS of the block holds the
+lane's layout in each of the four instances and needs no other file of the
+lane. The lane's views are given for the timing and checks inside the block,
+and the chip needs only those of ``picabo_acq``.
