@@ -38,6 +38,16 @@ U3   picabo_acq   5_1_grt     +0.464    0          +0.100     20        -      6
 U4   picabo_acq   5_1_grt     +0.511    0          +0.100     18        -      617,761   ``07_top_closure.rst``, ed1a8e7, run 05 lane views
 11   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``11_final_signoff.rst``, commit 808559f
 11   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   ``11_final_signoff.rst``, commit 808559f
+12   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``12_overflow.rst``, commit 3db0930
+12   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   ``12_overflow.rst``, commit 3db0930
+V1   picabo_acq   5_1_grt     +0.369    0          +0.100     15        -      613,066   ``12_overflow.rst``, not kept
+V2   picabo_acq   5_1_grt     +0.496    0          +0.100     13        -      617,693   ``12_overflow.rst``, not kept
+V3   picabo_acq   5_1_grt     +0.460    0          +0.100     9         -      611,088   ``12_overflow.rst``, not kept
+V4   search_lane  5_1_grt     +0.398    0          +0.101     3         -      412,771   ``12_overflow.rst``, not kept
+V5   picabo_acq   5_1_grt     +0.326    0          +0.100     3         -      613,489   ``12_overflow.rst``, not kept
+V6   search_lane  6_final     +0.135    0          +0.096     1         0      414,814   ``12_overflow.rst``, not kept
+V7   picabo_acq   5_1_grt     +0.360    0          +0.100     8         -      614,183   ``12_overflow.rst``, not kept
+V8   picabo_acq   6_final     +0.168    0          +0.079     4         0      619,037   ``12_overflow.rst``, not kept
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,

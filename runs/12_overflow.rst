@@ -1,0 +1,192 @@
+=========================================
+Run 12: overflow at the supply columns
+=========================================
+
+Both levels were rebuilt by ``make route`` on six threads from commit 3db0930
+and gave the figures of run 11 again (lane +0.185 ns and 3 tracks, top
++0.567 ns and 22 tracks, no router violation at either level). Eight changes
+were then tried, six at the top and two at the lane, each from the stage
+that it changed and each judged at global route. None reached zero
+overflow, so the flow is unchanged. Overflow is the total of the first
+global route, and the figure after repair on global routes is given beside
+it. Slack is the flow's own at the slow corner. The router's lines behind
+these figures are kept in Log excerpts, section 4.
+
+1 Cause
+=======
+
+1.1 Top
+-------
+
+Of the 22 tracks, 16 lie on Metal4, 4 on Metal3 and one each on Metal2 and
+Metal5. The vertical edges in the middle of the hub (x = 1533 to 1649 um,
+y = 1173 to 1224 um) all lie in gcells that hold a TopMetal1 column, at
+x = 1538.88, 1565.76, 1592.64, 1619.52 and 1646.4 um (6.72 + n x 26.88 um).
+A column reaches each Metal1 rail of its net, every 7.56 um, through a via
+stack that is ten cuts (4 um) wide from Via1 to Via4. Its Metal2 and Metal4
+pads cut most of the vertical tracks of the gcell. The congestion report,
+which the route after repair writes, gives a gcell that holds a whole
+column 9 vertical tracks, and one that holds part of a
+column 15 or 17, where a gcell without a column has about 23 (15 tracks a
+layer, less the shares held back)::
+
+    violation type: Vertical congestion
+        comment: capacity:9 usage:11 congestion:2
+        bbox = (1591.2000, 1195.2000) - (1598.4000, 1202.4000) on Layer -
+
+The overflow map drawn by ``scripts/congestion_map.py`` from this report
+shows these edges as one group in the middle of the hub, apart from single
+edges in the corridors.
+
+The cells there are the read crossbar's return multiplexers of all four
+lanes. Each gate was given the unit of most of its neighbours, as the
+placement script does, and 910 gates of the crossbar hold 8,400 of the
+9,580 um2 of cells in the box x = 1520 to 1660 um, y = 1140 to 1245 um. Their
+256 return bits leave the box upwards and downwards to the return boxes at
+the hub's upper and lower edges, so the box's vertical tracks carry all of
+them, and about one gcell column in four is a supply column.
+
+The other edges lie at the hub end of the left corridor and in the right
+corridor, also mostly on supply columns. There the corridors' horizontal
+tracks carry the nets between the west end and the hub strip of the code
+generator and command parser. Of the 175 nets in the left corridor's edges
+in trial V3, 112 reach west of x = 1100 um, past the corridor's last
+300 um.
+
+1.2 Lane
+--------
+
+The three edges lie in the gcell column x = 568.8 to 576 um, y = 504 to
+533 um, which holds the TopMetal1 strap at x = 571.2 um and its via stacks.
+The vertical edges have 9 tracks and the horizontal one 23. The box
+x = 520 to 620 um, y = 482 to 570 um, above the pin edge of ``u_wm0`` where
+its bits 24 to 27 come out, is 74.5% filled by 680 cells, among them 40 tie
+cells of the memory's pins. Long horizontal nets of the datapath band cross
+the column there as well.
+
+2 Top trials
+============
+
+The top's trials are listed in the following table. Each trial from V3 on
+keeps the changes of the trial that it names.
+
+=====  ===============================================  ========  ============  ===========
+Trial  Change                                           Overflow  After repair  WNS at 5_1
+=====  ===============================================  ========  ============  ===========
+12     Main, rebuilt                                    22        30            +0.515 ns
+V1     Return multiplexers padded by one site a side    15        17            +0.369 ns
+V2     Rail via stacks at most two cuts wide            13        24            +0.496 ns
+V3     V1 and V2                                        9         16            +0.460 ns
+V5     V3, nets wider than a bank on Metal5 and above   3         8             +0.326 ns
+V7     V5, TopMetal1 columns twice as far apart         8         16            +0.360 ns
+V8     V5, every second rail via stack removed          4         4             +0.361 ns
+=====  ===============================================  ========  ============  ===========
+
+The reasons and results were as follows.
+
+* V1 spread the return multiplexers, so that their return bits had more
+  gcell columns to leave by. The 1,566 unboxed gates of the crossbar got one
+  site of padding a side during global placement. Metal4 fell from 16 to 11,
+  and the hub middle kept edges on the columns at x = 1592.64 and 1646.4 um.
+* V2 narrowed the stacks where the columns meet the rails. A rail carries
+  little current, and the top's drop was 0.116% of the specification's
+  1.5%. A column gcell then offered 18 vertical tracks in place of 9, the
+  hub middle cleared, and Metal4 fell to 5. The horizontal edges stayed,
+  since the stacks' Metal3 and Metal5 pads keep their height.
+* V3 reached 9 only through the router's last resort of routing the upper
+  layers off their tracks, which no other top trial needed. Its remaining
+  edges were Metal3 at the left corridor's hub end.
+* V5 kept the 566 nets wider than a bank (784.48 um) to Metal5 through
+  TopMetal2, so that the corridors' Metal3 was left to the nets that end
+  there. TopMetal2 carried 0.6% of its capacity before. The command that
+  holds nets to layers is the router's own, so it stood in a hook. This
+  was the lowest first route, with one edge on Metal4 and two on Metal5.
+  After repair the vertical edge lay at the lower right corner of
+  ``u_bank0`` and the horizontal ones at the corridors' ends.
+* V7 doubled the TopMetal1 pitch to halve the number of columns. The
+  horizontal overflow moved onto the columns that were left, because a net
+  that crosses a corridor crosses every column, however many there are.
+* V8 kept every column and removed the stack of every second rail of its
+  net, the other rails in the neighbouring column, so that each rail is
+  still fed every two columns. A rail piece that meets only one column keeps
+  its stack. This removed 2,480 stacks and raised the Metal5 capacity by
+  2.3% against V5. The edge at the corner of ``u_bank0`` was left, with one in the hub
+  middle and one in the right corridor.
+
+The edge below the lower right corner of ``u_bank0`` (x = 1231.2 to
+1238.4 um, y = 1252.8 to 1260 um) was over capacity in every trial. Its
+gcell lies mostly under the bank, and the nets in it go from the corridor
+up into the hub along the bank's edge.
+
+V8 was routed to 6_final as a check. Detailed routing took 273 s against
+14 s on main and ended with no violation, but setup slack fell to
++0.168 ns (hold +0.079 ns). The worst path was the recovery of the code
+generator's registers from ``test_mode``, and the worst clocked path the
+read data of ``u_bank2`` into the crossbar's ``bank_data`` registers
+(+0.250 ns, against +0.567 ns for the worst clocked path on main). It was
+not kept.
+
+3 Lane trials
+=============
+
+The lane's trials are listed in the following table.
+
+=====  ===============================================  ========  ============  ===========
+Trial  Change                                           Overflow  After repair  WNS at 5_1
+=====  ===============================================  ========  ============  ===========
+12     Main, rebuilt                                    3         3             +0.331 ns
+V4     Rail via stacks at most two cuts wide            3         2             +0.398 ns
+V6     V4, TopMetal1 straps twice as far apart          1         1             +0.539 ns
+=====  ===============================================  ========  ============  ===========
+
+V4 repeats the stack change of run 08 (Run 08, section 4) and gave the same
+figures. All three tracks were then on Metal5, in horizontal edges at the
+straps at x = 544.32 and 598.08 um in the datapath band and at x = 786.24 um
+above ``u_acc``, where the pads below TopVia1 keep their height. V6 halved
+the straps, since the lane's drop was 0.046% against the specification's
+1.5%. The edges at the straps cleared. The last one lies on Metal4 at the
+lower left corner of ``u_wm3`` (x = 763.2 to 770.4 um, y = 669.6 to
+676.8 um), in the mouth of the channel between ``u_wm2`` and ``u_wm3``, with
+no strap in it. Its nets join butterfly logic that was
+placed in the channel, and two tie cells of the memory's corner pins.
+
+V6 was routed to 6_final as a check. It ended with no violation, setup
++0.135 ns and hold +0.096 ns. It was not kept.
+
+4 Results
+=========
+
+The figures of the rebuilt main and of the closest trial at each level are
+given in the following table.
+
+==============================  ===========  ===========  ===========  ===========
+Figure                          Top, main    Top, V8      Lane, main   Lane, V6
+==============================  ===========  ===========  ===========  ===========
+Overflow, first global route    22           4            3            1
+Overflow after repair           30           4            3            1
+Setup, 5_1_grt                  +0.515 ns    +0.361 ns    +0.331 ns    +0.539 ns
+Setup, 6_final                  +0.567 ns    +0.168 ns    +0.185 ns    +0.135 ns
+Hold, 6_final                   +0.096 ns    +0.079 ns    +0.072 ns    +0.096 ns
+Router violations, 6_final      0            0            0            0
+Cell area, 6_final              621,530 um2  619,037 um2  416,613 um2  414,814 um2
+==============================  ===========  ===========  ===========  ===========
+
+Neither level reached zero overflow, so the project's rule for detailed
+routing is still not met and both pending rows stay. The flow and the
+hooks were left as they were.
+
+5 Not checked
+=============
+
+The static drop of the trial grids was not measured. Every trial but V1
+has rail stacks of two cuts where there were ten, V8 feeds each rail every
+second column and V6 feeds the lane from half its straps, so a trial that
+is kept must pass the grid and drop checks of the sign-off again, and
+``make check-ir-sum``. The
+strict antenna deck was not run on V5 and V8, whose long nets climb to
+TopMetal2. No trial was signed off or compared for equivalence, and
+``make check-floorplan`` and ``make check-route`` were not run on them.
+
+The lane's first global route on main, and in both lane trials, ends only
+after the router has taken the same last resort as V3. Its figure of 3 is
+therefore the figure with the upper layers off their tracks.
