@@ -4,8 +4,8 @@ Run 12: overflow at the supply columns
 
 Both levels were rebuilt by ``make route`` on six threads from commit 3db0930
 and gave the figures of run 11 again (lane +0.185 ns and 3 tracks, top
-+0.567 ns and 22 tracks, no router violation at either level). Eight changes
-were then tried, six at the top and two at the lane, each from the stage
++0.567 ns and 22 tracks, no router violation at either level). Ten changes
+were then tried, eight at the top and two at the lane, each from the stage
 that it changed and each judged at global route. None reached zero
 overflow, so the flow is unchanged. Overflow is the total of the first
 global route, and the figure after repair on global routes is given beside
@@ -67,8 +67,8 @@ the column there as well.
 2 Top trials
 ============
 
-The top's trials are listed in the following table. Each trial from V3 on
-keeps the changes of the trial that it names.
+The top's trials are listed in the following table. A trial that names
+another keeps that trial's changes.
 
 =====  ===============================================  ========  ============  ===========
 Trial  Change                                           Overflow  After repair  WNS at 5_1
@@ -80,6 +80,8 @@ V3     V1 and V2                                        9         16            
 V5     V3, nets wider than a bank on Metal5 and above   3         8             +0.326 ns
 V7     V5, TopMetal1 columns twice as far apart         8         16            +0.360 ns
 V8     V5, every second rail via stack removed          4         4             +0.361 ns
+V9     V2, every second rail via stack removed          5         8             +0.510 ns
+V10    V9 and V1                                        2         3             +0.373 ns
 =====  ===============================================  ========  ============  ===========
 
 The reasons and results were as follows.
@@ -99,9 +101,8 @@ The reasons and results were as follows.
 * V5 kept the 566 nets wider than a bank (784.48 um) to Metal5 through
   TopMetal2, so that the corridors' Metal3 was left to the nets that end
   there. TopMetal2 carried 0.6% of its capacity before. The command that
-  holds nets to layers is the router's own, so it stood in a hook. This
-  was the lowest first route, with one edge on Metal4 and two on Metal5.
-  After repair the vertical edge lay at the lower right corner of
+  holds nets to layers is the router's own, so it stood in a hook. Its
+  first route had one edge on Metal4 and two on Metal5. After repair the vertical edge lay at the lower right corner of
   ``u_bank0`` and the horizontal ones at the corridors' ends.
 * V7 doubled the TopMetal1 pitch to halve the number of columns. The
   horizontal overflow moved onto the columns that were left, because a net
@@ -110,21 +111,33 @@ The reasons and results were as follows.
   net, the other rails in the neighbouring column, so that each rail is
   still fed every two columns. A rail piece that meets only one column keeps
   its stack. This removed 2,480 stacks and raised the Metal5 capacity by
-  2.3% against V5. The edge at the corner of ``u_bank0`` was left, with one in the hub
-  middle and one in the right corridor.
+  2.3% against V5. After repair the edge at the corner of ``u_bank0`` was
+  left, with one in the hub middle and one in the right corridor.
+* V9 took the two stack changes alone, without the padding and the long
+  nets, since V1 and V5 each cost about 0.14 ns of setup at global route
+  while V2 cost 0.02 ns. It gave 5 at no cost in slack.
+* V10 added the padding of V1 to V9, to clear the return multiplexers'
+  columns again. It gave the lowest figure of all, one edge on Metal4 and
+  one on Metal5. After repair the edges lay at the corner of ``u_bank0``,
+  on a column in the hub middle and in the right corridor.
 
 The edge below the lower right corner of ``u_bank0`` (x = 1231.2 to
-1238.4 um, y = 1252.8 to 1260 um) was over capacity in every trial. Its
-gcell lies mostly under the bank, and the nets in it go from the corridor
-up into the hub along the bank's edge.
+1238.4 um, y = 1252.8 to 1260 um) was over capacity in every trial. The
+gcell above it lies mostly under the bank, whose highest bits have their
+pins at this corner (``A_DIN[63]`` and tie cells of its test and mask pins
+among the nets). These nets share the few tracks beside the bank with nets
+that turn from the corridor up into the hub along the bank's edge.
 
-V8 was routed to 6_final as a check. Detailed routing took 273 s against
-14 s on main and ended with no violation, but setup slack fell to
-+0.168 ns (hold +0.079 ns). The worst path was the recovery of the code
-generator's registers from ``test_mode``, and the worst clocked path the
-read data of ``u_bank2`` into the crossbar's ``bank_data`` registers
-(+0.250 ns, against +0.567 ns for the worst clocked path on main). It was
-not kept.
+V8, V9 and V10 were routed to 6_final as a check, and each ended with no
+router violation. V8's detailed routing took 273 s against 14 s on main,
+and its setup slack fell to +0.168 ns (hold +0.079 ns). Its worst path was
+the recovery of the code generator's registers from ``test_mode``, and its
+worst clocked path the read data of ``u_bank2`` into the crossbar's
+``bank_data`` registers (+0.250 ns, against +0.567 ns for the worst clocked
+path on main). V9 was routed in 10 s and ended at +0.451 ns of setup and
++0.069 ns of hold, V10 in 11 s at +0.311 ns and +0.090 ns, both with the
+``bank_data`` registers into the snapshot FFT as the worst path. None of
+the three was kept.
 
 3 Lane trials
 =============
@@ -160,15 +173,15 @@ The figures of the rebuilt main and of the closest trial at each level are
 given in the following table.
 
 ==============================  ===========  ===========  ===========  ===========
-Figure                          Top, main    Top, V8      Lane, main   Lane, V6
+Figure                          Top, main    Top, V10     Lane, main   Lane, V6
 ==============================  ===========  ===========  ===========  ===========
-Overflow, first global route    22           4            3            1
-Overflow after repair           30           4            3            1
-Setup, 5_1_grt                  +0.515 ns    +0.361 ns    +0.331 ns    +0.539 ns
-Setup, 6_final                  +0.567 ns    +0.168 ns    +0.185 ns    +0.135 ns
-Hold, 6_final                   +0.096 ns    +0.079 ns    +0.072 ns    +0.096 ns
+Overflow, first global route    22           2            3            1
+Overflow after repair           30           3            3            1
+Setup, 5_1_grt                  +0.515 ns    +0.373 ns    +0.331 ns    +0.539 ns
+Setup, 6_final                  +0.567 ns    +0.311 ns    +0.185 ns    +0.135 ns
+Hold, 6_final                   +0.096 ns    +0.090 ns    +0.072 ns    +0.096 ns
 Router violations, 6_final      0            0            0            0
-Cell area, 6_final              621,530 um2  619,037 um2  416,613 um2  414,814 um2
+Cell area, 6_final              621,530 um2  615,989 um2  416,613 um2  414,814 um2
 ==============================  ===========  ===========  ===========  ===========
 
 Neither level reached zero overflow, so the project's rule for detailed
@@ -179,12 +192,12 @@ hooks were left as they were.
 =============
 
 The static drop of the trial grids was not measured. Every trial but V1
-has rail stacks of two cuts where there were ten, V8 feeds each rail every
-second column and V6 feeds the lane from half its straps, so a trial that
+has rail stacks of two cuts where there were ten, V8 to V10 feed each rail
+every second column and V6 feeds the lane from half its straps, so a trial that
 is kept must pass the grid and drop checks of the sign-off again, and
 ``make check-ir-sum``. The
-strict antenna deck was not run on V5 and V8, whose long nets climb to
-TopMetal2. No trial was signed off or compared for equivalence, and
+strict antenna deck was not run on any trial, and V5 and V8 took long nets
+up to TopMetal2. No trial was signed off or compared for equivalence, and
 ``make check-floorplan`` and ``make check-route`` were not run on them.
 
 The lane's first global route on main, and in both lane trials, ends only

@@ -48,6 +48,8 @@ V5   picabo_acq   5_1_grt     +0.326    0          +0.100     3         -      6
 V6   search_lane  6_final     +0.135    0          +0.096     1         0      414,814   ``12_overflow.rst``, not kept
 V7   picabo_acq   5_1_grt     +0.360    0          +0.100     8         -      614,183   ``12_overflow.rst``, not kept
 V8   picabo_acq   6_final     +0.168    0          +0.079     4         0      619,037   ``12_overflow.rst``, not kept
+V9   picabo_acq   6_final     +0.451    0          +0.069     5         0      622,290   ``12_overflow.rst``, not kept
+V10  picabo_acq   6_final     +0.311    0          +0.090     2         0      615,989   ``12_overflow.rst``, not kept
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
