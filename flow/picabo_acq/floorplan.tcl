@@ -60,9 +60,8 @@ foreach {left right} {u_lane0 u_lane1 u_lane2 u_lane3} {
 
 lassign [macro_size u_bank0] bank_width bank_height
 set center_x     [expr {$die_width / 2.0}]
-set left_edge    [on_grid [expr {$center_x - $hub_width / 2.0}] $gcell_size]
-set left_bank_x  [on_grid [expr {$left_edge - $bank_width}] $site_width]
-set right_bank_x [expr {ceil(($center_x + $hub_width / 2.0) / $gcell_size) * $gcell_size}]
+set left_bank_x  [on_grid [expr {$center_x - $hub_width / 2.0 - $bank_width}] $site_width]
+set right_bank_x [expr {ceil(($center_x + $hub_width / 2.0) / $site_width) * $site_width}]
 set upper_bank_y [expr {$upper_lane_y - $bank_height - $bank_lane_gap}]
 
 place_fixed u_bank0 [list $left_bank_x  $upper_bank_y] [dict get $bank_orientation u_bank0]

@@ -33,11 +33,6 @@ set lane_orientation {
 # Banks in two rows with their pins on the corridor between them. The hub
 # column between the left and right pairs spans both lane port windows.
 set hub_width           480.0
-# The bank edges that face the hub stand on the global router's gcell grid
-# (15 Metal2 pitches). An edge inside a gcell left the column beside each
-# hub corner a sliver of its tracks, where the corridors' nets turn into the
-# hub.
-set gcell_size          7.2
 set bank_orientation {
   u_bank0 R0
   u_bank1 R0
@@ -84,9 +79,6 @@ set horizontal_layer    TopMetal2
 set horizontal_width    4.0
 set horizontal_pitch    30.24
 set column_end_gap      3.15
-# Rail stacks up to the TopMetal1 columns are two cuts wide, since ten cuts
-# took most of a column gcell's Metal2 and Metal4 tracks
-set rail_via_columns    2
 set sram_strap_layer    Metal5
 set sram_strap_width    2.0
 set sram_strap_pitch    26.88
@@ -111,10 +103,6 @@ set west_units          {u_code_gen u_cmd_parser}
 set west_strip_width    252.0
 set unit_net_limit      60
 set unit_rounds         20
-# The read crossbar's return multiplexers of all four lanes meet in the
-# middle of the hub. One site of padding a side spreads their return bits
-# over more gcell columns.
-set return_padding      1
 
 # -----------------------------------------------------------------------------
 # Scan chains
