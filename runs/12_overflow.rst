@@ -4,12 +4,14 @@ Run 12: overflow at the supply columns
 
 Both levels were rebuilt by ``make route`` on six threads from commit 3db0930
 and gave the figures of run 11 again (lane +0.185 ns and 3 tracks, top
-+0.567 ns and 22 tracks, no router violation at either level). Ten changes
-were then tried, eight at the top and two at the lane, each from the stage
-that it changed and each judged at global route. None reached zero
-overflow, so the flow is unchanged. Overflow is the total of the first
-global route, and the figure after repair on global routes is given beside
-it. Slack is the flow's own at the slow corner. The router's lines behind
++0.567 ns and 22 tracks, no router violation at either level). Thirteen
+changes were then tried, ten at the top and three at the lane, each from
+the stage that it changed and each judged at global route. Trial V11 took
+the top's first global route to zero and was routed without a violation,
+but the sign-off's electrical check failed on one load of its layout, so
+the change was taken back and the flow is unchanged. The lane came down
+to one track at best. Overflow is the total of the first global route,
+and the figure after repair on global routes is given beside it. Slack is the flow's own at the slow corner. The router's lines behind
 these figures are kept in Log excerpts, section 4.
 
 1 Cause
@@ -82,6 +84,8 @@ V7     V5, TopMetal1 columns twice as far apart         8         16            
 V8     V5, every second rail via stack removed          4         4             +0.361 ns
 V9     V2, every second rail via stack removed          5         8             +0.510 ns
 V10    V9 and V1                                        2         3             +0.373 ns
+V11    V10, hub-side bank edges on gcell lines          0         2             +0.450 ns
+V12    V9, hub-side bank edges on gcell lines           1         3             +0.433 ns
 =====  ===============================================  ========  ============  ===========
 
 The reasons and results were as follows.
@@ -120,13 +124,25 @@ The reasons and results were as follows.
   columns again. It gave the lowest figure of all, one edge on Metal4 and
   one on Metal5. After repair the edges lay at the corner of ``u_bank0``,
   on a column in the hub middle and in the right corridor.
+* V11 moved the banks so that their edges that face the hub stand on the
+  router's 7.2 um gcell lines (15 Metal2 pitches), at x = 1230.88 um (left,
+  0.32 um short of the line, to stay on the site grid) and x = 1720.8 um
+  (right). Before, the left edge stood 5.44 um into a gcell column, so the
+  column beside each corner of the hub kept only 1.76 um of free tracks
+  where the corridor's nets turn into the hub. The hub grew to 489.92 um
+  and the west end fell to 446.4 um, 71.8% full at global placement
+  against the limit of 75% (73.2% after detailed placement). The first
+  global route had no overflow.
+* V12 was V11 without the padding, to win back the slack that V1 cost. It
+  left one Metal3 edge.
 
 The edge below the lower right corner of ``u_bank0`` (x = 1231.2 to
 1238.4 um, y = 1252.8 to 1260 um) was over capacity in every trial. The
 gcell above it lies mostly under the bank, whose highest bits have their
 pins at this corner (``A_DIN[63]`` and tie cells of its test and mask pins
 among the nets). These nets share the few tracks beside the bank with nets
-that turn from the corridor up into the hub along the bank's edge.
+that turn from the corridor up into the hub along the bank's edge. Only
+V11 and V12, which moved the bank, cleared it.
 
 V8, V9 and V10 were routed to 6_final as a check, and each ended with no
 router violation. V8's detailed routing took 273 s against 14 s on main,
@@ -139,7 +155,45 @@ path on main). V9 was routed in 10 s and ended at +0.451 ns of setup and
 ``bank_data`` registers into the snapshot FFT as the worst path. None of
 the three was kept.
 
-3 Lane trials
+3 Trial V11 to 6_final
+======================
+
+V11 was built through 6_final by ``make route``, with the lane of main
+(commit b9bb850). The project's route check passed at the top::
+
+    PASS picabo_acq overflow  0 at global route, 0 after the incremental route
+    PASS picabo_acq drc  0 violations left after the route, the timing ECO and fill
+    PASS picabo_acq setup  WNS +0.237 ns, TNS 0.000 ns on extracted wires
+    PASS picabo_acq hold  worst hold +0.100 ns
+
+The route check reads the congestion tables only, and the route after
+repair prints none. The router's own count after repair was 2 tracks, on
+Metal3 in the left corridor (x = 1022.4 um) and in the hub (x = 1670.4 um).
+``scripts/check_floorplan.py`` passed all its checks. Setup fell by
+0.33 ns against main, on the path from ``u_cmd_parser.stored_count[0]`` to
+``u_sequencer.phase_search``, and detailed routing took 12 s.
+
+``signoff run signoff/picabo_acq.toml --only slack,electrical`` was then
+run once on this layout, into a folder of its own::
+
+    FAIL  electrical   25 of 28 items passed, 66 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer5560/X 316.4 fF (at most 300)
+    PASS  slack        72 of 72 items passed, 66 s
+    figures: period_ns=7.8125 setup_slack_ns=0.16358 hold_slack_ns=0.032906
+
+The same pin failed in the capture and shift modes. ``rebuffer5560`` drives
+the buffer of an output port on the west edge from the hub, over 1.6 mm.
+It was an ``sg13g2_buf_4`` up to detailed routing, and the ECO, whose
+hold repair resized 182 cells and added 880 hold buffers from -0.026 ns of
+hold, left it an ``sg13g2_buf_1``. The flow's extraction gives the net
+284 fF, under the limit, while the sign-off's slow corner reads about 11%
+more. A margin of 12% handed to the ECO's load repair left the layout as
+it was, because that repair runs only on a load over its limit, and the
+flow has no step that keeps loads a share under their limit after the
+ECO. The change was taken
+back (commit 29e91e6) rather than leave a layout that fails the sign-off.
+
+4 Lane trials
 =============
 
 The lane's trials are listed in the following table.
@@ -150,6 +204,7 @@ Trial  Change                                           Overflow  After repair  
 12     Main, rebuilt                                    3         3             +0.331 ns
 V4     Rail via stacks at most two cuts wide            3         2             +0.398 ns
 V6     V4, TopMetal1 straps twice as far apart          1         1             +0.539 ns
+V13    V6, ``u_wm1`` and ``u_wm3`` at x = 763.2 um      10        9             +0.257 ns
 =====  ===============================================  ========  ============  ===========
 
 V4 repeats the stack change of run 08 (Run 08, section 4) and gave the same
@@ -160,45 +215,58 @@ the straps, since the lane's drop was 0.046% against the specification's
 1.5%. The edges at the straps cleared. The last one lies on Metal4 at the
 lower left corner of ``u_wm3`` (x = 763.2 to 770.4 um, y = 669.6 to
 676.8 um), in the mouth of the channel between ``u_wm2`` and ``u_wm3``, with
-no strap in it. Its nets join butterfly logic that was
-placed in the channel, and two tie cells of the memory's corner pins.
+no strap in it. Its nets join butterfly logic that was placed in the
+channel, and two tie cells of the memory's corner pins.
+
+V13 put the left edges of ``u_wm1`` and ``u_wm3`` on a gcell line, as V11
+did for the banks. They cannot move right, which the outline does not
+allow, so they moved 4.8 um left and the channels narrowed to 76.75 um.
+Ten edges then overflowed, horizontal ones in the two gcell columns left
+of the memories' new edge (x = 748.8 to 763.2 um), one of which holds the
+strap at x = 759.36 um, all the way up the datapath band.
 
 V6 was routed to 6_final as a check. It ended with no violation, setup
-+0.135 ns and hold +0.096 ns. It was not kept.
++0.135 ns and hold +0.096 ns. Neither V6 nor V13 was kept.
 
-4 Results
+5 Results
 =========
 
 The figures of the rebuilt main and of the closest trial at each level are
 given in the following table.
 
 ==============================  ===========  ===========  ===========  ===========
-Figure                          Top, main    Top, V10     Lane, main   Lane, V6
+Figure                          Top, main    Top, V11     Lane, main   Lane, V6
 ==============================  ===========  ===========  ===========  ===========
-Overflow, first global route    22           2            3            1
-Overflow after repair           30           3            3            1
-Setup, 5_1_grt                  +0.515 ns    +0.373 ns    +0.331 ns    +0.539 ns
-Setup, 6_final                  +0.567 ns    +0.311 ns    +0.185 ns    +0.135 ns
-Hold, 6_final                   +0.096 ns    +0.090 ns    +0.072 ns    +0.096 ns
+Overflow, first global route    22           0            3            1
+Overflow after repair           30           2            3            1
+Setup, 5_1_grt                  +0.515 ns    +0.450 ns    +0.331 ns    +0.539 ns
+Setup, 6_final                  +0.567 ns    +0.237 ns    +0.185 ns    +0.135 ns
+Hold, 6_final                   +0.096 ns    +0.100 ns    +0.072 ns    +0.096 ns
 Router violations, 6_final      0            0            0            0
-Cell area, 6_final              621,530 um2  615,989 um2  416,613 um2  414,814 um2
+Cell area, 6_final              621,530 um2  629,111 um2  416,613 um2  414,814 um2
+Sign-off, slack and electrical  pass (11)    electrical   pass (11)    not run
+                                             fails
 ==============================  ===========  ===========  ===========  ===========
 
-Neither level reached zero overflow, so the project's rule for detailed
-routing is still not met and both pending rows stay. The flow and the
-hooks were left as they were.
+The top reached zero overflow at its first global route in V11, but not
+with a layout that passes the sign-off, and the lane did not reach zero.
+Both pending rows stay, and the flow and the hooks are as on main. V11
+can come back once the ECO keeps loads a share under their limit, for
+example with a load check after its hold repair that buffers or upsizes the
+drivers over 88% of their limit.
 
-5 Not checked
+6 Not checked
 =============
 
 The static drop of the trial grids was not measured. Every trial but V1
-has rail stacks of two cuts where there were ten, V8 to V10 feed each rail
-every second column and V6 feeds the lane from half its straps, so a trial that
-is kept must pass the grid and drop checks of the sign-off again, and
-``make check-ir-sum``. The
-strict antenna deck was not run on any trial, and V5 and V8 took long nets
-up to TopMetal2. No trial was signed off or compared for equivalence, and
-``make check-floorplan`` and ``make check-route`` were not run on them.
+has rail stacks of two cuts where there were ten, V8 to V12 feed each rail
+every second column and V6 feeds the lane from half its straps, so a
+trial that is kept must pass the grid and drop checks of the sign-off
+again, and ``make check-ir-sum``. The strict antenna deck was not run on
+any trial, and V5 and V8 took long nets up to TopMetal2. Apart from the
+slack and electrical checks of V11, no trial was signed off or compared for
+equivalence, and only V11 went through ``make check-floorplan`` and
+``make check-route`` (by their scripts, on the trial's build folder).
 
 The lane's first global route on main, and in both lane trials, ends only
 after the router has taken the same last resort as V3. Its figure of 3 is

@@ -50,6 +50,9 @@ V7   picabo_acq   5_1_grt     +0.360    0          +0.100     8         -      6
 V8   picabo_acq   6_final     +0.168    0          +0.079     4         0      619,037   ``12_overflow.rst``, not kept
 V9   picabo_acq   6_final     +0.451    0          +0.069     5         0      622,290   ``12_overflow.rst``, not kept
 V10  picabo_acq   6_final     +0.311    0          +0.090     2         0      615,989   ``12_overflow.rst``, not kept
+V11  picabo_acq   6_final     +0.237    0          +0.100     0         0      629,111   ``12_overflow.rst``, commit b9bb850, taken back
+V12  picabo_acq   5_1_grt     +0.433    0          +0.100     1         -      615,807   ``12_overflow.rst``, not kept
+V13  search_lane  5_1_grt     +0.257    0          +0.101     10        -      410,298   ``12_overflow.rst``, not kept
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -60,3 +63,7 @@ without a new layout run (``09_supply_feed.rst``).
 
 The survivors of the mutant runs were settled by bench runs and proofs
 without a layout run (``10_mutant_survivors.rst``).
+
+Trial V11 of run 12 cleared the top's first global route, but the sign-off's
+electrical check failed on one load of its layout, and the change was taken
+back by commit 29e91e6.
