@@ -5,14 +5,15 @@ Run 12: overflow at the supply columns
 Both levels were rebuilt by ``make route`` on six threads from commit 3db0930
 and gave the figures of run 11 again (lane +0.185 ns and 3 tracks, top
 +0.567 ns and 22 tracks, no router violation at either level). Thirteen
-changes were then tried, ten at the top and three at the lane, each from
-the stage that it changed and each judged at global route. Trial V11 took
-the top's first global route to zero and was routed without a violation,
-but the sign-off's electrical check failed on one load of its layout, so
-the change was taken back and the flow is unchanged. The lane came down
-to one track at best. Overflow is the total of the first global route,
-and the figure after repair on global routes is given beside it. Slack is the flow's own at the slow corner. The router's lines behind
-these figures are kept in Log excerpts, section 4.
+changes were then tried, ten at the top and three at the lane, each from the
+stage that it changed and each judged at global route. Trial V11 took the
+top's first global route to zero and was routed without a violation, but the
+sign-off's electrical check failed on one load of its layout, so the change
+was taken back and the flow is unchanged. The lane came down to one track at
+best. Overflow is the total of the first global route, and the figure after
+repair on global routes is given beside it. Slack is the flow's own at the
+slow corner. The router's lines behind these figures are kept in Log excerpts,
+section 4.
 
 1 Cause
 =======
@@ -28,9 +29,9 @@ A column reaches each Metal1 rail of its net, every 7.56 um, through a via
 stack that is ten cuts (4 um) wide from Via1 to Via4. Its Metal2 and Metal4
 pads cut most of the vertical tracks of the gcell. The congestion report,
 which the route after repair writes, gives a gcell that holds a whole
-column 9 vertical tracks, and one that holds part of a
-column 15 or 17, where a gcell without a column has about 23 (15 tracks a
-layer, less the shares held back)::
+column 9 vertical tracks, and one that holds part of a column 15 or 17,
+where a gcell without a column has about 23 (15 tracks a layer, less the
+shares held back)::
 
     violation type: Vertical congestion
         comment: capacity:9 usage:11 congestion:2
