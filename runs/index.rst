@@ -12,47 +12,47 @@ standard-cell area in um2. A dash marks a figure the run did not reach.
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 Run  Level        Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area      Record
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
-01   search_lane  3_place     +0.380    0          -0.036     -         -      411,878   ``01_first_placement.rst``
-01   picabo_acq   3_place     +0.009    0          -0.076     -         -      709,392   ``01_first_placement.rst``
-r1   search_lane  route       -0.407    -9.171     +0.101     3,164     12     422,612   ``03_lane_route.rst``, slack at global route
-E7   search_lane  route       -1.475    -53.194    +0.017     1,279     0      427,300   ``03_lane_route.rst``, slack at global route
-F1   search_lane  route       -0.993    -59.689    +0.009     697       0      424,542   ``03_lane_route.rst``, slack at global route
-r2   search_lane  6_final     +0.502    0          +0.049     352       0      419,177   ``04_first_signoff.rst``, wires not annotated
-r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      632,641   ``04_first_signoff.rst``, wires not annotated
-04   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   ``04_first_signoff.rst``, commit 69cb94a
-04   picabo_acq   6_final     +0.351    0          +0.072     1,989     0      628,960   ``04_first_signoff.rst``, commit 69cb94a
-05   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      621,993   ``04_first_signoff.rst``, commit 8e276e3
-06   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   ``04_first_signoff.rst``, commit 73e8690
-06   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      622,007   ``04_first_signoff.rst``, commit 73e8690
-07   search_lane  6_final     -0.080    -0.190     +0.075     31        0      405,107   ``05_congestion.rst``, commit 3dbc44f
-07   picabo_acq   6_final     +0.066    0          +0.023     39        0      637,469   ``05_congestion.rst``, commit 3dbc44f
-T1   picabo_acq   5_1_grt     -0.192    -0.351     +0.100     1,414     -      -         ``07_top_closure.rst``, not kept
-T2   picabo_acq   5_1_grt     +0.133    0          +0.100     2,008     -      -         ``07_top_closure.rst``, not kept
-T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      630,756   ``07_top_closure.rst``, not kept
-a1   picabo_acq   6_final     +0.203    0          +0.081     3,803     0      622,486   ``06_antenna.rst``, no diodes at the lane pins
-08   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``08_lane_closure.rst``, commit c56886e
-08   picabo_acq   6_final     +0.257    0          +0.078     938       0      631,741   ``08_lane_closure.rst``, commit c56886e
-U1   picabo_acq   5_1_grt     +0.317    0          +0.098     121       -      621,194   ``07_top_closure.rst``, commit 112c9e7
-U2   picabo_acq   5_1_grt     +0.249    0          +0.100     146       -      621,015   ``07_top_closure.rst``, run 05 lane views
-U3   picabo_acq   5_1_grt     +0.464    0          +0.100     20        -      616,689   ``07_top_closure.rst``, commit ed1a8e7
-U4   picabo_acq   5_1_grt     +0.511    0          +0.100     18        -      617,761   ``07_top_closure.rst``, ed1a8e7, run 05 lane views
-11   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``11_final_signoff.rst``, commit 808559f
-11   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   ``11_final_signoff.rst``, commit 808559f
-12   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   ``12_overflow.rst``, commit 3db0930
-12   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   ``12_overflow.rst``, commit 3db0930
-V1   picabo_acq   5_1_grt     +0.369    0          +0.100     15        -      613,066   ``12_overflow.rst``, not kept
-V2   picabo_acq   5_1_grt     +0.496    0          +0.100     13        -      617,693   ``12_overflow.rst``, not kept
-V3   picabo_acq   5_1_grt     +0.460    0          +0.100     9         -      611,088   ``12_overflow.rst``, not kept
-V4   search_lane  5_1_grt     +0.398    0          +0.101     3         -      412,771   ``12_overflow.rst``, not kept
-V5   picabo_acq   5_1_grt     +0.326    0          +0.100     3         -      613,489   ``12_overflow.rst``, not kept
-V6   search_lane  6_final     +0.135    0          +0.096     1         0      414,814   ``12_overflow.rst``, not kept
-V7   picabo_acq   5_1_grt     +0.360    0          +0.100     8         -      614,183   ``12_overflow.rst``, not kept
-V8   picabo_acq   6_final     +0.168    0          +0.079     4         0      619,037   ``12_overflow.rst``, not kept
-V9   picabo_acq   6_final     +0.451    0          +0.069     5         0      622,290   ``12_overflow.rst``, not kept
-V10  picabo_acq   6_final     +0.311    0          +0.090     2         0      615,989   ``12_overflow.rst``, not kept
-V11  picabo_acq   6_final     +0.237    0          +0.100     0         0      629,111   ``12_overflow.rst``, commit b9bb850, taken back
-V12  picabo_acq   5_1_grt     +0.433    0          +0.100     1         -      615,807   ``12_overflow.rst``, not kept
-V13  search_lane  5_1_grt     +0.257    0          +0.101     10        -      410,298   ``12_overflow.rst``, not kept
+01   search_lane  3_place     +0.380    0          -0.036     -         -      411,878   record 01
+01   picabo_acq   3_place     +0.009    0          -0.076     -         -      709,392   record 01
+r1   search_lane  route       -0.407    -9.171     +0.101     3,164     12     422,612   record 03, slack at global route
+E7   search_lane  route       -1.475    -53.194    +0.017     1,279     0      427,300   record 03, slack at global route
+F1   search_lane  route       -0.993    -59.689    +0.009     697       0      424,542   record 03, slack at global route
+r2   search_lane  6_final     +0.502    0          +0.049     352       0      419,177   record 04, wires not annotated
+r2   picabo_acq   6_final     +0.431    0          +0.061     1,308     0      632,641   record 04, wires not annotated
+04   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   record 04, commit 69cb94a
+04   picabo_acq   6_final     +0.351    0          +0.072     1,989     0      628,960   record 04, commit 69cb94a
+05   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      621,993   record 04, commit 8e276e3
+06   search_lane  6_final     -0.105    -0.192     +0.069     336       0      405,540   record 04, commit 73e8690
+06   picabo_acq   6_final     +0.155    0          +0.074     3,631     0      622,007   record 04, commit 73e8690
+07   search_lane  6_final     -0.080    -0.190     +0.075     31        0      405,107   record 05, commit 3dbc44f
+07   picabo_acq   6_final     +0.066    0          +0.023     39        0      637,469   record 05, commit 3dbc44f
+T1   picabo_acq   5_1_grt     -0.192    -0.351     +0.100     1,414     -      -         record 07, not kept
+T2   picabo_acq   5_1_grt     +0.133    0          +0.100     2,008     -      -         record 07, not kept
+T3   picabo_acq   5_1_grt     +0.531    0          +0.100     1,286     -      630,756   record 07, not kept
+a1   picabo_acq   6_final     +0.203    0          +0.081     3,803     0      622,486   record 06, no diodes at the lane pins
+08   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   record 08, commit c56886e
+08   picabo_acq   6_final     +0.257    0          +0.078     938       0      631,741   record 08, commit c56886e
+U1   picabo_acq   5_1_grt     +0.317    0          +0.098     121       -      621,194   record 07, commit 112c9e7
+U2   picabo_acq   5_1_grt     +0.249    0          +0.100     146       -      621,015   record 07, run 05 lane views
+U3   picabo_acq   5_1_grt     +0.464    0          +0.100     20        -      616,689   record 07, commit ed1a8e7
+U4   picabo_acq   5_1_grt     +0.511    0          +0.100     18        -      617,761   record 07, ed1a8e7, run 05 lane views
+11   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   record 11, commit 808559f
+11   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   record 11, commit 808559f
+12   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   record 12, commit 3db0930
+12   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   record 12, commit 3db0930
+V1   picabo_acq   5_1_grt     +0.369    0          +0.100     15        -      613,066   record 12, not kept
+V2   picabo_acq   5_1_grt     +0.496    0          +0.100     13        -      617,693   record 12, not kept
+V3   picabo_acq   5_1_grt     +0.460    0          +0.100     9         -      611,088   record 12, not kept
+V4   search_lane  5_1_grt     +0.398    0          +0.101     3         -      412,771   record 12, not kept
+V5   picabo_acq   5_1_grt     +0.326    0          +0.100     3         -      613,489   record 12, not kept
+V6   search_lane  6_final     +0.135    0          +0.096     1         0      414,814   record 12, not kept
+V7   picabo_acq   5_1_grt     +0.360    0          +0.100     8         -      614,183   record 12, not kept
+V8   picabo_acq   6_final     +0.168    0          +0.079     4         0      619,037   record 12, not kept
+V9   picabo_acq   6_final     +0.451    0          +0.069     5         0      622,290   record 12, not kept
+V10  picabo_acq   6_final     +0.311    0          +0.090     2         0      615,989   record 12, not kept
+V11  picabo_acq   6_final     +0.237    0          +0.100     0         0      629,111   record 12, commit b9bb850, taken back
+V12  picabo_acq   5_1_grt     +0.433    0          +0.100     1         -      615,807   record 12, not kept
+V13  search_lane  5_1_grt     +0.257    0          +0.101     10        -      410,298   record 12, not kept
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
