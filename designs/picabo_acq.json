@@ -50,7 +50,8 @@
       "+test=commands",
       "+test=convoy",
       "+test=reset",
-      "+test=recapture"
+      "+test=recapture",
+      "+test=stagger"
     ]
   },
   "spec": "doc/spec.rst",

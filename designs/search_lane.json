@@ -51,7 +51,8 @@
       "+test=commands",
       "+test=convoy",
       "+test=reset",
-      "+test=recapture"
+      "+test=recapture",
+      "+test=stagger"
     ]
   },
   "spec": "doc/spec.rst",

@@ -923,6 +923,8 @@ Run               Content
 ``convoy``        Doppler bins equal mod 8 on all four lanes, prints ``FIGURE search_cycles``
 ``reset``         Reset of minimum length in mid-traffic, transfer right after it
 ``recapture``     Release by START and by RELEASE, second capture, discarded samples
+``stagger``       Lane 0's second block meets the first blocks of lanes 1 to 3, five requests
+                  queued for lane 0 with a push and a pop together
 ================  ==============================================================
 
 Each RESULT is compared field by field with the model, and each STATUS with the

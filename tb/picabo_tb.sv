@@ -66,6 +66,8 @@ module picabo_tb;
   localparam int SEARCH_LIMIT       = 30000;
   localparam int BLOCK_LIMIT        = 13000;
   localparam int HOLD_AFTER_FIRST   = 30000;
+  localparam int TWO_ROUNDS         = 52000;
+  localparam int LANE_GAP           = 11601;
   localparam int WATCHDOG_CYCLES    = 400000;
   localparam int ERROR_PRINT_LIMIT  = 20;
   localparam int BURST_COMMANDS     = 600;
@@ -175,6 +177,7 @@ module picabo_tb;
   } packet_t;
 
   packet_t          received [$];
+  int               packets_taken;
   logic [2:0][31:0] partial_words;
   int               partial_length;
   bit               held_valid;
@@ -249,6 +252,7 @@ module picabo_tb;
       packet.length = partial_length;
       packet.cycle = cycle;
       received.push_back(packet);
+      packets_taken++;
       partial_length = 0;
       partial_words = '0;
     end
@@ -1399,6 +1403,70 @@ module picabo_tb;
     test_mode = 1'b0;
   endtask
 
+  // Lets count packets through the result port, then holds it again.
+  // The mode changes on the falling edge, off the edge at which res_tready
+  // follows it.
+  task automatic take_packets(input int count);
+    int target;
+    @(negedge clk);
+    target = packets_taken + count;
+    result_mode = RES_ALWAYS;
+    wait (packets_taken == target);
+    result_mode = RES_HOLD;
+  endtask
+
+  // Lane 0's second block meets the first blocks of lanes 1 to 3. Its odd bin
+  // asks for one bank twice at the start of the upper half, which leaves five
+  // requests in its FIFO when the head leaves and a request joins. Only a gap
+  // of 1 mod 4 cycles gives that order.
+  task automatic run_stagger();
+    logic [127:0] keys [$];
+    logic [5:0]   sats [$];
+    int           dopplers [12];
+    int           start_cycle;
+    int           last_cycle;
+    int           first_cycle;
+
+    sample_gap_percent = 10;
+    command_gap_percent = 10;
+    result_mode = RES_ALWAYS;
+    clear_stimulus();
+    dopplers = '{204, 2028, 1130, 1156, 108, 1129, 618, 1427, 333, 140, 632, 1266};
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(random_key(stimulus_state));
+      sats.push_back(6'(3 + 9 * i));
+      add_target(8'(8'he0 + i), sats[i], keys[i], dopplers[i], real'(random_below(stimulus_state, 64)), 1.5);
+    end
+    for (int i = 4; i < 12; i++) begin
+      hypothesis_t entry;
+      entry = entries[i % 4];
+      entry.tag = 8'(8'he0 + i);
+      entry.doppler = 11'(dopplers[i]);
+      entries.push_back(entry);
+      design_phase.push_back(-1);
+    end
+    synthesize(1.0);
+    capture_and_load(0, keys, sats);
+
+    // The first round fills every result slot and the second waits for them.
+    // Then lane 0 alone is let go, and the other three LANE_GAP cycles later.
+    start_when_ready(1'b0, start_cycle);
+    result_mode = RES_HOLD;
+    fork
+      check_search(design_phase, 8 * SEARCH_LIMIT, last_cycle, first_cycle);
+      begin
+        wait (cycle >= start_cycle + TWO_ROUNDS);
+        check(received.size() == 0 && res_tvalid === 1'b1,
+              $sformatf("results held for %0d cycles after START", TWO_ROUNDS));
+        take_packets(1);
+        wait_cycles(LANE_GAP);
+        take_packets(3);
+        result_mode = RES_RANDOM;
+        result_ready_percent = 80;
+      end
+    join
+  endtask
+
   task automatic run_recapture();
     logic [127:0] keys [$];
     logic [5:0]   sats [$];
@@ -1470,6 +1538,7 @@ module picabo_tb;
     checks_failed = 0;
     errors_printed = 0;
     reset_cycles = 0;
+    packets_taken = 0;
     partial_length = 0;
     held_valid = 1'b0;
     beats_accepted = 0;
@@ -1502,6 +1571,7 @@ module picabo_tb;
       "convoy":       run_convoy();
       "reset":        run_reset();
       "recapture":    run_recapture();
+      "stagger":      run_stagger();
       default:        check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
