@@ -108,7 +108,8 @@ simulator (``make bench``), the dispatch run in 20 s.
 ================
 
 The following table lists the survivors that neither a run nor a proof
-settled.
+settled. Run 13 later caught top control mutant 92 with the ``stagger`` run
+and gives the state of the other six (Run 13: mutants left open, section 3).
 
 ==============  =================================================  ==========================================
 Mutant          Change                                             Reason

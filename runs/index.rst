@@ -62,7 +62,9 @@ The supply feed points of both levels were analysed on the layouts of run 06
 without a new layout run (Supply feed points of both levels).
 
 The survivors of the mutant runs were settled by bench runs and proofs
-without a layout run (Run 10: mutant survivors).
+without a layout run (Run 10: mutant survivors). Run 13 took up the
+survivors that run 10 left, again without a layout run (Run 13: mutants left
+open).
 
 Trial V11 of run 12 cleared the top's first global route, but the sign-off's
 electrical check failed on one load of its layout, and the change was taken
