@@ -112,8 +112,9 @@ The following table lists the survivors that stay open, with the reason and
 what was tried. All but the first change nothing that the top's ports can
 show, as far as the reasons go. Each proof of that needs a large part of a
 level behind a model of the traffic that it gets, and the jobs of that kind
-in run 10 ended without an answer (run 10, section 4). No new proof job was
-run in this round, so these five are not proved.
+in run 10 ended without an answer (run 10, section 4). One of them was
+repeated with a longer budget and ended the same way, so these five are not
+proved.
 
 ==============  ================================================  ================================================
 Mutant          Reason                                            Tried
@@ -141,10 +142,24 @@ top all 5       Lane 2 leaves a test-mode reset two edges after   The ``reset`` 
 top all 7       Each extra read either loses to the write on its  Nothing new. The equivalence check compares
                 bank or reads the raw word that the bank output   the SRAMs at their pins, where the reads
                 already holds, which is not yet overwritten.      differ.
-top control     The loader waits only at a beat boundary, where   Nothing new. The proof of run 10 behind a
-108             ``row`` is even, as long as the sender keeps to   sender with credits gave no answer in 600 s.
-                its credits.
+top control     The loader waits only at a beat boundary, where   ``code_loader`` behind a sender that keeps to
+108             ``row`` is even, as long as the sender keeps to   two group credits and starts only an idle
+                its credits.                                      loader, with 1,200 s on three threads. No
+                                                                  answer after 320 s (see below).
 ==============  ================================================  ================================================
+
+The job for top control mutant 108 restated the mutant as ``row[0]``
+cleared in every cycle without ``start`` or ``advance``, and compared
+``code_loader`` so changed with the unchanged one, both behind the harness's
+``reset_sync`` and a sender model. The sender sends a group of four beats
+when it holds one of two group credits, takes a credit back one cycle after
+``code_credit``, and gives ``start`` only to an idle loader. It ran through
+``tools/mutant_eq.sh`` with the keys of ``make mutant-proofs``, a budget of
+1,200 s and three threads. After 320 s the equivalence checker gave up its
+search for a relation between the registers, and its bounded search from
+the reset found no run in which the two designs differ. The verdict is kept
+with the tools' log excerpts. The harness was not kept, since a proof that
+gives no answer would fail ``make mutant-proofs``.
 
 4 Result
 ========
