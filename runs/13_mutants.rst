@@ -136,9 +136,9 @@ lane control    The tracker's invalid entries differ, but two     Nothing new. B
                 after a whole pass.
 top all 5       Lane 2 leaves a test-mode reset two edges after   The ``reset`` run already ends with a reset in
                 the top and the other lanes. Every lane input is  test mode. A run cannot show the mutant,
-                a register of the top that reset clears, and none because the lanes see no input until a
-                changes before a START in ``READY``, thousands    search. A proof needs ``test_mode`` free,
-                of cycles later.                                  which the mutant proofs hold at 0.
+                a register of the top that reset clears, and      because the lanes see no input until a
+                none changes before a START in ``READY``,         search. A proof needs ``test_mode`` free,
+                thousands of cycles later.                        which the mutant proofs hold at 0.
 top all 7       Each extra read either loses to the write on its  Nothing new. The equivalence check compares
                 bank or reads the raw word that the bank output   the SRAMs at their pins, where the reads
                 already holds, which is not yet overwritten.      differ.
