@@ -17,7 +17,9 @@ are TopMetal2 straps that run across the whole die, and all its signal pins sit
 on the west edge. The block is delivered without metal fill.
 
 Unless a table names another source, the figures of these notes come from
-the make signoff run of commit 3db0930 on a clean checkout. That run ended
+the make signoff run of commit 3db0930 on a clean checkout. The routed DEF,
+GDS and extraction of release 1.0 (commit 471e5eb) are equal to those of that
+run by SHA-256, and so are its sign-off figures. That run ended
 with SIGNOFF PASS at ``search_lane`` (30 checks passed) and at
 ``picabo_acq`` (31 passed), and all eleven of the project's own checks
 passed, the route targets only through their two listed open items. Global

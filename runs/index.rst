@@ -53,6 +53,8 @@ V10  picabo_acq   6_final     +0.311    0          +0.090     2         0      6
 V11  picabo_acq   6_final     +0.237    0          +0.100     0         0      629,111   record 12, commit b9bb850, taken back
 V12  picabo_acq   5_1_grt     +0.433    0          +0.100     1         -      615,807   record 12, not kept
 V13  search_lane  5_1_grt     +0.257    0          +0.101     10        -      410,298   record 12, not kept
+14   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   record 14, commit 471e5eb, release 1.0
+14   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   record 14, commit 471e5eb, release 1.0
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -69,3 +71,7 @@ open).
 Trial V11 of run 12 cleared the top's first global route, but the sign-off's
 electrical check failed on one load of its layout, and the change was taken
 back by commit 29e91e6.
+
+Run 14 is release 1.0, built and signed off from a clean checkout of commit
+471e5eb (Run 14: release 1.0). Its layouts equal those of the ``make
+signoff`` run of commit 3db0930 by SHA-256.
