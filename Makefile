@@ -146,8 +146,8 @@ $(FLAT_TIMING)/%.rpt: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/picab
         constraints/picabo_acq/func.sdc constraints/picabo_acq/capture.sdc constraints/picabo_acq/shift.sdc \
         $(TOP_PNR)/6_final.spef $(LANE_PNR)/6_final.spef
 	@mkdir -p $(@D)
-	TOP_NETLIST=$(TOP_PNR)/6_final.v TOP_SPEF=$(TOP_PNR)/6_final.spef \
-	LANE_NETLIST=$(LANE_PNR)/6_final.v LANE_SPEF=$(LANE_PNR)/6_final.spef \
+	TOP_NETLIST=$(TOP_PNR)/6_final.v TOP_SPEF=$(TOP_PNR)/6_final.$(word 2,$(subst _, ,$*)).spef \
+	LANE_NETLIST=$(LANE_PNR)/6_final.v LANE_SPEF=$(LANE_PNR)/6_final.$(word 2,$(subst _, ,$*)).spef \
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	SDC=constraints/picabo_acq/$(word 1,$(subst _, ,$*)).sdc REPORT=$@.next \
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \

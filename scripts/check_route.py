@@ -11,12 +11,30 @@ import sys
 TIMING = re.compile(r"^6_final\s+WNS\s+(-?[\d.]+) ns\s+TNS\s+(-?[\d.]+) ns\s+hold\s+(-?[\d.]+) ns", re.M)
 VIOLATIONS = re.compile(r"^route: (\d+) violations left", re.M)
 ANTENNAS = re.compile(r"Found (\d+) net violations")
+OVERFLOW_LINE = re.compile(r"^overflow (first|repair)\s+(\d+) tracks on\s+\d+ gcell edges\s*$")
 OVERFLOW = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)", re.M)
 
 
 def report(failures, name, passed, detail):
     print("%s %s  %s" % ("PASS" if passed else "FAIL", name, detail))
     return failures + (0 if passed else 1)
+
+
+def read_overflow(path):
+    """Both figures of the overflow report, or the reason why they can't be read"""
+    if not os.path.exists(path):
+        return "no overflow report at %s" % path
+    figures = {}
+    for line in open(path, errors="replace"):
+        if not line.strip():
+            continue
+        found = OVERFLOW_LINE.match(line)
+        if not found:
+            return "unread line in %s: %s" % (path, line.strip())
+        figures[found.group(1)] = int(found.group(2))
+    if sorted(figures) != ["first", "repair"]:
+        return "%s gives %s, not the first route and the route after repair" % (path, sorted(figures) or "nothing")
+    return figures
 
 
 def check_level(build, level, failures):
@@ -35,14 +53,25 @@ def check_level(build, level, failures):
         return report(failures, "%s route" % level, False,
                       "the logs lack the final timing, violation count or antenna count")
 
-    # Detailed routing starts only from a global route without overflow
+    # Detailed routing starts only from a global route without overflow: the
+    # first route and the route after repair, from which detailed routing
+    # starts, must both have none. The first figure must also agree with the
+    # congestion table of the route's log.
     route_log = os.path.join(build, level, "pnr", "logs", "global_route.log")
-    overflow = OVERFLOW.findall(open(route_log, errors="replace").read()) if os.path.exists(route_log) else []
-    if overflow:
-        failures = report(failures, "%s overflow" % level, int(overflow[0]) == 0,
-                          "%s at global route, %s after the incremental route" % (overflow[0], overflow[-1]))
-    else:
+    table = OVERFLOW.findall(open(route_log, errors="replace").read()) if os.path.exists(route_log) else []
+    figures = read_overflow(os.path.join(build, level, "pnr", "reports", "5_1_grt.overflow.rpt"))
+    if not table:
         failures = report(failures, "%s overflow" % level, False, "no congestion table in %s" % route_log)
+    elif isinstance(figures, str):
+        failures = report(failures, "%s overflow" % level, False, figures)
+    elif figures["first"] != int(table[0]):
+        failures = report(failures, "%s overflow" % level, False,
+                          "the overflow report gives %d at the first route, the congestion table %s"
+                          % (figures["first"], table[0]))
+    else:
+        failures = report(failures, "%s overflow" % level, figures["first"] == 0 and figures["repair"] == 0,
+                          "%d at global route, %d after repair, where detailed routing starts"
+                          % (figures["first"], figures["repair"]))
 
     wns, tns, hold = (float(value) for value in timing[-1])
     failures = report(failures, "%s drc" % level, int(violations[-1]) == 0,

@@ -153,3 +153,40 @@ proc buffer_slow_nets {limit cell {with_capacitance 0}} {
   puts "eco: [dict size $nets] nets over $limit ns of slew or over their load limit, buffered"
   return [dict size $nets]
 }
+
+# -----------------------------------------------------------------------------
+# Loads and hold on the sign-off's corners
+# -----------------------------------------------------------------------------
+
+# Extracts the routed layout, reads it at each corner's capacitance and, while
+# a driver passes the share of its load or slew limit or an end misses the
+# hold margin, buffers and sizes those drivers, pads those ends and routes
+# the touched nets again.
+proc repair_corner_limits {spef corners share hold_margin pad_cell pad_delay rounds min_layer max_layer} {
+  set margin [expr {100.0 * (1.0 - $share)}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    annotate_extraction $spef $corners
+    lassign [report_corner_figures eco_$round $corners] load slew
+    set hold [sta::worst_slack -min]
+    if {$load <= 100.0 * $share && $slew <= 100.0 * $share && $hold >= 0.0} {
+      puts "eco: round $round, loads and hold within their margins"
+      return
+    }
+
+    global_route -start_incremental
+    extract_parasitics -ext_model_file $::rcx_rules
+    annotate_extraction $spef $corners
+    repair_design -cap_margin $margin -slew_margin $margin
+    if {[sta::worst_slack -min] < 0.0} {
+      pad_hold_pins $hold_margin $pad_cell $pad_delay
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+    reroute_violations $::reports_dir/5_7_eco_$round $::eco_rounds $min_layer $max_layer
+  }
+  extract_parasitics -ext_model_file $::rcx_rules
+  annotate_extraction $spef $corners
+  report_corner_figures eco_final $corners
+}

@@ -30,6 +30,14 @@ array set sram_corner {
   typ  typ_1p20V_25C
 }
 
+# Capacitance of each corner against the nominal extraction, as the
+# sign-off's RC corners take it (maximum RC at slow, minimum at fast)
+array set rc_scale {
+  slow 1.12
+  fast 0.88
+  typ  1.0
+}
+
 proc sram_lef {master} {
   return $::kit_ref/sg13g2_sram/lef/$master.lef
 }

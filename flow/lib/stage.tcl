@@ -102,11 +102,139 @@ proc report_stage_cells {name} {
 
 # With several corners loaded, extract_parasitics annotates none of them for
 # the timer (32,489 drivers unannotated on the lane, +0.502 ns reported
-# against -1.419 ns). The extraction is written and read back for each.
+# against -1.419 ns). The extraction is written and read back for each
+# corner, with its capacitance unit scaled to that corner's RC.
 proc annotate_extraction {spef corners} {
   write_spef $spef
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    set copy [file rootname $spef].$corner.spef
+    scale_spef $spef $copy $::rc_scale($corner)
+    read_spef -corner $corner $copy
   }
   report_parasitic_annotation
+}
+
+proc scale_spef {spef copy factor} {
+  set source [open $spef]
+  set target [open $copy w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      puts $target "*C_UNIT [expr {$value * $factor}] $unit"
+      set scaled 1
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {!$scaled} {
+    error "scale_spef: no capacitance unit in $spef"
+  }
+}
+
+# Extraction rules of one corner, with the coupling and fringe columns of
+# every capacitance table scaled. The resistance tables stay as they are.
+proc scale_rules {rules copy factor} {
+  set number {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
+  set row "^(\\s*)($number)(\\s+)($number)(\\s+)($number)(\\s+)($number)(\\s*)\$"
+  set source [open $rules]
+  set target [open $copy w]
+  set kind {}
+  set rows 0
+  while {[gets $source line] >= 0} {
+    regexp {^Metal\s+[0-9]+\s+([A-Z]+)} $line -> kind
+    if {$kind ni {{} RESOVER} && [regexp $row $line -> lead distance gap1 coupling gap2 fringe gap3 rest tail]} {
+      set line "$lead$distance$gap1[format %.6g [expr {$coupling * $factor}]]$gap2"
+      append line "[format %.6g [expr {$fringe * $factor}]]$gap3$rest$tail"
+      incr rows
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$rows == 0} {
+    error "scale_rules: no capacitance rows in $rules"
+  }
+  return $copy
+}
+
+# -----------------------------------------------------------------------------
+# Figures by corner
+# -----------------------------------------------------------------------------
+
+proc corner_slack {corner delay} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -corner $corner -format end -group_path_count 1 -digits 3
+  }
+  set worst {}
+  foreach {-> slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    error "corner_slack: no $delay path at the $corner corner"
+  }
+  return $worst
+}
+
+# Setup and hold of each corner, and the worst driver's load and slew as a
+# share of its limits
+proc report_corner_figures {name corners} {
+  set line [format "%-12s" $name]
+  foreach corner $corners {
+    append line [format "   %s setup %7.3f hold %7.3f" $corner \
+      [corner_slack $corner max] [corner_slack $corner min]]
+  }
+  set load [expr {100.0 * (1.0 - [sta::max_capacitance_check_slack_limit])}]
+  set slew [expr {100.0 * (1.0 - [sta::max_slew_check_slack_limit])}]
+  append line [format "   load %5.1f %%   slew %5.1f %%" $load $slew]
+  puts $line
+  set out [open $::reports_dir/$name.corners.rpt w]
+  puts $out $line
+  close $out
+  return [list $load $slew]
+}
+
+# -----------------------------------------------------------------------------
+# Global-route overflow
+# -----------------------------------------------------------------------------
+
+# Tracks over capacity in a global route's congestion report, which the
+# router writes only where edges overflow. The figure is kept in a report of
+# its own, which the route check reads.
+proc report_overflow {name report} {
+  set tracks 0
+  set edges 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach {-> count} [regexp -all -inline -line {congestion:([0-9]+)\s*$} [read $handle]] {
+      incr tracks $count
+      incr edges
+    }
+    close $handle
+    file rename -force $report [file rootname $report].$name.rpt
+  }
+  set line [format "overflow %-8s %5d tracks on %4d gcell edges" $name $tracks $edges]
+  puts $line
+  set out [open $::reports_dir/5_1_grt.overflow.rpt [expr {$name eq "first" ? "w" : "a"}]]
+  puts $out $line
+  close $out
+}
+
+# Detailed routing starts from the global routes that the repairs and the
+# antenna diodes leave. Each further incremental session gives the router
+# more passes over the edges that are still over capacity, up to rounds.
+proc settle_overflow {report rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    file delete -force $report
+    global_route -start_incremental
+    global_route -end_incremental
+    if {![file exists $report]} {
+      break
+    }
+  }
+  report_overflow repair $report
 }

@@ -20,7 +20,9 @@ read_constraints
 run_hook abstract
 
 set_propagated_clock [all_clocks]
-read_spef $results_dir/6_final.spef
+set copy $results_dir/6_final.$corner.spef
+scale_spef $results_dir/6_final.spef $copy $rc_scale($corner)
+read_spef $copy
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 
 # Shapes within 1 um of the edge stay as drawn, so that the pins on the

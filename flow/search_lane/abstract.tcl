@@ -28,7 +28,9 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$routed} {
-  read_spef $results_dir/$stage.spef
+  set copy $results_dir/$stage.$corner.spef
+  scale_spef $results_dir/$stage.spef $copy $rc_scale($corner)
+  read_spef $copy
 } elseif {$tree_built} {
   estimate_parasitics -global_routing
 } else {

@@ -17,8 +17,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # The repair on extracted wires is the router's own command, so it stands in
 # the stage's hook. It sizes and buffers against the extraction, routes the
-# changes and undoes a round that made timing worse.
+# changes and undoes a round that made timing worse. It extracts with the
+# slow corner's capacitance, so that setup and loads are judged as the
+# sign-off's maximum RC corner judges them.
+set eco_rules [scale_rules $rcx_rules $results_dir/rcx_slow.rules $rc_scale(slow)]
 run_hook eco
+
+# The repair judges hold at the fast corner on the slow corner's wires too,
+# and takes each load up to its limit. Loads are then held a share under
+# their limits, and hold is met, on each corner's own capacitance.
+repair_corner_limits $results_dir/5_6_eco.spef $timing_corners $load_share $eco_hold_margin \
+  $hold_pad_cell $hold_pad_delay $corner_rounds $min_routing_layer $max_routing_layer
 check_antennas -report_file $reports_dir/5_6_eco.antenna.rpt
 
 # -----------------------------------------------------------------------------

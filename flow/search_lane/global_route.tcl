@@ -20,7 +20,9 @@ run_hook global_route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $reports_dir/5_1_grt.congestion.rpt
 global_route -congestion_report_file $reports_dir/5_1_grt.congestion.rpt -verbose
+report_overflow first $reports_dir/5_1_grt.congestion.rpt
 
 estimate_parasitics -global_routing
 report_stage_timing 5_1_routed
@@ -42,6 +44,12 @@ global_route -end_incremental
 
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas -report_file $reports_dir/5_1_grt.antenna.rpt
+
+# -----------------------------------------------------------------------------
+# Routes for detailed routing
+# -----------------------------------------------------------------------------
+
+settle_overflow $reports_dir/5_1_grt.congestion.rpt $overflow_rounds
 
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt

@@ -138,11 +138,18 @@ set layer_adjustments {
   Metal5    0.15
   TopMetal1 0.0
 }
+# Incremental sessions at most for the edges that repair leaves crowded
+set overflow_rounds     4
 # The timing ECO on the routed layout aims at 0.1 ns of setup on extracted
 # wires, which the first sign-off showed was needed to keep any, and at
 # 0.05 ns of hold.
 set eco_setup_margin    0.1
 set eco_hold_margin     0.05
+# Each driver's load and slew stay under 90 % of their limits at the slow
+# corner after the ECO. The flow's extraction reads single nets down to
+# 0.95 of the sign-off's, and fill and antenna diodes come later.
+set load_share          0.9
+set corner_rounds       2
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set route_iterations    64
