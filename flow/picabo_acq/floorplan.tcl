@@ -60,14 +60,26 @@ foreach {left right} {u_lane0 u_lane1 u_lane2 u_lane3} {
 
 lassign [macro_size u_bank0] bank_width bank_height
 set center_x     [expr {$die_width / 2.0}]
-set left_bank_x  [on_grid [expr {$center_x - $hub_width / 2.0 - $bank_width}] $site_width]
-set right_bank_x [expr {ceil(($center_x + $hub_width / 2.0) / $site_width) * $site_width}]
-set upper_bank_y [expr {$upper_lane_y - $bank_height - $bank_lane_gap}]
+set left_edge    [on_grid [expr {$center_x - $hub_width / 2.0}] $gcell_size]
+set left_bank_x  [on_grid [expr {$left_edge - $bank_width}] $site_width]
+set right_bank_x [expr {ceil(($center_x + $hub_width / 2.0) / $gcell_size) * $gcell_size}]
+set upper_bank_y [expr {floor(($upper_lane_y - $bank_height - $bank_lane_gap) / $gcell_size) * $gcell_size}]
+set lower_bank_y [expr {ceil(($spine_y + $bank_lane_gap + $bank_height) / $gcell_size) * $gcell_size - $bank_height}]
 
 place_fixed u_bank0 [list $left_bank_x  $upper_bank_y] [dict get $bank_orientation u_bank0]
 place_fixed u_bank1 [list $right_bank_x $upper_bank_y] [dict get $bank_orientation u_bank1]
-place_fixed u_bank2 [list $left_bank_x  [expr {$spine_y + $bank_lane_gap}]] [dict get $bank_orientation u_bank2]
-place_fixed u_bank3 [list $right_bank_x [expr {$spine_y + $bank_lane_gap}]] [dict get $bank_orientation u_bank3]
+place_fixed u_bank2 [list $left_bank_x  $lower_bank_y] [dict get $bank_orientation u_bank2]
+place_fixed u_bank3 [list $right_bank_x $lower_bank_y] [dict get $bank_orientation u_bank3]
+
+# The corridor's nets turn into the hub at the banks' inner corners, so the
+# hub's cells are kept thinner there
+lassign [macro_box u_bank0] - - hub_x1 corridor_y2
+lassign [macro_box u_bank3] hub_x2 - - corridor_y1
+foreach {x1 x2} [list $hub_x1 [expr {$hub_x1 + $mouth_size}] [expr {$hub_x2 - $mouth_size}] $hub_x2] {
+  foreach {y1 y2} [list $corridor_y1 [expr {$corridor_y1 + $mouth_size}] [expr {$corridor_y2 - $mouth_size}] $corridor_y2] {
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $mouth_density
+  }
+}
 
 cut_rows -halo_width_x $sram_row_gap -halo_width_y $sram_side_halo -row_min_width $row_min_width
 dict for {bank orientation} $bank_orientation {

@@ -61,7 +61,7 @@ add_pdn_stripe -grid top -layer $vertical_layer -width $vertical_width \
   -pitch $vertical_pitch -offset $vertical_offset
 add_pdn_stripe -grid top -layer $horizontal_layer -width $horizontal_width \
   -pitch $horizontal_pitch -offset $horizontal_offset
-add_pdn_connect -grid top -layers [list Metal1 $vertical_layer]
+add_pdn_connect -grid top -layers [list Metal1 $vertical_layer] -max_columns $rail_via_columns
 add_pdn_connect -grid top -layers [list $vertical_layer $horizontal_layer]
 
 # -----------------------------------------------------------------------------
@@ -84,6 +84,74 @@ add_pdn_connect -grid lanes -layers [list $vertical_layer $horizontal_layer]
 
 pdngen
 keep_supply_pins_on $horizontal_layer
+
+# -----------------------------------------------------------------------------
+# Rail via stacks
+# -----------------------------------------------------------------------------
+
+# A column keeps the stacks of every second rail of its net, the next column
+# of the net those of the other rails, so that each rail is still fed at
+# every second column. A stack at every rail cut the global router's tracks
+# in every gcell of a column, and the nets through a corridor cross all of
+# its columns. A rail piece that meets only one column keeps its stack.
+set stacks {}
+set rails {}
+set segments {}
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "Metal1"} {
+          dict lappend rails $net $x $y
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+        dict lappend segments $net,$y [$box xMin] [$box xMax]
+        continue
+      } elseif {[[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+        continue
+      }
+      dict lappend stacks [list $net $x $y] $box
+    }
+  }
+}
+
+proc rail_piece {segments net x y} {
+  foreach {x1 x2} [dict get $segments $net,$y] {
+    if {$x >= $x1 && $x <= $x2} {
+      return [list $net $y $x1]
+    }
+  }
+  return {}
+}
+
+set removed 0
+dict for {net points} $rails {
+  set xs {}
+  set ys {}
+  set pieces {}
+  foreach {x y} $points {
+    lappend xs $x
+    lappend ys $y
+    dict incr pieces [rail_piece $segments $net $x $y]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  foreach {x y} $points {
+    set parity [expr {([lsearch -exact -sorted -integer $xs $x] + [lsearch -exact -sorted -integer $ys $y]) % 2}]
+    if {$parity == 0 || [dict get $pieces [rail_piece $segments $net $x $y]] < 2} continue
+    foreach box [dict get $stacks [list $net $x $y]] {
+      odb::dbSBox_destroy $box
+    }
+    incr removed
+  }
+}
+puts "pdn: $removed rail via stacks removed"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

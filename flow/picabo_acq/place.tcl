@@ -174,6 +174,22 @@ puts [format "units: %d cells of %s held west of x = %.2f" \
   [llength [[dict get $groups west_units] getInsts]] [join $west_units { and }] [expr {$hub_x1 + $west_strip_width}]]
 
 # -----------------------------------------------------------------------------
+# Return multiplexers
+# -----------------------------------------------------------------------------
+
+set return_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} continue
+  set name [$inst getName]
+  if {[dict exists $labels $name] && [dict get $labels $name] eq "u_read_xbar"} {
+    lappend return_gates $name
+  }
+}
+set_placement_padding -instances [get_cells $return_gates] -left $return_padding -right $return_padding
+puts "crossbar: [llength $return_gates] return gates padded by $return_padding sites a side"
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 

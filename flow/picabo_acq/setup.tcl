@@ -33,6 +33,11 @@ set lane_orientation {
 # Banks in two rows with their pins on the corridor between them. The hub
 # column between the left and right pairs spans both lane port windows.
 set hub_width           480.0
+# The bank edges that face the hub and the corridor stand on the global
+# router's gcell grid (15 Metal2 pitches). An edge inside a gcell left the
+# gcells beside each bank corner a sliver of their tracks, where the
+# corridor's nets turn into the hub.
+set gcell_size          7.2
 set bank_orientation {
   u_bank0 R0
   u_bank1 R0
@@ -48,6 +53,9 @@ set sram_side_halo      1.92
 # A bank flush with the spine's edge met the lane's u_acc across it, and the
 # two memories' N-wells came within 1.8 um at the bank's corners (NW.b1).
 set bank_lane_gap       3.78
+# Hub corners at the corridor's ends, held to a lower cell density
+set mouth_size          72.0
+set mouth_density       60
 set row_min_width       10.0
 
 # All ports on the west edge of the spine
@@ -79,6 +87,9 @@ set horizontal_layer    TopMetal2
 set horizontal_width    4.0
 set horizontal_pitch    30.24
 set column_end_gap      3.15
+# Rail stacks up to the TopMetal1 columns are two cuts wide, since ten cuts
+# took most of a column gcell's Metal2 and Metal4 tracks
+set rail_via_columns    2
 set sram_strap_layer    Metal5
 set sram_strap_width    2.0
 set sram_strap_pitch    26.88
@@ -103,6 +114,10 @@ set west_units          {u_code_gen u_cmd_parser}
 set west_strip_width    252.0
 set unit_net_limit      60
 set unit_rounds         20
+# The read crossbar's return multiplexers of all four lanes meet in the
+# middle of the hub. One site of padding a side spreads their return bits
+# over more gcell columns.
+set return_padding      1
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -149,11 +164,13 @@ set slew_buffer_cell    sg13g2_buf_4
 # carry all the spine's Metal3 and meet the banks' Metal2 pins, about three
 # to a gcell. Shares of 0.65 and 0.5 left five Metal2 and eight Metal3
 # tracks a gcell there, and global routing overflowed along the corridors.
+# Metal3 then holds back a quarter, 12 of its 17 tracks a gcell, since at
+# 0.3 single edges in the corridors stayed one track over after repair.
 # TopMetal1 and TopMetal2 keep their full capacity, because a gcell holds
 # only two of their tracks and any share rounds one of them away.
 set layer_adjustments {
   Metal2    0.3
-  Metal3    0.3
+  Metal3    0.25
   Metal4    0.15
   Metal5    0.15
   TopMetal1 0.0
