@@ -30,7 +30,7 @@ define_pdn_grid -name lane -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid lane -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid lane -layer $strap_layer -width $strap_width \
   -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid lane -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid lane -layers [list Metal1 $strap_layer] -max_columns $rail_via_columns
 
 # -----------------------------------------------------------------------------
 # Memory grid

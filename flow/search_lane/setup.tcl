@@ -68,8 +68,14 @@ set max_routing_layer   TopMetal1
 set rail_width          0.44
 set strap_layer         TopMetal1
 set strap_width         4.0
-set strap_pitch         53.76
+# Each strap takes tracks on every layer below it through its rail via
+# stacks, so the straps stand twice as far apart as the top's columns and
+# the stacks are two cuts wide, where ten took most of a gcell's Metal2 and
+# Metal4 tracks. The lane's static drop was 0.046% of the 1.5% budget
+# before, and must be checked again on this grid.
+set strap_pitch         107.52
 set strap_offset        6.72
+set rail_via_columns    2
 # Straps over the memories stand twice as far apart as the top's, to leave
 # Metal5 to the wires that cross them. The lane's drop stays far inside its
 # share of the budget.
