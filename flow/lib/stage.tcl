@@ -227,11 +227,11 @@ proc report_overflow {name report} {
 # Detailed routing starts from the global routes that the repairs and the
 # antenna diodes leave. Each further incremental session gives the router
 # more passes over the edges that are still over capacity, up to rounds.
-proc settle_overflow {report rounds} {
+proc settle_overflow {report rounds {route_args {}}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     file delete -force $report
     global_route -start_incremental
-    global_route -end_incremental
+    global_route -end_incremental {*}$route_args
     if {![file exists $report]} {
       break
     }

@@ -71,16 +71,6 @@ place_fixed u_bank1 [list $right_bank_x $upper_bank_y] [dict get $bank_orientati
 place_fixed u_bank2 [list $left_bank_x  $lower_bank_y] [dict get $bank_orientation u_bank2]
 place_fixed u_bank3 [list $right_bank_x $lower_bank_y] [dict get $bank_orientation u_bank3]
 
-# The corridor's nets turn into the hub at the banks' inner corners, so the
-# hub's cells are kept thinner there
-lassign [macro_box u_bank0] - - hub_x1 corridor_y2
-lassign [macro_box u_bank3] hub_x2 - - corridor_y1
-foreach {x1 x2} [list $hub_x1 [expr {$hub_x1 + $mouth_size}] [expr {$hub_x2 - $mouth_size}] $hub_x2] {
-  foreach {y1 y2} [list $corridor_y1 [expr {$corridor_y1 + $mouth_size}] [expr {$corridor_y2 - $mouth_size}] $corridor_y2] {
-    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $mouth_density
-  }
-}
-
 cut_rows -halo_width_x $sram_row_gap -halo_width_y $sram_side_halo -row_min_width $row_min_width
 dict for {bank orientation} $bank_orientation {
   keep_out_pin_edge $bank $orientation $sram_pin_halo

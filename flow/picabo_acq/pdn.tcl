@@ -89,11 +89,12 @@ keep_supply_pins_on $horizontal_layer
 # Rail via stacks
 # -----------------------------------------------------------------------------
 
-# A column keeps the stacks of every second rail of its net, the next column
-# of the net those of the other rails, so that each rail is still fed at
-# every second column. A stack at every rail cut the global router's tracks
-# in every gcell of a column, and the nets through a corridor cross all of
-# its columns. A rail piece that meets only one column keeps its stack.
+# Each rail of a net keeps the stacks of one column in rail_stack_step of
+# that net, the next rail those of the next column, so that every rail is
+# fed at every rail_stack_step-th column. A stack at every rail cut the
+# global router's tracks in every gcell of a column, and the nets through a
+# corridor cross all of its columns. A rail piece whose columns would all
+# lose their stacks keeps the one nearest its middle.
 set stacks {}
 set rails {}
 set segments {}
@@ -134,21 +135,31 @@ set removed 0
 dict for {net points} $rails {
   set xs {}
   set ys {}
-  set pieces {}
   foreach {x y} $points {
     lappend xs $x
     lappend ys $y
-    dict incr pieces [rail_piece $segments $net $x $y]
   }
   set xs [lsort -integer -unique $xs]
   set ys [lsort -integer -unique $ys]
+
+  set pieces {}
   foreach {x y} $points {
-    set parity [expr {([lsearch -exact -sorted -integer $xs $x] + [lsearch -exact -sorted -integer $ys $y]) % 2}]
-    if {$parity == 0 || [dict get $pieces [rail_piece $segments $net $x $y]] < 2} continue
-    foreach box [dict get $stacks [list $net $x $y]] {
-      odb::dbSBox_destroy $box
+    set phase [expr {([lsearch -exact -sorted -integer $xs $x] - [lsearch -exact -sorted -integer $ys $y]) % $rail_stack_step}]
+    dict lappend pieces [rail_piece $segments $net $x $y] [list $x $y $phase]
+  }
+  dict for {piece members} $pieces {
+    set kept [lsearch -all -inline -index 2 -integer $members 0]
+    if {[llength $kept] == 0} {
+      set kept [list [lindex [lsort -index 0 -integer $members] [expr {[llength $members] / 2}]]]
     }
-    incr removed
+    foreach member $members {
+      if {$member in $kept} continue
+      lassign $member x y
+      foreach box [dict get $stacks [list $net $x $y]] {
+        odb::dbSBox_destroy $box
+      }
+      incr removed
+    }
   }
 }
 puts "pdn: $removed rail via stacks removed"

@@ -53,9 +53,6 @@ set sram_side_halo      1.92
 # A bank flush with the spine's edge met the lane's u_acc across it, and the
 # two memories' N-wells came within 1.8 um at the bank's corners (NW.b1).
 set bank_lane_gap       3.78
-# Hub corners at the corridor's ends, held to a lower cell density
-set mouth_size          72.0
-set mouth_density       60
 set row_min_width       10.0
 
 # All ports on the west edge of the spine
@@ -90,6 +87,10 @@ set column_end_gap      3.15
 # Rail stacks up to the TopMetal1 columns are two cuts wide, since ten cuts
 # took most of a column gcell's Metal2 and Metal4 tracks
 set rail_via_columns    2
+# Each rail is fed at every fourth column of its net (215 um). At every
+# second column, single horizontal edges on the columns still overflowed in
+# the corridors, and the top's drop was 0.116 % of the 1.5 % budget.
+set rail_stack_step     4
 set sram_strap_layer    Metal5
 set sram_strap_width    2.0
 set sram_strap_pitch    26.88
@@ -178,6 +179,8 @@ set layer_adjustments {
 }
 # Incremental sessions at most for the edges that repair leaves crowded
 set overflow_rounds     4
+# Options of the router's own for each global route, which its hook sets
+set global_route_args   {}
 # The timing ECO on the routed layout aims at 0.1 ns of setup on extracted
 # wires, which the first sign-off showed was needed to keep any, and at
 # 0.05 ns of hold.
@@ -190,6 +193,7 @@ set load_share          0.9
 set corner_rounds       2
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
+set antenna_eco_margin  15
 set route_iterations    64
 set eco_rounds          2
 

@@ -28,6 +28,18 @@ run_hook eco
 # their limits, and hold is met, on each corner's own capacitance.
 repair_corner_limits $results_dir/5_6_eco.spef $timing_corners $load_share $eco_hold_margin \
   $hold_pad_cell $hold_pad_delay $corner_rounds $min_routing_layer $max_routing_layer
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+# Every gate is held a share under the kit's antenna ratios on the final
+# wires. Earlier repairs keep that share only up to detailed routing, and the
+# layout's worst gate then came within 1 % of the ratio on a deck that
+# counts a diode only below the layer that it checks.
+repair_antennas $antenna_diode -ratio_margin $antenna_eco_margin
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+reroute_violations $reports_dir/5_8_eco $eco_rounds $min_routing_layer $max_routing_layer
 check_antennas -report_file $reports_dir/5_6_eco.antenna.rpt
 
 # -----------------------------------------------------------------------------

@@ -21,7 +21,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $reports_dir/5_1_grt.congestion.rpt
-global_route -congestion_report_file $reports_dir/5_1_grt.congestion.rpt -verbose
+global_route -congestion_report_file $reports_dir/5_1_grt.congestion.rpt -verbose {*}$global_route_args
 report_overflow first $reports_dir/5_1_grt.congestion.rpt
 
 estimate_parasitics -global_routing
@@ -36,7 +36,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$global_route_args
 
 # -----------------------------------------------------------------------------
 # Antennas
@@ -49,7 +49,7 @@ check_antennas -report_file $reports_dir/5_1_grt.antenna.rpt
 # Routes for detailed routing
 # -----------------------------------------------------------------------------
 
-settle_overflow $reports_dir/5_1_grt.congestion.rpt $overflow_rounds
+settle_overflow $reports_dir/5_1_grt.congestion.rpt $overflow_rounds $global_route_args
 
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt

@@ -146,6 +146,8 @@ set layer_adjustments {
 }
 # Incremental sessions at most for the edges that repair leaves crowded
 set overflow_rounds     4
+# Options of the router's own for each global route, which its hook sets
+set global_route_args   {}
 # The timing ECO on the routed layout aims at 0.1 ns of setup on extracted
 # wires, which the first sign-off showed was needed to keep any, and at
 # 0.05 ns of hold.
@@ -158,6 +160,7 @@ set load_share          0.9
 set corner_rounds       2
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
+set antenna_eco_margin  15
 set route_iterations    64
 set eco_rounds          2
 
