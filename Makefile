@@ -67,7 +67,7 @@ lock:
 # Every step runs, even after a failure, and the last line counts them. The
 # sign-off runs of both levels include the mutants, which take most of the time.
 CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets \
-            route route-targets gds views equivalence mutant-proofs flat-timing handoff check-tm2 read-loop \
+            route route-targets gds views equivalence mutant-proofs flat-timing budget-targets handoff check-tm2 read-loop \
             scan-flush reset-xcheck sim-checks-fail
 CI_TIMES := $(BUILD)/ci_times.txt
 
@@ -113,7 +113,7 @@ ci:
 # The lane signs off first, since the top reads its views and its verdict.
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
-SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing check-tm2 check-current \
+SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing budget-targets check-tm2 check-current \
                   check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop sim-checks-fail
 
 signoff: gds views
@@ -153,6 +153,28 @@ $(FLAT_TIMING)/%.rpt: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/picab
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.next $@
+
+# The top's side of every lane port at every instance against the lane's
+# revised budget in the port budget document. The check first runs on
+# altered copies of the reports, where every bad_* copy must fail.
+.PHONY: check-budget
+check-budget: $(FLAT_REPORTS) scripts/check_budget.py doc/budget.rst
+	@rm -rf $(CHECKS)/budget
+	python3 $(CASES)/make_budget_cases.py $(FLAT_TIMING) $(CHECKS)/budget
+	@for input in $(CHECKS)/budget/bad_*/; do \
+	    input=$${input%/}; name=$$(basename $$input); \
+	    if python3 scripts/check_budget.py $$input doc/budget.rst > $$input.log; \
+	    then cat $$input.log; echo "check-budget: $$name passed"; exit 1; fi; \
+	    echo "check-budget: $$name fail  $$(grep -m1 '^FAIL\|^check_budget: FAIL' $$input.log)"; \
+	done
+	python3 scripts/check_budget.py $(FLAT_TIMING) doc/budget.rst
+
+# A group outside its budget passes here only while signoff/pending lists it
+.PHONY: budget-targets
+budget-targets:
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory check-budget 2>&1 | tee $(BUILD)/check_budget.log || true
+	python3 scripts/open_items.py check_budget signoff/pending $(BUILD)/check_budget.log
 
 # The lane's revised port budget in the port budget document, from the flat
 # reports. BUDGET_RUN names the layouts that they timed.
