@@ -27,6 +27,19 @@ write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corne
 
 # Shapes within 1 um of the edge stay as drawn, so that the pins on the
 # west edge keep their access, and the rest of each used layer is closed.
+# The chip may mirror the block but not turn it, since its straps and pins
+# run in their layers' preferred directions.
 if {$corner == "slow"} {
-  write_abstract_lef -edge_detail 1 $results_dir/$design.lef
+  set lef $results_dir/$design.lef
+  write_abstract_lef -edge_detail 1 $lef
+
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regsub {(\n  SIZE [^\n]*;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+    error "abstract: no SIZE statement in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
 }

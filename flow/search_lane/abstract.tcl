@@ -58,6 +58,12 @@ if {$corner == "slow"} {
   if {![regsub $pattern $text "\\1     RECT  0 0 $width $height ;\n\\2" text]} {
     error "abstract: no $max_routing_layer obstruction in $lef"
   }
+
+  # The top places the lane in R0, MY, MX and R180
+  if {![regsub {(\n  SIZE [^\n]*;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+    error "abstract: no SIZE statement in $lef"
+  }
+
   set handle [open $lef w]
   puts -nonewline $handle $text
   close $handle
