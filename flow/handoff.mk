@@ -91,11 +91,12 @@ handoff: flat-timing $(LANE_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS) doc/budget.rst
 	    $(call expect_verdicts,manifest,^handoff_manifest: FAIL); \
 	done
 
-	DESIGN=picabo_acq TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF)/picabo_acq/picabo_acq.lef \
-	NETLIST=$(HANDOFF)/picabo_acq/picabo_acq.v \
-	LIBS="$(foreach corner,$(CORNERS),$(corner) $(HANDOFF)/picabo_acq/picabo_acq_$(corner).lib)" \
-	    $(PNR_RUN) scripts/read_back.tcl > $(HANDOFF_CHECKS)/read_back_picabo_acq.log 2>&1 \
-	    || { tail -20 $(HANDOFF_CHECKS)/read_back_picabo_acq.log; exit 1; }
-	grep '^read back:' $(HANDOFF_CHECKS)/read_back_picabo_acq.log
+	@for level in $(LEVELS); do \
+	    DESIGN=$$level TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF)/$$level/$$level.lef NETLIST=$(HANDOFF)/$$level/$$level.v \
+	    LIBS="$(foreach corner,$(CORNERS),$(corner) $(HANDOFF)/$$level/$${level}_$(corner).lib)" \
+	        $(PNR_RUN) scripts/read_back.tcl > $(HANDOFF_CHECKS)/read_back_$$level.log 2>&1 \
+	        || { tail -20 $(HANDOFF_CHECKS)/read_back_$$level.log; exit 1; }; \
+	    grep '^read back:' $(HANDOFF_CHECKS)/read_back_$$level.log; \
+	done
 	python3 scripts/handoff_manifest.py $(HANDOFF) --expect $(HANDOFF_LIST) --out $(HANDOFF)/manifest.txt \
 	    --signoff signoff/picabo_acq.toml --build $(BUILD)

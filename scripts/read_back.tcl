@@ -153,6 +153,114 @@ foreach mterm [$master getMTerms] {
 compare_ports "LEF $lef" $lef_ports $ports
 
 # -----------------------------------------------------------------------------
+# Orientations
+# -----------------------------------------------------------------------------
+
+# The cell is placed once in each orientation, side by side. Each instance
+# must cover the LEF's size, and each pin shape must land where the
+# orientation puts it, by the formulas below rather than the database's own
+# transform. Supply pins may overhang the outline, as the lane's straps do.
+set orientations {R0 MY MX R180}
+set symmetry {}
+foreach axis {X Y} {
+  if {[$master getSymmetry$axis]} {
+    lappend symmetry $axis
+  }
+}
+if {$symmetry ne {X Y}} {
+  fail "LEF $lef states SYMMETRY [expr {[llength $symmetry] ? $symmetry : {none}}], not X Y, so its cell can't be placed in [join $orientations {, }]"
+}
+if {[$master getOrigin] ne {0 0}} {
+  fail "LEF $lef has its origin at [$master getOrigin], not 0 0"
+}
+
+set width [$master getWidth]
+set height [$master getHeight]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chip [[ord::get_db] getChip]
+if {$chip eq "NULL"} {
+  set chip [odb::dbChip_create [ord::get_db]]
+}
+set block [odb::dbBlock_create $chip orientations]
+
+proc placed_box {orient x width height box} {
+  lassign $box left bottom right top
+  switch $orient {
+    R0   { return [list [expr {$x + $left}] $bottom [expr {$x + $right}] $top] }
+    MY   { return [list [expr {$x + $width - $right}] $bottom [expr {$x + $width - $left}] $top] }
+    MX   { return [list [expr {$x + $left}] [expr {$height - $top}] [expr {$x + $right}] [expr {$height - $bottom}]] }
+    R180 { return [list [expr {$x + $width - $right}] [expr {$height - $top}] \
+                        [expr {$x + $width - $left}] [expr {$height - $bottom}]] }
+  }
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc inside {inner outer} {
+  lassign $inner left bottom right top
+  lassign $outer outer_left outer_bottom outer_right outer_top
+  return [expr {$left >= $outer_left && $bottom >= $outer_bottom && $right <= $outer_right && $top <= $outer_top}]
+}
+
+set outlines {}
+set overhang 0
+foreach orient $orientations index {0 1 2 3} {
+  set x [expr {$index * ($width + 10 * $dbu)}]
+  set inst [odb::dbInst_create $block $master u_$orient]
+  $inst setOrient $orient
+  $inst setLocation $x 0
+  set outline [list $x 0 [expr {$x + $width}] $height]
+  if {[$inst getOrient] ne $orient || [box_list [$inst getBBox]] ne $outline} {
+    fail "$orient instance of $design has [$inst getOrient] and box [box_list [$inst getBBox]], not $outline"
+  }
+  foreach other $outlines {
+    lassign $other left bottom right top
+    if {$left < [lindex $outline 2] && [lindex $outline 0] < $right} {
+      fail "$orient instance of $design overlaps another"
+    }
+  }
+  lappend outlines $outline
+
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend shapes [placed_box $orient $x $width $height [box_list $shape]]
+      }
+    }
+    if {![llength $shapes]} {
+      fail "LEF pin [$mterm getName] of $design has no shape"
+    }
+    set union [list [tcl::mathfunc::min {*}[lmap box $shapes {lindex $box 0}]] \
+                    [tcl::mathfunc::min {*}[lmap box $shapes {lindex $box 1}]] \
+                    [tcl::mathfunc::max {*}[lmap box $shapes {lindex $box 2}]] \
+                    [tcl::mathfunc::max {*}[lmap box $shapes {lindex $box 3}]]]
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[box_list [$iterm getBBox]] ne $union} {
+      fail "pin [$mterm getName] of the $orient instance lies at [box_list [$iterm getBBox]], not $union"
+    }
+    foreach shape $shapes {
+      if {[inside $shape $outline]} {
+        continue
+      }
+      if {!$supply} {
+        fail "pin [$mterm getName] of the $orient instance reaches out of the outline ($shape against $outline)"
+      }
+      lassign $shape left bottom right top
+      set overhang [expr {max($overhang, [lindex $outline 1] - $bottom, $top - [lindex $outline 3], \
+                              [lindex $outline 0] - $left, $right - [lindex $outline 2])}]
+    }
+    incr signal_pins [expr {!$supply}]
+  }
+}
+puts [format "read back: LEF states SYMMETRY X Y and places in %s with %d signal pins inside each outline,\
+  supply pins overhanging by up to %.2f um" [join $orientations {, }] $signal_pins [expr {double($overhang) / $dbu}]]
+
+# -----------------------------------------------------------------------------
 # Liberty
 # -----------------------------------------------------------------------------
 

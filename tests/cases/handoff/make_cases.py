@@ -41,18 +41,22 @@ def bits(ports):
 # Views
 # -----------------------------------------------------------------------------
 
-def lef_text(ports, cell=DESIGN):
+# The supply pins overhang the lower and upper edges, as the lane's do
+def lef_text(ports, cell=DESIGN, symmetry="X Y", below=0.0):
     lines = [f"# {NOTE}", "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
              f"MACRO {cell}", "  CLASS BLOCK ;", f"  FOREIGN {cell} 0 0 ;", "  ORIGIN 0 0 ;",
              "  SIZE 40 BY 40 ;"]
+    if symmetry:
+        lines.append(f"  SYMMETRY {symmetry} ;")
     for index, (name, direction) in enumerate(bits(ports)):
         x = 1.0 + 2.0 * index
+        bottom = -below if index == 0 else 0.0
         lines += [f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", "    USE SIGNAL ;",
-                  "    PORT", "      LAYER Metal2 ;", f"        RECT {x:.2f} 0 {x + 0.2:.2f} 0.72 ;",
+                  "    PORT", "      LAYER Metal2 ;", f"        RECT {x:.2f} {bottom:.2f} {x + 0.2:.2f} 0.72 ;",
                   "    END", f"  END {name}"]
-    for name, use, y in (("VDD", "POWER", 30), ("VSS", "GROUND", 34)):
+    for name, use, x in (("VDD", "POWER", 30), ("VSS", "GROUND", 34)):
         lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT",
-                  "      LAYER Metal5 ;", f"        RECT 0 {y} 40 {y + 2} ;", "    END", f"  END {name}"]
+                  "      LAYER TopMetal1 ;", f"        RECT {x} -0.6 {x + 2} 40.6 ;", "    END", f"  END {name}"]
     lines += ["  OBS", "    LAYER Metal1 ;", "      RECT 0 2 40 28 ;", "  END", f"END {cell}", "",
               "END LIBRARY", ""]
     return "\n".join(lines)
@@ -121,6 +125,9 @@ READ_BACK = {
     "bad_lef_direction":    {"lef": lef_text(turned("y"))},
     "bad_lef_cell":         {"lef": lef_text(PORTS, cell="other_case")},
     "bad_lef_missing":      {"lef": None},
+    "bad_lef_no_symmetry":  {"lef": lef_text(PORTS, symmetry=None)},
+    "bad_lef_symmetry_x":   {"lef": lef_text(PORTS, symmetry="X")},
+    "bad_lef_pin_outside":  {"lef": lef_text(PORTS, below=0.5)},
     "bad_slow_pin":         {"slow": liberty_text(without("y"), "slow")},
     "bad_fast_pin":         {"fast": liberty_text(without("b"), "fast")},
     "bad_typ_extra":        {"typ": liberty_text(PORTS + [("scan_out", "output", 0)], "typ")},
