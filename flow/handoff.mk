@@ -3,13 +3,14 @@
 # Hand-off folder of both levels for chip integration
 # =============================================================================
 
-.PHONY: handoff
+.PHONY: handoff handoff-sdc
 
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_LIST   := flow/handoff_files.txt
 HANDOFF_CHECKS := $(BUILD)/checks/handoff
 MODES          := func capture shift
 TECH_LEF       := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+STA_RUN        := sta -no_init -no_splash -exit
 
 # Capacitance unit of each corner's SPEF: maximum RC at slow, minimum at
 # fast, the extraction itself at typical
@@ -26,20 +27,60 @@ TOP_HANDOFF_INPUTS  := $(TOP_PNR)/picabo_acq.lef $(TOP_PNR)/6_final.gds $(TOP_PN
 # Copies of one level
 # -----------------------------------------------------------------------------
 
-# $(call handoff_level,LEVEL,PNR) copies the views, netlist, GDS and mode
-# constraints of LEVEL and writes its SPEF of each corner.
+# $(call handoff_level,LEVEL,PNR) copies the views, netlist and GDS of
+# LEVEL and writes its SPEF of each corner.
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)/sdc
 	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp $(foreach mode,$(MODES) $(1),constraints/$(1)/$(mode).sdc) $(HANDOFF)/$(1)/sdc/
 	for scale in $(foreach corner,$(CORNERS),$(corner):$(SPEF_SCALE_$(corner))); do \
 	    python3 scripts/spef_corner.py $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$${scale%%:*}.spef \
 	        --factor $${scale#*:}; \
 	done
 endef
+
+# -----------------------------------------------------------------------------
+# Hand-off SDC
+# -----------------------------------------------------------------------------
+
+# Each mode SDC of a level is flattened, with the sign-off's port budget
+# reference resolved to a register clock pin, in a session on the hand-off
+# netlist, Liberty and SPEF. The pin is resolved at the corner where the SDC
+# is read back, the setup corner of the sign-off, so that both give the same
+# port slacks there. The slacks follow the pin's late and early arrivals, and
+# the choice ranks their midpoint. With the fast corner loaded too, the lane's
+# pin lay 2.6 ps from the mean at the slow corner, but arrived 21 ps later
+# than the pin of the slow corner alone, and the port slacks moved by as much.
+SDC_CORNER := slow
+SDC_CHECKS := $(HANDOFF_CHECKS)/sdc_checks
+
+# $(call handoff_sdc,LEVEL,BLOCK_VIEWS) writes the rules of LEVEL's mode
+# SDCs and of the functional pin's arrival at every corner.
+define handoff_sdc
+$(HANDOFF)/$(1)/sdc/%.sdc: constraints/$(1)/%.sdc constraints/$(1)/$(1).sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(SDC_CHECKS)/$(1)
+	DESIGN=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v SPEFS="$(SDC_CORNER) $(HANDOFF)/$(1)/$(1)_$(SDC_CORNER).spef" \
+	BLOCK_VIEWS="$(2)" SDC=$$< OUT=$$@ $(STA_RUN) scripts/handoff_sdc.tcl > $(SDC_CHECKS)/$(1)/$$*_sdc.log 2>&1 \
+	    || { tail -5 $(SDC_CHECKS)/$(1)/$$*_sdc.log; exit 1; }
+	@tail -1 $(SDC_CHECKS)/$(1)/$$*_sdc.log
+
+$(SDC_CHECKS)/$(1)/reference.txt: $(HANDOFF)/$(1)/sdc/func.sdc
+	DESIGN=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v BLOCK_VIEWS="$(2)" SDC=constraints/$(1)/func.sdc \
+	SPEFS="$(foreach corner,$(CORNERS),$(corner) $(HANDOFF)/$(1)/$(1)_$(corner).spef)" \
+	REFERENCE_PIN="$$$$(sed -n 's/^# Reference pin //p' $$<)" OUT=$$@ \
+	    $(STA_RUN) scripts/handoff_sdc.tcl > $(SDC_CHECKS)/$(1)/reference.log 2>&1 \
+	    || { tail -5 $(SDC_CHECKS)/$(1)/reference.log; exit 1; }
+	@cat $$@
+endef
+
+$(eval $(call handoff_sdc,search_lane,))
+$(eval $(call handoff_sdc,picabo_acq,$(HANDOFF)/search_lane/search_lane))
+
+HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level)/sdc/$(mode).sdc))
+
+handoff-sdc: $(HANDOFF_SDC) $(foreach level,$(LEVELS),$(SDC_CHECKS)/$(level)/reference.txt)
 
 # -----------------------------------------------------------------------------
 # Own checks on small inputs
@@ -91,6 +132,7 @@ handoff: flat-timing $(LANE_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS) doc/budget.rst
 	    $(call expect_verdicts,manifest,^handoff_manifest: FAIL); \
 	done
 
+	$(MAKE) --no-print-directory -j$(THREADS) --output-sync=target handoff-sdc
 	@for level in $(LEVELS); do \
 	    DESIGN=$$level TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF)/$$level/$$level.lef NETLIST=$(HANDOFF)/$$level/$$level.v \
 	    LIBS="$(foreach corner,$(CORNERS),$(corner) $(HANDOFF)/$$level/$${level}_$(corner).lib)" \
