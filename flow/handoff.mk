@@ -55,9 +55,11 @@ endef
 # than the pin of the slow corner alone, and the port slacks moved by as much.
 SDC_CORNER := slow
 SDC_CHECKS := $(HANDOFF_CHECKS)/sdc_checks
+SDC_CHECK   = python3 scripts/check_handoff_sdc.py --sta "$(STA_RUN)" --corner $(SDC_CORNER)
 
 # $(call handoff_sdc,LEVEL,BLOCK_VIEWS) writes the rules of LEVEL's mode
-# SDCs and of the functional pin's arrival at every corner.
+# SDCs, of their read-back and of the functional pin's arrival at every
+# corner.
 define handoff_sdc
 $(HANDOFF)/$(1)/sdc/%.sdc: constraints/$(1)/%.sdc constraints/$(1)/$(1).sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(SDC_CHECKS)/$(1)
@@ -65,6 +67,12 @@ $(HANDOFF)/$(1)/sdc/%.sdc: constraints/$(1)/%.sdc constraints/$(1)/$(1).sdc scri
 	BLOCK_VIEWS="$(2)" SDC=$$< OUT=$$@ $(STA_RUN) scripts/handoff_sdc.tcl > $(SDC_CHECKS)/$(1)/$$*_sdc.log 2>&1 \
 	    || { tail -5 $(SDC_CHECKS)/$(1)/$$*_sdc.log; exit 1; }
 	@tail -1 $(SDC_CHECKS)/$(1)/$$*_sdc.log
+
+$(SDC_CHECKS)/$(1)/%.passed: $(HANDOFF)/$(1)/sdc/%.sdc scripts/check_handoff_sdc.py scripts/sdc_slack.tcl
+	$(SDC_CHECK) --handoff $$< --project constraints/$(1)/$$*.sdc --folder $(HANDOFF) --design $(1) \
+	    --netlist $(HANDOFF)/$(1)/$(1).v --spef $(HANDOFF)/$(1)/$(1)_$(SDC_CORNER).spef --block-views $(2) \
+	    --out $(SDC_CHECKS)/$(1)/$$* --name "$(1) $$*"
+	@touch $$@
 
 $(SDC_CHECKS)/$(1)/reference.txt: $(HANDOFF)/$(1)/sdc/func.sdc
 	DESIGN=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v BLOCK_VIEWS="$(2)" SDC=constraints/$(1)/func.sdc \
@@ -80,7 +88,8 @@ $(eval $(call handoff_sdc,picabo_acq,$(HANDOFF)/search_lane/search_lane))
 
 HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level)/sdc/$(mode).sdc))
 
-handoff-sdc: $(HANDOFF_SDC) $(foreach level,$(LEVELS),$(SDC_CHECKS)/$(level)/reference.txt)
+handoff-sdc: $(HANDOFF_SDC) $(foreach level,$(LEVELS),$(SDC_CHECKS)/$(level)/reference.txt \
+                 $(foreach mode,$(MODES),$(SDC_CHECKS)/$(level)/$(mode).passed))
 
 # -----------------------------------------------------------------------------
 # Own checks on small inputs
@@ -103,6 +112,13 @@ READ_BACK_CASE = DESIGN=handoff_case TECH_LEF=$(TECH_LEF) LEF=$$input/handoff_ca
 
 MANIFEST_CASE = python3 scripts/handoff_manifest.py $$input/handoff --expect $$input/expected.txt \
                 --out $$input/handoff/manifest.txt --signoff $$input/signoff.toml --build $$input/build
+
+# The SDC cases share one small design, whose hand-off SDC is generated like
+# the levels' and then changed in one way for each bad case.
+SDC_DESIGN = $(HANDOFF_CHECKS)/sdc_design
+SDC_CASE   = $(SDC_CHECK) --handoff $$input/func.sdc --project $(SDC_DESIGN)/constraints/func.sdc \
+             --folder $$input --design handoff_case --netlist $(SDC_DESIGN)/handoff_case.v \
+             --spef $(SDC_DESIGN)/handoff_case_$(SDC_CORNER).spef --out $$input/check --name $$name
 
 # -----------------------------------------------------------------------------
 # Hand-off
@@ -130,6 +146,15 @@ handoff: flat-timing $(LANE_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS) doc/budget.rst
 	    input=$${input%/}; name=$$(basename $$input); log=$$input.log; \
 	    if $(MANIFEST_CASE) > $$log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	    $(call expect_verdicts,manifest,^handoff_manifest: FAIL); \
+	done
+	DESIGN=handoff_case NETLIST=$(SDC_DESIGN)/handoff_case.v SDC=$(SDC_DESIGN)/constraints/func.sdc \
+	SPEFS="$(SDC_CORNER) $(SDC_DESIGN)/handoff_case_$(SDC_CORNER).spef" OUT=$(SDC_DESIGN)/handoff.sdc \
+	    $(STA_RUN) scripts/handoff_sdc.tcl
+	python3 tests/cases/handoff/make_cases.py --sdc-cases $(SDC_DESIGN)/handoff.sdc $(HANDOFF_CHECKS)
+	@for input in $(HANDOFF_CHECKS)/sdc/*/; do \
+	    input=$${input%/}; name=$$(basename $$input); log=$$input.log; \
+	    if $(SDC_CASE) > $$log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	    $(call expect_verdicts,handoff-sdc,^handoff sdc check: FAIL); \
 	done
 
 	$(MAKE) --no-print-directory -j$(THREADS) --output-sync=target handoff-sdc

@@ -4,13 +4,19 @@
 # Small hand-off folders and views for the hand-off checks
 # =============================================================================
 """Usage: make_cases.py OUT_DIR
+       make_cases.py --sdc-cases GENERATED_SDC OUT_DIR
 
-Writes OUT_DIR/read_back/CASE/ for scripts/read_back.tcl and
-OUT_DIR/manifest/CASE/ for scripts/handoff_manifest.py. A case named bad_*
-must fail its check and one named good_* must pass it.
+Writes OUT_DIR/read_back/CASE/ for scripts/read_back.tcl,
+OUT_DIR/manifest/CASE/ for scripts/handoff_manifest.py and, in
+OUT_DIR/sdc_design/, a small routed design with its project SDC for
+scripts/handoff_sdc.tcl. With --sdc-cases, it writes OUT_DIR/sdc/CASE/func.sdc
+for scripts/check_handoff_sdc.py from the hand-off SDC that was generated
+for that design. A case named bad_* must fail its check and one named good_*
+must pass it.
 """
 
 import os
+import re
 import sys
 
 DESIGN  = "handoff_case"
@@ -232,12 +238,187 @@ def write_manifest(root):
     write_manifest_case(os.path.join(root, "bad_lane_differs"), changed_build=["lane/search_lane_typ.lib"])
 
 
+# -----------------------------------------------------------------------------
+# Hand-off SDC
+# -----------------------------------------------------------------------------
+
+# A routed design of the kit's cells with the ports above. Six registers hang
+# on the root clock net and one behind a further buffer, which pulls the mean
+# arrival off the root net's pins. The SPEF of the slow corner scales the
+# capacitance by 1.12, as the hand-off's does.
+OUTPUT_PINS = {"X", "Q", "L_HI"}
+
+INSTANCES = [
+    ("root_buffer", "sg13g2_buf_4",  {"A": "clk", "X": "clk_root"}),
+    ("late_buffer", "sg13g2_buf_1",  {"A": "clk_root", "X": "clk_late"}),
+    ("tie_high",  "sg13g2_tiehi",    {"L_HI": "reset_off"}),
+    ("in_a",      "sg13g2_buf_1",    {"A": "a", "X": "a_in"}),
+    ("in_b0",     "sg13g2_buf_1",    {"A": "b[0]", "X": "b0_in"}),
+    ("in_b1",     "sg13g2_buf_1",    {"A": "b[1]", "X": "b1_in"}),
+    ("reg_a",     "sg13g2_dfrbpq_1", {"CLK": "clk_root", "D": "a_in", "RESET_B": "reset_off", "Q": "a_q"}),
+    ("reg_b0",    "sg13g2_dfrbpq_1", {"CLK": "clk_root", "D": "b0_in", "RESET_B": "reset_off", "Q": "b0_q"}),
+    ("reg_b1",    "sg13g2_dfrbpq_1", {"CLK": "clk_root", "D": "b1_in", "RESET_B": "reset_off", "Q": "b1_q"}),
+    ("mix_y",     "sg13g2_xor2_1",   {"A": "a_q", "B": "b0_q", "X": "y_d"}),
+    ("mix_z0",    "sg13g2_xor2_1",   {"A": "b0_q", "B": "b1_q", "X": "z0_d"}),
+    ("mix_z1",    "sg13g2_xor2_1",   {"A": "a_q", "B": "b1_q", "X": "z1_d"}),
+    ("reg_y",     "sg13g2_dfrbpq_1", {"CLK": "clk_root", "D": "y_d", "RESET_B": "reset_off", "Q": "y_q"}),
+    ("reg_z0",    "sg13g2_dfrbpq_1", {"CLK": "clk_root", "D": "z0_d", "RESET_B": "reset_off", "Q": "z0_q"}),
+    ("reg_z1",    "sg13g2_dfrbpq_1", {"CLK": "clk_root", "D": "z1_d", "RESET_B": "reset_off", "Q": "z1_q"}),
+    ("reg_z2",    "sg13g2_dfrbpq_1", {"CLK": "clk_late", "D": "b1_q", "RESET_B": "reset_off", "Q": "z2_q"}),
+    ("out_y",     "sg13g2_buf_2",    {"A": "y_q", "X": "y"}),
+    ("out_z0",    "sg13g2_buf_2",    {"A": "z0_q", "X": "z[0]"}),
+    ("out_z1",    "sg13g2_buf_2",    {"A": "z1_q", "X": "z[1]"}),
+    ("out_z2",    "sg13g2_buf_2",    {"A": "z2_q", "X": "z[2]"}),
+]
+
+LATE_PIN = "reg_z2/CLK"
+
+
+def design_netlist():
+    ports = {name for name, _ in bits(PORTS)}
+    wires = sorted({net for _, _, pins in INSTANCES for net in pins.values()} - ports)
+    lines = [f"// {NOTE}", f"module {DESIGN} ({', '.join(name for name, _, _ in PORTS)});"]
+    for name, direction, width in PORTS:
+        span = f"[{width - 1}:0] " if width else ""
+        lines.append(f" {direction} {span}{name};")
+    lines += [f" wire {net};" for net in wires] + [""]
+    for instance, cell, pins in INSTANCES:
+        connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+        lines.append(f" {cell} {instance} ({connections});")
+    lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+# Each load of a net hangs on the driver by a resistor of its own, 40 ohm
+# more with each load, so that the registers on one net differ by a little.
+def design_spef(scale):
+    directions = dict(bits(PORTS))
+    nets = {}
+    for instance, _, pins in INSTANCES:
+        for pin, net in pins.items():
+            role = "driver" if pin in OUTPUT_PINS else "load"
+            nets.setdefault(net, {"driver": [], "load": []})[role].append((f"{instance}:{pin}", "I"))
+    for name, direction in directions.items():
+        role = "driver" if direction == "input" else "load"
+        nets.setdefault(name, {"driver": [], "load": []})[role].append((name, "P"))
+    lines = [f"// {NOTE}", '*SPEF "IEEE 1481-1998"', f'*DESIGN "{DESIGN}"', '*DATE ""', '*VENDOR ""',
+             '*PROGRAM ""', '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :",
+             "*BUS_DELIMITER [ ]", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+    for net in sorted(nets):
+        (driver, driver_kind), = nets[net]["driver"]
+        loads = nets[net]["load"]
+        caps = [0.002 * scale] + [(0.001 + 0.0005 * index) * scale for index in range(len(loads))]
+        lines += [f"*D_NET {net} {sum(caps):.6f}", "*CONN"]
+        for node, kind in [(driver, driver_kind)] + loads:
+            is_driver = node == driver
+            if kind == "P":
+                lines.append(f"*P {node} {'I' if is_driver else 'O'}")
+            else:
+                lines.append(f"*I {node} {'O' if is_driver else 'I'}")
+        lines.append("*CAP")
+        for index, ((node, _), cap) in enumerate(zip([(driver, driver_kind)] + loads, caps), 1):
+            lines.append(f"{index} {node} {cap:.6f}")
+        lines.append("*RES")
+        for index, (node, _) in enumerate(loads, 1):
+            lines.append(f"{index} {driver} {node} {40.0 * index:.1f}")
+        lines += ["*END", ""]
+    return "\n".join(lines)
+
+
+# The procedures that the project's level SDC sources for its port budgets
+def signoff_procedures():
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
+    with open(os.path.join(root, "constraints", "search_lane", "search_lane.sdc")) as handle:
+        found = re.search(r"^source (/\S+)$", handle.read(), re.M)
+    if not found:
+        raise SystemExit("make_cases: constraints/search_lane/search_lane.sdc sources no procedures")
+    return found.group(1)
+
+
+def banner(name, title):
+    rule = "# " + "=" * 77
+    return [rule, f"# {name}", f"# {title}", rule]
+
+
+def project_sdc():
+    mode = banner("func.sdc", "Hand-off case, functional mode") + [
+        "set sdc_mode func", f"source [file join [file dirname [info script]] {DESIGN}.sdc]", ""]
+    level = banner(f"{DESIGN}.sdc", "Hand-off case constraints") + [
+        "create_clock -name clk -period 4.0 [get_ports clk]",
+        "set_clock_uncertainty -setup 0.25 [get_clocks clk]",
+        "set_clock_uncertainty -hold  0.05 [get_clocks clk]",
+        "set_timing_derate -early -cell_delay 0.95",
+        "set_timing_derate -early -net_delay  0.95",
+        "set_timing_derate -late  -cell_delay 1.05",
+        "set_timing_derate -late  -net_delay  1.05",
+        "set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]",
+        "set_load 0.020 [all_outputs]",
+        "",
+        f"source {signoff_procedures()}",
+        "set outside [at_mean_arrival clk]",
+        "set_input_delay  {*}$outside -max 1.20 [get_ports {a b[*]}]",
+        "set_input_delay  {*}$outside -min 0.10 [get_ports {a b[*]}]",
+        "set_output_delay {*}$outside -max 1.50 [get_ports {y z[*]}]",
+        "set_output_delay {*}$outside -min 0.00 [get_ports {y z[*]}]",
+        ""]
+    return "\n".join(mode), "\n".join(level)
+
+
+def write_sdc_design(folder):
+    os.makedirs(os.path.join(folder, "constraints"), exist_ok=True)
+    write(os.path.join(folder, DESIGN + ".v"), design_netlist())
+    write(os.path.join(folder, f"{DESIGN}_slow.spef"), design_spef(1.12))
+    mode, level = project_sdc()
+    write(os.path.join(folder, "constraints", "func.sdc"), mode)
+    write(os.path.join(folder, "constraints", DESIGN + ".sdc"), level)
+
+
+def replaced(pattern, replacement, count=0):
+    def change(text):
+        result, found = re.subn(pattern, replacement, text, count=count, flags=re.M)
+        if not found:
+            raise SystemExit(f"make_cases: no '{pattern}' in the generated hand-off SDC")
+        return result
+    return change
+
+
+# Each case changes the generated hand-off SDC in one way, and None leaves
+# the case without an SDC.
+SDC_CASES = {
+    "good_generated":       lambda text: text,
+    "bad_delay_10ps":       replaced(r"^(set_input_delay .* -max )1\.20 ", r"\g<1>1.21 "),
+    "bad_source_signoff":   lambda text: f"source {signoff_procedures()}\n" + text,
+    "bad_source_outside":   lambda text: text + f"source ../../sdc_design/constraints/{DESIGN}.sdc\n",
+    "bad_port_missing":     replaced(r"^(set_output_delay .*\[get_ports \{)y (z\[\*\]\}\])$", r"\g<1>\g<2>"),
+    "bad_reference_pin":    replaced(r"-reference_pin \[get_pins (\{[^}]*\}|[^\]\s]+)\]",
+                                     f"-reference_pin [get_pins {{{LATE_PIN}}}]"),
+    "bad_line_typo":        replaced(r"^set_load ", "set_laod "),
+    "bad_port_unknown":     lambda text: text + "set_load 0.020 [get_ports q]\n",
+    "bad_cut":              lambda text: text + "set_output_delay -clock clk -max 1.50 [get_ports {y\n",
+    "bad_missing":          None,
+}
+
+
+def write_sdc_cases(generated, root):
+    with open(generated) as handle:
+        text = handle.read()
+    for case, change in SDC_CASES.items():
+        folder = os.path.join(root, case)
+        os.makedirs(folder, exist_ok=True)
+        if change is not None:
+            write(os.path.join(folder, "func.sdc"), change(text))
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--sdc-cases":
+        write_sdc_cases(sys.argv[2], os.path.join(sys.argv[3], "sdc"))
+        return 0
     if len(sys.argv) != 2:
         print(__doc__)
         return 2
     write_read_back(os.path.join(sys.argv[1], "read_back"))
     write_manifest(os.path.join(sys.argv[1], "manifest"))
+    write_sdc_design(os.path.join(sys.argv[1], "sdc_design"))
     return 0
 
 
