@@ -60,8 +60,10 @@ south edges. The derivation is given in Picabo-ACQ Specification, section 9.4.
 The block was built, checked and timed in R0 only. Its sides are whole
 multiples of the 0.48 um and 0.42 um track pitches, and a mirrored placement
 (MX, MY or R180) keeps its pins on tracks and its TopMetal2 straps
-horizontal. Such a placement was not checked. A rotation by 90 degrees would
-turn the straps and the Metal3 and Metal5 pins across their preferred
+horizontal. The block's LEF states ``SYMMETRY X Y`` for this, and its
+read-back places it in all four orientations (section 12.3), but the block
+was not built or checked mirrored inside a chip. A rotation by 90 degrees
+would turn the straps and the Metal3 and Metal5 pins across their preferred
 direction and must not be used.
 
 2.2 Lane
@@ -70,9 +72,8 @@ direction and must not be used.
 The lane's outline is 1,454.88 x 899.64 um (1.309 mm2), 433 x 3.36 um by
 238 x 3.78 um, so that the pins of the mirrored instances stay on the block's
 Metal2 and Metal4 tracks. The block places the lane in R0, MY, MX and R180,
-and its layout and sign-off were run with all four. The lane's LEF carries no
-SYMMETRY statement, so a tool that honours it must be told that the lane may
-be mirrored.
+and its layout and sign-off were run with all four. The lane's LEF states
+``SYMMETRY X Y``, so that a tool that honours it may place the lane so.
 
 The lane's TopMetal1 supply pins extend up to 0.63 um past its lower and upper
 edges (from -0.63 to 900.27 um in lane coordinates). Inside the block this
@@ -500,17 +501,19 @@ following table shows.
 Path                             Contents
 ===============================  =========================================================
 ``build/handoff/search_lane/``   LEF, GDS, Liberty at the slow, typical and fast corners,
-                                 routed netlist, SPEF of each corner, and SDC of the
-                                 ``func``, ``capture`` and ``shift`` modes
+                                 routed netlist, SPEF of each corner, and in ``sdc/`` one
+                                 flat SDC for each of the ``func``, ``capture`` and
+                                 ``shift`` modes
 ``build/handoff/picabo_acq/``    LEF, GDS with the four lanes merged, Liberty at the three
-                                 corners, routed netlist, SPEF of each corner, and SDC of
-                                 each mode
+                                 corners, routed netlist, SPEF of each corner, and in
+                                 ``sdc/`` one flat SDC for each mode
 ``build/handoff/``               Port budget record and manifest
 ===============================  =========================================================
 
 Each file is named after its level, with its corner or mode in the name where
-it has one. The manifest lists every file with its size and SHA-256 checksum,
-and the commit from which the delivery was built.
+it has one, and each SDC after its mode. The manifest lists every file with
+its size and SHA-256 checksum, and the commit from which the delivery was
+built. The SDCs need no file outside the folder (section 12).
 
 The lane's Liberty views are each written in a session of its own for its
 corner, without ``set_driving_cell``, so that no port driver of the
@@ -518,3 +521,115 @@ constraints is counted into their arcs. The GDS of the block holds the
 lane's layout in each of the four instances and needs no other file of the
 lane. The lane's views are given for the timing and checks inside the block,
 and the chip needs only those of ``picabo_acq``.
+
+12 Hand-off constraints and symmetry
+====================================
+
+12.1 Port delays
+----------------
+
+The project's constraints count every port budget from the mean clock arrival
+at the level's registers, which the sign-off's SDC procedures find in the
+timing session that reads them. The hand-off SDCs hold the result instead. In
+each, the input and output delays are set against the clock pin of one
+register (``-reference_pin``), the one whose clock arrives nearest the mean.
+The pin is found by ``make handoff`` in a session on the level's hand-off
+netlist, the kit's Liberty and the slow SPEF, with the lane's Liberty for the
+block, the clock propagated and the project's SDC of the mode read. The same
+pin was found in all three modes. The pins are given in the following table.
+
+=====  ==========================================================
+Level  Reference pin
+=====  ==========================================================
+Block  ``u_bank_arbiter.g_fifo[1].entry[4][1]$_DFFE_PP0P_/CLK``
+Lane   ``u_lane_ctrl.pk_phase[4]$_DFFE_PP0P_/CLK``
+=====  ==========================================================
+
+The arrival of each pin and the mean over all registers of its level are
+given in the following table (ns), each the midpoint of the early and late
+arrival of the clock's rising edge. The means are taken on the hand-off SPEF
+over every register, and differ from the sign-off's figures of section 5.1.
+
+=====  ===============  ======  ======  ===========
+Level  Corner           Mean    Pin     Offset (ps)
+=====  ===============  ======  ======  ===========
+Block  slow_1p08V_125C  2.0196  2.0196  0.0
+Block  typ_1p20V_25C    1.2576  1.2481  -9.4
+Block  fast_1p32V_m40C  0.8234  0.8151  -8.3
+Lane   slow_1p08V_125C  1.3240  1.3238  -0.3
+Lane   typ_1p20V_25C    0.8153  0.8028  -12.5
+Lane   fast_1p32V_m40C  0.5204  0.5074  -13.0
+=====  ===============  ======  ======  ===========
+
+The pin is chosen at the slow corner, where setup is signed off and where the
+hand-off SDCs are read back (section 12.2), so that their port slacks there
+equal those of the project's constraints. The sign-off chooses its pin in each
+corner's session anew, and at the typical and fast corners the hand-off pin
+arrives up to 13 ps before the mean. A read-back at the fast corner, which
+``make handoff`` does not run, found every port's hold slack within 3.1 ps of
+the project's constraints and its setup slack within 23.3 ps. A pin chosen at
+the slow and fast corners together lies nearer the mean at fast, but moved the
+lane's port slacks at the slow corner by 21 ps, because a port slack follows
+the pin's late or early arrival and not their midpoint.
+
+The figures come from ``make handoff`` on layouts built at four threads, which
+need not equal those of release 1.0. Each hand-off SDC states its reference
+pin and the pin's arrival at the slow corner in a comment above its port
+delays, and ``make handoff`` prints the arrivals at every corner.
+
+12.2 Stand-alone SDCs
+---------------------
+
+Each hand-off SDC is one flat file of SDC commands. The project's mode SDC is
+read with every file that it sources, each condition on the mode is resolved
+and each variable is replaced by its value, and the sign-off's procedures are
+replaced by the reference pin of section 12.1. No SDC sources a file, and
+none needs a file outside the hand-off folder. Each sets its clock
+propagated, since both levels are delivered with their clock trees built.
+
+``make handoff`` reads each hand-off SDC back in a timing session of its own
+(OpenSTA) on the level's hand-off netlist, Liberty and slow SPEF, and the
+project's SDC of the same mode in a second session on the same files. It
+compares the worst setup and hold slack of every port and of the level's
+worst path, and fails on a difference over 5 ps, on a port or a slack that
+one side lacks, on any SDC line that gives an error or a warning, and on a
+``source`` of a file outside the hand-off folder. It must first fail on each
+bad case of a small design (a port delay 10 ps off, a missing port, a wrong
+reference pin, a ``source`` of the sign-off's procedures or of another file
+outside the folder, a misspelled command, an unknown port, a cut file and a
+missing file) and pass on its generated SDC. The results of the run are given
+in the following table.
+
+=====  ====================  =====  ===============  ===============
+Level  Modes                 Ports  Setup, largest   Hold, largest
+                                    difference (ps)  difference (ps)
+=====  ====================  =====  ===============  ===============
+Block  func, capture, shift  149    0.000            0.000
+Lane   func, capture, shift  199    0.000            0.000
+=====  ====================  =====  ===============  ===============
+
+12.3 Symmetry
+-------------
+
+Both LEFs state ``SYMMETRY X Y``, so the lane and the block may be placed in
+R0, MX, MY and R180, and neither may be turned by 90 degrees. ``make handoff``
+reads each level's LEF back, places it once in each of the four orientations
+side by side, and checks that each instance covers the LEF's size and that
+every pin shape lands where the orientation puts it, with every signal pin
+inside the placed outline. The lane's TopMetal1 supply pins overhang its
+outline by 0.63 um, as section 2.2 gives, and the block's do not. The check
+must first fail on a LEF without ``SYMMETRY``, one with ``SYMMETRY X`` only
+and one with a signal pin outside its outline.
+
+12.4 Changes since release 1.0
+------------------------------
+
+The hand-off changes since release 1.0 are the following.
+
+* The SDC of each mode is one flat file with its port delays against a named
+  register clock pin. The project's level SDCs (``search_lane.sdc`` and
+  ``picabo_acq.sdc``), which each mode SDC sourced, are no longer delivered.
+* The LEFs of the lane and the block state ``SYMMETRY X Y``.
+* ``make handoff`` reads back the lane's LEF and Liberty as well as the
+  block's, places both LEFs in the four orientations and compares the port
+  slacks of every hand-off SDC with those of the project's constraints.
