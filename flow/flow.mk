@@ -108,36 +108,59 @@ $(LANE_PNR)/search_lane_%.lib: $(LANE_PNR)/abstract.sha256 $(LANE_VIEW_INPUTS)
 
 $(LANE_PNR)/search_lane.lef: $(LANE_PNR)/search_lane_slow.lib
 
+$(LANE_PNR)/search_lane_%.clock: $(LANE_PNR)/search_lane_%.lib
+	@test -s $@
+
+# Budget views of the lane, which the top's layout stages read in place of
+# the lane's own, so that the top meets the lane's port budget wherever it
+# meets its own timing. Each figure keeps BUDGET_MARGIN in hand.
+LANE_BUDGET   := $(LANE_PNR)/budget
+BUDGET_MARGIN := 0.05
+
+$(LANE_BUDGET)/search_lane_%.lib: $(LANE_PNR)/search_lane_%.lib $(LANE_PNR)/search_lane_%.clock doc/budget.rst \
+        scripts/budget_view.py scripts/check_budget.py scripts/port_budget.py constraints/picabo_acq/picabo_acq.sdc
+	@mkdir -p $(@D)
+	python3 scripts/budget_view.py $< $@ --clock $(LANE_PNR)/search_lane_$*.clock \
+	    --sdc constraints/picabo_acq/picabo_acq.sdc --doc doc/budget.rst --corner $* --margin $(BUDGET_MARGIN)
+
+$(LANE_BUDGET)/search_lane.lef: $(LANE_PNR)/search_lane.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
 # -----------------------------------------------------------------------------
 # Top level
 # -----------------------------------------------------------------------------
 
+# The layout stages read the lane's budget views, and extraction and the
+# top's own views the lane's real ones.
 TOP_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_PNR)
+TOP_BUDGET_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_BUDGET)
 LANE_VIEW_FILES := $(LANE_PNR)/search_lane.lef $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib)
+LANE_BUDGET_FILES := $(LANE_BUDGET)/search_lane.lef $(foreach corner,slow fast,$(LANE_BUDGET)/search_lane_$(corner).lib)
 
 $(TOP_PNR)/floorplan.sha256: FORCE $(TOP_SYNTH)/picabo_acq.v
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl \
 	    flow/picabo_acq/floorplan.tcl $(TOP_SYNTH)/picabo_acq.v constraints/picabo_acq/*.sdc
 
-$(TOP_PNR)/1_floorplan.odb: $(TOP_PNR)/floorplan.sha256 $(TOP_SYNTH)/picabo_acq.v $(LANE_VIEW_FILES)
-	$(call run_stage,picabo_acq,floorplan,floorplan,$(TOP_ENV))
+$(TOP_PNR)/1_floorplan.odb: $(TOP_PNR)/floorplan.sha256 $(TOP_SYNTH)/picabo_acq.v $(LANE_VIEW_FILES) $(LANE_BUDGET_FILES)
+	$(call run_stage,picabo_acq,floorplan,floorplan,$(TOP_BUDGET_ENV))
 
 $(TOP_PNR)/pdn.sha256: FORCE
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl flow/picabo_acq/pdn.tcl
 
 $(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/pdn.sha256 $(TOP_PNR)/1_floorplan.odb
-	$(call run_stage,picabo_acq,pdn,pdn,$(TOP_ENV))
+	$(call run_stage,picabo_acq,pdn,pdn,$(TOP_BUDGET_ENV))
 
 $(TOP_PNR)/place.sha256: FORCE
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl flow/picabo_acq/place.tcl
 
 $(TOP_PNR)/3_place.odb: $(TOP_PNR)/place.sha256 $(TOP_PNR)/2_pdn.odb
-	$(call run_stage,picabo_acq,place,place,$(TOP_ENV))
+	$(call run_stage,picabo_acq,place,place,$(TOP_BUDGET_ENV))
 
-$(eval $(call later_stage,picabo_acq,clock,4_cts,3_place,TOP_ENV))
-$(eval $(call later_stage,picabo_acq,global_route,5_1_grt,4_cts,TOP_ENV))
-$(eval $(call later_stage,picabo_acq,route,5_5_route,5_1_grt,TOP_ENV))
-$(eval $(call later_stage,picabo_acq,eco,6_final,5_5_route,TOP_ENV))
+$(eval $(call later_stage,picabo_acq,clock,4_cts,3_place,TOP_BUDGET_ENV))
+$(eval $(call later_stage,picabo_acq,global_route,5_1_grt,4_cts,TOP_BUDGET_ENV))
+$(eval $(call later_stage,picabo_acq,route,5_5_route,5_1_grt,TOP_BUDGET_ENV))
+$(eval $(call later_stage,picabo_acq,eco,6_final,5_5_route,TOP_BUDGET_ENV))
 $(eval $(call extract_stage,picabo_acq,TOP_ENV))
 
 # Views of the top for the chip, one session a corner, each with the lanes'

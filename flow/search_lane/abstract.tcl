@@ -38,6 +38,12 @@ if {$routed} {
 }
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 
+# The top's budget views count the port budget from the mean clock arrival
+# at the lane's registers behind its clock pin
+set handle [open $results_dir/${design}_$corner.clock w]
+puts $handle [format "period %.4f mean %.4f" [get_property [get_clocks clk] period] [mean_clock_arrival clk]]
+close $handle
+
 # Shapes within 1 um of the edge stay as drawn, so that the top's router
 # reaches the pins. Closing every occupied layer over the whole die buried
 # them (no access point at the top), and a band of 5 um let the top's wires
