@@ -667,6 +667,15 @@ typ     nominal      1 pF
 fast    minimum RC   0.88 pF
 ======  ===========  ================
 
+The layout flow reads its own extraction at the same scale at each corner, in
+the repair on extracted wires, the timing ECO, the final timing, the lane's
+views and the flat timing. The ECO's timing repair extracts with the slow
+corner's capacitance. After that repair every driver is kept under 90% of its
+capacitance and slew limits at the slow corner, and hold is met at both
+corners on each corner's own capacitance. The 10% share covers single nets
+that the flow's extraction reads lower than the sign-off's (down to 0.95 of
+it on the lane), and the fill and antenna cells that come after the ECO.
+
 10.2 Top ports
 --------------
 
@@ -752,6 +761,16 @@ zero minimum delays for hold. The assembly is then timed flat with extracted
 parasitics of both levels at both corners, the budget is revised once from the
 slack per instance and port, and the design closes with that revision. The
 figures are kept in Search Lane Port Budget.
+
+The top's layout stages time each lane against a budget view instead of the
+lane's own timing view. In the budget view every port of a budgeted group
+checks and drives as its group's maximum and minimum delay allow, counted
+from the lane's mean clock arrival, with 50 ps in hand, so that the top's
+side of every port keeps the lane's budget wherever the top meets its own
+timing. The lane's clock tree, pin loads and output slews stay as in its own
+view. A group that only the test modes time gets its hold check alone,
+because its maximum delay counts from the test period. Extraction, the top's
+views, the flat timing and the sign-off read the lane's own views.
 
 10.7 Reset and test timing
 --------------------------
@@ -859,8 +878,16 @@ Level        Feed points
 Top          Both ends of each TopMetal2 strap on the die edge, where the chip's
              core ring joins it (156 a rail)
 Lane         The TopVia2 vias by which the top's TopMetal2 straps join the
-             lane's TopMetal1 pins (810 a rail in each instance)
+             lane's TopMetal1 pins (390 for VDD and 420 for VSS in each
+             instance)
 ===========  ==================================================================
+
+Each grid reaches its Metal1 rails through via stacks of at most two cuts,
+because wider stacks took most of the vertical tracks of every gcell that a
+supply column crosses. The lane's TopMetal1 straps stand 107.52 um apart. At
+the top each rail is fed at every fourth TopMetal1 column of its net (one in
+215 um), the neighbouring rails at the columns between, and a rail piece that
+would lose all its stacks keeps the one nearest its middle.
 
 Every lane instance has the same number of feed points, and the lane is
 analysed with those of ``u_lane0``. For each lane instance and rail, the top's
