@@ -119,10 +119,12 @@ Level  Layer      Direction   Width    Pitch a net  Count a    Use
 =====  =========  ==========  =======  ===========  =========  ==============================
 Block  TopMetal2  horizontal  4.0 um   30.24        78         Supply pins, across the die
 Block  TopMetal1  vertical    4.0 um   53.76                   Columns in the spine, ending
-                                                               3.15 um short of the lanes
+                                                               3.15 um short of the lanes,
+                                                               each rail fed at every fourth
+                                                               column of its net
 Block  Metal5     horizontal  2.0 um   26.88                   Straps over the banks' Metal4
                                                                supply pins
-Lane   TopMetal1  vertical    4.0 um   53.76        27         Supply pins, over the full
+Lane   TopMetal1  vertical    4.0 um   107.52       13 and 14  Supply pins, over the full
                                                                height
 Lane   Metal5     horizontal  2.0 um   53.76                   Straps over the SRAMs' Metal4
                                                                supply pins
@@ -131,12 +133,14 @@ Both   Metal1     horizontal  0.44 um  7.56                    Cell rails
 
 The block's TopMetal2 straps are centred at y = 5.46 + 30.24 k um for VSS
 and y = 20.58 + 30.24 k um for VDD (k = 0 to 77), and run from x = 0 to
-2,953.44 um. The lane's TopMetal1 straps are centred at x = 6.72 + 53.76 k um
-for VSS and x = 33.60 + 53.76 k um for VDD (k = 0 to 26), in lane
-coordinates.
+2,953.44 um. The lane's TopMetal1 straps are centred at x = 6.72 + 107.52 k um
+for VSS (k = 0 to 13) and x = 60.48 + 107.52 k um for VDD (k = 0 to 12), in
+lane coordinates. Both levels reach their Metal1 rails through via stacks of
+at most two cuts.
 
 Inside the block, each TopMetal2 strap crosses the TopMetal1 pins of the
-lanes beneath it and joins them by TopVia2, 810 vias a rail in each instance.
+lanes beneath it and joins them by TopVia2, 390 vias for VDD and 420 for VSS
+in each instance.
 The block's TopMetal2 straps are held to 4 um, so that the TopMetal2
 wide-line spacing rule (TM2.bR of the PDK, 5 um beside a line wider than
 5 um over a common run of 50 um) does not apply between them.
@@ -165,7 +169,7 @@ of them is modelled in the figures of these notes.
 A chip that uses the lane by itself must feed its TopMetal1 pins from
 TopMetal2 straps of the same kind, 4 um wide at 30.24 um a net, with TopVia2
 vias at every crossing, as the block does. The lane's IR figures assume
-these 810 feed points a rail.
+these 390 (VDD) and 420 (VSS) feed points.
 
 4.3 IR drop
 -----------
@@ -175,8 +179,8 @@ level, because the drops of the two levels add at the lanes. Each level is
 analysed with ideal supplies at the points where it is fed, as Picabo-ACQ
 Specification, section 12 defines. The block is fed at both ends of each
 TopMetal2 strap on the die edge (156 points a rail). The lane is fed at the
-TopVia2 vias by which the block's TopMetal2 joins its TopMetal1 pins (810
-points a rail, taken from ``u_lane0``). The measured drops are given in the
+TopVia2 vias by which the block's TopMetal2 joins its TopMetal1 pins (390
+points for VDD and 420 for VSS, taken from ``u_lane0``). The measured drops are given in the
 following table, at 1.20 V.
 
 =====  =====  ======  ===================  ==================================

@@ -55,6 +55,10 @@ V12  picabo_acq   5_1_grt     +0.433    0          +0.100     1         -      6
 V13  search_lane  5_1_grt     +0.257    0          +0.101     10        -      410,298   record 12, not kept
 14   search_lane  6_final     +0.185    0          +0.072     3         0      416,613   record 14, commit 471e5eb, release 1.0
 14   picabo_acq   6_final     +0.567    0          +0.096     22        0      621,530   record 14, commit 471e5eb, release 1.0
+W8   picabo_acq   5_1_grt     +0.406    0          +0.100     0         -      617,763   record 15, not kept
+L5   search_lane  5_1_grt     +0.483    0          +0.100     0         -      -         record 15, four threads
+15   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 15, commit b37372e
+15   picabo_acq   6_final     +0.154    0          +0.089     0         0      632,373   record 15, commit b37372e
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -75,3 +79,10 @@ back by commit 29e91e6.
 Run 14 is release 1.0, built and signed off from a clean checkout of commit
 471e5eb (Run 14: release 1.0). Its layouts equal those of the ``make
 signoff`` run of commit 3db0930 by SHA-256.
+
+Run 15 timed the flow on the sign-off's RC corners, laid the top out against
+budget views of the lane and took the lane's global routes to 0 and the top's
+first route to 0 (Run 15: sign-off corners, lane budget and overflow). Its
+slack is read at the sign-off's corners, so it is not comparable with the
+rows above it. The top's route after repair, which this table does not give,
+left 1 track.
