@@ -1,31 +1,31 @@
 name,figure,value
 picabo_acq,bench_block_cycles,11811
 picabo_acq,bench_search_cycles,23686
-picabo_acq,cell_area_um2,621530
+picabo_acq,cell_area_um2,632373
 picabo_acq,core_area_um2,6.96634e+06
 picabo_acq,die_area_um2,6.96634e+06
 picabo_acq,excepted_endpoints,22
 picabo_acq,exceptions,7
-picabo_acq,hold_slack_ns,0.079649
+picabo_acq,hold_slack_ns,0.080865
 picabo_acq,max_delays_ns,7.8125
 picabo_acq,period_ns,7.8125
-picabo_acq,power_mw,118.139
-picabo_acq,setup_slack_ns,0.532814
+picabo_acq,power_mw,117.639
+picabo_acq,setup_slack_ns,0.20234
 picabo_acq,synth_cells,29460
 picabo_acq,timed_endpoints,54984
-picabo_acq,wire_length_um,3.0005e+06
+picabo_acq,wire_length_um,3.02212e+06
 search_lane,bench_block_cycles,11811
 search_lane,bench_search_cycles,23686
-search_lane,cell_area_um2,416613
+search_lane,cell_area_um2,415659
 search_lane,core_area_um2,1.30887e+06
 search_lane,die_area_um2,1.30887e+06
 search_lane,excepted_endpoints,6
 search_lane,exceptions,7
-search_lane,hold_slack_ns,0.107503
+search_lane,hold_slack_ns,0.099006
 search_lane,max_delays_ns,7.8125
 search_lane,period_ns,7.8125
-search_lane,power_mw,23.8601
-search_lane,setup_slack_ns,0.111664
+search_lane,power_mw,23.7836
+search_lane,setup_slack_ns,0.488652
 search_lane,synth_cells,25906
 search_lane,timed_endpoints,20928
-search_lane,wire_length_um,1.52435e+06
+search_lane,wire_length_um,1.5207e+06
