@@ -17,21 +17,15 @@ are TopMetal2 straps that run across the whole die, and all its signal pins sit
 on the west edge. The block is delivered without metal fill.
 
 Unless a table names another source, the figures of these notes come from
-the make signoff run of commit 3db0930 on a clean checkout. The routed DEF,
-GDS and extraction of release 1.0 (commit 471e5eb) are equal to those of that
-run by SHA-256, and so are its sign-off figures. That run ended
-with SIGNOFF PASS at ``search_lane`` (30 checks passed) and at
-``picabo_acq`` (31 passed), and all eleven of the project's own checks
-passed, the route targets only through their two listed open items. Global
-routing still overflows by 3 tracks in the lane and 22 in the block, and
-detailed routing ends with no violation at either level. The own checks of
-that run rebuilt both layouts after the sign-off, and the DEF and GDS of both
-levels and the lane's LEF came out equal, by SHA-256, to those that the
-sign-off had read. The sign-off's record check compared 15 figures of each
-level (slack, power, cells, area, wire length and cycle counts among them)
-with those of run 11 (Run 11: layouts and sign-off of commit 808559f) and
-found them equal within its tolerances. The worst setup and hold slack and
-the power of both levels are equal to the last recorded digit.
+the ``make signoff`` run of release 1.1 (commit 936325d) on a clean checkout,
+whose layouts are those of commit b37372e (Run 15: sign-off corners, lane
+budget and overflow). That run ended with SIGNOFF PASS at ``search_lane`` and
+at ``picabo_acq`` with the record compared, and every one of the project's
+own checks passed, the route and budget targets only through their listed
+open items. The block's global route leaves 1 track after repair, and the
+top's side of ``rst_n`` under test lies 0.053 ns under the lane budget's
+minimum at two instances (Search Lane Port Budget, section 5). Detailed
+routing ends with no violation at either level.
 
 2 Outline and orientation
 =========================
@@ -156,9 +150,9 @@ only one edge, must be analysed again at both levels.
 
 Each rail carries 98.4 mA in the workload (section 4.4). The current density
 check of the run (``make check-current``) found the largest current of one
-TopMetal2 strap end to be 2.39 mA, in a VSS strap at the west edge, 3.7 % of
+TopMetal2 strap end to be 2.57 mA, in a VSS strap at the west edge, 4.0 % of
 the layer's limit for a 4 um line. The grid's worst layer was the block's
-Metal1, at 16 % of its limit.
+Metal1, at 32 % of its limit, and the lane's Metal1 at 30 %.
 
 The block covers every layer up to TopMetal2, so the chip's grid cannot cross
 it and must come round it. The chip's ring or straps on TopMetal2 next to the
@@ -180,20 +174,19 @@ analysed with ideal supplies at the points where it is fed, as Picabo-ACQ
 Specification, section 12 defines. The block is fed at both ends of each
 TopMetal2 strap on the die edge (156 points a rail). The lane is fed at the
 TopVia2 vias by which the block's TopMetal2 joins its TopMetal1 pins (390
-points for VDD and 420 for VSS, taken from ``u_lane0``). The measured drops are given in the
-following table, at 1.20 V.
+points for VDD and 420 for VSS, taken from ``u_lane0``). The measured drops
+are given in the following table, at 1.20 V.
 
-=====  =====  ======  ===================  ==================================
+=====  =====  ======  ===================  ========================================
 Level  Rail   Limit   Worst drop           Place
-=====  =====  ======  ===================  ==================================
-Block  VDD    1.5 %   0.1155 % (1.39 mV)   ``clkbuf_leaf_2_clk`` at
-                                           (1,467.43, 1,454.86)
-Block  VSS    1.5 %   0.1181 % (1.42 mV)   ``clkbuf_leaf_230_clk`` at
-                                           (1,703.22, 997.61)
-Lane   VDD    1.5 %   0.0459 % (0.551 mV)  ``clkbuf_leaf_93_clk`` at
-                                           (1,452.94, 11.83)
-Lane   VSS    1.5 %   0.0538 % (0.646 mV)  ``_27983_`` at (1,445.84, 105.51)
-=====  =====  ======  ===================  ==================================
+=====  =====  ======  ===================  ========================================
+Block  VDD    1.5 %   0.4592 % (5.51 mV)   a rail at (1,236.00, 1,409.94)
+Block  VSS    1.5 %   0.4913 % (5.90 mV)   ``u_sequencer.hyp_valid[0]$_DFF_PP0_``
+                                           at (1,256.58, 1,436.10)
+Lane   VDD    1.5 %   0.2222 % (2.67 mV)   ``clkbuf_leaf_116_clk`` at
+                                           (1,446.79, 11.62)
+Lane   VSS    1.5 %   0.1688 % (2.03 mV)   ``output6322`` at (1,449.30, 14.81)
+=====  =====  ======  ===================  ========================================
 
 The sum check (``make check-ir-sum``) adds the block's worst drop at each
 instance's feed points to the lane's own worst drop, with the results in the
@@ -203,10 +196,10 @@ run fed as ``u_lane0``, for every instance.
 ===========  ==========  ==========  ==========  ==========
 Instance     Block, VDD  Sum, VDD    Block, VSS  Sum, VSS
 ===========  ==========  ==========  ==========  ==========
-``u_lane0``  0.0680      0.1139      0.0591      0.1129
-``u_lane1``  0.0683      0.1143      0.0596      0.1135
-``u_lane2``  0.0680      0.1139      0.0591      0.1129
-``u_lane3``  0.0684      0.1143      0.0597      0.1135
+``u_lane0``  0.0971      0.3193      0.0792      0.2480
+``u_lane1``  0.0981      0.3203      0.0796      0.2484
+``u_lane2``  0.0971      0.3193      0.0792      0.2481
+``u_lane3``  0.0982      0.3203      0.0796      0.2485
 ===========  ==========  ==========  ==========  ==========
 
 The drop is static, at the workload's average power at the typical corner.
@@ -226,14 +219,14 @@ supply.
 Part                                   Power (mW)  Current
                                                    (mA)
 =====================================  ==========  =========
-One lane                               23.86       19.9
-Block without its lanes                22.70       18.9
-Block with its four lanes              118.14      98.4
+One lane                               23.78       19.8
+Block without its lanes                22.51       18.8
+Block with its four lanes              117.64      98.0
 =====================================  ==========  =========
 
 The lane's figure and the block's with its lanes are the sign-off's. The
-block without its lanes is the difference, 118.14 - 4 x 23.86 mW. Of the
-lane's 23.86 mW, 8.07 mW are taken by its five SRAMs, 2.61 mW by its clock
+block without its lanes is the difference, 117.64 - 4 x 23.78 mW. Of the
+lane's 23.78 mW, 8.06 mW are taken by its five SRAMs, 2.51 mW by its clock
 network and 0.007 mW by leakage. The IR analysis of the block saw 0.118 W on
 each of VDD and VSS.
 
@@ -256,13 +249,13 @@ is given in the following table (ns).
 =====  ================================  ===============  =============  ===============
 Level  Figure                            slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =====  ================================  ===============  =============  ===============
-Block  Mean arrival at port registers    2.134            1.383          0.953
-Block  Spread at port registers          0.083            0.064          0.056
-Block  Range over its own registers      1.828 to 2.067   not reported   0.814 to 0.914
-Block  Mean at the lanes' registers      1.696 to 1.700   not reported   0.776 to 0.780
-Lane   Mean arrival at port registers    1.334            0.837          0.554
-Lane   Spread at port registers          0.085            0.042          0.027
-Lane   Range over all registers          1.206 to 1.410   not reported   0.520 to 0.601
+Block  Mean arrival at port registers    2.155            1.408          0.981
+Block  Spread at port registers          0.178            0.121          0.087
+Block  Range over its own registers      1.959 to 2.194   not reported   0.809 to 0.909
+Block  Mean at the lanes' registers      1.885 to 1.904   not reported   0.786 to 0.794
+Lane   Mean arrival at port registers    1.419            0.900          0.604
+Lane   Spread at port registers          0.025            0.025          0.030
+Lane   Range over all registers          1.308 to 1.502   not reported   0.537 to 0.572
 =====  ================================  ===============  =============  ===============
 
 The mean arrival and the spread at the port registers are the sign-off's,
@@ -277,7 +270,7 @@ timing sessions than the sign-off's and are not directly comparable with its
 figures.
 
 The block's port budgets count from the mean arrival at its port
-registers, 2.134 ns after its ``clk`` pin at the slow corner. They are given
+registers, 2.155 ns after its ``clk`` pin at the slow corner. They are given
 in Picabo-ACQ Specification, section 10.2 (3.1 ns for ``smp_``, 3.9 ns for
 ``cmd_``, ``res_`` and the other ports in functional mode, 10 ns under test),
 with inputs driven by sg13g2_buf_4 and outputs loaded with 20 fF.
@@ -367,8 +360,10 @@ block's edge are those of the kit (N-well spacing NW.b1 among them).
 
 The lane's signal pins are protected by the block. The block places an
 sg13g2_antennanp diode at each lane input pin and at each gate that a lane
-output drives, 1,034 diodes over the four lanes in this run, and the
-router adds its own where its check asks for them (14 more). The lane's LEF
+output drives, 974 diodes over the four lanes in this run, and the
+router adds its own where its check asks for them (12 more). The block's
+last repair after its timing ECO keeps every gate 15 % under the ratios on
+the final wires. The lane's LEF
 carries the antenna areas of its signal pins
 (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and the partial metal areas), which
 the block's router reads.
@@ -383,9 +378,9 @@ Sign-off antenna check           lane, and block with        0 nets over a rule 
 Router's check after the final   lane, and block with        0 nets over the antenna ratio at each
 route (route targets)            the lanes as views          level
 Strict deck                      block's GDS with the four   0 gates at or over a limit, worst ratio
-(``make check-antenna-strict``)  lanes merged                198.8 of 200 (Metal4, in the block),
-                                                             195.7 of 200 inside a lane (Metal5),
-                                                             264 gates listed from 75 % of a limit
+(``make check-antenna-strict``)  lanes merged                176.5 of 200 (TopMetal1, in the block),
+                                                             167.5 of 200 inside a lane (Metal3),
+                                                             127 gates listed from 75 % of a limit
 ===============================  ==========================  ==========================================
 
 The strict deck (``make check-antenna-strict``) is a copy of the kit's
@@ -393,10 +388,10 @@ antenna deck that counts a layer's area only while no diffusion is joined by
 that layer or below, and holds every gate to the limits without a diode (200
 for the cumulative metal ratio, 20 for vias). The kit's own deck treats a
 gate as protected once any diffusion joins its net, through whatever metal.
-The worst gate of the strict deck lies in the block's hub at (1,519.74,
-1,233.04) um, below the port window of ``u_lane1``, and the worst inside a
-lane lies far from the lane's pins. The margin to the limit is small, so a
-later layout can trip the check on an ordinary net of the block.
+The worst gate of the strict deck lies in the block at (1,806.34,
+1,161.06) um, between ``u_bank1`` and ``u_bank3``, and the worst inside a
+lane lies far from the lane's pins. Both keep more than 10 % in hand of the
+limit.
 
 Every port of the block meets a buffer first. Of the block's ports only
 ``scan_in[9]`` carries a diode, which the router added for the block's own
@@ -410,7 +405,7 @@ The block is delivered unfilled. The layout flow places filler cells
 (sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4 and sg13g2_fill_8) in the empty
 sites of the rows, and no decap cells, because these break rule M1.b. Filler
 cells are standard cells and not metal fill. The layout scripts, their hooks
-and the GDS merge of commit 3db0930 hold no metal fill command, and the
+and the GDS merge of commit 936325d hold no metal fill command, and the
 block's GDS of the run has no shape on any of the kit's fill layers
 (datatype 22 of Metal1 to TopMetal2). The chip must add metal fill over the
 block and check density on the assembled chip.
@@ -459,21 +454,22 @@ the following table (ns).
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 Level  Setup, slow  Hold, slow  Setup, typ   Hold, typ   Setup, fast  Hold, fast
 =====  ===========  ==========  ===========  ==========  ===========  ==========
-Block  0.533        0.361       1.757        0.199       2.459        0.080
-Lane   0.112        0.257       1.242        0.167       1.639        0.108
+Block  0.202        0.366       1.952        0.212       2.557        0.081
+Lane   0.489        0.286       1.283        0.175       1.588        0.099
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 
 The lane's worst setup path at the slow corner runs from
-``u_product_port.tag_read[1]`` to the address of ``u_wm0``, and the block's
-from ``scan_in[19]`` into ``u_lane3``. Under test (``capture`` and ``shift``
-at 40 ns) the least setup slack is 22.83 ns in the lane and 23.06 ns in the
-block, and the least hold slack the same as in functional mode.
+``u_fft_engine.item_result[12]`` to the write data of ``u_wm3``, and the
+block's from the read data of ``u_bank0`` into the crossbar's
+``bank_data[1]`` register. Under test (``capture`` and ``shift`` at 40 ns)
+the least setup slack is 23.05 ns in the lane and 23.14 ns in the block, and
+the least hold slack the same as in functional mode.
 
 The flat timing of both routed netlists (``make flat-timing``) reported no
 failure in any mode at the slow and fast corners. In functional mode it gave
-the same worst slack in each region as Search Lane Port Budget, section 5
-records for run 11, with 0.767 ns of setup and 0.244 ns of hold as the least
-across a lane boundary.
+the worst slack in each region that Search Lane Port Budget, section 5
+records, with 0.559 ns of setup and 0.225 ns of hold as the least across a
+lane boundary.
 
 Some figures rest on models that stand in for a measurement, and are
 estimates to that extent:
@@ -545,8 +541,8 @@ pin was found in all three modes. The pins are given in the following table.
 =====  ==========================================================
 Level  Reference pin
 =====  ==========================================================
-Block  ``u_bank_arbiter.g_fifo[1].entry[4][1]$_DFFE_PP0P_/CLK``
-Lane   ``u_lane_ctrl.pk_phase[4]$_DFFE_PP0P_/CLK``
+Block  ``u_code_gen.g_cache[2].cache_q[96]$_DFF_PP0_/CLK``
+Lane   ``u_peak_tracker.list_power[3]$_DFF_PP0_/CLK``
 =====  ==========================================================
 
 The arrival of each pin and the mean over all registers of its level are
@@ -557,29 +553,30 @@ over every register, and differ from the sign-off's figures of section 5.1.
 =====  ===============  ======  ======  ===========
 Level  Corner           Mean    Pin     Offset (ps)
 =====  ===============  ======  ======  ===========
-Block  slow_1p08V_125C  2.0196  2.0196  0.0
-Block  typ_1p20V_25C    1.2576  1.2481  -9.4
-Block  fast_1p32V_m40C  0.8234  0.8151  -8.3
-Lane   slow_1p08V_125C  1.3240  1.3238  -0.3
-Lane   typ_1p20V_25C    0.8153  0.8028  -12.5
-Lane   fast_1p32V_m40C  0.5204  0.5074  -13.0
+Block  slow_1p08V_125C  2.0441  2.0441  0.0
+Block  typ_1p20V_25C    1.2830  1.2929  +9.9
+Block  fast_1p32V_m40C  0.8547  0.8716  +16.9
+Lane   slow_1p08V_125C  1.3876  1.3996  +12.0
+Lane   typ_1p20V_25C    0.8581  0.8470  -11.1
+Lane   fast_1p32V_m40C  0.5570  0.5377  -19.3
 =====  ===============  ======  ======  ===========
 
-The pin is chosen at the slow corner, where setup is signed off and where the
-hand-off SDCs are read back (section 12.2), so that their port slacks there
-equal those of the project's constraints. The sign-off chooses its pin in each
-corner's session anew, and at the typical and fast corners the hand-off pin
-arrives up to 13 ps before the mean. A read-back at the fast corner, which
-``make handoff`` does not run, found every port's hold slack within 3.1 ps of
-the project's constraints and its setup slack within 23.3 ps. A pin chosen at
-the slow and fast corners together lies nearer the mean at fast, but moved the
-lane's port slacks at the slow corner by 21 ps, because a port slack follows
-the pin's late or early arrival and not their midpoint.
+The pin is the one that the project's constraints choose in a session at the
+slow corner, where setup is signed off and where the hand-off SDCs are read
+back (section 12.2), so that their port slacks there equal those of the
+project's constraints. The sign-off chooses its pin in each corner's session
+anew, and at the typical and fast corners the hand-off pin arrives up to 19 ps
+from the mean. A read-back at the fast corner on layouts of an earlier build,
+which ``make handoff`` does not run, found every port's hold slack within
+3.1 ps of the project's constraints and its setup slack within 23.3 ps. A pin
+chosen at the slow and fast corners together moved the lane's port slacks at
+the slow corner by 21 ps there, because a port slack follows the pin's late
+or early arrival and not their midpoint.
 
-The figures come from ``make handoff`` on layouts built at four threads, which
-need not equal those of release 1.0. Each hand-off SDC states its reference
-pin and the pin's arrival at the slow corner in a comment above its port
-delays, and ``make handoff`` prints the arrivals at every corner.
+The figures come from ``make handoff`` on the layouts of release 1.1. Each
+hand-off SDC states its reference pin and the pin's arrival at the slow
+corner in a comment above its port delays, and ``make handoff`` prints the
+arrivals at every corner.
 
 12.2 Stand-alone SDCs
 ---------------------
@@ -637,3 +634,11 @@ The hand-off changes since release 1.0 are the following.
 * ``make handoff`` reads back the lane's LEF and Liberty as well as the
   block's, places both LEFs in the four orientations and compares the port
   slacks of every hand-off SDC with those of the project's constraints.
+* The lane is fed from TopMetal1 pins 107.52 um apart, at 390 (VDD) and 420
+  (VSS) TopVia2 feed points an instance (section 4.1), and the drops and
+  currents of section 4 are those of the new grids.
+* The views and SPEF files come from layouts that the flow timed on the
+  sign-off's RC corners, with every driver under 90 % of its load and slew
+  limits at the slow corner.
+* The block's side of every lane port keeps the lane's revised budget but
+  ``rst_n``'s minimum under test (Search Lane Port Budget, section 5).

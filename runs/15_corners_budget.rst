@@ -34,12 +34,12 @@ Lane         1.0, flow, nominal        +0.185       +0.165      +0.072      72.5
 Lane         1.0, flow, scaled         -0.257       +0.156      +0.071      79.8
 Lane         1.0, sign-off             +0.112       +0.257      +0.108      79.8
 Lane         run 15, flow, scaled      +0.126       +0.219      +0.076      42.0
-Lane         run 15, sign-off          LANE_SO_SETUP  LANE_SO_HS  LANE_SO_HF  LANE_SO_LOAD
+Lane         run 15, sign-off          +0.489       +0.286      +0.099      44.4
 Top          1.0, flow, nominal        +0.567       +0.301      +0.096      54.9
 Top          1.0, flow, scaled         +0.319       +0.283      +0.097      53.9
 Top          1.0, sign-off             +0.533       +0.361      +0.080      49.3
 Top          run 15, flow, scaled      +0.154       +0.316      +0.089      87.0
-Top          run 15, sign-off          TOP_SO_SETUP  TOP_SO_HS  TOP_SO_HF  TOP_SO_LOAD
+Top          run 15, sign-off          +0.202       +0.366      +0.081      85.4
 ===========  ========================  ===========  ==========  ==========  ======
 
 Read at the sign-off's scale, the flow agrees with the sign-off on the worst
@@ -58,8 +58,12 @@ the address of ``u_wm0`` from ``u_product_port.tag_read[1]``:
   stage.
 
 The flow therefore repairs to a pessimistic reading, which the layouts of this
-run carry as extra margin at the sign-off. The worst load of the top, 87.0 %
-in the flow, lies under the 90 % share.
+run carry as extra margin at the sign-off: the lane's setup rose from +0.112
+to +0.489 ns there, where its flow figure is +0.126 ns. On the top the flow
+reads 0.048 ns low. The worst load reads 87.0 % of its limit in the flow and
+85.4 % at sign-off on the top (the output of ``u_bank2`` at bit 18), and
+42.0 % and 44.4 % on the lane. The figures of this run come from the
+sign-off runs of release 1.1 on the same layouts.
 
 Trial V11 of run 12 failed the sign-off's load limit with ``rebuffer5560`` at
 316.4 fF against 300 fF, after the ECO's hold repair. That driver no longer
