@@ -57,8 +57,8 @@ following table. Bench runs are named by their ``+test`` argument.
        by zero overflow at global route and zero router violations, since
        the 75% band ceiling was only a proxy for it.
      - Lane band densities of runs 01 and 03 (84.3 %), and the lane's
-       global and detailed route of run 11: 3 tracks of overflow (open)
-       and no router violation
+       global and detailed route of run 15: no overflow at either global
+       route and no router violation
    * - 4
      - Raw beats stored in arrival order and a decimation-in-frequency
        transform leave each block bit-reversed, so word 0 holds S[0] and

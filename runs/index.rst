@@ -59,6 +59,8 @@ W8   picabo_acq   5_1_grt     +0.406    0          +0.100     0         -      6
 L5   search_lane  5_1_grt     +0.483    0          +0.100     0         -      -         record 15, four threads
 15   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 15, commit b37372e
 15   picabo_acq   6_final     +0.154    0          +0.089     0         0      632,373   record 15, commit b37372e
+16   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 16, commit 936325d, release 1.1
+16   picabo_acq   6_final     +0.154    0          +0.089     0         0      632,373   record 16, commit 936325d, release 1.1
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -86,3 +88,7 @@ first route to 0 (Run 15: sign-off corners, lane budget and overflow). Its
 slack is read at the sign-off's corners, so it is not comparable with the
 rows above it. The top's route after repair, which this table does not give,
 left 1 track.
+
+Run 16 is release 1.1, built and signed off from a clean checkout of commit
+936325d (Run 16: release 1.1). Its layouts equal those of run 15 by their
+DEF files.
