@@ -205,9 +205,20 @@ proc report_corner_figures {name corners} {
 # Tracks over capacity in a global route's congestion report, which the
 # router writes only where edges overflow. The figure is kept in a report of
 # its own, which the route check reads.
+# The router writes its congestion report from the edges that it marks in the
+# database, and a route that leaves no edge over capacity wrote an earlier
+# route's marks again. Each route therefore starts with none.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL" && $category ne ""} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 proc report_overflow {name report} {
   set tracks 0
   set edges 0
+  file delete -force [file rootname $report].$name.rpt
   if {[file exists $report]} {
     set handle [open $report]
     foreach {-> count} [regexp -all -inline -line {congestion:([0-9]+)\s*$} [read $handle]] {
@@ -230,6 +241,7 @@ proc report_overflow {name report} {
 proc settle_overflow {report rounds {route_args {}}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     file delete -force $report
+    clear_route_markers
     global_route -start_incremental
     global_route -end_incremental {*}$route_args
     if {![file exists $report]} {

@@ -21,6 +21,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $reports_dir/5_1_grt.congestion.rpt
+clear_route_markers
 global_route -congestion_report_file $reports_dir/5_1_grt.congestion.rpt -verbose {*}$global_route_args
 report_overflow first $reports_dir/5_1_grt.congestion.rpt
 
@@ -31,6 +32,7 @@ report_stage_timing 5_1_routed
 # Repair on global routes
 # -----------------------------------------------------------------------------
 
+clear_route_markers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
