@@ -768,9 +768,12 @@ checks and drives as its group's maximum and minimum delay allow, counted
 from the lane's mean clock arrival, with 50 ps in hand, so that the top's
 side of every port keeps the lane's budget wherever the top meets its own
 timing. The lane's clock tree, pin loads and output slews stay as in its own
-view. A group that only the test modes time gets its hold check alone,
-because its maximum delay counts from the test period. Extraction, the top's
-views, the flat timing and the sign-off read the lane's own views.
+view. The groups that only the test modes time (``scan_en`` and ``rst_n``)
+count their maximum delay from the tester's input delay of 10 ns, while the
+top's layout times these inputs from the clock edge itself, so their budget
+views check setup at the group's maximum less 10 ns, as well as hold at the
+group's minimum. Extraction, the top's views, the flat timing and the
+sign-off read the lane's own views.
 
 10.7 Reset and test timing
 --------------------------
@@ -778,8 +781,12 @@ views, the flat timing and the sign-off read the lane's own views.
 In functional mode ``rst_n`` reaches only the synchronizers' clear pins. It
 gets a bound of one period instead of a port budget, and no removal check,
 because the synchronizer handles the release. Under test the synchronizer is
-bypassed, and ``rst_n`` is timed as an input on the scan clock. Each timing
-exception in the constraints carries its reason beside it.
+bypassed, and ``rst_n`` is timed as an input on the scan clock. The top's
+layout times ``rst_n`` from the clock edge, as it does the test controls,
+so that its paths to the lanes keep the lane budget under test (section
+10.6), and recovery and removal at the top's own registers are timed as
+under test. Each timing exception in the constraints carries its reason
+beside it.
 
 11 Cycle budget
 ===============

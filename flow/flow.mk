@@ -116,12 +116,17 @@ $(LANE_PNR)/search_lane_%.clock: $(LANE_PNR)/search_lane_%.lib
 # meets its own timing. Each figure keeps BUDGET_MARGIN in hand.
 LANE_BUDGET   := $(LANE_PNR)/budget
 BUDGET_MARGIN := 0.05
+# The tester's input delay of scan_en and rst_n in the top's test modes,
+# from which their budget counts (the top's constraints, port budgets); the
+# layout times them from the clock edge.
+TEST_INPUT_DELAY := 10.0
 
 $(LANE_BUDGET)/search_lane_%.lib: $(LANE_PNR)/search_lane_%.lib $(LANE_PNR)/search_lane_%.clock doc/budget.rst \
         scripts/budget_view.py scripts/check_budget.py scripts/port_budget.py constraints/picabo_acq/picabo_acq.sdc
 	@mkdir -p $(@D)
 	python3 scripts/budget_view.py $< $@ --clock $(LANE_PNR)/search_lane_$*.clock \
-	    --sdc constraints/picabo_acq/picabo_acq.sdc --doc doc/budget.rst --corner $* --margin $(BUDGET_MARGIN)
+	    --sdc constraints/picabo_acq/picabo_acq.sdc --doc doc/budget.rst --corner $* --margin $(BUDGET_MARGIN) \
+	    --test-delay $(TEST_INPUT_DELAY)
 
 $(LANE_BUDGET)/search_lane.lef: $(LANE_PNR)/search_lane.lef
 	@mkdir -p $(@D)

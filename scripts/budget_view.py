@@ -18,8 +18,11 @@ Max and Min gets, at the slow corner,
 and at the fast corner the same checks, and a clock to output of
 (L + Uh - Min) / early derate. The top's cell delay derates apply to the
 view's arcs too, and are divided out. A group that only the test modes
-time gets its hold check alone, since its maximum delay counts from the
-test period. Each figure is tightened by the margin.
+time (scan_en, rst_n) counts its maximum delay from the tester's input
+delay under test, while the top's layout times those inputs from the clock
+edge itself: with --test-delay D such an input gets the setup check
+T - Us - L - (Max - D), which holds its path to Max - D; without it, its
+hold check alone. Each figure is tightened by the margin.
 """
 
 import argparse
@@ -62,9 +65,9 @@ def read_constraints(path):
 
 
 def port_budget(doc):
-    """{port: (direction, max, min)} of every budgeted port. The maximum delay
-    of a group that only the test modes time is None, since it counts from
-    the test period, which the top's layout does not time."""
+    """{port: (direction, max, min, test_only)} of every budgeted port, with
+    the functional limits where the functional mode times the port, else
+    those of the test modes."""
     try:
         table = budget_table(doc)
     except Unreadable as error:
@@ -75,9 +78,9 @@ def port_budget(doc):
         limit_max, limit_min = table[(name, direction, label)]
         for port in members:
             if "func" in mode_names:
-                ports[port] = (direction, limit_max, limit_min)
+                ports[port] = (direction, limit_max, limit_min, False)
             elif port not in ports:
-                ports[port] = (direction, None, limit_min)
+                ports[port] = (direction, limit_max, limit_min, True)
     return ports
 
 
@@ -117,6 +120,8 @@ def main():
     parser.add_argument("--doc", required=True, help="the port budget document")
     parser.add_argument("--corner", required=True, choices=["slow", "fast"])
     parser.add_argument("--margin", type=float, default=0.0)
+    parser.add_argument("--test-delay", type=float, default=None,
+                        help="the input delay of the test-only inputs under test, which the layout times from 0")
     options = parser.parse_args()
 
     period, mean = read_clock(options.clock)
@@ -133,10 +138,13 @@ def main():
             continue
         end = blocks(text, found.start())
         block = text[found.start():end]
-        direction, limit_max, limit_min = budget[port]
+        direction, limit_max, limit_min, test_only = budget[port]
         hold = mean + limit_min - constraints["hold"] + options.margin
         setup = delay = None
-        if limit_max is not None:
+        if test_only:
+            if options.test_delay is not None and direction == "input":
+                setup = period - constraints["setup"] - mean - (limit_max - options.test_delay) + options.margin
+        else:
             setup = period - constraints["setup"] - mean - limit_max + options.margin
             if options.corner == "slow":
                 delay = (mean + period - constraints["setup"] - limit_max + options.margin) / constraints["late"]

@@ -116,12 +116,19 @@ set_output_delay {*}$outside -min 0.0           $test_outputs
 # -----------------------------------------------------------------------------
 # Reset
 # -----------------------------------------------------------------------------
-if {$sdc_mode in {func flow}} {
-    # rst_n is asynchronous here and only reaches the synchronizers' clear pins
-    # (and the test bypass in flow mode), so it gets a one-period bound instead
-    # of a port budget, and removal is not checked.
+if {$sdc_mode eq "func"} {
+    # rst_n is asynchronous here and only reaches the synchronizers' clear pins,
+    # so it gets a one-period bound instead of a port budget, and removal is
+    # not checked.
     set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
+} elseif {$sdc_mode eq "flow"} {
+    # The layout times rst_n from the clock edge, as it does the test controls,
+    # so that its paths to the lanes keep the lanes' budget under test, which
+    # the lanes' budget views state, and recovery and removal at the top's own
+    # registers are timed as under test.
+    set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 } else {
     # Under test the synchronizers are bypassed and the tester drives rst_n on
     # the scan clock, so recovery and removal are timed as for any input.
