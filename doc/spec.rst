@@ -894,7 +894,9 @@ because wider stacks took most of the vertical tracks of every gcell that a
 supply column crosses. The lane's TopMetal1 straps stand 107.52 um apart. At
 the top each rail is fed at every fourth TopMetal1 column of its net (one in
 215 um), the neighbouring rails at the columns between, and a rail piece that
-would lose all its stacks keeps the one nearest its middle.
+would lose all its stacks keeps the one nearest its middle. Columns closer
+than two gcells (14.4 um) to a bank's edge that faces the hub carry no
+stacks, because there the corridors' nets turn up into the hub.
 
 Every lane instance has the same number of feed points, and the lane is
 analysed with those of ``u_lane0``. For each lane instance and rail, the top's

@@ -131,6 +131,21 @@ proc rail_piece {segments net x y} {
   return {}
 }
 
+# No stacks on the columns beside the banks' edges that face the hub, where
+# the corridors' nets turn up into the hub and a stack took the gcells'
+# last Metal4 tracks.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hub_edges [list [lindex [macro_box u_bank0] 2] [lindex [macro_box u_bank2] 2] \
+                    [lindex [macro_box u_bank1] 0] [lindex [macro_box u_bank3] 0]]
+proc beside_hub_edge {x} {
+  foreach edge $::hub_edges {
+    if {abs($x - $edge * $::dbu) < $::hub_stack_clearance * $::dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set removed 0
 dict for {net points} $rails {
   set xs {}
@@ -148,9 +163,18 @@ dict for {net points} $rails {
     dict lappend pieces [rail_piece $segments $net $x $y] [list $x $y $phase]
   }
   dict for {piece members} $pieces {
-    set kept [lsearch -all -inline -index 2 -integer $members 0]
+    set free {}
+    foreach member $members {
+      if {![beside_hub_edge [lindex $member 0]]} {
+        lappend free $member
+      }
+    }
+    set kept [lsearch -all -inline -index 2 -integer $free 0]
     if {[llength $kept] == 0} {
-      set kept [list [lindex [lsort -index 0 -integer $members] [expr {[llength $members] / 2}]]]
+      if {[llength $free] == 0} {
+        set free $members
+      }
+      set kept [list [lindex [lsort -index 0 -integer $free] [expr {[llength $free] / 2}]]]
     }
     foreach member $members {
       if {$member in $kept} continue

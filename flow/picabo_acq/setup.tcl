@@ -91,6 +91,8 @@ set rail_via_columns    2
 # second column, single horizontal edges on the columns still overflowed in
 # the corridors, and the top's drop was 0.116 % of the 1.5 % budget.
 set rail_stack_step     4
+# Columns closer than two gcells to a bank's hub-side edge carry no stacks
+set hub_stack_clearance 14.4
 set sram_strap_layer    Metal5
 set sram_strap_width    2.0
 set sram_strap_pitch    26.88
@@ -165,17 +167,20 @@ set slew_buffer_cell    sg13g2_buf_4
 # carry all the spine's Metal3 and meet the banks' Metal2 pins, about three
 # to a gcell. Shares of 0.65 and 0.5 left five Metal2 and eight Metal3
 # tracks a gcell there, and global routing overflowed along the corridors.
-# Metal3 then holds back a quarter, 12 of its 17 tracks a gcell, since at
-# 0.3 single edges in the corridors stayed one track over after repair.
-# TopMetal1 and TopMetal2 keep their full capacity, because a gcell holds
-# only two of their tracks and any share rounds one of them away.
+# Metal3 then keeps 13 of its 17 tracks a gcell: at 0.3 single edges in the
+# corridors stayed one track over after repair, and at 0.25 a single Metal3
+# edge at a corridor's mouth into the hub. TopMetal1 keeps its full capacity,
+# because a gcell holds only two of its tracks and any share rounds one of
+# them away. TopMetal2 holds back half, since global routing puts almost no
+# signal wire on it (0.44 % of its capacity, run 17 record), so that its
+# counted capacity only hid the crowding of the layers below.
 set layer_adjustments {
   Metal2    0.3
-  Metal3    0.25
+  Metal3    0.2
   Metal4    0.15
   Metal5    0.15
   TopMetal1 0.0
-  TopMetal2 0.0
+  TopMetal2 0.5
 }
 # Incremental sessions at most for the edges that repair leaves crowded
 set overflow_rounds     4
