@@ -61,6 +61,10 @@ L5   search_lane  5_1_grt     +0.483    0          +0.100     0         -      -
 15   picabo_acq   6_final     +0.154    0          +0.089     0         0      632,373   record 15, commit b37372e
 16   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 16, commit 936325d, release 1.1
 16   picabo_acq   6_final     +0.154    0          +0.089     0         0      632,373   record 16, commit 936325d, release 1.1
+X1   picabo_acq   5_1_grt     -0.277    -1.745     +0.079     1         -      633,567   record 17, not kept
+X2   picabo_acq   5_1_grt     -0.277    -1.745     +0.079     1         -      633,567   record 17, not kept
+17   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 17, commit dec47f3
+17   picabo_acq   6_final     +0.330    0          +0.069     0         0      640,612   record 17, commit dec47f3
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -92,3 +96,8 @@ left 1 track.
 Run 16 is release 1.1, built and signed off from a clean checkout of commit
 936325d (Run 16: release 1.1). Its layouts equal those of run 15 by their
 DEF files.
+
+Run 17 closed the top's route after repair and the top's side of ``rst_n``
+under test (Run 17: top route and reset under test). Its trials X3 and X4
+are not in the table, since X3 is the layout of run 17 and X4's logs were not
+kept. Its lane equals that of run 16 by its DEF file.
