@@ -1,19 +1,19 @@
 name,figure,value
 picabo_acq,bench_block_cycles,11811
 picabo_acq,bench_search_cycles,23686
-picabo_acq,cell_area_um2,632373
+picabo_acq,cell_area_um2,640612
 picabo_acq,core_area_um2,6.96634e+06
 picabo_acq,die_area_um2,6.96634e+06
 picabo_acq,excepted_endpoints,22
 picabo_acq,exceptions,7
-picabo_acq,hold_slack_ns,0.080865
+picabo_acq,hold_slack_ns,0.101817
 picabo_acq,max_delays_ns,7.8125
 picabo_acq,period_ns,7.8125
-picabo_acq,power_mw,117.639
-picabo_acq,setup_slack_ns,0.20234
+picabo_acq,power_mw,117.779
+picabo_acq,setup_slack_ns,0.342229
 picabo_acq,synth_cells,29460
 picabo_acq,timed_endpoints,54984
-picabo_acq,wire_length_um,3.02212e+06
+picabo_acq,wire_length_um,2.98024e+06
 search_lane,bench_block_cycles,11811
 search_lane,bench_search_cycles,23686
 search_lane,cell_area_um2,415659
