@@ -53,7 +53,9 @@ still had free tracks. Trial X2 gave the router 100 rounds: it ended in the
 same round with the same figures, so more rounds were not the cure. Trial X3
 gave Metal3 one more track a gcell everywhere, and both routes ended at 0.
 Trial X4 shows that the extra Metal3 track alone did not suffice on the
-layout without X1's changes.
+layout without X1's changes. TopMetal2 carries almost no signal wire: its
+global routes take 311 of its 71,166 counted tracks in X1 (0.44 %) and 301
+in X3 (0.42 %), with its adjustment at 0.5 in both.
 
 Trial X3 was built again with the global placer's random seed set to 2, 3, 4
 and 5 in place of its default. All four routes read 0 at the first route
