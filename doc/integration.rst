@@ -17,15 +17,16 @@ are TopMetal2 straps that run across the whole die, and all its signal pins sit
 on the west edge. The block is delivered without metal fill.
 
 Unless a table names another source, the figures of these notes come from
-the ``make signoff`` run of release 1.1 (commit 936325d) on a clean checkout,
-whose layouts are those of commit b37372e (Run 15: sign-off corners, lane
-budget and overflow). That run ended with SIGNOFF PASS at ``search_lane`` and
-at ``picabo_acq`` with the record compared, and every one of the project's
-own checks passed, the route and budget targets only through their listed
-open items. The block's global route leaves 1 track after repair, and the
-top's side of ``rst_n`` under test lies 0.053 ns under the lane budget's
-minimum at two instances (Search Lane Port Budget, section 5). Detailed
-routing ends with no violation at either level.
+the ``make signoff`` run of release 1.1 (commit fdc69ac) on a clean checkout,
+whose layouts are those of commit dec47f3 (Run 17: top route and reset under
+test). That run ended with SIGNOFF PASS at ``search_lane`` and at
+``picabo_acq`` with the record compared, and every one of the project's own
+checks passed with no open item. Both levels' global routes end with no
+overflow, the block's side of every lane port keeps the lane's budget at
+every instance (Search Lane Port Budget, section 5), and detailed routing ends
+with no violation at either level. The first cut of release 1.1 (commit
+936325d) left the block's route after repair and ``rst_n``'s minimum under
+test open; the lane's layout is unchanged since it.
 
 2 Outline and orientation
 =========================
@@ -148,11 +149,11 @@ a 2 um end shape at each die edge for this. The IR drop figures of section
 4.3 hold only with every strap end fed. A grid that joins fewer ends, or
 only one edge, must be analysed again at both levels.
 
-Each rail carries 98.4 mA in the workload (section 4.4). The current density
+Each rail carries 98.1 mA in the workload (section 4.4). The current density
 check of the run (``make check-current``) found the largest current of one
 TopMetal2 strap end to be 2.57 mA, in a VSS strap at the west edge, 4.0 % of
 the layer's limit for a 4 um line. The grid's worst layer was the block's
-Metal1, at 32 % of its limit, and the lane's Metal1 at 30 %.
+Metal1, at 36 % of its limit, and the lane's Metal1 at 30 %.
 
 The block covers every layer up to TopMetal2, so the chip's grid cannot cross
 it and must come round it. The chip's ring or straps on TopMetal2 next to the
@@ -180,9 +181,9 @@ are given in the following table, at 1.20 V.
 =====  =====  ======  ===================  ========================================
 Level  Rail   Limit   Worst drop           Place
 =====  =====  ======  ===================  ========================================
-Block  VDD    1.5 %   0.4592 % (5.51 mV)   a rail at (1,236.00, 1,409.94)
-Block  VSS    1.5 %   0.4913 % (5.90 mV)   ``u_sequencer.hyp_valid[0]$_DFF_PP0_``
-                                           at (1,256.58, 1,436.10)
+Block  VDD    1.5 %   0.5703 % (6.84 mV)   ``_32706_`` at (1,696.43, 941.55)
+Block  VSS    1.5 %   0.5344 % (6.41 mV)   ``clkbuf_leaf_344_clk`` at
+                                           (1,711.08, 945.38)
 Lane   VDD    1.5 %   0.2222 % (2.67 mV)   ``clkbuf_leaf_116_clk`` at
                                            (1,446.79, 11.62)
 Lane   VSS    1.5 %   0.1688 % (2.03 mV)   ``output6322`` at (1,449.30, 14.81)
@@ -199,7 +200,7 @@ Instance     Block, VDD  Sum, VDD    Block, VSS  Sum, VSS
 ``u_lane0``  0.0971      0.3193      0.0792      0.2480
 ``u_lane1``  0.0981      0.3203      0.0796      0.2484
 ``u_lane2``  0.0971      0.3193      0.0792      0.2481
-``u_lane3``  0.0982      0.3203      0.0796      0.2485
+``u_lane3``  0.0982      0.3203      0.0797      0.2485
 ===========  ==========  ==========  ==========  ==========
 
 The drop is static, at the workload's average power at the typical corner.
@@ -220,12 +221,12 @@ Part                                   Power (mW)  Current
                                                    (mA)
 =====================================  ==========  =========
 One lane                               23.78       19.8
-Block without its lanes                22.51       18.8
-Block with its four lanes              117.64      98.0
+Block without its lanes                22.66       18.9
+Block with its four lanes              117.78      98.1
 =====================================  ==========  =========
 
 The lane's figure and the block's with its lanes are the sign-off's. The
-block without its lanes is the difference, 117.64 - 4 x 23.78 mW. Of the
+block without its lanes is the difference, 117.78 - 4 x 23.78 mW. Of the
 lane's 23.78 mW, 8.06 mW are taken by its five SRAMs, 2.51 mW by its clock
 network and 0.007 mW by leakage. The IR analysis of the block saw 0.118 W on
 each of VDD and VSS.
@@ -249,10 +250,10 @@ is given in the following table (ns).
 =====  ================================  ===============  =============  ===============
 Level  Figure                            slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =====  ================================  ===============  =============  ===============
-Block  Mean arrival at port registers    2.155            1.408          0.981
-Block  Spread at port registers          0.178            0.121          0.087
-Block  Range over its own registers      1.959 to 2.194   not reported   0.809 to 0.909
-Block  Mean at the lanes' registers      1.885 to 1.904   not reported   0.786 to 0.794
+Block  Mean arrival at port registers    2.544            1.618          1.087
+Block  Spread at port registers          0.277            0.159          0.087
+Block  Range over its own registers      2.259 to 2.788   not reported   0.900 to 1.073
+Block  Mean at the lanes' registers      2.040 to 2.060   not reported   0.817 to 0.823
 Lane   Mean arrival at port registers    1.419            0.900          0.604
 Lane   Spread at port registers          0.025            0.025          0.030
 Lane   Range over all registers          1.308 to 1.502   not reported   0.537 to 0.572
@@ -270,7 +271,7 @@ timing sessions than the sign-off's and are not directly comparable with its
 figures.
 
 The block's port budgets count from the mean arrival at its port
-registers, 2.155 ns after its ``clk`` pin at the slow corner. They are given
+registers, 2.544 ns after its ``clk`` pin at the slow corner. They are given
 in Picabo-ACQ Specification, section 10.2 (3.1 ns for ``smp_``, 3.9 ns for
 ``cmd_``, ``res_`` and the other ports in functional mode, 10 ns under test),
 with inputs driven by sg13g2_buf_4 and outputs loaded with 20 fF.
@@ -360,8 +361,8 @@ block's edge are those of the kit (N-well spacing NW.b1 among them).
 
 The lane's signal pins are protected by the block. The block places an
 sg13g2_antennanp diode at each lane input pin and at each gate that a lane
-output drives, 974 diodes over the four lanes in this run, and the
-router adds its own where its check asks for them (12 more). The block's
+output drives, 965 diodes over the four lanes in this run, and the
+router adds its own where its check asks for them (9 more). The block's
 last repair after its timing ECO keeps every gate 15 % under the ratios on
 the final wires. The lane's LEF
 carries the antenna areas of its signal pins
@@ -378,9 +379,9 @@ Sign-off antenna check           lane, and block with        0 nets over a rule 
 Router's check after the final   lane, and block with        0 nets over the antenna ratio at each
 route (route targets)            the lanes as views          level
 Strict deck                      block's GDS with the four   0 gates at or over a limit, worst ratio
-(``make check-antenna-strict``)  lanes merged                176.5 of 200 (TopMetal1, in the block),
+(``make check-antenna-strict``)  lanes merged                168.4 of 200 (Metal4, in the block),
                                                              167.5 of 200 inside a lane (Metal3),
-                                                             127 gates listed from 75 % of a limit
+                                                             116 gates listed from 75 % of a limit
 ===============================  ==========================  ==========================================
 
 The strict deck (``make check-antenna-strict``) is a copy of the kit's
@@ -388,15 +389,16 @@ antenna deck that counts a layer's area only while no diffusion is joined by
 that layer or below, and holds every gate to the limits without a diode (200
 for the cumulative metal ratio, 20 for vias). The kit's own deck treats a
 gate as protected once any diffusion joins its net, through whatever metal.
-The worst gate of the strict deck lies in the block at (1,806.34,
-1,161.06) um, between ``u_bank1`` and ``u_bank3``, and the worst inside a
+The worst gate of the strict deck lies in the block at (1,568.70,
+1,165.00) um, in the hub between the two corridors, and the worst inside a
 lane lies far from the lane's pins. Both keep more than 10 % in hand of the
 limit.
 
-Every port of the block meets a buffer first. Of the block's ports only
-``scan_in[9]`` carries a diode, which the router added for the block's own
-wire. The chip's wire to a port is counted against the buffer's gate and must
-be checked in the chip's antenna run.
+Every port of the block meets a buffer first. Of the block's ports,
+``smp_tdata[0]``, ``smp_tdata[23]`` and ``smp_tdata[31]`` carry a diode,
+which the router added for the block's own wires. The chip's wire to a port
+is counted against the buffer's gate and must be checked in the chip's
+antenna run.
 
 9 Fill, density and DRC
 =======================
@@ -405,7 +407,7 @@ The block is delivered unfilled. The layout flow places filler cells
 (sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4 and sg13g2_fill_8) in the empty
 sites of the rows, and no decap cells, because these break rule M1.b. Filler
 cells are standard cells and not metal fill. The layout scripts, their hooks
-and the GDS merge of commit 936325d hold no metal fill command, and the
+and the GDS merge of commit fdc69ac hold no metal fill command, and the
 block's GDS of the run has no shape on any of the kit's fill layers
 (datatype 22 of Metal1 to TopMetal2). The chip must add metal fill over the
 block and check density on the assembled chip.
@@ -454,21 +456,21 @@ the following table (ns).
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 Level  Setup, slow  Hold, slow  Setup, typ   Hold, typ   Setup, fast  Hold, fast
 =====  ===========  ==========  ===========  ==========  ===========  ==========
-Block  0.202        0.366       1.952        0.212       2.557        0.081
+Block  0.342        0.331       1.873        0.190       2.534        0.102
 Lane   0.489        0.286       1.283        0.175       1.588        0.099
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 
 The lane's worst setup path at the slow corner runs from
 ``u_fft_engine.item_result[12]`` to the write data of ``u_wm3``, and the
 block's from the read data of ``u_bank0`` into the crossbar's
-``bank_data[1]`` register. Under test (``capture`` and ``shift`` at 40 ns)
-the least setup slack is 23.05 ns in the lane and 23.14 ns in the block, and
+``bank_data[51]`` register. Under test (``capture`` and ``shift`` at 40 ns)
+the least setup slack is 23.05 ns in the lane and 22.84 ns in the block, and
 the least hold slack the same as in functional mode.
 
 The flat timing of both routed netlists (``make flat-timing``) reported no
 failure in any mode at the slow and fast corners. In functional mode it gave
 the worst slack in each region that Search Lane Port Budget, section 5
-records, with 0.559 ns of setup and 0.225 ns of hold as the least across a
+records, with 0.522 ns of setup and 0.219 ns of hold as the least across a
 lane boundary.
 
 Some figures rest on models that stand in for a measurement, and are
@@ -541,7 +543,7 @@ pin was found in all three modes. The pins are given in the following table.
 =====  ==========================================================
 Level  Reference pin
 =====  ==========================================================
-Block  ``u_code_gen.g_cache[2].cache_q[96]$_DFF_PP0_/CLK``
+Block  ``u_result_writer.lane_second[50]$_DFFE_PP0P_/CLK``
 Lane   ``u_peak_tracker.list_power[3]$_DFF_PP0_/CLK``
 =====  ==========================================================
 
@@ -553,9 +555,9 @@ over every register, and differ from the sign-off's figures of section 5.1.
 =====  ===============  ======  ======  ===========
 Level  Corner           Mean    Pin     Offset (ps)
 =====  ===============  ======  ======  ===========
-Block  slow_1p08V_125C  2.0441  2.0441  0.0
-Block  typ_1p20V_25C    1.2830  1.2929  +9.9
-Block  fast_1p32V_m40C  0.8547  0.8716  +16.9
+Block  slow_1p08V_125C  2.4345  2.4333  -1.2
+Block  typ_1p20V_25C    1.5006  1.4977  -2.8
+Block  fast_1p32V_m40C  0.9657  0.9647  -1.0
 Lane   slow_1p08V_125C  1.3876  1.3996  +12.0
 Lane   typ_1p20V_25C    0.8581  0.8470  -11.1
 Lane   fast_1p32V_m40C  0.5570  0.5377  -19.3
@@ -640,5 +642,25 @@ The hand-off changes since release 1.0 are the following.
 * The views and SPEF files come from layouts that the flow timed on the
   sign-off's RC corners, with every driver under 90 % of its load and slew
   limits at the slow corner.
-* The block's side of every lane port keeps the lane's revised budget but
-  ``rst_n``'s minimum under test (Search Lane Port Budget, section 5).
+* The block's side of every lane port keeps the lane's revised budget at
+  every instance (Search Lane Port Budget, section 5).
+
+12.5 Changes since the first cut of release 1.1
+-----------------------------------------------
+
+The first cut of release 1.1 (commit 936325d) delivered the same lane and
+another layout of the block. The block's delivery files changed as follows.
+
+* The block's supply columns within 14.4 um of the banks' edges that face
+  the hub no longer join the rails below them. Its worst drop rose from
+  0.4592 % to 0.5703 % (VDD) and from 0.4913 % to 0.5344 % (VSS), beside
+  ``u_bank3`` in the hub (section 4.3).
+* The block's layout times ``rst_n`` and ``scan_en`` against the lane's
+  budget under test, and its side of every lane port keeps the budget.
+* The block's mean clock arrival at its port registers at the slow corner
+  moved from 2.155 ns to 2.544 ns, and the spread there from 0.178 ns to
+  0.277 ns (section 5.1). Its port budgets count from the new mean, and the
+  hand-off SDCs name a new reference pin (section 12.1).
+* The block's worst setup slack at the slow corner is 0.342 ns (was
+  0.202 ns), its worst hold slack at the fast corner 0.102 ns (was 0.081 ns),
+  and its workload power 117.78 mW (was 117.64 mW).

@@ -107,7 +107,32 @@ table reads 0.914 to 1.461 ns, that of the slow view 2.400 to 3.702 ns, and
 the hand-off's read-back checks that every output's fast clock-to-output lies below 0.8 of the slow
 one.
 
-5 Flow figures
+5 Clock tree
+============
+
+The top's clock tree of the layout of commit dec47f3 is longer than that of
+the first cut of release 1.1. Its flow report after the tree stage gives the
+arrival at the top's own registers at the slow corner as in the following
+table (ns), for the first cut (commit d152361), for commit dec47f3 without
+the budget views' checks of section 3 (that commit's tree with commit
+139123e reverted), and for commit dec47f3.
+
+============================================  ==============  =====
+Layout                                        Range           Mean
+============================================  ==============  =====
+First cut of release 1.1                      1.939 to 2.088  1.986
+dec47f3 without the checks of section 3       1.832 to 2.013  1.882
+dec47f3                                       2.147 to 2.478  2.269
+============================================  ==============  =====
+
+The tree grew with the checks of ``scan_en`` and ``rst_n`` in the layout,
+not with the grid or routing changes. How those checks lengthen the tree
+(both nets reach every register of the top) was not analysed. The
+sign-off's mean arrival at the top's port registers is 2.544 ns at the slow
+corner, against 2.155 ns in the first cut, and the spread there 0.277 ns
+against the limit of 0.5 ns.
+
+6 Flow figures
 ==============
 
 The flow's final timing of the top on its scaled extraction reads +0.330 ns

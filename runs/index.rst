@@ -65,6 +65,8 @@ X1   picabo_acq   5_1_grt     -0.277    -1.745     +0.079     1         -      6
 X2   picabo_acq   5_1_grt     -0.277    -1.745     +0.079     1         -      633,567   record 17, not kept
 17   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 17, commit dec47f3
 17   picabo_acq   6_final     +0.330    0          +0.069     0         0      640,612   record 17, commit dec47f3
+18   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 18, commit fdc69ac, release 1.1
+18   picabo_acq   6_final     +0.330    0          +0.069     0         0      640,612   record 18, commit fdc69ac, release 1.1
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -101,3 +103,7 @@ Run 17 closed the top's route after repair and the top's side of ``rst_n``
 under test (Run 17: top route and reset under test). Its trials X3 and X4
 are not in the table, since X3 is the layout of run 17 and X4's logs were not
 kept. Its lane equals that of run 16 by its DEF file.
+
+Run 18 is the second cut of release 1.1, built and signed off from a clean
+checkout of commit fdc69ac (Run 18: release 1.1, second cut). Its layouts
+equal those of run 17 by their DEF files.
