@@ -113,7 +113,7 @@ ci:
 # The lane signs off first, since the top reads its views and its verdict.
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
-SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing budget-targets check-tm2 check-current \
+SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing budget-targets check-clock-window check-tm2 check-current \
                   check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop sim-checks-fail
 
 signoff: gds views
@@ -168,6 +168,21 @@ check-budget: $(FLAT_REPORTS) scripts/check_budget.py doc/budget.rst
 	    echo "check-budget: $$name fail  $$(grep -m1 '^FAIL\|^check_budget: FAIL' $$input.log)"; \
 	done
 	python3 scripts/check_budget.py $(FLAT_TIMING) doc/budget.rst
+
+# The lanes' mean clock arrival against the top's, in the specification's
+# window, after the check has failed on every altered copy of the reports.
+.PHONY: check-clock-window
+check-clock-window: $(FLAT_REPORTS) scripts/check_clock_window.py doc/spec.rst
+	@rm -rf $(CHECKS)/clock_window
+	python3 $(CASES)/make_clock_window_cases.py $(FLAT_TIMING) $(CHECKS)/clock_window
+	@for input in $(CHECKS)/clock_window/bad_*/; do \
+	    input=$${input%/}; name=$$(basename $$input); \
+	    if python3 scripts/check_clock_window.py $$input doc/spec.rst > $$input.log; \
+	    then cat $$input.log; echo "check-clock-window: $$name passed"; exit 1; fi; \
+	    echo "check-clock-window: $$name fail  $$(grep -m1 'FAIL\|ERROR' $$input.log)"; \
+	done
+	python3 scripts/check_clock_window.py $(CHECKS)/clock_window/good_copy doc/spec.rst
+	python3 scripts/check_clock_window.py $(FLAT_TIMING) doc/spec.rst
 
 # A group outside its budget passes here only while signoff/pending lists it
 .PHONY: budget-targets

@@ -788,6 +788,51 @@ so that its paths to the lanes keep the lane budget under test (section
 under test. Each timing exception in the constraints carries its reason
 beside it.
 
+10.8 Clock latency window
+-------------------------
+
+The lane budget counts from the lane's mean clock arrival at its registers
+and is not revised again, so any change to either level's clock tree must
+keep that arrival where the budget's margins allow. The window is set on the
+offset between the lane's mean clock arrival and the top's, both read in the
+functional flat timing (``make flat-timing``), at each corner and for each
+instance. The offset of release 1.1 (the layouts of run 17) is the reference.
+
+A lane that arrives later against the top delays every output on the top's
+side and makes every input early on the lane's side. The least margins of
+release 1.1 in that direction are 49 ps of maximum delay on ``scan_out``
+(``func`` and ``capture``) and 114 ps of minimum delay on ``rst_n`` under
+test. A lane that arrives earlier does the opposite, where the least margins
+are 251 ps of maximum delay on ``scan_in`` and 248 ps of minimum delay on
+``hyp_credit``. Rounded inward to 10 ps, the offset may therefore rise by
+0.04 ns and fall by 0.24 ns from its release 1.1 value. The same bounds hold
+at both corners, which is tighter than the fast corner needs. The window
+bounds only the clocks, so ``make check-budget`` still judges the whole
+boundary, and ``make check-clock-window`` checks the window on the flat
+reports, as the following table gives it (ns).
+
+.. clock window, begin
+
+============  ======  =============  ========  ========
+Instance      Corner  Release 1.1    Lowest    Highest
+============  ======  =============  ========  ========
+``u_lane0``   slow    -0.376         -0.616    -0.336
+``u_lane1``   slow    -0.377         -0.617    -0.337
+``u_lane2``   slow    -0.396         -0.636    -0.356
+``u_lane3``   slow    -0.396         -0.636    -0.356
+``u_lane0``   fast    -0.144         -0.384    -0.104
+``u_lane1``   fast    -0.144         -0.384    -0.104
+``u_lane2``   fast    -0.148         -0.388    -0.108
+``u_lane3``   fast    -0.150         -0.390    -0.110
+============  ======  =============  ========  ========
+
+.. clock window, end
+
+A clock gate at the lane's root would add 0.22 to 0.33 ns at the slow
+corner and leave this window, so the lane's gates sit below its boundary
+registers (section 8.4). Both levels' trees are checked against the window
+on the first clock-tree layout of each change, before the layout is closed.
+
 11 Cycle budget
 ===============
 
