@@ -106,6 +106,14 @@ $(BUILD)/picabo_acq/equivalence/passed: $(BUILD)/picabo_acq/equivalence/inputs.s
 # -----------------------------------------------------------------------------
 # Netlist and read loop simulations
 # -----------------------------------------------------------------------------
+# Phase boundaries of the workload run, printed by the phase probe bound into
+# the top beside the testbench
+$(BUILD)/energy/phases.log: $(BUILD)/bench/inputs.sha256 tests/phase/phase_probe.sv
+	@mkdir -p $(@D)
+	poppy sim -f tb/bench.f tests/phase/phase_probe.sv --top picabo_tb --threads $(THREADS) \
+	    +test=workload +period_ns=7.8125 > $@.next 2>&1
+	mv $@.next $@
+
 .PHONY: scan-flush reset-xcheck read-loop sim-checks-fail
 
 GATE_CELLS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
