@@ -67,7 +67,8 @@ lock:
 # Every step runs, even after a failure, and the last line counts them. The
 # sign-off runs of both levels include the mutants, which take most of the time.
 CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets \
-            route route-targets gds views equivalence mutant-proofs flat-timing budget-targets handoff check-tm2 read-loop \
+            route route-targets gds views equivalence mutant-proofs flat-timing budget-targets check-clock-window handoff \
+            check-tm2 read-loop check-phases \
             scan-flush reset-xcheck sim-checks-fail
 CI_TIMES := $(BUILD)/ci_times.txt
 
@@ -114,7 +115,7 @@ ci:
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
 SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing budget-targets check-clock-window check-tm2 check-current \
-                  check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop sim-checks-fail
+                  check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop check-phases sim-checks-fail
 
 signoff: gds views
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff_checks.txt
@@ -183,6 +184,48 @@ check-clock-window: $(FLAT_REPORTS) scripts/check_clock_window.py doc/spec.rst
 	done
 	python3 scripts/check_clock_window.py $(CHECKS)/clock_window/good_copy doc/spec.rst
 	python3 scripts/check_clock_window.py $(FLAT_TIMING) doc/spec.rst
+
+# The workload run's phase boundaries against release 1.1's, to the cycle.
+# The check first fails on a reference with one boundary a cycle late and on
+# a log that did not pass.
+.PHONY: phase-log check-phases
+phase-log: $(BUILD)/energy/phases.log
+
+check-phases: $(BUILD)/energy/phases.log scripts/check_phases.py tests/phase/workload_phases.txt
+	@rm -rf $(CHECKS)/phases; mkdir -p $(CHECKS)/phases
+	@sed -e '/transform_end/s/cycle 26764/cycle 26765/' tests/phase/workload_phases.txt > $(CHECKS)/phases/bad_cycle.txt
+	@grep -v 'BENCH PASS' $(BUILD)/energy/phases.log > $(CHECKS)/phases/bad_log.log
+	@if python3 scripts/check_phases.py $(BUILD)/energy/phases.log $(CHECKS)/phases/bad_cycle.txt \
+	    > $(CHECKS)/phases/bad_cycle.log; then echo "check-phases: bad_cycle passed"; exit 1; fi
+	@echo "check-phases: bad_cycle fail  $$(grep -m1 '^FAIL' $(CHECKS)/phases/bad_cycle.log)"
+	@if python3 scripts/check_phases.py $(CHECKS)/phases/bad_log.log tests/phase/workload_phases.txt \
+	    > $(CHECKS)/phases/bad_log.out; then echo "check-phases: bad_log passed"; exit 1; fi
+	@echo "check-phases: bad_log fail  $$(cat $(CHECKS)/phases/bad_log.out)"
+	python3 scripts/check_phases.py $(BUILD)/energy/phases.log tests/phase/workload_phases.txt
+
+# Sign-off power over the workload run's phase windows, each in a run of its
+# own, and the tables by unit and class of both levels. The whole run's
+# figures come from the levels' sign-off runs in $(BUILD)/signoff.
+ENERGY         := $(BUILD)/energy
+ENERGY_WINDOWS := capture transform ready search tail
+.PHONY: energy-windows energy-tables
+energy-windows:
+	@mkdir -p $(ENERGY)
+	@for level in $(LEVELS); do for window in $(ENERGY_WINDOWS); do \
+	    echo "energy: $$level $$window"; \
+	    signoff run signoff/energy/$${level}_$${window}.toml --only power -j $(THREADS) \
+	        --out $(ENERGY)/$${level}_$${window} > $(ENERGY)/$${level}_$${window}.log 2>&1 \
+	        || { tail -5 $(ENERGY)/$${level}_$${window}.log; exit 1; }; \
+	done; done
+
+energy-tables:
+	@for level in $(LEVELS); do \
+	    python3 scripts/energy_table.py --def $(BUILD)/$$level/pnr/6_final.def --title "$$level" \
+	        --run whole=$(BUILD)/signoff/$$level \
+	        $(foreach window,$(ENERGY_WINDOWS),--run $(window)=$(ENERGY)/$${level}_$(window)) \
+	        > $(ENERGY)/$$level.tsv || exit 1; \
+	    echo "energy: $(ENERGY)/$$level.tsv"; \
+	done
 
 # A group outside its budget passes here only while signoff/pending lists it
 .PHONY: budget-targets

@@ -173,3 +173,91 @@ in the same way.
      - The peak tracker keeps the six largest (power, phase) pairs and picks
        the second peak from them at the end.
      - ``peaks``
+
+3 Energy release review
+=======================
+
+Release 1.2 gates clocks by phase, adds spare cells and changes the flow's
+repair, which changes the architecture. Its plan was reviewed against the
+requirements, the specification, the interfaces, the lane budget and the
+release 1.1 records, for faults in ordinary operation, at mode changes and
+against the budgets. Each fault below was shown with a failing case and fixed
+in the plan before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the gate at the lane's root, the result writer's ``pk_credit``
+       pulse comes at least 4 cycles (about 12 for the fourth of four lanes)
+       after the lane has gone idle. The credit is lost and that lane's next
+       result waits for ever. At START every lane is idle, so the one-cycle
+       ``hyp_valid`` pulse also meets a closed clock and even ``workload``
+       hangs.
+     - high
+     - The reset synchronizer, every boundary register and the credit
+       counters stay on the free-running clock. Gates sit below them, with
+       enables from registered state (``hyp_valid_q``, a state other than
+       idle, a credit outstanding).
+     - ``dispatch``, ``backpressure`` and ``stagger``, and the lane-level
+       run of ``make check-lane-idle``
+   * - R2
+     - The budget counts from the lane's mean clock arrival. A gate at the
+       lane's root adds 0.22 to 0.33 ns at the slow corner, which takes
+       ``scan_out`` (49 ps margin on the top's side) over and ``rst_n``
+       (114 ps) under. A lane tree more than about 0.25 ns earlier fails
+       ``hyp_`` and ``scan_in``, and undoing the top's tree growth of run 17
+       brings back run 16's ``rst_n`` miss (0.427 against 0.48 ns).
+     - high
+     - A window for the lane's clock arrival against the top's, derived
+       from the budget's margins (Picabo-ACQ Specification, section 10.8).
+       Both levels' trees stay inside it.
+     - ``make check-budget``, ``make flat-timing`` and
+       ``make check-clock-window`` on every candidate layout, with the
+       window's figures in the run records
+   * - R3
+     - The bench retries START every 1,120 cycles during the transform. A
+       transform that ends one cycle later can lengthen the run by about
+       1,120 cycles (2.2 %) of mostly gated time, and the mean power falls
+       1.5 to 2 % with no energy saved. A writer gate that costs a cycle a
+       beat adds about 1,024 cycles.
+     - high
+     - The aim is stated in ``workload_energy_nj``. The run's length and
+       its phase boundaries (capture end, transform end, START accepted,
+       last result) equal release 1.1's to the cycle, or the energies are
+       compared over identical windows.
+     - The phase-boundary cycles of the ``workload`` run in the release
+       record, beside release 1.1's
+   * - R4
+     - The workload captures 1,024 beats in about 4,100 cycles. Scaling that
+       window's power to a live 2 ms capture (256,000 cycles) charges about
+       57,000 beats' writes, and the block's waiting power, which dominates
+       a live capture, is never measured, since the only quiet stretch of
+       the bench is the wait in ``READY`` of up to 1,120 cycles.
+     - medium
+     - Capture energy is the waiting power over 2 ms plus 1,024 times the
+       energy of a beat, which is the capture window's energy less the
+       waiting power over its length. The waiting power comes from an own
+       simulation of several thousand quiet cycles. Changes are ranked on
+       the workload and on the live rate.
+     - The energy record, with the window lengths
+   * - R5
+     - A cluster in each region between the SRAMs includes the ``u_wm0`` and
+       ``u_wm1`` channel, an 81.55 x 219.77 um keep-out that the floorplan
+       check enforces. 1 % of the lane's cells adds about 4,400 um2 and takes
+       the placed density from 74.7 to about 75.5 %, with the port band at
+       84.3 %. Clusters along the top's hub sit where one Metal3 track a
+       gcell is the whole route margin.
+     - medium
+     - Lane clusters only in the datapath and power bands and the ``u_wm2``
+       and ``u_wm3`` channel. Top clusters outside the corridor mouths and
+       the 14.4 um strips beside the banks' hub-side edges. Fewer than 1 %
+       where the lane's density asks for it.
+     - The floorplan check, both global-route figures at 0, and the
+       five-seed route check repeated on the top with its spares

@@ -1,0 +1,12 @@
+# =============================================================================
+# picabo_acq_search.toml
+# Power of the workload run's search window
+# =============================================================================
+# Bounds are the phase boundaries of the workload run, printed by the phase
+# probe (make phase-probe), in ns from the start of the run.
+include = ["signoff/picabo_acq.toml"]
+name    = "picabo_acq_search"
+
+[power]
+from_ns = 216802.530
+to_ns   = 401806.314

@@ -1,0 +1,12 @@
+# =============================================================================
+# picabo_acq_tail.toml
+# Power of the workload run's tail window
+# =============================================================================
+# Bounds are the phase boundaries of the workload run, printed by the phase
+# probe (make phase-probe), in ns from the start of the run.
+include = ["signoff/picabo_acq.toml"]
+name    = "picabo_acq_tail"
+
+[power]
+from_ns = 401806.314
+to_ns   = 403323.795
