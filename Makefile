@@ -68,7 +68,7 @@ lock:
 # sign-off runs of both levels include the mutants, which take most of the time.
 CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets \
             route route-targets gds views equivalence mutant-proofs flat-timing budget-targets check-clock-window handoff \
-            check-tm2 read-loop check-phases \
+            check-tm2 read-loop check-phases check-lane-idle \
             scan-flush reset-xcheck sim-checks-fail
 CI_TIMES := $(BUILD)/ci_times.txt
 
@@ -115,7 +115,7 @@ ci:
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
 SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing budget-targets check-clock-window check-tm2 check-current \
-                  check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop check-phases sim-checks-fail
+                  check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop check-phases check-lane-idle sim-checks-fail
 
 signoff: gds views
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff_checks.txt
@@ -352,6 +352,37 @@ check-antenna-strict: check-cases-antenna $(foreach level,$(ANTENNA_LEVELS),$(BU
 	        --out $(BUILD)/$$level/antenna || failed=1; \
 	done; \
 	exit $${failed:-0}
+
+# -----------------------------------------------------------------------------
+# Lane transfers after idle
+# -----------------------------------------------------------------------------
+# The lane idle testbench runs first on altered copies of the lane, where every
+# bad_* copy must fail with the line that its case names and every good_* copy
+# must pass, then on the lane itself. A run that ends without its summary line
+# fails the target whatever the case.
+.PHONY: check-lane-idle
+
+LANE_IDLE       := $(BUILD)/lane_idle
+LANE_IDLE_FILES := tests/lane_idle/lane_idle.f
+
+check-lane-idle:
+	@rm -rf $(LANE_IDLE); mkdir -p $(LANE_IDLE)
+	python3 $(CASES)/make_lane_idle_cases.py $(LANE_IDLE_FILES) $(LANE_IDLE)/cases
+	@for input in $(LANE_IDLE)/cases/*/; do \
+	    input=$${input%/}; name=$$(basename $$input); status=0; \
+	    tools/lane_idle.sh $$input.log $$input/files.f $(THREADS) > $$input.summary || status=$$?; \
+	    case $$status in 0) verdict=pass ;; 1) verdict=fail ;; *) verdict=no_run ;; esac; \
+	    case $$name in bad_*) expected=fail ;; *) expected=pass ;; esac; \
+	    echo "check-lane-idle: $$name $$verdict  $$(cat $$input.summary)"; \
+	    if [ $$verdict = fail ]; then grep -m1 '^FAIL' $$input.log; fi; \
+	    if [ $$verdict != $$expected ]; then grep -E '^(FAIL|ERROR)' $$input.log | head -20; exit 1; fi; \
+	    if [ $$expected = fail ] && ! grep -Eq -f $$input/expected $$input.log; then \
+	        echo "check-lane-idle: $$name failed without the line $$(cat $$input/expected)"; exit 1; \
+	    fi; \
+	done
+	tools/lane_idle.sh $(LANE_IDLE)/lane_idle.log $(LANE_IDLE_FILES) $(THREADS) \
+	    || { grep -E '^(FAIL|ERROR)' $(LANE_IDLE)/lane_idle.log | head -20; exit 1; }
+
 
 # -----------------------------------------------------------------------------
 # Hand-off
