@@ -162,6 +162,20 @@ sim-checks-fail: $(LANE_NETLIST) $(TOP_NETLISTS)
 	grep -q '^FAIL .*over the limit of 4' $(FAULTS)/read_loop_limit.log
 
 # -----------------------------------------------------------------------------
+# Activity windows on the final netlists
+# -----------------------------------------------------------------------------
+# $(call activity_run,FILE_LIST,TOP,VCD,SCOPE,FROM_NS,TO_NS,NETLISTS,PLUSARGS)
+# runs a bench on both levels' final netlists and dumps one window of it. The
+# run stops at the window's end, and its log lies beside the dump.
+define activity_run
+	@mkdir -p $(dir $(3))
+	poppy sim -f $(1) $(7) --top $(2) --top activity_window -nospecify --threads $(THREADS) $(8) \
+	    +activity_vcd=$(3) +activity_scope=$(4) +activity_from_ns=$(5) +activity_to_ns=$(6) \
+	    > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; rm -f $(3); exit 1; }
+	grep -q '^ACTIVITY window' $(basename $(3)).log || { rm -f $(3); exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
 # Mutant proofs
 # -----------------------------------------------------------------------------
 # Each mutation of scripts/mutate_rtl.py is synthesized and compared with the
