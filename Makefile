@@ -33,6 +33,7 @@ TOP_SYNTH  := $(BUILD)/picabo_acq/synth
 # -----------------------------------------------------------------------------
 include tools/tools.mk
 include flow/flow.mk
+include flow/wait_power.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
