@@ -209,7 +209,7 @@ check-phases: $(BUILD)/energy/phases.log scripts/check_phases.py tests/phase/wor
 # figures come from the levels' sign-off runs in $(BUILD)/signoff.
 ENERGY         := $(BUILD)/energy
 ENERGY_WINDOWS := capture transform ready search tail
-.PHONY: energy-windows energy-tables
+.PHONY: energy-windows energy-tables energy-model
 energy-windows:
 	@mkdir -p $(ENERGY)
 	@for level in $(LEVELS); do for window in $(ENERGY_WINDOWS); do \
@@ -227,6 +227,11 @@ energy-tables:
 	        > $(ENERGY)/$$level.tsv || exit 1; \
 	    echo "energy: $(ENERGY)/$$level.tsv"; \
 	done
+
+# The phases' energy and the live-rate re-acquisition, from the windows, the
+# whole runs and the waiting power
+energy-model:
+	python3 scripts/energy_model.py $(BUILD)/signoff $(ENERGY) $(WAIT_POWER)/wait_power.txt | tee $(ENERGY)/model.txt
 
 # A group outside its budget passes here only while signoff/pending lists it
 .PHONY: budget-targets
