@@ -11,9 +11,10 @@ the table from which every change of release 1.2 is chosen.
 ======
 
 The whole run's figures are those of the release runs of run 18. Each phase
-window is a sign-off power run of its own (``make energy-windows``, with the
-configurations in ``signoff/energy``, ``--only power``), on a clean checkout
-of commit fdc69ac with its build. The window bounds are the phase boundaries
+window is a sign-off power run of its own (``--only power``), on the clean
+checkout of commit fdc69ac of run 18 with its build, with configurations
+equal to those in ``signoff/energy`` but for their names. ``make
+energy-windows`` runs the same configurations on a later checkout. The window bounds are the phase boundaries
 that the phase probe printed for the ``workload`` run (``make phase-log``),
 as the following table gives them.
 
