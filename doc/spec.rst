@@ -639,6 +639,71 @@ The outline stays fixed when the cells change. With the butterflies' product
 registers (section 11) the lane synthesizes to 0.378 mm2 with scan flops, which
 fills 67.9% of the same outline.
 
+9.5 Spare cells
+---------------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+later change can be made in the metal layers alone. Each cluster holds one
+cell of each kind in the following table, with its outputs open and every
+input held by a tie cell of the same cluster.
+
+==================  ==========================  =================================
+Cell                Function                    Inputs held
+==================  ==========================  =================================
+``sg13g2_nand2_1``  NAND2                       low
+``sg13g2_nor2_1``   NOR2                        low
+``sg13g2_a21o_1``   AND-OR, A1 A2 + B1          low
+``sg13g2_inv_1``    inverter                    low
+``sg13g2_buf_1``    buffer                      low
+``sg13g2_mux2_1``   2-input multiplexer         low
+``sg13g2_xor2_1``   XOR2                        low
+``sg13g2_dfrbp_1``  D flop, reset active low    ``D`` and ``CLK`` low,
+                                                ``RESET_B`` high
+``sg13g2_tielo``    two, 8 inputs each at most
+``sg13g2_tiehi``    one, the flop's reset
+==================  ==========================  =================================
+
+A tie drives at most 8 inputs, the kit's fanout limit, so a cluster has 11
+cells. The spare flop is a plain flop. It is inserted after the scan chains
+are stitched, so it is on no chain, and its clock pin is held low by a tie
+cell, so it is no sink of the clock tree. With its clock held and its reset
+released, it keeps its power-up state. Every spare cell and its tie nets are
+kept from the flow's repairs and sizing.
+
+The count on each level and the regions that take clusters are given in the
+following table. The lane takes fewer than 1 % of its cells, because its
+datapath band, where most of the allowed room lies, is its densest band
+with the port band (87.0 % at global placement with the spares).
+
+===============  ========  =====  ================  ==========================================
+Level            Clusters  Cells  Of the final      Regions (clusters)
+                                  cells
+===============  ========  =====  ================  ==========================================
+``search_lane``  20        220    0.7 %             datapath band (17), power band (2), channel
+                                                    between ``u_wm2`` and ``u_wm3`` (1)
+``picabo_acq``   35        385    1.0 %             west part (10), corridors (3 and 4), hub
+                                                    above and below the corridors (8), east
+                                                    part (10)
+===============  ========  =====  ================  ==========================================
+
+In the lane the datapath and power bands are taken between the SRAM halos,
+and the channel between ``u_wm2`` and ``u_wm3`` from 40 um above its mouth.
+The port band and the channel between ``u_wm0`` and ``u_wm1`` take none. At
+the top the spine is taken outside the banks and their halos, and no cluster
+stands within 72 um (ten gcells) of a corridor's end, within 14.4 um of a
+bank's edge that faces the hub, or in the hub between the corridors, where
+the nets of both corridors turn into the hub.
+
+The clusters of a level are shared among its regions in proportion to their
+area, and the largest remainders are rounded up. In a region of width w and
+height h, n clusters stand in round(sqrt(n h / w)) rows at equal spacing, and
+each row's clusters at the middles of equal parts of its width. The cells of
+a cluster are set in two rows about its centre before detailed placement,
+which legalizes them with the rest. The floorplan check verifies the count,
+the mix, the regions, the ties, the open outputs and that no spare flop is
+on a chain or on the clock. The places of all spare cells are listed in
+Picabo-ACQ Integration Notes, section 13.
+
 10 Timing plan
 ==============
 
@@ -954,8 +1019,8 @@ TM2.bR of the PDK), and this holds for power straps and rings too.
 13 Test
 =======
 
-Scan is full. All flops are scan flops, and the chains are listed in the
-following table.
+Scan is full. All flops but the spare flops of section 9.5 are scan flops,
+and the chains are listed in the following table.
 
 ================  ===========  ===========================================
 Level             Chains       Top-level ports

@@ -85,6 +85,27 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Signal pin directions of each macro"""
+    pins = {}
+    for path in paths:
+        if not os.path.exists(path):
+            raise InputMissing(path)
+        macro, pin = None, None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[macro].pop(pin, None)
+    return pins
+
+
 class Def:
     def __init__(self, path):
         if not os.path.exists(path):
@@ -152,7 +173,9 @@ class Def:
             if words[0] != "-":
                 continue
             name = words[1]
-            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            # Connections come before the first option, wires and vias after it
+            connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
                 self.nets[(match.group(1), match.group(2))] = name
 
 
@@ -242,14 +265,16 @@ def check_halos(checker, level, design, sizes, orientations, halo_min, halo_max)
                           len(intruders), (", first " + intruders[0]) if intruders else ""))
 
 
-def check_scan(checker, level, design, scan_enable):
+def check_scan(checker, level, design, scan_enable, spare_prefix):
+    # Spare flops stay plain, and the spare check judges them
     plain = [name for name, component in design.components.items()
-             if re.match(r"sg13g2_df", component["master"])]
+             if re.match(r"sg13g2_df", component["master"]) and not is_spare(name, spare_prefix)]
     scan = [name for name, component in design.components.items()
             if re.match(r"sg13g2_sdf", component["master"])]
     checker.check("%s scan flops" % level, not plain and scan,
                   "%d scan flops, %d plain flops" % (len(scan), len(plain)))
-    # Follow the enable through its buffer tree, counting inversions
+    # Follow the enable through its buffer tree and the repairs' delay cells,
+    # counting inversions
     loads = {}
     for (instance, pin), net in design.nets.items():
         loads.setdefault(net, []).append((instance, pin))
@@ -265,9 +290,9 @@ def check_scan(checker, level, design, scan_enable):
             master = design.components.get(instance, {}).get("master", "")
             if pin == "SCE" and not inverted:
                 reached.add(instance)
-            elif pin == "A" and master.startswith("sg13g2_buf_") and (instance, "X") in design.nets:
+            elif pin == "A" and master.startswith(SCAN_REPEATERS) and (instance, "X") in design.nets:
                 pending.append((design.nets[(instance, "X")], inverted))
-            elif pin == "A" and master.startswith("sg13g2_inv_") and (instance, "Y") in design.nets:
+            elif pin == "A" and master.startswith(SCAN_INVERTERS) and (instance, "Y") in design.nets:
                 pending.append((design.nets[(instance, "Y")], not inverted))
     loose = [name for name in scan if name not in reached]
     checker.check("%s scan enable" % level, not loose,
@@ -368,6 +393,7 @@ def check_chains(checker, level, design, settings):
     checker.check("%s scan flops on chains" % level, not missing,
                   "%d of %d scan flops on no chain%s" % (len(missing), len(scan),
                                                          (", first " + missing[0]) if missing else ""))
+    return covered
 
 
 def check_lane_chains(checker, design, settings, lane_settings):
@@ -394,6 +420,141 @@ def check_lane_chains(checker, design, settings, lane_settings):
     checker.check("top lane scan ports", not wrong,
                   "%d of %d top scan ports not wired straight to their lane%s" % (
                       len(wrong), 2 * count * len(lanes), (", first " + wrong[0]) if wrong else ""))
+
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+
+
+def is_spare(name, prefix):
+    return re.match(r"%s_\d+_" % re.escape(prefix), name) is not None
+
+
+def inside(box, outer):
+    return (box[0] >= outer[0] - EPSILON and box[1] >= outer[1] - EPSILON
+            and box[2] <= outer[2] + EPSILON and box[3] <= outer[3] + EPSILON)
+
+
+def first(items):
+    return (", first " + items[0]) if items else ""
+
+
+def check_spares(checker, level, design, settings, sizes, lef_pins, allowed, keep_outs, chain_members):
+    """Spare clusters: count and mix, place, tied inputs, open outputs, off the chains and the clock.
+    allowed and keep_outs are lists of (name, box)."""
+    prefix = settings["spare_prefix"]
+    mix = sorted(settings["spare_mix"])
+    high_pins = set(settings["spare_high_pins"])
+    fanout = int(settings["spare_tie_fanout"])
+    span = float(settings["spare_cluster_span"])
+    loads = net_loads(design)
+
+    clusters = {}
+    for name, component in design.components.items():
+        found = re.match(r"(%s_\d+)_" % re.escape(prefix), name)
+        if found:
+            clusters.setdefault(found.group(1), []).append(name)
+    cells = sum(len(members) for members in clusters.values())
+    checker.check("%s spare clusters" % level, len(clusters) == int(settings["spare_clusters"]),
+                  "%d clusters of %d cells, %s planned" % (len(clusters), cells, settings["spare_clusters"]))
+
+    # Mix
+    wrong_mix = []
+    for cluster, members in sorted(clusters.items()):
+        masters = [design.components[name]["master"] for name in members]
+        gates = sorted(master for master in masters if master not in TIE_OUTPUTS)
+        if gates != mix:
+            wrong_mix.append(cluster)
+    checker.check("%s spare mix" % level, clusters and not wrong_mix,
+                  "%d clusters without exactly one each of %s%s" % (
+                      len(wrong_mix), " ".join(mix), first(wrong_mix)))
+
+    # Place: each cell inside an allowed region and clear of every keep-out,
+    # each cluster within its span
+    placed_wrong = []
+    spread = []
+    for cluster, members in sorted(clusters.items()):
+        boxes = []
+        for name in members:
+            component = design.components[name]
+            if component["location"] is None:
+                placed_wrong.append("%s unplaced" % name)
+                continue
+            box = component_box(component, sizes)
+            boxes.append(box)
+            if not any(inside(box, region) for _, region in allowed):
+                placed_wrong.append("%s outside the allowed regions" % name)
+            for keep_out, area in keep_outs:
+                if overlap(box, area):
+                    placed_wrong.append("%s in %s" % (name, keep_out))
+        if boxes:
+            width = max(box[2] for box in boxes) - min(box[0] for box in boxes)
+            height = max(box[3] for box in boxes) - min(box[1] for box in boxes)
+            if max(width, height) > span + EPSILON:
+                spread.append("%s %.1f x %.1f um" % (cluster, width, height))
+    checker.check("%s spare regions" % level, clusters and not placed_wrong,
+                  "%d spare cells outside %s or in %s%s" % (
+                      len(placed_wrong), ", ".join(name for name, _ in allowed),
+                      ", ".join(sorted({name for name, _ in keep_outs})), first(placed_wrong)))
+    checker.check("%s spare cluster span" % level, clusters and not spread,
+                  "%d clusters wider or taller than %.0f um%s" % (len(spread), span, first(spread)))
+
+    # Inputs on tie cells of the own cluster, at the planned level
+    loose = []
+    overloaded = []
+    open_wrong = []
+    for cluster, members in sorted(clusters.items()):
+        own = set(members)
+        for name in members:
+            master = design.components[name]["master"]
+            pins = lef_pins.get(master, {})
+            if master in TIE_OUTPUTS:
+                net = design.nets.get((name, TIE_OUTPUTS[master]))
+                others = [item for item in loads.get(net, []) if item != (name, TIE_OUTPUTS[master])]
+                if len(others) > fanout:
+                    overloaded.append("%s drives %d" % (name, len(others)))
+                continue
+            for pin, direction in sorted(pins.items()):
+                net = design.nets.get((name, pin))
+                if direction == "INPUT":
+                    wanted = "sg13g2_tiehi" if pin in high_pins else "sg13g2_tielo"
+                    members_on = loads.get(net, []) if net else []
+                    drivers = [instance for instance, other in members_on
+                               if design.components.get(instance, {}).get("master") in TIE_OUTPUTS
+                               and other == TIE_OUTPUTS[design.components[instance]["master"]]]
+                    strangers = [instance for instance, _ in members_on if instance not in own]
+                    if (len(drivers) != 1 or design.components[drivers[0]]["master"] != wanted
+                            or strangers):
+                        loose.append("%s/%s" % (name, pin))
+                elif direction == "OUTPUT" and net is not None:
+                    if [item for item in loads.get(net, []) if item != (name, pin)]:
+                        open_wrong.append("%s/%s" % (name, pin))
+    checker.check("%s spare inputs tied" % level, clusters and not loose and not overloaded,
+                  "%d inputs not on one tie cell of their cluster at the planned level, "
+                  "%d ties over %d loads%s" % (len(loose), len(overloaded), fanout, first(loose + overloaded)))
+    checker.check("%s spare outputs open" % level, clusters and not open_wrong,
+                  "%d spare outputs that reach a load%s" % (len(open_wrong), first(open_wrong)))
+
+    # No scan flop, no chain member, no clock sink
+    flops = [name for members in clusters.values() for name in members
+             if re.match(r"sg13g2_s?df", design.components[name]["master"])]
+    scan = [name for name in flops if design.components[name]["master"].startswith("sg13g2_sdf")]
+    on_chain = sorted(set(flops) & chain_members)
+    checker.check("%s spare flops off the chains" % level, flops and not scan and not on_chain,
+                  "%d spare flops, %d scan flops, %d on a chain%s" % (
+                      len(flops), len(scan), len(on_chain), first(scan + on_chain)))
+    clock_net = design.nets.get(("PIN", "clk"))
+    clocked = []
+    for name in flops:
+        net = design.nets.get((name, "CLK"))
+        drivers = [instance for instance, pin in loads.get(net, []) if pin in TIE_OUTPUTS.values()]
+        if net is None or net == clock_net or len(drivers) != 1:
+            clocked.append(name)
+    checker.check("%s spare flops off the clock" % level, flops and not clocked,
+                  "%d of %d spare flop clocks not held by a tie cell%s" % (len(clocked), len(flops), first(clocked)))
 
 
 def check_density(checker, level, report, limit, bin_size):
@@ -434,10 +595,22 @@ def check_supply_pins(checker, level, design, layer):
                                   (", not so: " + ", ".join(wrong)) if wrong else ""))
 
 
-def check_lane(checker, build, flow, sizes):
+def macro_boxes(checker, level, design, sizes, wrappers):
+    boxes = {}
+    for wrapper in wrappers:
+        name, component = find_macro(design, wrapper) if not wrapper.startswith("u_lane") else (
+            wrapper, design.components.get(wrapper))
+        if component is None or component["location"] is None:
+            checker.check("%s spare regions" % level, False, "%s is not placed, so no region is known" % wrapper)
+            return None
+        boxes[wrapper] = component_box(component, sizes)
+    return boxes
+
+
+def check_lane(checker, build, flow, sizes, lef_pins, stage):
     settings = read_settings(os.path.join(flow, "search_lane", "setup.tcl"))
     floorplan = Def(os.path.join(build, "search_lane", "pnr", "1_floorplan.def"))
-    placed = Def(os.path.join(build, "search_lane", "pnr", "3_place.def"))
+    placed = Def(os.path.join(build, "search_lane", "pnr", stage + ".def"))
     orientations = as_pairs(settings["macro_orientation"])
 
     # Outline and start utilization
@@ -491,8 +664,28 @@ def check_lane(checker, build, flow, sizes):
     checker.check("lane routing layers",
                   settings["min_routing_layer"] == "Metal2" and settings["max_routing_layer"] == "TopMetal1",
                   "%s to %s" % (settings["min_routing_layer"], settings["max_routing_layer"]))
-    check_scan(checker, "lane", placed, settings["scan_enable"])
-    check_chains(checker, "lane", placed, settings)
+    check_scan(checker, "lane", placed, settings["scan_enable"], settings["spare_prefix"])
+    chain_members = check_chains(checker, "lane", placed, settings)
+
+    # The channel between u_wm0 and u_wm1 holds no cells. Spares stand in the
+    # datapath and power bands between the halos and in the channel between
+    # u_wm2 and u_wm3.
+    boxes = macro_boxes(checker, "lane", placed, sizes, ["u_acc", "u_wm0", "u_wm1", "u_wm2", "u_wm3"])
+    if boxes:
+        halo = float(settings["sram_pin_halo"])
+        acc, wm0, wm1, wm2, wm3 = (boxes[name] for name in ("u_acc", "u_wm0", "u_wm1", "u_wm2", "u_wm3"))
+        channel = (wm0[2], wm0[1], wm1[0], wm0[3])
+        intruders = [name for name, component in placed.components.items()
+                     if component["master"].startswith("sg13g2_") and component["location"]
+                     and overlap(component_box(component, sizes), channel)]
+        checker.check("lane cells clear of u_wm0-u_wm1", not intruders,
+                      "%d cells in the %.2f x %.2f um channel%s" % (
+                          len(intruders), channel[2] - channel[0], channel[3] - channel[1], first(intruders)))
+        allowed = [("datapath band", (x1, wm0[3] + halo, x2, wm2[1] - halo)),
+                   ("power band", (x1, acc[3] + halo, acc[2], wm0[1])),
+                   ("u_wm2-u_wm3 channel", (wm2[2], wm2[1], wm3[0], y2))]
+        check_spares(checker, "lane", placed, settings, sizes, lef_pins, allowed,
+                     [("u_wm0-u_wm1 channel", channel)], chain_members)
     # Routability of the lane is judged by global-route overflow and router
     # violations, so its band densities are information only
     check_density(checker, "lane", os.path.join(build, "search_lane", "pnr", "reports", "3_1_global.density.rpt"),
@@ -500,9 +693,9 @@ def check_lane(checker, build, flow, sizes):
     return settings
 
 
-def check_top(checker, build, flow, sizes, lane_settings):
+def check_top(checker, build, flow, sizes, lane_settings, lef_pins, stage):
     settings = read_settings(os.path.join(flow, "picabo_acq", "setup.tcl"))
-    placed = Def(os.path.join(build, "picabo_acq", "pnr", "3_place.def"))
+    placed = Def(os.path.join(build, "picabo_acq", "pnr", stage + ".def"))
     lane_orientations = as_pairs(settings["lane_orientation"])
     bank_orientations = as_pairs(settings["bank_orientation"])
     grid_x, grid_y = float(settings["grid_x"]), float(settings["grid_y"])
@@ -559,9 +752,35 @@ def check_top(checker, build, flow, sizes, lane_settings):
     checker.check("top routing layers",
                   settings["min_routing_layer"] == "Metal2" and settings["max_routing_layer"] == "TopMetal2",
                   "%s to %s" % (settings["min_routing_layer"], settings["max_routing_layer"]))
-    check_scan(checker, "top", placed, settings["scan_enable"])
-    check_chains(checker, "top", placed, settings)
+    check_scan(checker, "top", placed, settings["scan_enable"], settings["spare_prefix"])
+    chain_members = check_chains(checker, "top", placed, settings)
     check_lane_chains(checker, placed, settings, lane_settings)
+
+    # Spares stand in the spine, clear of the banks and their pin halos, of
+    # the corridors' mouths, of the strips beside the banks' hub-side edges
+    # and of the hub between the corridors
+    banks = macro_boxes(checker, "top", placed, sizes, sorted(bank_orientations))
+    lanes = macro_boxes(checker, "top", placed, sizes, ["u_lane0", "u_lane2"])
+    if banks and lanes:
+        halo = float(settings["sram_pin_halo"])
+        mouth = float(settings["spare_mouth_depth"])
+        strip = float(settings["hub_stack_clearance"])
+        spine = (x1, lanes["u_lane2"][3], x2, lanes["u_lane0"][1])
+        bank0, bank1, bank2 = banks["u_bank0"], banks["u_bank1"], banks["u_bank2"]
+        keep_outs = []
+        for bank, box in sorted(banks.items()):
+            keep_outs.append((bank, box))
+            if pin_edge(placed.components[find_macro(placed, bank)[0]]["orient"]) == "bottom":
+                keep_outs.append(("pin halos", (box[0], box[1] - halo, box[2], box[1])))
+            else:
+                keep_outs.append(("pin halos", (box[0], box[3], box[2], box[3] + halo)))
+        for end in (bank0[0], bank0[2], bank1[0], bank1[2]):
+            keep_outs.append(("corridor mouths", (end - mouth, bank2[3], end + mouth, bank0[1])))
+        for edge in (bank0[2], bank1[0]):
+            keep_outs.append(("hub-side strips", (edge - strip, spine[1], edge + strip, spine[3])))
+        keep_outs.append(("hub between the corridors", (bank0[2], bank2[3], bank1[0], bank0[1])))
+        check_spares(checker, "top", placed, settings, sizes, lef_pins, [("spine", spine)], keep_outs,
+                     chain_members)
     check_density(checker, "top", os.path.join(build, "picabo_acq", "pnr", "reports", "3_1_global.density.rpt"),
                   float(settings["density_limit"]), settings["density_bin"])
 
@@ -575,14 +794,16 @@ def main():
     parser.add_argument("--build", default="build", help="build folder with LEVEL/pnr/ inside")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="flow folder with the settings")
+    parser.add_argument("--stage", default="3_place", help="layout stage whose DEF is checked")
     arguments = parser.parse_args()
 
     checker = Checker()
     try:
         lane_lef = os.path.join(arguments.build, "search_lane", "pnr", "search_lane.lef")
         sizes = read_lef_sizes([CELL_LEF] + SRAM_LEFS + [lane_lef])
-        lane_settings = check_lane(checker, arguments.build, arguments.flow, sizes)
-        check_top(checker, arguments.build, arguments.flow, sizes, lane_settings)
+        lef_pins = read_lef_pins([CELL_LEF])
+        lane_settings = check_lane(checker, arguments.build, arguments.flow, sizes, lef_pins, arguments.stage)
+        check_top(checker, arguments.build, arguments.flow, sizes, lane_settings, lef_pins, arguments.stage)
     except InputMissing as missing:
         # A check that cannot read its input fails
         print("FAIL missing input %s" % missing)

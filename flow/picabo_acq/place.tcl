@@ -222,6 +222,13 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 }
 puts "place: $port_buffers port buffers kept"
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+insert_spares [spare_regions] $spare_clusters $spare_mix $spare_high_pins $spare_tie_fanout $spare_prefix \
+  $site_width $row_height
+
 set worst [report_density 3_1_global [spine_bands] {*}$density_bin]
 puts [format "density: worst band %.1f%%, limit %.1f%%" [expr {100.0 * $worst}] [expr {100.0 * $density_limit}]]
 save_stage 3_1_global

@@ -7,7 +7,7 @@ set design      picabo_acq
 set flow_lib    [file join [file dirname [info script]] .. lib]
 set block_views [list $::env(LANE_VIEWS)/search_lane]
 
-foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tcl} {
+foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tcl spares.tcl} {
   source [file join $flow_lib $file]
 }
 
@@ -20,6 +20,7 @@ foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tc
 set grid_x              3.36
 set grid_y              3.78
 set site_width          0.48
+set row_height          3.78
 set edge_margin         {3.36 3.78}
 set lane_channel        36.96
 set spine_height        551.88
@@ -132,6 +133,58 @@ set scan_chains         4
 set scan_input          scan_in
 set scan_output         scan_out
 set scan_output_buffer  sg13g2_buf_2
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Clusters for metal-only changes, inserted after the chains are stitched.
+# 35 clusters of 11 cells make 1 % of the top's cells. The flop's reset is
+# tied high and its clock and data low.
+set spare_clusters      35
+set spare_prefix        spare
+set spare_mix {
+  sg13g2_nand2_1
+  sg13g2_nor2_1
+  sg13g2_a21o_1
+  sg13g2_inv_1
+  sg13g2_buf_1
+  sg13g2_mux2_1
+  sg13g2_xor2_1
+  sg13g2_dfrbp_1
+}
+set spare_high_pins     {RESET_B}
+set spare_tie_fanout    8
+set spare_cluster_span  40.0
+# No cluster within ten gcells of a corridor's end, where the corridor's
+# nets turn into the hub or the end parts (run 07 and 17 records), nor in
+# the strips of hub_stack_clearance beside the banks' hub-side edges. The hub
+# between the corridors takes none either: with clusters there, one of four
+# other placement seeds left a vertical edge in it one track over.
+set spare_mouth_depth   72.0
+
+# The spine outside the banks, their pin halos, the corridor mouths, the
+# hub-side strips and the hub between the corridors: the end parts, both
+# corridors, and the hub above and below the corridors
+proc spare_regions {} {
+  lassign [die_size] width height
+  set spine_y1 [lindex [macro_box u_lane2] 3]
+  set spine_y2 [lindex [macro_box u_lane0] 1]
+  lassign [macro_box u_bank0] bank0_x1 bank0_y1 bank0_x2 bank0_y2
+  lassign [macro_box u_bank1] bank1_x1 bank1_y1 bank1_x2 bank1_y2
+  lassign [macro_box u_bank2] bank2_x1 bank2_y1 bank2_x2 bank2_y2
+  set corridor_y1 [expr {$bank2_y2 + $::sram_pin_halo}]
+  set corridor_y2 [expr {$bank0_y1 - $::sram_pin_halo}]
+  set mouth $::spare_mouth_depth
+  set strip $::hub_stack_clearance
+  return [list \
+    [list west          0 $spine_y1 [expr {$bank0_x1 - $mouth}] $spine_y2] \
+    [list corridor_west [expr {$bank0_x1 + $mouth}] $corridor_y1 [expr {$bank0_x2 - $mouth}] $corridor_y2] \
+    [list hub_north     [expr {$bank0_x2 + $strip}] $bank0_y1 [expr {$bank1_x1 - $strip}] $spine_y2] \
+    [list hub_south     [expr {$bank0_x2 + $strip}] $spine_y1 [expr {$bank1_x1 - $strip}] $bank2_y2] \
+    [list corridor_east [expr {$bank1_x1 + $mouth}] $corridor_y1 [expr {$bank1_x2 - $mouth}] $corridor_y2] \
+    [list east          [expr {$bank1_x2 + $mouth}] $spine_y1 $width $spine_y2]]
+}
 
 # -----------------------------------------------------------------------------
 # Clock tree

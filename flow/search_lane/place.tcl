@@ -31,6 +31,13 @@ stitch_scan_chains $scan_chains $scan_input $scan_output $scan_output_buffer
 # Every switching port meets a buffer first
 buffer_ports -inputs -outputs
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+insert_spares [spare_regions] $spare_clusters $spare_mix $spare_high_pins $spare_tie_fanout $spare_prefix \
+  $site_width $row_height
+
 set worst [report_density 3_1_global [lane_bands] {*}$density_bin]
 puts [format "density: worst band %.1f%%" [expr {100.0 * $worst}]]
 save_stage 3_1_global

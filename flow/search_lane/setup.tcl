@@ -7,7 +7,7 @@ set design      search_lane
 set flow_lib    [file join [file dirname [info script]] .. lib]
 set block_views {}
 
-foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tcl} {
+foreach file {kit.tcl stage.tcl macros.tcl scan.tcl density.tcl clock.tcl eco.tcl spares.tcl} {
   source [file join $flow_lib $file]
 }
 
@@ -102,6 +102,51 @@ set scan_chains         4
 set scan_input          scan_in
 set scan_output         scan_out
 set scan_output_buffer  sg13g2_buf_2
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Clusters for metal-only changes, inserted after the chains are stitched.
+# 20 clusters of 11 cells make 0.7 % of the lane's cells, not 1 %, because
+# the datapath band, which holds most of the room allowed to them, is the
+# lane's densest band with the port band (86 % at global placement before
+# them, 87 % with them).
+# The flop's reset is tied high and its clock and data low.
+set spare_clusters      20
+set spare_prefix        spare
+set spare_mix {
+  sg13g2_nand2_1
+  sg13g2_nor2_1
+  sg13g2_a21o_1
+  sg13g2_inv_1
+  sg13g2_buf_1
+  sg13g2_mux2_1
+  sg13g2_xor2_1
+  sg13g2_dfrbp_1
+}
+set spare_high_pins     {RESET_B}
+set spare_tie_fanout    8
+set spare_cluster_span  40.0
+# The channel between u_wm2 and u_wm3 takes clusters only this far above
+# its mouth, where the datapath's wires crowd in (run 12 and 15 records).
+set spare_mouth_depth   40.0
+
+# The datapath and power bands between their halos, and the channel between
+# u_wm2 and u_wm3. The port band and the channel between u_wm0 and u_wm1
+# take none.
+proc spare_regions {} {
+  lassign [die_size] width height
+  lassign [macro_box u_acc] acc_x1 acc_y1 acc_x2 acc_y2
+  lassign [macro_box u_wm0] wm0_x1 wm0_y1 wm0_x2 wm0_y2
+  lassign [macro_box u_wm2] wm2_x1 wm2_y1 wm2_x2 wm2_y2
+  lassign [macro_box u_wm3] wm3_x1 wm3_y1 wm3_x2 wm3_y2
+  return [list \
+    [list datapath   0 [expr {$wm0_y2 + $::sram_pin_halo}] $width [expr {$wm2_y1 - $::sram_pin_halo}]] \
+    [list power_unit 0 [expr {$acc_y2 + $::sram_pin_halo}] $acc_x2 [expr {$wm0_y1 - $::sram_side_halo}]] \
+    [list channel [expr {$wm2_x2 + $::sram_row_gap}] [expr {$wm2_y1 + $::spare_mouth_depth}] \
+                  [expr {$wm3_x1 - $::sram_row_gap}] $height]]
+}
 
 # -----------------------------------------------------------------------------
 # Clock tree
