@@ -144,8 +144,10 @@ $(LANE_BUDGET)/search_lane.lef: $(LANE_PNR)/search_lane.lef
 
 # The layout stages read the lane's budget views, and extraction and the
 # top's own views the lane's real ones.
-TOP_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_PNR)
-TOP_BUDGET_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_BUDGET)
+TOP_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_PNR) \
+    LANE_CLOCKS=$(LANE_PNR)
+TOP_BUDGET_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_BUDGET) \
+    LANE_CLOCKS=$(LANE_PNR)
 LANE_VIEW_FILES := $(LANE_PNR)/search_lane.lef $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib)
 LANE_BUDGET_FILES := $(LANE_BUDGET)/search_lane.lef $(foreach corner,slow fast,$(LANE_BUDGET)/search_lane_$(corner).lib)
 

@@ -299,6 +299,132 @@ proc hang_sram_clocks {srams root_net advance corner max_fanout trials buffers i
 }
 
 # -----------------------------------------------------------------------------
+# Hardened blocks
+# -----------------------------------------------------------------------------
+
+# Clock terminals of the instances of a hardened block, as {inst iterm}
+proc block_clock_terms {master pin} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list $inst [$inst findITerm $pin]]
+    }
+  }
+  if {[llength $found] == 0} {
+    error "clock: no instance of $master"
+  }
+  return $found
+}
+
+proc detach_block_clocks {master pin} {
+  set found [block_clock_terms $master $pin]
+  foreach item $found {
+    [lindex $item 1] disconnect
+  }
+  return $found
+}
+
+# Mean clock arrival at the top's own registers. Spare flops, whose clock is
+# tied, have no arrival and drop out.
+proc top_register_arrival {corner} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      lappend arrivals {*}[clock_arrival [$inst getName]/CLK $corner]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# Gives each instance of a hardened block a clock driver of its own beside
+# its clock pin, at the tap and size that put the block's registers nearest
+# the wanted offset from the top's registers. The block's registers arrive
+# its own mean clock latency after its pin. The top's tree is built for its
+# own registers, so the offset is set here and not left to the tree builder,
+# which moved it by 0.05 ns with placement alone.
+proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials buffers inverters} {
+  set block [ord::get_db_block]
+  foreach item $blocks {
+    lassign $item inst iterm
+    set name [$inst getName]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    $iterm connect $net
+    dict set block_nets $name $net
+  }
+
+  foreach pass {1 2} {
+    set taps {}
+    foreach tap [lrange [clock_taps $root_net] 1 end] {
+      if {[lindex $tap 0] ni [dict values $block_nets]} {
+        lappend taps $tap
+      }
+    }
+    set arrivals [lmap tap $taps {pin_arrival [lindex $tap 2] $corner}]
+    set top_mean [top_register_arrival $corner]
+
+    foreach item $blocks {
+      lassign $item inst iterm
+      set name [$inst getName]
+      set net [dict get $block_nets $name]
+      lassign [iterm_center $iterm] x y
+      set clock_pin [pin_name $iterm]
+      set offset [dict get $offsets $name]
+
+      set old [$block findInst "${name}_clock_driver"]
+      if {$old != "NULL"} {
+        odb::dbInst_destroy $old
+        estimate_parasitics -placement
+      }
+      set wanted [expr {$top_mean + $offset - $latency}]
+
+      set best {}
+      foreach candidate [lrange [ranked_taps $taps $arrivals $x $y $wanted $max_fanout] 0 [expr {$trials - 1}]] {
+        set tap [lindex $candidate 0]
+        for {set size 0} {$size < [llength $buffers]} {incr size} {
+          connect_clock_driver $name $tap $size $net $buffers $inverters $x $y
+          estimate_parasitics -placement
+          set found [expr {[pin_arrival $clock_pin $corner] + $latency - $top_mean}]
+          set error [expr {abs($found - $offset)}]
+          if {$best == {} || $error < [lindex $best 0]} {
+            set best [list $error $tap $size $found]
+          }
+        }
+      }
+      lassign $best error tap size found
+      set driver [connect_clock_driver $name $tap $size $net $buffers $inverters $x $y]
+      puts [format "clock: pass %d, %s from %s by %s, offset %.3f ns for %.3f ns" $pass $name \
+        [[lindex $tap 0] getName] [[$driver getMaster] getName] $found $offset]
+    }
+  }
+
+  foreach item $blocks {
+    set_dont_touch [get_cells "[[lindex $item 0] getName]_clock_driver"]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Each block instance's offset from the top's registers, at each corner
+proc report_block_clocks {name blocks latencies corners} {
+  set out [open $::reports_dir/$name.block_clock.rpt w]
+  puts $out [format "%-10s %-7s %9s %9s %9s %9s" instance corner pin_ns block_ns top_ns offset_ns]
+  foreach corner $corners {
+    set top_mean [top_register_arrival $corner]
+    foreach item $blocks {
+      set pin [pin_arrival [pin_name [lindex $item 1]] $corner]
+      set mean [expr {$pin + [dict get $latencies $corner]}]
+      puts $out [format "%-10s %-7s %9.3f %9.3f %9.3f %9.3f" [[lindex $item 0] getName] $corner \
+        $pin $mean $top_mean [expr {$mean - $top_mean}]]
+      puts [format "clock: %-10s %-5s offset %.3f ns from the top's registers" \
+        [[lindex $item 0] getName] $corner [expr {$mean - $top_mean}]]
+    }
+  }
+  close $out
+}
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 

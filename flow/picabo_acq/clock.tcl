@@ -14,6 +14,17 @@ run_hook clock
 # Tree
 # -----------------------------------------------------------------------------
 
+# The lane's mean clock latency behind its pin, from its views
+foreach corner $timing_corners {
+  set handle [open $::env(LANE_CLOCKS)/search_lane_$corner.clock]
+  if {![regexp {^period \S+ mean (\S+)} [read $handle] -> latency]} {
+    error "clock: no mean clock latency in $::env(LANE_CLOCKS)/search_lane_$corner.clock"
+  }
+  close $handle
+  dict set lane_latency $corner $latency
+}
+
+set lanes [detach_block_clocks search_lane clk]
 set srams [detach_sram_clocks]
 clock_tree_synthesis -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 set_propagated_clock [all_clocks]
@@ -23,6 +34,8 @@ set root_net [[[ord::get_db_block] findBTerm clk] getNet]
 set advance [mean $sram_clock_window]
 hang_sram_clocks $srams $root_net $advance slow $clock_max_fanout $sram_tap_trials \
   $sram_clock_buffers $sram_clock_inverters
+hang_block_clocks $lanes $root_net [dict get $lane_latency slow] $lane_clock_offsets slow $clock_max_fanout \
+  $lane_tap_trials $lane_clock_buffers $lane_clock_inverters
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -51,4 +64,5 @@ report_stage_timing 4_cts
 report_stage_cells 4_cts
 report_clock_tree 4_cts $timing_corners
 report_sram_clocks 4_cts $timing_corners
+report_block_clocks 4_cts $lanes $lane_latency $timing_corners
 save_stage 4_cts

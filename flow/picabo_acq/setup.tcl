@@ -202,6 +202,21 @@ set sram_clock_window   {0.3 0.5}
 set sram_tap_trials     12
 set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+
+# Each lane's clock pin is hung on the built tree like an SRAM, at the tap
+# that puts the lane's registers (its pin plus its own mean clock latency)
+# nearest the wanted offset from the top's registers. The offsets are 60 ps
+# earlier than release 1.1's, inside the window of the specification
+# (section 10.8), which allows 40 ps later and 240 ps earlier.
+set lane_clock_offsets {
+  u_lane0 -0.436
+  u_lane1 -0.437
+  u_lane2 -0.456
+  u_lane3 -0.456
+}
+set lane_tap_trials     12
+set lane_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set lane_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 # Repair before routing aims 0.1 ns past zero, since the code generator's
 # AES round came out 0.063 ns short on extracted wires with no margin.
 set setup_margin        0.1
