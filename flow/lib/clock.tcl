@@ -316,10 +316,33 @@ proc block_clock_terms {master pin} {
   return $found
 }
 
+# Takes the blocks' clock pins off the built tree. A buffer or inverter left
+# with no load goes too, back along the tree, so that nothing is left
+# driving an empty net.
 proc detach_block_clocks {master pin} {
   set found [block_clock_terms $master $pin]
+  set block [ord::get_db_block]
   foreach item $found {
-    [lindex $item 1] disconnect
+    set iterm [lindex $item 1]
+    set net [$iterm getNet]
+    $iterm disconnect
+    while {$net != "NULL" && [load_count $net] == 0} {
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver == {} || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      set net $input
+    }
   }
   return $found
 }
@@ -340,8 +363,9 @@ proc top_register_arrival {corner} {
 # its clock pin, at the tap and size that put the block's registers nearest
 # the wanted offset from the top's registers. The block's registers arrive
 # its own mean clock latency after its pin. The top's tree is built for its
-# own registers, so the offset is set here and not left to the tree builder,
-# which moved it by 0.05 ns with placement alone.
+# registers and the lanes' pins together, and the lanes are then hung again
+# where the offset is met, since the tree builder's own balance moved it by
+# 0.05 ns with placement alone.
 proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials buffers inverters} {
   set block [ord::get_db_block]
   foreach item $blocks {

@@ -24,10 +24,11 @@ foreach corner $timing_corners {
   dict set lane_latency $corner $latency
 }
 
-set lanes [detach_block_clocks search_lane clk]
 set srams [detach_sram_clocks]
 clock_tree_synthesis -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lanes [detach_block_clocks search_lane clk]
 estimate_parasitics -placement
 
 set root_net [[[ord::get_db_block] findBTerm clk] getNet]
