@@ -8,7 +8,8 @@
 
 LANE_PNR  := $(BUILD)/search_lane/pnr
 TOP_PNR   := $(BUILD)/picabo_acq/pnr
-FLOW_LIB  := $(wildcard flow/lib/*.tcl)
+# The hooks count too, since those of both levels hold settings of every stage
+FLOW_LIB  := $(wildcard flow/lib/*.tcl $(FLOW_HOOKS)/*.tcl)
 CORNERS   := slow fast typ
 IMAGES    := doc/images
 

@@ -69,7 +69,7 @@ if {[info exists ::env(TOP_SPEF)] && [string trim $::env(TOP_SPEF)] ne ""} {
 }
 set placed_top [expr {$top_spef eq ""}]
 
-set libraries [list $kit_ref/sg13g2_stdcell/lib/$cell_corner($corner).lib]
+set libraries [list [cell_lib $corner]]
 foreach master $sram_masters {
   lappend libraries [sram_lib $master $corner]
 }

@@ -159,17 +159,18 @@ proc buffer_slow_nets {limit cell {with_capacitance 0}} {
 # -----------------------------------------------------------------------------
 
 # Extracts the routed layout, reads it at each corner's capacitance and, while
-# a driver passes the share of its load or slew limit or an end misses the
-# hold margin, buffers and sizes those drivers, pads those ends and routes
-# the touched nets again.
+# a driver passes the share of its load or slew limit or its fanout limit, or
+# an end misses the hold margin, buffers and sizes those drivers, pads those
+# ends and routes the touched nets again. The routed repair's hold buffers
+# can take over a whole net (fanout 15 against 8 at the top).
 proc repair_corner_limits {spef corners share hold_margin pad_cell pad_delay rounds min_layer max_layer} {
   set margin [expr {100.0 * (1.0 - $share)}]
   for {set round 1} {$round <= $rounds} {incr round} {
     extract_parasitics -ext_model_file $::rcx_rules
     annotate_extraction $spef $corners
-    lassign [report_corner_figures eco_$round $corners] load slew
+    lassign [report_corner_figures eco_$round $corners] load slew fanout
     set hold [sta::worst_slack -min]
-    if {$load <= 100.0 * $share && $slew <= 100.0 * $share && $hold >= 0.0} {
+    if {$load <= 100.0 * $share && $slew <= 100.0 * $share && $fanout == 0 && $hold >= 0.0} {
       puts "eco: round $round, loads and hold within their margins"
       return
     }

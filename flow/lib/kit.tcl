@@ -6,8 +6,12 @@
 set kit_ref   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef  $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef  $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# The cells are timed on the flow platform's copy of their Liberty (revision
+# 0.1.3), which the sign-off reads. The kit's revision 0.1.4 reads 0.21 ns
+# slower on the lane's worst path over the same parasitics.
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 set sram_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -38,6 +42,18 @@ array set rc_scale {
   typ  1.0
 }
 
+# Share by which the router's extraction reads above the sign-off's on the
+# same wires, which each level's hook sets from its own layout
+set extraction_excess 1.0
+
+proc rc_factor {corner} {
+  return [expr {$::rc_scale($corner) / $::extraction_excess}]
+}
+
+proc cell_lib {corner} {
+  return $::cell_libs/$::cell_corner($corner).lib
+}
+
 proc sram_lef {master} {
   return $::kit_ref/sg13g2_sram/lef/$master.lef
 }
@@ -65,7 +81,7 @@ proc read_lefs {block_views} {
 # With several corners in one session, each library is tagged with its corner.
 proc read_libs {corner block_views {tagged 0}} {
   set tag [expr {$tagged ? [list -corner $corner] : {}}]
-  read_liberty {*}$tag $::kit_ref/sg13g2_stdcell/lib/$::cell_corner($corner).lib
+  read_liberty {*}$tag [cell_lib $corner]
   foreach master $::sram_masters {
     read_liberty {*}$tag [sram_lib $master $corner]
   }

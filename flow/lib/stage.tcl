@@ -39,20 +39,26 @@ proc save_stage {name} {
   write_def $::results_dir/$name.def
 }
 
+# Wire estimates and extraction follow the extraction rules and the via
+# resistances of the technology LEF, which the sign-off extracts with. The
+# platform's setRC.tcl is not read: it wrote its Via1 to Via4 values (2 ohms,
+# a tenth of the LEF's) into the database, where the extraction took them.
 proc read_constraints {} {
   read_sdc $::env(SDC)
-  source $::rc_script
+  run_hook parasitics
 }
 
 # Settings that only one place-and-route tool takes are kept outside these
-# scripts, in FLOW_HOOKS/LEVEL.STAGE.tcl, and sourced when a stage begins.
+# scripts, in FLOW_HOOKS/STAGE.tcl for both levels and FLOW_HOOKS/LEVEL.STAGE.tcl,
+# and sourced when a stage begins.
 proc run_hook {stage} {
   if {![info exists ::env(FLOW_HOOKS)]} {
     return
   }
-  set hook $::env(FLOW_HOOKS)/$::design.$stage.tcl
-  if {[file exists $hook]} {
-    source $hook
+  foreach hook [list $::env(FLOW_HOOKS)/$stage.tcl $::env(FLOW_HOOKS)/$::design.$stage.tcl] {
+    if {[file exists $hook]} {
+      source $hook
+    }
   }
 }
 
@@ -103,12 +109,13 @@ proc report_stage_cells {name} {
 # With several corners loaded, extract_parasitics annotates none of them for
 # the timer (32,489 drivers unannotated on the lane, +0.502 ns reported
 # against -1.419 ns). The extraction is written and read back for each
-# corner, with its capacitance unit scaled to that corner's RC.
+# corner, with its capacitance unit scaled to that corner's RC and to the
+# sign-off's extraction.
 proc annotate_extraction {spef corners} {
   write_spef $spef
   foreach corner $corners {
     set copy [file rootname $spef].$corner.spef
-    scale_spef $spef $copy $::rc_scale($corner)
+    scale_spef $spef $copy [rc_factor $corner]
     read_spef -corner $corner $copy
   }
   report_parasitic_annotation
@@ -180,8 +187,8 @@ proc corner_slack {corner delay} {
   return $worst
 }
 
-# Setup and hold of each corner, and the worst driver's load and slew as a
-# share of its limits
+# Setup and hold of each corner, the worst driver's load and slew as a
+# share of its limits, and the drivers over their fanout limit
 proc report_corner_figures {name corners} {
   set line [format "%-12s" $name]
   foreach corner $corners {
@@ -190,12 +197,14 @@ proc report_corner_figures {name corners} {
   }
   set load [expr {100.0 * (1.0 - [sta::max_capacitance_check_slack_limit])}]
   set slew [expr {100.0 * (1.0 - [sta::max_slew_check_slack_limit])}]
-  append line [format "   load %5.1f %%   slew %5.1f %%" $load $slew]
+  with_output_to_variable text {report_check_types -max_fanout -violators}
+  set fanout [regexp -all -line {\(VIOLATED\)} $text]
+  append line [format "   load %5.1f %%   slew %5.1f %%   fanout over %d" $load $slew $fanout]
   puts $line
   set out [open $::reports_dir/$name.corners.rpt w]
   puts $out $line
   close $out
-  return [list $load $slew]
+  return [list $load $slew $fanout]
 }
 
 # -----------------------------------------------------------------------------

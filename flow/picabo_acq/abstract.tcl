@@ -21,7 +21,7 @@ run_hook abstract
 
 set_propagated_clock [all_clocks]
 set copy $results_dir/6_final.$corner.spef
-scale_spef $results_dir/6_final.spef $copy $rc_scale($corner)
+scale_spef $results_dir/6_final.spef $copy [rc_factor $corner]
 read_spef $copy
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 

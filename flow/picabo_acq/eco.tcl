@@ -20,7 +20,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # changes and undoes a round that made timing worse. It extracts with the
 # slow corner's capacitance, so that setup and loads are judged as the
 # sign-off's maximum RC corner judges them.
-set eco_rules [scale_rules $rcx_rules $results_dir/rcx_slow.rules $rc_scale(slow)]
+set eco_rules [scale_rules $rcx_rules $results_dir/rcx_slow.rules [rc_factor slow]]
 run_hook eco
 
 # The repair judges hold at the fast corner on the slow corner's wires too,

@@ -41,7 +41,7 @@ report_stage_timing 5_1_routed
 clear_route_markers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental {*}$global_route_args

@@ -29,7 +29,7 @@ if {$tree_built} {
 }
 if {$routed} {
   set copy $results_dir/$stage.$corner.spef
-  scale_spef $results_dir/$stage.spef $copy $rc_scale($corner)
+  scale_spef $results_dir/$stage.spef $copy [rc_factor $corner]
   read_spef $copy
 } elseif {$tree_built} {
   estimate_parasitics -global_routing

@@ -110,8 +110,9 @@ set scan_output_buffer  sg13g2_buf_2
 # The kit's fanout limit of 8 binds the tree's leaves too. Each SRAM is hung
 # on the tap of the built tree that clocks it nearest the middle of the
 # window ahead of its read-data registers, of the best few tried. Hold is
-# repaired at both corners, with 0.1 ns in hand for the SRAM inputs. Setup
-# keeps 0.1 ns in hand too, since a smaller margin was lost at sign-off.
+# repaired at both corners, with 0.1 ns in hand for the SRAM inputs, which
+# missed by up to a third of a nanosecond on extracted wires. Setup keeps
+# 0.03 ns in hand, a little over the flow's disagreement with the sign-off.
 set timing_corners      {slow fast}
 set cluster_size        8
 set cluster_diameter    60.0
@@ -120,7 +121,7 @@ set sram_clock_window   {0.3 0.5}
 set sram_tap_trials     12
 set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
-set setup_margin        0.1
+set setup_margin        0.03
 set hold_margin         0.1
 set hold_pad_cell       sg13g2_dlygate4sd3_1
 set hold_pad_delay      0.5
@@ -144,14 +145,20 @@ set layer_adjustments {
   Metal5    0.15
   TopMetal1 0.0
 }
+
+# Repair on global routes lets setup miss by up to 0.3 ns and leaves that
+# to the ECO on extracted wires, which costs fewer cells. With a margin of
+# 0.03 ns there, the lane ended with 30,456 cells instead of 30,175, and the
+# top with 37,959 instead of 37,620.
+set route_setup_margin  -0.3
+
 # Incremental sessions at most for the edges that repair leaves crowded
 set overflow_rounds     4
 # Options of the router's own for each global route, which its hook sets
 set global_route_args   {}
-# The timing ECO on the routed layout aims at 0.1 ns of setup on extracted
-# wires, which the first sign-off showed was needed to keep any, and at
-# 0.05 ns of hold.
-set eco_setup_margin    0.1
+# The timing ECO on the routed layout aims at 0.03 ns of setup and 0.05 ns
+# of hold on extracted wires, which read within 0.02 ns of the sign-off's.
+set eco_setup_margin    0.03
 set eco_hold_margin     0.05
 # Each driver's load and slew stay under 90 % of their limits at the slow
 # corner after the ECO. The flow's extraction reads single nets down to
