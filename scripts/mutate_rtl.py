@@ -31,8 +31,8 @@ MUTATIONS = {
         "proof": ("product_port_synced", "equivalent"),
         "edits": [
             ("rtl/lane/product_port.sv",
-             "      upper_word    <= 10'd0;\n      rd_valid      <= 1'b0;\n",
-             "      rd_valid      <= 1'b0;\n"),
+             "      upper_word    <= 10'd0;\n    end else begin\n      if (fetch_start) begin",
+             "    end else begin\n      if (fetch_start) begin"),
         ],
     },
     "hyp_credit_unreset": {
@@ -63,10 +63,8 @@ MUTATIONS = {
         "proof": ("code_credit_capture", "equivalent"),
         "edits": [
             ("rtl/lane/code_loader.sv",
-             "      code_credit   <= 1'b0;\n",
-             ""),
-            ("rtl/lane/code_loader.sv",
-             "      code_credit <= advance && (row[5:0] == 6'd63);\n",
+             "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      code_credit <= 1'b0;\n"
+             "    end else begin\n      code_credit <= advance && (row[5:0] == 6'd63);\n    end\n  end\n\n",
              ""),
             ("rtl/lane/code_loader.sv",
              "endmodule",
@@ -94,8 +92,8 @@ MUTATIONS = {
         "proof": ("product_port_synced", "different"),
         "edits": [
             ("rtl/lane/product_port.sv",
-             "      upper_word    <= 10'd0;\n      rd_valid      <= 1'b0;\n",
-             "      rd_valid      <= 1'b0;\n"),
+             "      upper_word    <= 10'd0;\n    end else begin\n      if (fetch_start) begin",
+             "    end else begin\n      if (fetch_start) begin"),
             ("rtl/lane/product_port.sv",
              "        upper_word    <= 10'd0;\n      end else if (issue) begin",
              "      end else if (issue) begin"),

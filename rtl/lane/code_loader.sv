@@ -49,7 +49,7 @@ module code_loader (
 
     clock_gate u_cg_beat (
       .clk       (clk),
-      .enable    (code_valid_q && (write_beat == 3'(b))),
+      .enable    (!rst_n || (code_valid_q && (write_beat == 3'(b)))),
       .test_en   (scan_en),
       .gated_clk (beat_clk)
     );
@@ -99,7 +99,29 @@ module code_loader (
     row_chips[3] = row[8] ? chip_pair[0] : chip_pair[1];
   end
 
+  // Load clock (run 19 energy table, row L4)
+  // The row registers move only from start to one cycle after the last row, so
+  // the clock stops outside a load. The beat counters and code_credit stay on
+  // clk, because beats arrive while the lane is idle. The gate is held open
+  // through reset, so that the registers settle.
+  logic load_clk;
+
+  clock_gate u_cg_load (
+    .clk       (clk),
+    .enable    (!rst_n || start || active || load_valid || done),
+    .test_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_credit <= 1'b0;
+    end else begin
+      code_credit <= advance && (row[5:0] == 6'd63);
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       active        <= 1'b0;
       row           <= 9'd0;
@@ -108,11 +130,9 @@ module code_loader (
       load_valid    <= 1'b0;
       load_row      <= 9'd0;
       load_chips    <= 4'd0;
-      code_credit   <= 1'b0;
       done          <= 1'b0;
     end else begin
       load_valid  <= advance;
-      code_credit <= advance && (row[5:0] == 6'd63);
       done        <= advance && (row == 9'd511);
       if (start) begin
         active <= 1'b1;

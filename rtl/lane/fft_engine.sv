@@ -164,7 +164,20 @@ module fft_engine (
   logic [2:0] drain_count;
   logic       pass_block;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control clock (run 19 energy table, row L4)
+  // Between passes every item is invalid and all zero, so the sequencing, item
+  // and decode registers hold until start. The gate is held open through
+  // reset, so that the registers settle.
+  logic control_clk;
+
+  clock_gate u_cg_control (
+    .clk       (clk),
+    .enable    (!rst_n || start || busy),
+    .test_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= ST_IDLE;
       bit_index   <= 4'd0;
@@ -270,7 +283,7 @@ module fft_engine (
   item_t item_sum;
   item_t item_result;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       item_access  <= '0;
       item_read    <= '0;
@@ -319,7 +332,7 @@ module fft_engine (
   assign twiddle_index  = 10'({1'b0, item_access.c} << (4'd10 - item_access.bit_index));
   assign twiddle_offset = twiddle_index[8:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_banks       <= '0;
       twiddle_entry    <= 9'd0;
@@ -354,7 +367,7 @@ module fft_engine (
 
   clock_gate u_cg_datapath (
     .clk       (clk),
-    .enable    (busy),
+    .enable    (!rst_n || busy),
     .test_en   (scan_en),
     .gated_clk (datapath_clk)
   );
@@ -415,9 +428,20 @@ module fft_engine (
   );
 
   // SRAM output registers, without reset like the rest of the datapath
+  // They load only behind a valid item, so that the butterflies' operands
+  // hold in bubbles (run 19 energy table, row L2). The gate is held open
+  // through reset.
   logic [3:0][31:0] read_q;
+  logic             read_clk;
 
-  always_ff @(posedge datapath_clk) begin
+  clock_gate u_cg_read (
+    .clk       (clk),
+    .enable    (!rst_n || item_access.valid),
+    .test_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_q <= read_data;
   end
 
@@ -463,13 +487,37 @@ module fft_engine (
   );
 
   // Spectrum samples wait for the code operands
+  // Each delay stage loads only when the item that enters the matching
+  // pipeline stage is fused, since no other item reads the samples (run 19
+  // energy table, row L2).
   logic [63:0] x_delay_1;
   logic [63:0] x_delay_2;
   logic [63:0] x_delay_3;
+  logic [2:0]  x_load;
+  logic [2:0]  x_clk;
 
-  always_ff @(posedge datapath_clk) begin
+  assign x_load[0] = issue.valid && issue.fused;
+  assign x_load[1] = item_access.valid && item_access.fused;
+  assign x_load[2] = item_read.valid && item_read.fused;
+
+  for (genvar g = 0; g < 3; g++) begin : g_x_delay
+    clock_gate u_cg_x_delay (
+      .clk       (clk),
+      .enable    (!rst_n || x_load[g]),
+      .test_en   (scan_en),
+      .gated_clk (x_clk[g])
+    );
+  end
+
+  always_ff @(posedge x_clk[0]) begin
     x_delay_1 <= step_x;
+  end
+
+  always_ff @(posedge x_clk[1]) begin
     x_delay_2 <= x_delay_1;
+  end
+
+  always_ff @(posedge x_clk[2]) begin
     x_delay_3 <= x_delay_2;
   end
 

@@ -122,7 +122,7 @@ module peak_tracker (
 
   clock_gate u_cg_list (
     .clk       (clk),
-    .enable    (clear || sum_valid),
+    .enable    (!rst_n || clear || sum_valid),
     .test_en   (scan_en),
     .gated_clk (list_clk)
   );

@@ -7,6 +7,7 @@ module power_unit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        engine_busy,
 
   // last inverse stage
   input  logic        lookahead_valid,
@@ -31,8 +32,20 @@ module power_unit (
   logic       square_valid;
   logic       square_block;
   logic [8:0] square_c;
+  logic       control_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control clock (run 19 energy table, row L4)
+  // These registers follow the engine's last item, which is all zero once the
+  // engine and this unit are idle. The gate is held open through reset, so
+  // that the registers settle.
+  clock_gate u_cg_control (
+    .clk       (clk),
+    .enable    (!rst_n || engine_busy || busy),
+    .test_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
       square_block <= 1'b0;
@@ -54,7 +67,7 @@ module power_unit (
 
   clock_gate u_cg_power (
     .clk       (clk),
-    .enable    (result_valid || square_valid),
+    .enable    (!rst_n || result_valid || square_valid),
     .test_en   (scan_en),
     .gated_clk (power_clk)
   );

@@ -6,6 +6,7 @@
 module product_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // pass control
   input  logic        fetch_start,
@@ -64,7 +65,35 @@ module product_port (
   assign next_first      = next_upper ? (next_upper_runs == 8'd0) : (next_lower_runs == 8'd0);
   assign word_offset     = run_upper ? upper_word + first_word + 10'd512 : lower_word + first_word;
 
+  // ---------------------------------------------------------------------------
+  // Port clock (run 19 energy table, row L4)
+  // ---------------------------------------------------------------------------
+  // Nothing below moves without a fetch_start, an active request sequence or
+  // returning data, so the clock stops outside them. rd_valid and rd_addr are
+  // boundary registers and stay on clk. The gate is held open through reset,
+  // so that the registers settle.
+  logic port_clk;
+
+  clock_gate u_cg_port (
+    .clk       (clk),
+    .enable    (!rst_n || fetch_start || active || rd_data_valid_q),
+    .test_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_addr  <= 11'd0;
+    end else begin
+      rd_valid <= issue;
+      if (!fetch_start && issue) begin
+        rd_addr <= {request_block, word_offset};
+      end
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       active        <= 1'b0;
       odd           <= 1'b0;
@@ -76,10 +105,7 @@ module product_port (
       upper_runs    <= 8'd0;
       lower_word    <= 10'd0;
       upper_word    <= 10'd0;
-      rd_valid      <= 1'b0;
-      rd_addr       <= 11'd0;
     end else begin
-      rd_valid <= issue;
       if (fetch_start) begin
         active        <= 1'b1;
         odd           <= doppler[0];
@@ -92,7 +118,6 @@ module product_port (
         lower_word    <= 10'd0;
         upper_word    <= 10'd0;
       end else if (issue) begin
-        rd_addr <= {request_block, word_offset};
         if (run_upper) begin
           upper_word <= upper_word + 10'd1;
         end else begin
@@ -116,7 +141,7 @@ module product_port (
   // ---------------------------------------------------------------------------
   // Request window
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= 4'd0;
     end else begin
@@ -133,7 +158,7 @@ module product_port (
 
   assign issue_lead = odd && (run_upper ? upper_word == 10'd0 : lower_word == 10'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_upper <= '0;
       tag_lead  <= '0;
@@ -168,10 +193,8 @@ module product_port (
   assign held       = data_upper ? upper_held : lower_held;
   assign steps      = data_upper ? upper_steps : lower_steps;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lower_held  <= 32'd0;
-      upper_held  <= 32'd0;
       lower_steps <= 9'd0;
       upper_steps <= 9'd0;
     end else begin
@@ -179,11 +202,6 @@ module product_port (
         lower_steps <= 9'd0;
         upper_steps <= 9'd0;
       end else if (rd_data_valid_q) begin
-        if (data_upper) begin
-          upper_held <= rd_data_q[63:32];
-        end else begin
-          lower_held <= rd_data_q[63:32];
-        end
         if (!data_lead && data_upper) begin
           upper_steps <= upper_steps + 9'd1;
         end
@@ -191,6 +209,47 @@ module product_port (
           lower_steps <= lower_steps + 9'd1;
         end
       end
+    end
+  end
+
+  // Held words (run 19 energy table, row L4)
+  // Each half's held word has a gate of its own in place of a load
+  // multiplexer, open only for a word of that half.
+  logic upper_load;
+  logic lower_load;
+  logic upper_held_clk;
+  logic lower_held_clk;
+
+  assign upper_load = !fetch_start && rd_data_valid_q && data_upper;
+  assign lower_load = !fetch_start && rd_data_valid_q && !data_upper;
+
+  clock_gate u_cg_upper_held (
+    .clk       (clk),
+    .enable    (!rst_n || upper_load),
+    .test_en   (scan_en),
+    .gated_clk (upper_held_clk)
+  );
+
+  clock_gate u_cg_lower_held (
+    .clk       (clk),
+    .enable    (!rst_n || lower_load),
+    .test_en   (scan_en),
+    .gated_clk (lower_held_clk)
+  );
+
+  always_ff @(posedge upper_held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_held <= 32'd0;
+    end else begin
+      upper_held <= rd_data_q[63:32];
+    end
+  end
+
+  always_ff @(posedge lower_held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_held <= 32'd0;
+    end else begin
+      lower_held <= rd_data_q[63:32];
     end
   end
 

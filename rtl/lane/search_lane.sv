@@ -195,6 +195,7 @@ module search_lane #(
   product_port u_product_port (
     .clk             (clk),
     .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
     .fetch_start     (fetch_start),
     .block           (block),
     .doppler         (doppler),
@@ -212,6 +213,7 @@ module search_lane #(
     .clk             (clk),
     .rst_n           (rst_n_sync),
     .scan_en         (scan_en),
+    .engine_busy     (engine_busy),
     .lookahead_valid (lookahead_valid),
     .lookahead_block (lookahead_block),
     .lookahead_c     (lookahead_c),

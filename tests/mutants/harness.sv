@@ -10,6 +10,7 @@ module product_port_synced (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        fetch_start,
   input  logic        block,
   input  logic [10:0] doppler,
@@ -35,6 +36,7 @@ module product_port_synced (
   product_port u_product_port (
     .clk             (clk),
     .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
     .fetch_start     (fetch_start),
     .block           (block),
     .doppler         (doppler),
