@@ -359,14 +359,43 @@ proc top_register_arrival {corner} {
   return [mean $arrivals]
 }
 
+# Puts a buffer between the clock port and the built tree, so that
+# everything on the tree arrives later while a load on the port's own net
+# does not.
+proc delay_tree_root {root_net cell index} {
+  set block [ord::get_db_block]
+  lassign [bterm_center [lindex [$root_net getBTerms] 0]] x y
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "clock_root_delay_$index"]
+  set next [odb::dbNet_create $block "clock_root_delay_net_$index"]
+  $next setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $next
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm X] connect $next
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Gives each instance of a hardened block a clock driver of its own beside
 # its clock pin, at the tap and size that put the block's registers nearest
 # the wanted offset from the top's registers. The block's registers arrive
 # its own mean clock latency after its pin. The top's tree is built for its
 # registers and the lanes' pins together, and the lanes are then hung again
 # where the offset is met, since the tree builder's own balance moved it by
-# 0.05 ns with placement alone.
-proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials buffers inverters} {
+# 0.05 ns with placement alone. Where even the earliest tap leaves a block
+# later than wanted, the tree behind the port is delayed by one buffer more
+# and the blocks hung again, all on a branch of their own from the port.
+proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials buffers inverters
+                        delay_cell max_delays tolerance} {
   set block [ord::get_db_block]
   foreach item $blocks {
     lassign $item inst iterm
@@ -377,53 +406,100 @@ proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials
     dict set block_nets $name $net
   }
 
-  foreach pass {1 2} {
-    set taps {}
-    foreach tap [lrange [clock_taps $root_net] 1 end] {
-      if {[lindex $tap 0] ni [dict values $block_nets]} {
-        lappend taps $tap
-      }
-    }
-    set arrivals [lmap tap $taps {pin_arrival [lindex $tap 2] $corner}]
-    set top_mean [top_register_arrival $corner]
-
-    foreach item $blocks {
-      lassign $item inst iterm
-      set name [$inst getName]
-      set net [dict get $block_nets $name]
-      lassign [iterm_center $iterm] x y
-      set clock_pin [pin_name $iterm]
-      set offset [dict get $offsets $name]
-
-      set old [$block findInst "${name}_clock_driver"]
-      if {$old != "NULL"} {
-        odb::dbInst_destroy $old
-        estimate_parasitics -placement
-      }
-      set wanted [expr {$top_mean + $offset - $latency}]
-
-      set best {}
-      foreach candidate [lrange [ranked_taps $taps $arrivals $x $y $wanted $max_fanout] 0 [expr {$trials - 1}]] {
-        set tap [lindex $candidate 0]
-        for {set size 0} {$size < [llength $buffers]} {incr size} {
-          connect_clock_driver $name $tap $size $net $buffers $inverters $x $y
-          estimate_parasitics -placement
-          set found [expr {[pin_arrival $clock_pin $corner] + $latency - $top_mean}]
-          set error [expr {abs($found - $offset)}]
-          if {$best == {} || $error < [lindex $best 0]} {
-            set best [list $error $tap $size $found]
+  set delays 0
+  while 1 {
+    set late 0
+    foreach pass {1 2} {
+      set taps {}
+      if {$delays == 0} {
+        foreach tap [lrange [clock_taps $root_net] 1 end] {
+          if {[lindex $tap 0] ni [dict values $block_nets]} {
+            lappend taps $tap
           }
         }
+      } else {
+        lassign [inst_center $branch] x y
+        set taps [list [list $branch_net 0 [$branch getName]/X $x $y]]
       }
-      lassign $best error tap size found
-      set driver [connect_clock_driver $name $tap $size $net $buffers $inverters $x $y]
-      puts [format "clock: pass %d, %s from %s by %s, offset %.3f ns for %.3f ns" $pass $name \
-        [[lindex $tap 0] getName] [[$driver getMaster] getName] $found $offset]
+      set arrivals [lmap tap $taps {pin_arrival [lindex $tap 2] $corner}]
+      set top_mean [top_register_arrival $corner]
+      set late 0
+
+      foreach item $blocks {
+        lassign $item inst iterm
+        set name [$inst getName]
+        set net [dict get $block_nets $name]
+        lassign [iterm_center $iterm] x y
+        set clock_pin [pin_name $iterm]
+        set offset [dict get $offsets $name]
+
+        set old [$block findInst "${name}_clock_driver"]
+        if {$old != "NULL"} {
+          odb::dbInst_destroy $old
+          estimate_parasitics -placement
+        }
+        set wanted [expr {$top_mean + $offset - $latency}]
+
+        set best {}
+        foreach candidate [lrange [ranked_taps $taps $arrivals $x $y $wanted $max_fanout] 0 [expr {$trials - 1}]] {
+          set tap [lindex $candidate 0]
+          for {set size 0} {$size < [llength $buffers]} {incr size} {
+            connect_clock_driver $name $tap $size $net $buffers $inverters $x $y
+            estimate_parasitics -placement
+            set found [expr {[pin_arrival $clock_pin $corner] + $latency - $top_mean}]
+            set error [expr {abs($found - $offset)}]
+            if {$best == {} || $error < [lindex $best 0]} {
+              set best [list $error $tap $size $found]
+            }
+          }
+        }
+        lassign $best error tap size found
+        set driver [connect_clock_driver $name $tap $size $net $buffers $inverters $x $y]
+        puts [format "clock: root delay %d, pass %d, %s from %s by %s, offset %.3f ns for %.3f ns" $delays \
+          $pass $name [[lindex $tap 0] getName] [[$driver getMaster] getName] $found $offset]
+        if {$found > $offset + $tolerance} {
+          set late 1
+        }
+      }
     }
+    if {!$late || $delays >= $max_delays} {
+      break
+    }
+    incr delays
+    foreach item $blocks {
+      odb::dbInst_destroy [$block findInst "[[lindex $item 0] getName]_clock_driver"]
+    }
+    foreach net [dict values $block_nets] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          error "clock: [$net getName] still has a driver"
+        }
+      }
+    }
+    delay_tree_root $root_net $delay_cell $delays
+    if {$delays == 1} {
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clock_block_root]
+      set branch_net [odb::dbNet_create $block clock_block_root_net]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $root_net
+      [$branch findITerm X] connect $branch_net
+      lassign [bterm_center [lindex [$root_net getBTerms] 0]] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      $branch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $branch setPlacementStatus PLACED
+    }
+    global_connect
+    estimate_parasitics -placement
+  }
+  if {$late} {
+    puts "clock: the blocks stay later than wanted after $delays root delays"
   }
 
   foreach item $blocks {
     set_dont_touch [get_cells "[[lindex $item 0] getName]_clock_driver"]
+  }
+  if {$delays > 0} {
+    set_dont_touch [get_cells {clock_root_delay_* clock_block_root}]
   }
   global_connect
   detailed_placement

@@ -36,7 +36,8 @@ set advance [mean $sram_clock_window]
 hang_sram_clocks $srams $root_net $advance slow $clock_max_fanout $sram_tap_trials \
   $sram_clock_buffers $sram_clock_inverters
 hang_block_clocks $lanes $root_net [dict get $lane_latency slow] $lane_clock_offsets slow $clock_max_fanout \
-  $lane_tap_trials $lane_clock_buffers $lane_clock_inverters
+  $lane_tap_trials $lane_clock_buffers $lane_clock_inverters $clock_root_delay_cell $clock_root_delays \
+  $lane_clock_tolerance
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -205,18 +205,25 @@ set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
 # Each lane's clock pin is hung on the built tree like an SRAM, at the tap
 # that puts the lane's registers (its pin plus its own mean clock latency)
-# nearest the wanted offset from the top's registers. The offsets are 60 ps
-# earlier than release 1.1's, inside the window of the specification
-# (section 10.8), which allows 40 ps later and 240 ps earlier.
+# nearest the wanted offset from the top's registers. Where no tap is early
+# enough, the tree behind the clock port is delayed one buffer at a time.
+# The flat timing read the lanes 0.04 to 0.07 ns later against the top than
+# this estimate on placed wires, so the offsets are set 0.05 ns earlier than
+# release 1.1's, to land on them. The window of the specification (section
+# 10.8) allows 40 ps later and 240 ps earlier, but an offset 0.15 ns earlier
+# already failed the chip's scan inputs to the lanes by 0.08 ns.
 set lane_clock_offsets {
-  u_lane0 -0.436
-  u_lane1 -0.437
-  u_lane2 -0.456
-  u_lane3 -0.456
+  u_lane0 -0.426
+  u_lane1 -0.427
+  u_lane2 -0.446
+  u_lane3 -0.446
 }
 set lane_tap_trials     12
 set lane_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set lane_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+set lane_clock_tolerance 0.03
+set clock_root_delay_cell sg13g2_buf_8
+set clock_root_delays   6
 # Repair before routing aims 0.03 ns past zero, a little over the flow's
 # disagreement with the sign-off.
 set setup_margin        0.03

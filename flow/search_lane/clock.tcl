@@ -15,7 +15,8 @@ run_hook clock
 # -----------------------------------------------------------------------------
 
 set srams [detach_sram_clocks]
-clock_tree_synthesis -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+clock_tree_synthesis -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -162,6 +162,12 @@ set timing_corners      {slow fast}
 set cluster_size        8
 set cluster_diameter    60.0
 set clock_max_fanout    8
+# The strongest buffer at the root shortens the lane's tree, which leaves
+# the top room to hang each lane at the offset that the specification's
+# clock window asks for (section 10.8). From the pin, the lane's registers
+# were too late for any tap of the top's tree once the top's own tree came
+# out 0.16 ns shorter.
+set clock_root_buffer   sg13g2_buf_16
 set sram_clock_window   {0.3 0.5}
 set sram_tap_trials     12
 set sram_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
