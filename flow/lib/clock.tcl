@@ -393,7 +393,8 @@ proc delay_tree_root {root_net cell index} {
 # where the offset is met, since the tree builder's own balance moved it by
 # 0.05 ns with placement alone. Where even the earliest tap leaves a block
 # later than wanted, the tree behind the port is delayed by one buffer more
-# and the blocks hung again, all on a branch of their own from the port.
+# and the blocks hung again on the port's own net. A branch buffer of their
+# own at the port cost them 0.4 ns on its wires to the four lanes.
 proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials buffers inverters
                         delay_cell max_delays tolerance} {
   set block [ord::get_db_block]
@@ -417,11 +418,12 @@ proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials
             lappend taps $tap
           }
         }
+        set arrivals [lmap tap $taps {pin_arrival [lindex $tap 2] $corner}]
       } else {
-        lassign [inst_center $branch] x y
-        set taps [list [list $branch_net 0 [$branch getName]/X $x $y]]
+        lassign [bterm_center [lindex [$root_net getBTerms] 0]] x y
+        set taps [list [list $root_net 0 {} $x $y]]
+        set arrivals {0.0}
       }
-      set arrivals [lmap tap $taps {pin_arrival [lindex $tap 2] $corner}]
       set top_mean [top_register_arrival $corner]
       set late 0
 
@@ -477,17 +479,6 @@ proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials
       }
     }
     delay_tree_root $root_net $delay_cell $delays
-    if {$delays == 1} {
-      set branch [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clock_block_root]
-      set branch_net [odb::dbNet_create $block clock_block_root_net]
-      $branch_net setSigType CLOCK
-      [$branch findITerm A] connect $root_net
-      [$branch findITerm X] connect $branch_net
-      lassign [bterm_center [lindex [$root_net getBTerms] 0]] x y
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      $branch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $branch setPlacementStatus PLACED
-    }
     global_connect
     estimate_parasitics -placement
   }
@@ -499,7 +490,7 @@ proc hang_block_clocks {blocks root_net latency offsets corner max_fanout trials
     set_dont_touch [get_cells "[[lindex $item 0] getName]_clock_driver"]
   }
   if {$delays > 0} {
-    set_dont_touch [get_cells {clock_root_delay_* clock_block_root}]
+    set_dont_touch [get_cells clock_root_delay_*]
   }
   global_connect
   detailed_placement

@@ -223,7 +223,7 @@ set lane_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set lane_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set lane_clock_tolerance 0.03
 set clock_root_delay_cell sg13g2_buf_8
-set clock_root_delays   6
+set clock_root_delays   12
 # Repair before routing aims 0.03 ns past zero, a little over the flow's
 # disagreement with the sign-off.
 set setup_margin        0.03
