@@ -869,9 +869,10 @@ release 1.1 in that direction are 49 ps of maximum delay on ``scan_out``
 (``func`` and ``capture``) and 114 ps of minimum delay on ``rst_n`` under
 test. A lane that arrives earlier does the opposite, where the least margins
 are 251 ps of maximum delay on ``scan_in`` and 248 ps of minimum delay on
-``hyp_credit``. Rounded inward to 10 ps, the offset may therefore rise by
-0.04 ns and fall by 0.24 ns from its release 1.1 value. The same bounds hold
-at both corners, which is tighter than the fast corner needs. The window
+``hyp_credit``. Maximum delays are read at the slow corner alone, so at the
+fast corner only the minimum delays bind. Rounded inward to 10 ps, the
+offset may therefore rise by 0.04 ns at the slow corner and by 0.11 ns at
+the fast corner, and fall by 0.24 ns at both, from its release 1.1 value. The window
 bounds only the clocks, so ``make check-budget`` still judges the whole
 boundary, and ``make check-clock-window`` checks the window on the flat
 reports, as the following table gives it (ns).
@@ -885,10 +886,10 @@ Instance      Corner  Release 1.1    Lowest    Highest
 ``u_lane1``   slow    -0.377         -0.617    -0.337
 ``u_lane2``   slow    -0.396         -0.636    -0.356
 ``u_lane3``   slow    -0.396         -0.636    -0.356
-``u_lane0``   fast    -0.144         -0.384    -0.104
-``u_lane1``   fast    -0.144         -0.384    -0.104
-``u_lane2``   fast    -0.148         -0.388    -0.108
-``u_lane3``   fast    -0.150         -0.390    -0.110
+``u_lane0``   fast    -0.144         -0.384    -0.034
+``u_lane1``   fast    -0.144         -0.384    -0.034
+``u_lane2``   fast    -0.148         -0.388    -0.038
+``u_lane3``   fast    -0.150         -0.390    -0.040
 ============  ======  =============  ========  ========
 
 .. clock window, end

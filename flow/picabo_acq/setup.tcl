@@ -207,16 +207,15 @@ set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 # that puts the lane's registers (its pin plus its own mean clock latency)
 # nearest the wanted offset from the top's registers. Where no tap is early
 # enough, the tree behind the clock port is delayed one buffer at a time.
-# The flat timing read the lanes 0.04 to 0.07 ns later against the top than
-# this estimate on placed wires, so the offsets are set 0.05 ns earlier than
-# release 1.1's, to land on them. The window of the specification (section
-# 10.8) allows 40 ps later and 240 ps earlier, but an offset 0.15 ns earlier
-# already failed the chip's scan inputs to the lanes by 0.08 ns.
+# The flat timing read the lanes 0.05 to 0.08 ns later against the top than
+# this estimate on placed wires, so the offsets are set 0.09 ns earlier than
+# release 1.1's, to land 0.02 ns earlier than them. The window of the
+# specification (section 10.8) allows 40 ps later and 240 ps earlier.
 set lane_clock_offsets {
-  u_lane0 -0.426
-  u_lane1 -0.427
-  u_lane2 -0.446
-  u_lane3 -0.446
+  u_lane0 -0.466
+  u_lane1 -0.467
+  u_lane2 -0.486
+  u_lane3 -0.486
 }
 set lane_tap_trials     12
 set lane_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -258,11 +257,11 @@ set layer_adjustments {
   TopMetal2 0.5
 }
 
-# Repair on global routes lets setup miss by up to 0.3 ns and leaves that
-# to the ECO on extracted wires, which costs fewer cells. With a margin of
-# 0.03 ns there, the lane ended with 30,456 cells instead of 30,175, and the
-# top with 37,959 instead of 37,620.
-set route_setup_margin  -0.3
+# Repair on global routes aims at the same 0.03 ns as before the tree. Left
+# to miss by up to 0.3 ns there, the chip's scan inputs to the lanes, long
+# wires across the die, ended 0.17 ns short after the ECO, which sizes more
+# than it buffers.
+set route_setup_margin  0.03
 
 # Incremental sessions at most for the edges that repair leaves crowded
 set overflow_rounds     4
