@@ -299,3 +299,31 @@ check-antenna-strict: check-cases-antenna $(foreach level,$(ANTENNA_LEVELS),$(BU
 # Hand-off
 # -----------------------------------------------------------------------------
 include flow/handoff.mk
+
+# -----------------------------------------------------------------------------
+# Equivalence with the release
+# -----------------------------------------------------------------------------
+# The top's RTL against that of release 1.1, register by register, with the
+# lanes and banks cut out. The check also runs on a copy whose capture
+# writer gate misses the edge after each beat, and must fail there. The
+# two runs are independent, so make -j2 runs them side by side.
+RELEASE_COMMIT := fdc69ac
+RELEASE_EQ     := $(BUILD)/picabo_acq/release_equivalence
+IDLE_CHANGED   := tests/equivalence/idle_changed.txt
+
+.PHONY: equivalence-release-top release-top-bad release-top-good
+equivalence-release-top: release-top-bad release-top-good
+
+release-top-bad:
+	@rm -rf $(RELEASE_EQ)/bad $(RELEASE_EQ)/bad_rtl; mkdir -p $(RELEASE_EQ)/bad_rtl
+	cp rtl/top/*.sv $(RELEASE_EQ)/bad_rtl/
+	sed -i 's/ || cw_we || !settled/ || !settled/' $(RELEASE_EQ)/bad_rtl/capture_writer.sv
+	! cmp -s rtl/top/capture_writer.sv $(RELEASE_EQ)/bad_rtl/capture_writer.sv
+	! tests/equivalence/release_top.sh $(RELEASE_COMMIT) $(RELEASE_EQ)/bad_rtl $(RELEASE_EQ)/bad $(IDLE_CHANGED) \
+	    > $(RELEASE_EQ)/bad.log 2>&1
+	grep -E '^  FAIL +u_capture_writer\.' $(RELEASE_EQ)/bad.log
+
+release-top-good:
+	@rm -rf $(RELEASE_EQ)/good; mkdir -p $(RELEASE_EQ)
+	tests/equivalence/release_top.sh $(RELEASE_COMMIT) rtl/top $(RELEASE_EQ)/good $(IDLE_CHANGED) \
+	    | tee $(RELEASE_EQ)/good.log

@@ -36,6 +36,7 @@ module acq_sequencer (
   output logic [3:0][10:0] hyp_doppler,
   output logic [3:0][7:0]  hyp_tag,
   input  logic [3:0]       hyp_credit,
+  output logic [3:0]       lane_busy,
 
   output logic             request,
   output logic [1:0]       request_lane,
@@ -248,7 +249,6 @@ module acq_sequencer (
   // -------------------------------------------------------------------------
 
   logic [3:0] credit_in;
-  logic [3:0] lane_busy;
   logic [3:0] waiting;
   logic [3:0] key_match;
   logic       key_found;
@@ -332,19 +332,41 @@ module acq_sequencer (
   end
 
   // One doppler and tag register drives all four lanes, and only the chosen
-  // lane gets a valid pulse
+  // lane gets a valid pulse. The pair follows the head of the ring one edge
+  // late, so it is clocked only at the edge after a shift (run 19 energy table, row
+  // T8). The gate stays open through reset and for the first edge after it.
   logic [10:0] doppler_q;
   logic [7:0]  tag_q;
+  logic        settled;
+  logic        shifted;
+  logic        entry_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hyp_valid <= '0;
-      doppler_q <= '0;
-      tag_q     <= '0;
+      settled   <= 1'b0;
+      shifted   <= 1'b0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         hyp_valid[l] <= send_lane && lane == 2'(l);
       end
+      settled <= 1'b1;
+      shifted <= shift;
+    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (shifted || !settled),
+    .test_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doppler_q <= '0;
+      tag_q     <= '0;
+    end else begin
       doppler_q <= entry_doppler;
       tag_q     <= entry_tag;
     end

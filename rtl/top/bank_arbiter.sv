@@ -6,6 +6,7 @@
 module bank_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             phase_capture,
   input  logic             phase_transform,
@@ -48,8 +49,37 @@ module bank_arbiter (
   logic [BANKS-1:0][8:0]       read_row;
 
   // ---------------------------------------------------------------------------
+  // Clock gates (run 19 energy table, row T2)
+  // ---------------------------------------------------------------------------
+
+  // Every gate stays open through reset and for the first edge after it, so
+  // that each gated register takes the value that it took free-running.
+  logic settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Request FIFOs, one per lane
   // ---------------------------------------------------------------------------
+
+  // The heads take every request. Entry i changes only while entry i - 1
+  // is valid, so the entries behind the heads are clocked only while an
+  // entry below the last is valid.
+  logic [LANES-1:0] tail_busy;
+  logic             tail_clk;
+
+  clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_busy != '0 || !settled),
+    .test_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
 
   // Entry 0 is the head, so the grant path starts at a register. Entries
   // shift down on a pop and the request joins behind the last valid entry.
@@ -58,38 +88,63 @@ module bank_arbiter (
     logic [DEPTH-1:0] valid_above;
     logic [DEPTH-1:0] valid_below;
     logic [10:0]      entry [DEPTH];
+    logic [10:0]      entry_next [DEPTH];
+    logic [DEPTH-1:0] entry_load;
     logic             push;
 
     assign push        = rd_valid[lane];
     assign valid_above = {1'b0, valid[DEPTH-1:1]};
     assign valid_below = {valid[DEPTH-2:0], 1'b1};
 
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_load[i] = 1'b0;
+        entry_next[i] = rd_addr[lane];
+        if (pop[lane]) begin
+          if (valid_above[i]) begin
+            entry_load[i] = 1'b1;
+            entry_next[i] = entry[(i + 1) % DEPTH];
+          end else if (push && valid[i]) begin
+            entry_load[i] = 1'b1;
+          end
+        end else if (push && valid_below[i] && !valid[i]) begin
+          entry_load[i] = 1'b1;
+        end
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        valid <= '0;
-        for (int i = 0; i < DEPTH; i++) begin
-          entry[i] <= '0;
-        end
+        valid    <= '0;
+        entry[0] <= '0;
       end else begin
         for (int i = 0; i < DEPTH; i++) begin
           if (pop[lane]) begin
             if (!push) begin
               valid[i] <= valid_above[i];
             end
-            if (valid_above[i]) begin
-              entry[i] <= entry[(i + 1) % DEPTH];
-            end else if (push && valid[i]) begin
-              entry[i] <= rd_addr[lane];
-            end
           end else if (push && valid_below[i] && !valid[i]) begin
             valid[i] <= 1'b1;
-            entry[i] <= rd_addr[lane];
           end
+        end
+        if (entry_load[0]) begin
+          entry[0] <= entry_next[0];
+        end
+      end
+    end
+
+    for (genvar i = 1; i < DEPTH; i++) begin : g_tail
+      always_ff @(posedge tail_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[i] <= '0;
+        end else if (entry_load[i]) begin
+          entry[i] <= entry_next[i];
         end
       end
     end
 
     assign head_valid[lane] = valid[0];
+    assign tail_busy[lane]  = valid[DEPTH-2:0] != '0;
     assign head_addr[lane]  = entry[0];
 
     // Lane keeps at most eight reads outstanding

@@ -6,6 +6,7 @@
 module capture_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] smp_tdata,
   input  logic        smp_tvalid,
@@ -34,6 +35,31 @@ module capture_writer (
   logic [1:0]  sample_next;
 
   // -------------------------------------------------------------------------
+  // Clock gate (run 19 energy table, row T7)
+  // -------------------------------------------------------------------------
+
+  // The beat register, the counter and the byte writes change only while a
+  // capture can start or runs, and for the edge after the last byte write.
+  // The gate stays open through reset and for the first edge after it.
+  logic settled;
+  logic beat_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (phase_idle || capturing || holding || cw_we || !settled),
+    .test_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  // -------------------------------------------------------------------------
   // Beat acceptance
   // -------------------------------------------------------------------------
 
@@ -53,7 +79,6 @@ module capture_writer (
       capturing     <= 1'b0;
       holding       <= 1'b0;
       sample        <= '0;
-      beat_data     <= '0;
       capture_start <= 1'b0;
     end else begin
       smp_tready    <= !holding_next || sample_next == 2'd3;
@@ -62,14 +87,19 @@ module capture_writer (
       if (holding || take) begin
         sample <= sample_next;
       end
-      if (take) begin
-        beat_data <= smp_tdata;
-      end
       if (take && !capturing) begin
         capturing <= 1'b1;
       end else if (take && (holding ? beat == 10'd1022 : beat == 10'd1023)) begin
         capturing <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= '0;
+    end else if (take) begin
+      beat_data <= smp_tdata;
     end
   end
 
@@ -84,7 +114,7 @@ module capture_writer (
     assign reversed[k] = beat[8 - k];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat         <= '0;
       cw_we        <= 1'b0;

@@ -6,6 +6,7 @@
 module cmd_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] cmd_tdata,
   input  logic        cmd_tvalid,
@@ -51,6 +52,22 @@ module cmd_parser (
   localparam logic [7:0] BUSY       = 8'h05;
 
   // -------------------------------------------------------------------------
+  // Clock gates (run 19 energy table, row T7)
+  // -------------------------------------------------------------------------
+
+  // Every gate stays open through reset and for the first edge after it, so
+  // that each gated register takes the value that it took free-running.
+  logic settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Port registers
   // -------------------------------------------------------------------------
 
@@ -76,9 +93,6 @@ module cmd_parser (
       head_valid <= 1'b0;
       head_data  <= '0;
       head_last  <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_data  <= '0;
-      skid_last  <= 1'b0;
       cmd_tready <= 1'b0;
     end else begin
       if (head_free) begin
@@ -93,6 +107,26 @@ module cmd_parser (
         end
       end
 
+      cmd_tready <= !(accept && (skid_valid || !head_free)) && !(skid_valid && !head_free);
+    end
+  end
+
+  // The skid register fills only from a ready port with a full head
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_valid || (cmd_tready && head_valid) || !settled),
+    .test_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_data  <= '0;
+      skid_last  <= 1'b0;
+    end else begin
       if (accept && (skid_valid || !head_free)) begin
         skid_valid <= 1'b1;
         skid_data  <= cmd_tdata;
@@ -100,8 +134,6 @@ module cmd_parser (
       end else if (head_free) begin
         skid_valid <= 1'b0;
       end
-
-      cmd_tready <= !(accept && (skid_valid || !head_free)) && !(skid_valid && !head_free);
     end
   end
 
@@ -177,7 +209,17 @@ module cmd_parser (
   // Stall for a full status slot
   assign stall = last_word && reason != 8'h00 && !status_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The packet state moves only with a word in the head
+  logic packet_clk;
+
+  clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (head_valid || !settled),
+    .test_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet    <= 1'b0;
       stored_type  <= '0;

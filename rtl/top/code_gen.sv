@@ -452,17 +452,37 @@ module code_gen (
   end
 
   // One chip register drives all four lanes, and only the addressed lane
-  // gets a valid pulse
+  // gets a valid pulse. The chip register follows the group word of the
+  // beat, which changes only while beats go out and at the edge after the
+  // last one, so it is clocked only then (run 19 energy table, row T8). The gate
+  // stays open through reset and for the first edge after it.
   logic [31:0] chips_q;
+  logic        settled;
+  logic        chips_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= '0;
-      chips_q    <= '0;
+      settled    <= 1'b0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         code_valid[l] <= emitting && emit_lane == 2'(l);
       end
+      settled <= 1'b1;
+    end
+  end
+
+  clock_gate u_chips_gate (
+    .clk       (clk),
+    .enable    (emitting || code_valid != '0 || !settled),
+    .test_en   (scan_en),
+    .gated_clk (chips_clk)
+  );
+
+  always_ff @(posedge chips_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chips_q <= '0;
+    end else begin
       chips_q <= group[32*emit_beat +: 32];
     end
   end

@@ -240,10 +240,13 @@ module picabo_acq (
   logic [3:0][63:0] fft_rdata;
   logic [3:0]       grant_valid;
   logic [3:0][1:0]  grant_lane;
+  logic [3:0]       bank_read;
+  logic [3:0]       lane_busy;
 
   capture_writer u_capture_writer (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .scan_en       (scan_en),
     .smp_tdata     (smp_tdata),
     .smp_tvalid    (smp_tvalid),
     .smp_tuser     (smp_tuser),
@@ -260,6 +263,7 @@ module picabo_acq (
   snapshot_fft u_snapshot_fft (
     .clk       (clk),
     .rst_n     (rst_n_sync),
+    .scan_en   (scan_en),
     .start     (fft_start),
     .done      (fft_done),
     .fft_en    (fft_en),
@@ -272,6 +276,7 @@ module picabo_acq (
   bank_arbiter u_bank_arbiter (
     .clk             (clk),
     .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
     .phase_capture   (phase_capture),
     .phase_transform (phase_transform),
     .phase_search    (phase_search),
@@ -294,10 +299,14 @@ module picabo_acq (
     .grant_lane      (grant_lane)
   );
 
+  assign bank_read = bank_en & ~bank_we;
+
   read_xbar u_read_xbar (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .scan_en       (scan_en),
     .bank_rdata    (bank_rdata),
+    .bank_read     (bank_read),
     .grant_valid   (grant_valid),
     .grant_lane    (grant_lane),
     .fft_rdata     (fft_rdata),
@@ -344,6 +353,7 @@ module picabo_acq (
   cmd_parser u_cmd_parser (
     .clk              (clk),
     .rst_n            (rst_n_sync),
+    .scan_en          (scan_en),
     .cmd_tdata        (cmd_tdata),
     .cmd_tvalid       (cmd_tvalid),
     .cmd_tlast        (cmd_tlast),
@@ -399,6 +409,7 @@ module picabo_acq (
     .hyp_doppler      (hyp_doppler),
     .hyp_tag          (hyp_tag),
     .hyp_credit       (hyp_credit),
+    .lane_busy        (lane_busy),
     .request          (request),
     .request_lane     (request_lane),
     .request_sat      (request_sat),
@@ -441,6 +452,7 @@ module picabo_acq (
   result_writer u_result_writer (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .scan_en       (scan_en),
     .res_tdata     (res_tdata),
     .res_tvalid    (res_tvalid),
     .res_tlast     (res_tlast),
@@ -452,6 +464,7 @@ module picabo_acq (
     .pk_second     (pk_second),
     .pk_credit     (pk_credit),
     .result_taken  (result_taken),
+    .lane_busy     (lane_busy),
     .status_valid  (status_valid),
     .status_reason (status_reason),
     .status_type   (status_type),

@@ -6,6 +6,7 @@
 module result_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   output logic [31:0]      res_tdata,
   output logic             res_tvalid,
@@ -19,6 +20,7 @@ module result_writer (
   input  logic [3:0][16:0] pk_second,
   output logic [3:0]       pk_credit,
   output logic [3:0]       result_taken,
+  input  logic [3:0]       lane_busy,
 
   input  logic             status_valid,
   input  logic [7:0]       status_reason,
@@ -32,6 +34,22 @@ module result_writer (
 
   // Sources in tie order: parser status, dispatcher status, lanes 0 to 3
   localparam int SOURCES = 6;
+
+  // -------------------------------------------------------------------------
+  // Clock gates (run 19 energy table, row T4)
+  // -------------------------------------------------------------------------
+
+  // Every gate stays open through reset and for the first edge after it, so
+  // that each gated register takes the value that it took free-running.
+  logic settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Slots
@@ -52,37 +70,74 @@ module result_writer (
   // The lane slot is the capture register of the pk_ port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_tag     <= '0;
-      lane_phase   <= '0;
-      lane_peak    <= '0;
-      lane_second  <= '0;
       lane_arrived <= '0;
     end else begin
       lane_arrived <= pk_valid;
-      for (int l = 0; l < 4; l++) begin
-        if (pk_valid[l]) begin
-          lane_tag[l]    <= pk_tag[l];
-          lane_phase[l]  <= pk_phase[l];
-          lane_peak[l]   <= pk_peak[l];
-          lane_second[l] <= pk_second[l];
-        end
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A lane sends its result only while it holds a hypothesis, so each slot
+  // is clocked from dispatch until the lane's hypothesis credit is back.
+  for (genvar l = 0; l < 4; l++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (lane_busy[l] || !settled),
+      .test_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_tag[l]    <= '0;
+        lane_phase[l]  <= '0;
+        lane_peak[l]   <= '0;
+        lane_second[l] <= '0;
+      end else if (pk_valid[l]) begin
+        lane_tag[l]    <= pk_tag[l];
+        lane_phase[l]  <= pk_phase[l];
+        lane_peak[l]   <= pk_peak[l];
+        lane_second[l] <= pk_second[l];
+      end
+    end
+
+    slot_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+      pk_valid[l] |-> lane_busy[l]);
+  end
+
+  logic status_clk;
+  logic absent_clk;
+
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_valid || !settled),
+    .test_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  clock_gate u_absent_gate (
+    .clk       (clk),
+    .enable    (absent_valid || !settled),
+    .test_en   (scan_en),
+    .gated_clk (absent_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      parser_reason  <= '0;
-      parser_type    <= '0;
+      parser_reason <= '0;
+      parser_type   <= '0;
+    end else if (status_valid) begin
+      parser_reason <= status_reason;
+      parser_type   <= status_type;
+    end
+  end
+
+  always_ff @(posedge absent_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dispatcher_tag <= '0;
-    end else begin
-      if (status_valid) begin
-        parser_reason <= status_reason;
-        parser_type   <= status_type;
-      end
-      if (absent_valid) begin
-        dispatcher_tag <= absent_tag;
-      end
+    end else if (absent_valid) begin
+      dispatcher_tag <= absent_tag;
     end
   end
 
@@ -99,8 +154,20 @@ module result_writer (
   logic [SOURCES-1:0][SOURCES-1:0] older;
   logic [SOURCES-1:0]              oldest;
   logic [2:0]                      oldest_source;
+  logic                            writer_clk;
+  logic                            sending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Order and output registers move only with a packet pending, arriving
+  // or on the port. When idle the output register holds the parser slot's
+  // word, which changes only together with an arrival.
+  clock_gate u_writer_gate (
+    .clk       (clk),
+    .enable    (arrive != '0 || pending != '0 || sending || res_tvalid || !settled),
+    .test_en   (scan_en),
+    .gated_clk (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
       older   <= '0;
@@ -145,7 +212,6 @@ module result_writer (
   // Output words
   // -------------------------------------------------------------------------
 
-  logic        sending;
   logic [2:0]  source;
   logic [1:0]  word;
   logic        advance;
@@ -187,24 +253,28 @@ module result_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pk_credit <= '0;
+    end else begin
+      pk_credit <= leave[5:2];
+    end
+  end
+
+  always_ff @(posedge writer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       res_tvalid <= 1'b0;
       res_tdata  <= '0;
       res_tlast  <= 1'b0;
       sending    <= 1'b0;
       source     <= '0;
       word       <= '0;
-      pk_credit  <= '0;
-    end else begin
-      pk_credit <= leave[5:2];
-      if (advance) begin
-        res_tvalid <= sending || begin_packet;
-        res_tdata  <= next_data;
-        res_tlast  <= next_last;
-        if (sending || begin_packet) begin
-          sending <= !next_last;
-          source  <= next_source;
-          word    <= next_word + 2'd1;
-        end
+    end else if (advance) begin
+      res_tvalid <= sending || begin_packet;
+      res_tdata  <= next_data;
+      res_tlast  <= next_last;
+      if (sending || begin_packet) begin
+        sending <= !next_last;
+        source  <= next_source;
+        word    <= next_word + 2'd1;
       end
     end
   end

@@ -6,6 +6,7 @@
 module snapshot_fft (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   output logic             done,
 
@@ -60,10 +61,48 @@ module snapshot_fft (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Stage sequencer
+  // Clock gates (run 19 energy table, row T3)
   // ---------------------------------------------------------------------------
 
   logic        running;
+  logic        settled;
+  logic [1:0]  drain;
+  logic        sequence_clk;
+  logic        datapath_clk;
+
+  // Every gate stays open through reset and for the first edge after it, so
+  // that each gated register takes the value that it took free-running.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+      drain   <= '0;
+    end else begin
+      settled <= 1'b1;
+      drain   <= {drain[0], running};
+    end
+  end
+
+  // Outside a transform the sequencer and the schedule hold their idle
+  // values. The twiddle table and the partial products settle two edges
+  // after the last butterfly, and the datapath then holds.
+  clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (running || start || done || !settled),
+    .test_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (running || drain != '0 || !settled),
+    .test_en   (scan_en),
+    .gated_clk (datapath_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Stage sequencer
+  // ---------------------------------------------------------------------------
+
   logic        block;
   logic [3:0]  stage;
   logic [10:0] cycle;
@@ -102,7 +141,7 @@ module snapshot_fft (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       block   <= 1'b0;
@@ -147,7 +186,7 @@ module snapshot_fft (
   logic        first_stage;
   logic        next_first_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_go       <= 1'b0;
       read_word     <= '0;
@@ -241,7 +280,7 @@ module snapshot_fft (
   assign twiddle_entry  = twiddle_swap ? 9'd0 - twiddle_offset : twiddle_offset;
 
   twiddle_rom u_twiddle (
-    .clk      (clk),
+    .clk      (datapath_clk),
     .entry    (twiddle_entry),
     .swap     (twiddle_swap),
     .quadrant (twiddle_index[9]),
@@ -270,7 +309,7 @@ module snapshot_fft (
   // The upper half of the word is held for the odd butterfly, because a
   // same-bank read replaces the word in the next cycle. Both registers hold
   // while the transform is idle, so lane reads do not toggle the multiplier.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_hold <= '0;
       operand_b    <= '0;
@@ -327,7 +366,7 @@ module snapshot_fft (
   logic [21:0] real_upper;
   logic [21:0] imag_upper;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       real_lower <= '0;
       imag_lower <= '0;
@@ -407,7 +446,9 @@ module snapshot_fft (
   logic [31:0] result_b;
   logic [63:0] result_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Outside a transform the results keep the last butterfly, where they
+  // followed lane reads of bank 3 before, and nothing reads them.
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_a <= '0;
       result_b <= '0;
@@ -424,7 +465,7 @@ module snapshot_fft (
   // In stages 2 to 11 the even butterfly waits in result_hold. The lower word
   // takes both A results, and result_hold then keeps both B results for the
   // upper word in the following cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_hold <= '0;
     end else if (cycle[0]) begin
