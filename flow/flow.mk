@@ -117,6 +117,10 @@ $(LANE_PNR)/search_lane_%.clock: $(LANE_PNR)/search_lane_%.lib
 # meets its own timing. Each figure keeps BUDGET_MARGIN in hand.
 LANE_BUDGET   := $(LANE_PNR)/budget
 BUDGET_MARGIN := 0.05
+# The flat timing read the lanes' scan_out up to 0.17 ns later on the top's
+# side than the views put it, where the top's repair had given the rest of
+# the figure back for power, so the outputs' latest figures keep 0.25 ns.
+BUDGET_OUTPUT_MARGIN := 0.25
 # The tester's input delay of scan_en and rst_n in the top's test modes,
 # from which their budget counts (the top's constraints, port budgets); the
 # layout times them from the clock edge.
@@ -126,7 +130,7 @@ $(LANE_BUDGET)/search_lane_%.lib: $(LANE_PNR)/search_lane_%.lib $(LANE_PNR)/sear
         scripts/budget_view.py scripts/check_budget.py scripts/port_budget.py constraints/picabo_acq/picabo_acq.sdc
 	@mkdir -p $(@D)
 	python3 scripts/budget_view.py $< $@ --clock $(LANE_PNR)/search_lane_$*.clock \
-	    --sdc constraints/picabo_acq/picabo_acq.sdc --doc doc/budget.rst --corner $* --margin $(BUDGET_MARGIN) \
+	    --sdc constraints/picabo_acq/picabo_acq.sdc --doc doc/budget.rst --corner $* --margin $(BUDGET_MARGIN) --output-margin $(BUDGET_OUTPUT_MARGIN) \
 	    --test-delay $(TEST_INPUT_DELAY)
 
 # The lane's LEF gives each input's gate area on the layer where the lane

@@ -120,11 +120,14 @@ def main():
     parser.add_argument("--doc", required=True, help="the port budget document")
     parser.add_argument("--corner", required=True, choices=["slow", "fast"])
     parser.add_argument("--margin", type=float, default=0.0)
+    parser.add_argument("--output-margin", type=float, default=None,
+                        help="the margin of the outputs' maximum delay, if other than --margin")
     parser.add_argument("--test-delay", type=float, default=None,
                         help="the input delay of the test-only inputs under test, which the layout times from 0")
     options = parser.parse_args()
 
     period, mean = read_clock(options.clock)
+    output_margin = options.margin if options.output_margin is None else options.output_margin
     constraints = read_constraints(options.sdc)
     budget = port_budget(options.doc)
     text = Path(options.lib).read_text()
@@ -147,7 +150,7 @@ def main():
         else:
             setup = period - constraints["setup"] - mean - limit_max + options.margin
             if options.corner == "slow":
-                delay = (mean + period - constraints["setup"] - limit_max + options.margin) / constraints["late"]
+                delay = (mean + period - constraints["setup"] - limit_max + output_margin) / constraints["late"]
         if options.corner == "fast":
             delay = (mean + constraints["hold"] - limit_min - options.margin) / constraints["early"]
 
