@@ -456,9 +456,11 @@ synchronizer is bypassed and the raw ``rst_n`` is used.
 
 The reset must be asserted for at least 4 cycles of ``clk``, with the clock
 running. The registers clear as soon as ``rst_n`` falls, but the clock gates
-and SRAMs settle only on a clock edge. A clock gate closes on its cleared
-enable within one cycle, and an SRAM access launched before the reset ends at
-the next edge. Four cycles cover both with a margin of two. Every register is
+and SRAMs settle only on a clock edge. The gates of section 8.4 open within
+one cycle and stay open until the reset ends, the code generator's and the
+sequencer's own gates close on their cleared enables within one cycle, and
+an SRAM access launched before the reset ends at the next edge. Four cycles
+cover all three with a margin of two. Every register is
 reset, apart from SRAM data-path registers whose value nothing observable
 depends on before they are written. SRAM contents are not cleared. What the
 ports do during and after reset is specified in Picabo-ACQ Interfaces, section
@@ -482,6 +484,79 @@ In ``capture`` mode ``scan_en`` is left free and timed as an input, which
 checks its fall after the last shift edge at 25 MHz. The constraints that the
 layout flow uses leave both ``scan_en`` and ``test_mode`` free, so that the
 shift paths get hold repair.
+
+8.4 Clock gating
+----------------
+
+Every unit's clock stops while the unit has nothing to do, so that an idle
+block draws little more than its clock tree and the registers that must
+watch its ports. A gate is an instance of ``clock_gate`` with its test input
+on ``scan_en``, so every gate is open in both test modes. Its enable comes
+from registers of its own level and never from a port or a lane pin, and it
+is held open through reset, so that the registers behind it load their reset
+values and every gated register loads exactly as it did free-running. No
+gate adds a cycle to any stream. The gates are chosen from the energy table
+of the run 19 record, whose rows the RTL cites.
+
+In each lane the reset synchronizer, every boundary register, the lane's
+control and the credit counters stay on the free-running clock, because a
+``pk_credit`` pulse comes 4 to 12 cycles after the lane goes idle, a
+START's ``hyp_valid`` pulse finds every lane idle, and code beats arrive
+while it is idle. The lane's gates are given in the following table.
+
+=====================================  =============================================  ===========================
+Gate                                   Registers                                      Open while
+=====================================  =============================================  ===========================
+``u_product_port.u_cg_port``           request sequence, window, tags, steps          a fetch starts or runs, or
+                                                                                      read data returns
+``u_product_port.u_cg_upper_held``,    held read words of each half                   a word of that half returns
+``u_cg_lower_held``
+``u_code_loader.u_cg_load``            load rows and beats                            a load starts or runs
+``u_code_loader.g_beat[*].u_cg_beat``  chip buffers                                   a beat is written there
+``u_fft_engine.u_cg_control``          sequencing, item pipeline, decode registers    a pass starts or runs
+``u_fft_engine.u_cg_datapath``         butterflies and twiddle tables                 the engine is busy
+``u_fft_engine.u_cg_read``             SRAM output registers                          a valid item is read
+``u_fft_engine.g_x_delay[*]``          spectrum sample delays                         a fused item enters that
+                                                                                      stage
+``u_power_unit.u_cg_control``          stream control                                 the engine or the unit is
+                                                                                      busy
+``u_power_unit.u_cg_power``            squarer and accumulator registers              a result or square is valid
+``u_peak_tracker.u_cg_list``           peak list                                      a clear or a sum arrives
+=====================================  =============================================  ===========================
+
+In the top every unit but the port registers, the FIFO heads and valid bits,
+the command parser's head registers and the result writer's credit logic
+runs behind a gate. Each gated unit holds a ``settled`` flop that is low
+through reset and the first edge after it and keeps its gates open while
+low. The top's gates are given in the following table.
+
+====================================  ================================================  ===============================
+Gate                                  Registers                                         Open while
+====================================  ================================================  ===============================
+``u_read_xbar.g_bank[*].u_gate``      bank output registers                             the edge after a read
+``u_read_xbar.u_return_gate``         lanes' return registers                           a word returns or clears
+``u_bank_arbiter.u_tail_gate``        FIFO entries 1 to 7                               any of them is valid
+``u_snapshot_fft.u_sequence_gate``    stage sequencer, schedule, operands               a transform starts, runs or ends
+``u_snapshot_fft.u_datapath_gate``    twiddles, products, results                       a transform runs and two edges
+                                                                                        after
+``u_result_writer.g_slot[*].u_gate``  lane result slots                                 the sequencer counts the lane
+                                                                                        busy
+``u_result_writer.u_status_gate``,    parser and dispatcher slots                       their input is valid
+``u_absent_gate``
+``u_result_writer.u_writer_gate``     ordering and output                               a result is pending, arrives or
+                                                                                        is sent
+``u_cmd_parser.u_skid_gate``,         skid register, packet state                       a word waits or is taken
+``u_packet_gate``
+``u_capture_writer.u_beat_gate``      beat data, beat counter, byte writes              in ``IDLE``, during a capture
+                                                                                        and one edge after a last byte
+``u_code_gen.u_chips_gate``           chip register                                     beats go out and one edge after
+``u_sequencer.u_entry_gate``          Doppler and tag of the offered entry              the edge after a ring shift
+====================================  ================================================  ===============================
+
+The result writer's lane slots rely on a lane sending ``pk_valid`` only while
+the sequencer counts it busy, which an assertion of the RTL checks in every
+run of the testbench. The code generator's key, request, AES and group
+gates and the sequencer's ring gates are those of release 1.1.
 
 9 Floorplan
 ===========
