@@ -208,14 +208,15 @@ set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 # nearest the wanted offset from the top's registers. Where no tap is early
 # enough, the tree behind the clock port is delayed one buffer at a time.
 # The flat timing read the lanes 0.05 to 0.08 ns later against the top than
-# this estimate on placed wires, so the offsets are set 0.09 ns earlier than
-# release 1.1's, to land 0.02 ns earlier than them. The window of the
+# this estimate on placed wires, so the offsets are set 0.11 ns earlier than
+# release 1.1's, to land 0.04 ns earlier than them, which keeps the fast
+# corner inside the window too. The window of the
 # specification (section 10.8) allows 40 ps later and 240 ps earlier.
 set lane_clock_offsets {
-  u_lane0 -0.466
-  u_lane1 -0.467
-  u_lane2 -0.486
-  u_lane3 -0.486
+  u_lane0 -0.486
+  u_lane1 -0.487
+  u_lane2 -0.506
+  u_lane3 -0.506
 }
 set lane_tap_trials     12
 set lane_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -223,9 +224,11 @@ set lane_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set lane_clock_tolerance 0.03
 set clock_root_delay_cell sg13g2_buf_8
 set clock_root_delays   12
-# Repair before routing aims 0.03 ns past zero, a little over the flow's
-# disagreement with the sign-off.
-set setup_margin        0.03
+# Repair aims 0.1 ns past zero at every stage. The top's output ports and
+# the lanes' ports are read flat against the mean of every register, lanes
+# included, and with 0.03 ns the flat timing of the gated top missed by
+# 0.05 ns on res_tdata.
+set setup_margin        0.1
 set hold_margin         0.1
 set hold_pad_cell       sg13g2_dlygate4sd3_1
 set hold_pad_delay      0.5
@@ -257,19 +260,19 @@ set layer_adjustments {
   TopMetal2 0.5
 }
 
-# Repair on global routes aims at the same 0.03 ns as before the tree. Left
+# Repair on global routes aims at the same margin as before the tree. Left
 # to miss by up to 0.3 ns there, the chip's scan inputs to the lanes, long
 # wires across the die, ended 0.17 ns short after the ECO, which sizes more
 # than it buffers.
-set route_setup_margin  0.03
+set route_setup_margin  0.1
 
 # Incremental sessions at most for the edges that repair leaves crowded
 set overflow_rounds     4
 # Options of the router's own for each global route, which its hook sets
 set global_route_args   {}
-# The timing ECO on the routed layout aims at 0.03 ns of setup and 0.05 ns
-# of hold on extracted wires, which read within 0.02 ns of the sign-off's.
-set eco_setup_margin    0.03
+# The timing ECO on the routed layout aims at 0.1 ns of setup and 0.05 ns
+# of hold on extracted wires.
+set eco_setup_margin    0.1
 set eco_hold_margin     0.05
 # Each driver's load and slew stay under 90 % of their limits at the slow
 # corner after the ECO. The flow's extraction reads single nets down to
