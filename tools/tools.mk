@@ -182,11 +182,17 @@ endef
 # unchanged RTL, both inside their module of tests/mutants/harness.sv, in the
 # functional mode. A proof must end equivalent and each fault different. No
 # answer or a refused input fails the target.
+#
+# eqcheck finds no register relation for upper_word_unreset, whose upper_word
+# pair is equal only while the port is active, and ends without an answer at
+# any budget. That proof runs by k-induction with the open tools instead, and
+# that proof must also find upper_word_not_cleared.
 .PHONY: mutant-proofs
 
-MUTANTS     := $(BUILD)/mutants
-MUTANT_KEYS := -hold test_mode=0 -key 'race: hold' -key 'unset_registers: chosen_after_reset' \
-               -key 'control_rule: off'
+MUTANTS          := $(BUILD)/mutants
+MUTANT_KEYS      := -hold test_mode=0 -key 'race: hold' -key 'unset_registers: chosen_after_reset' \
+                    -key 'control_rule: off'
+INDUCTION_PROOFS := upper_word_unreset
 
 mutant-proofs:
 	@mkdir -p $(MUTANTS); : > $(MUTANTS)/verdicts.txt
@@ -194,10 +200,16 @@ mutant-proofs:
 	@while read -r name top expected; do \
 	    python3 scripts/mutate_rtl.py $$name $(MUTANTS)/$$name; \
 	    status=0; \
-	    tools/mutant_eq.sh -top $$top -sdc constraints/search_lane/flow.sdc -out $(MUTANTS)/$$name \
-	        $(MUTANT_KEYS) -threads 1 -wall 900 -golden $(LANE_RTL) tests/mutants/harness.sv \
-	        -mutated $$(cat $(MUTANTS)/$$name/files.txt) tests/mutants/harness.sv || status=$$?; \
+	    if echo " $(INDUCTION_PROOFS) " | grep -q " $$name "; then \
+	        tests/mutants/product_port_proof.sh $(MUTANTS)/$$name || status=$$?; \
+	    else \
+	        tools/mutant_eq.sh -top $$top -sdc constraints/search_lane/flow.sdc -out $(MUTANTS)/$$name \
+	            $(MUTANT_KEYS) -threads 1 -wall 900 -golden $(LANE_RTL) tests/mutants/harness.sv \
+	            -mutated $$(cat $(MUTANTS)/$$name/files.txt) tests/mutants/harness.sv || status=$$?; \
+	    fi; \
 	    case $$status in 0) verdict=equivalent ;; 1) verdict=different ;; *) verdict=no_answer ;; esac; \
 	    printf '%-24s %-22s %-11s expected %s\n' $$name $$top $$verdict $$expected | tee -a $(MUTANTS)/verdicts.txt; \
 	done < $(MUTANTS)/list.txt
+	@status=0; tests/mutants/product_port_proof.sh $(MUTANTS)/upper_word_not_cleared || status=$$?; \
+	    test $$status -eq 1 || { echo "mutant-proofs: the induction proof misses upper_word_not_cleared" >&2; exit 1; }
 	@awk '$$3 != $$5 { bad = 1 } END { exit bad }' $(MUTANTS)/verdicts.txt
