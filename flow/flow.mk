@@ -114,11 +114,11 @@ $(LANE_PNR)/search_lane_%.clock: $(LANE_PNR)/search_lane_%.lib
 
 # Budget views of the lane, which the top's layout stages read in place of
 # the lane's own, so that the top meets the lane's port budget wherever it
-# meets its own timing. Each figure keeps BUDGET_MARGIN in hand, 0.1 ns
-# since the flat timing read hyp_credit's earliest figure 0.05 ns under
-# what the views gave the top's hold repair.
+# meets its own timing. Each figure keeps BUDGET_MARGIN in hand, 0.15 ns
+# since the flat timing read hyp_credit's earliest figure up to 0.09 ns
+# under what the views gave the top's hold repair.
 LANE_BUDGET   := $(LANE_PNR)/budget
-BUDGET_MARGIN := 0.10
+BUDGET_MARGIN := 0.15
 # The flat timing read the lanes' scan_out up to 0.17 ns later on the top's
 # side than the views put it, where the top's repair had given the rest of
 # the figure back for power, so the outputs' latest figures keep 0.25 ns.

@@ -210,15 +210,15 @@ set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 # The flat timing read the lanes about 0.12 ns later against the top than
 # this estimate on placed wires at the slow corner and 0.11 ns later at the
 # fast corner, where the window is narrowest. The offsets are therefore set
-# 0.16 ns earlier than release 1.1's, to land some 0.04 ns earlier than them
-# at the slow corner and inside the window at the fast one. The window of
+# 0.135 ns earlier than release 1.1's, to land some 0.05 ns earlier than
+# them at the slow corner and inside the window at the fast one. The window of
 # the specification (section 10.8) allows 40 ps later and 240 ps earlier at
 # the slow corner.
 set lane_clock_offsets {
-  u_lane0 -0.536
-  u_lane1 -0.537
-  u_lane2 -0.556
-  u_lane3 -0.556
+  u_lane0 -0.511
+  u_lane1 -0.512
+  u_lane2 -0.531
+  u_lane3 -0.531
 }
 set lane_tap_trials     12
 set lane_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
