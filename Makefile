@@ -422,3 +422,26 @@ release-top-good:
 	@rm -rf $(RELEASE_EQ)/good; mkdir -p $(RELEASE_EQ)
 	tests/equivalence/release_top.sh $(RELEASE_COMMIT) rtl/top $(RELEASE_EQ)/good $(IDLE_CHANGED) \
 	    | tee $(RELEASE_EQ)/good.log
+
+# The lane's RTL against that of release 1.1 in the same way, with its
+# memories modelled. The bad copy's port gate misses the read data that
+# returns after the last request, and must fail there.
+RELEASE_LANE_EQ   := $(BUILD)/search_lane/release_equivalence
+IDLE_CHANGED_LANE := tests/equivalence/idle_changed_lane.txt
+
+.PHONY: equivalence-release-lane release-lane-bad release-lane-good
+equivalence-release-lane: release-lane-bad release-lane-good
+
+release-lane-bad:
+	@rm -rf $(RELEASE_LANE_EQ)/bad $(RELEASE_LANE_EQ)/bad_rtl; mkdir -p $(RELEASE_LANE_EQ)/bad_rtl
+	cp rtl/lane/*.sv $(RELEASE_LANE_EQ)/bad_rtl/
+	sed -i 's/ || active || rd_data_valid_q),/ || active),/' $(RELEASE_LANE_EQ)/bad_rtl/product_port.sv
+	! cmp -s rtl/lane/product_port.sv $(RELEASE_LANE_EQ)/bad_rtl/product_port.sv
+	! tests/equivalence/release_lane.sh $(RELEASE_COMMIT) $(RELEASE_LANE_EQ)/bad_rtl $(RELEASE_LANE_EQ)/bad \
+	    $(IDLE_CHANGED_LANE) > $(RELEASE_LANE_EQ)/bad.log 2>&1
+	grep -E '^  FAIL +u_product_port\.' $(RELEASE_LANE_EQ)/bad.log
+
+release-lane-good:
+	@rm -rf $(RELEASE_LANE_EQ)/good; mkdir -p $(RELEASE_LANE_EQ)
+	tests/equivalence/release_lane.sh $(RELEASE_COMMIT) rtl/lane $(RELEASE_LANE_EQ)/good $(IDLE_CHANGED_LANE) \
+	    | tee $(RELEASE_LANE_EQ)/good.log

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# =============================================================================
+# release_lane.sh
+# Lane RTL against a release, register by register
+# =============================================================================
+# release_lane.sh COMMIT RTL_DIR OUT_DIR EXPECTED
+# Both lanes are read with the memories modelled, the gated clocks
+# as register enables, and every register and named net of one paired with
+# the same name in the other. The check fails unless every pair is proved
+# equal from the common reset, apart from the names that EXPECTED lists.
+set -euo pipefail
+
+commit=$1
+candidate=$2
+out=$3
+expected=$4
+here=$(dirname "$0")
+
+units="butterfly fft_engine product_port power_unit peak_tracker code_loader lane_ctrl search_lane"
+common="rtl/common/clock_gate.sv rtl/common/reset_sync.sv rtl/common/twiddle_rom.sv"
+
+rm -rf "$out"
+mkdir -p "$out/release"
+
+# Shared modules
+for file in $common rtl/common/sram_2p_512x32.sv rtl/common/sram_1p_512x64.sv; do
+    if ! git diff --quiet "$commit" -- "$file"; then
+        echo "release_lane: $file differs from $commit" >&2
+        exit 1
+    fi
+done
+
+# Both sides
+for unit in $units; do
+    git show "$commit:rtl/lane/$unit.sv" > "$out/release/$unit.sv"
+done
+
+for side in gold gate; do
+    if [[ $side == gold ]]; then source_dir=$out/release; else source_dir=$candidate; fi
+    files=()
+    for unit in $units; do
+        files+=("$source_dir/$unit.sv")
+    done
+    python3 "$here/strip_assertions.py" "$out/$side" "${files[@]}"
+    python3 "$here/cut_lane.py" "$out/$side/search_lane.sv" "$out/$side/cut.sv"
+    read_list=("$here/slgcp_model.sv" "$here/sram_2p_model.sv" "$here/sram_1p_model.sv" $common)
+    for unit in $units; do
+        if [[ $unit != search_lane ]]; then read_list+=("$out/$side/$unit.sv"); fi
+    done
+    read_list+=("$out/$side/cut.sv")
+    yosys -q -l "$out/$side.log" -p "read_slang ${read_list[*]} --top search_lane; proc; flatten;
+        expose -input w:u_fft_engine.u_wm*.word w:u_power_unit.u_acc.word;
+        expose w:u_fft_engine.u_wm*.seen_* w:u_power_unit.u_acc.seen_*; opt_clean;
+        rename search_lane $side; write_json $out/$side.json" > /dev/null
+    python3 "$here/ungate.py" "$out/$side.json" "$out/${side}_enables.json" "$side"
+done
+
+# Proof
+python3 "$here/gate_nets.py" "$out/gold_enables.json" gold "$out/gate_enables.json" gate "$out/gate_nets.txt"
+cat > "$out/proof.ys" <<EOS
+read_json $out/gold_enables.json
+read_json $out/gate_enables.json
+memory_map
+opt_clean
+equiv_make -blacklist $out/gate_nets.txt gold gate equiv
+hierarchy -top equiv
+opt_clean
+equiv_struct
+equiv_simple -seq 2
+equiv_struct
+equiv_induct -seq 4
+equiv_status
+EOS
+yosys -q -l "$out/proof.log" "$out/proof.ys" > /dev/null
+python3 "$here/equiv_verdict.py" "$out/proof.log" "$expected"
