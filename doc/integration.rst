@@ -210,26 +210,29 @@ Dynamic drop was not analysed.
 ------------------
 
 The power of each level in the ``workload`` testbench run (four hypotheses on
-unrelated Doppler bins, one a lane) is given in the following table. It is
-computed at the typical corner (typ_1p20V_25C) from the switching activity of
-that run over 403.3 us, with the extracted wires. The current is the power
-over 1.20 V and is the same in VDD and VSS, since both levels have one
-supply.
+unrelated Doppler bins, one a lane) is given in the following table, with the
+energy of the whole run. It is computed at the typical corner (typ_1p20V_25C)
+from the switching activity of that run over 403.3 us, with the extracted
+wires. The current is the power over 1.20 V and is the same in VDD and VSS,
+since both levels have one supply. The figures are those of the sign-off runs
+of run 20, with release 1.1's beside them.
 
-=====================================  ==========  =========
-Part                                   Power (mW)  Current
-                                                   (mA)
-=====================================  ==========  =========
-One lane                               23.78       19.8
-Block without its lanes                22.66       18.9
-Block with its four lanes              117.78      98.1
-=====================================  ==========  =========
+=====================================  ==========  =========  ===========  ===========
+Part                                   Power (mW)  Current    Energy (nJ)  Release 1.1
+                                                   (mA)                    (mW)
+=====================================  ==========  =========  ===========  ===========
+One lane                               21.46       17.9       8,654.6      23.78
+Block without its lanes                13.73       11.4       5,538.5      22.66
+Block with its four lanes              99.57       83.0       40,156.9     117.78
+=====================================  ==========  =========  ===========  ===========
 
-The lane's figure and the block's with its lanes are the sign-off's. The
-block without its lanes is the difference, 117.78 - 4 x 23.78 mW. Of the
-lane's 23.78 mW, 8.06 mW are taken by its five SRAMs, 2.51 mW by its clock
-network and 0.007 mW by leakage. The IR analysis of the block saw 0.118 W on
-each of VDD and VSS.
+The block without its lanes is the difference, 99.57 - 4 x 21.46 mW. Of the
+lane's 21.46 mW, 8.08 mW are taken by its five SRAMs, 2.15 mW by its clock
+network and 0.007 mW by leakage. The clock gating of Picabo-ACQ
+Specification, section 8.4 makes the current depend on the phase: an idle
+lane and a waiting block draw far less than the mean (the run 19 record gives
+release 1.1's figures by phase). The top's sign-off run of run 20 left two
+items open (README, section 1), and its power figures are those of that run.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The block's figure counts each lane with the power of the lane's own
@@ -250,13 +253,13 @@ is given in the following table (ns).
 =====  ================================  ===============  =============  ===============
 Level  Figure                            slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =====  ================================  ===============  =============  ===============
-Block  Mean arrival at port registers    2.544            1.618          1.087
-Block  Spread at port registers          0.277            0.159          0.087
-Block  Range over its own registers      2.259 to 2.788   not reported   0.900 to 1.073
-Block  Mean at the lanes' registers      2.040 to 2.060   not reported   0.817 to 0.823
-Lane   Mean arrival at port registers    1.419            0.900          0.604
-Lane   Spread at port registers          0.025            0.025          0.030
-Lane   Range over all registers          1.308 to 1.502   not reported   0.537 to 0.572
+Block  Mean arrival at port registers    2.745            1.690          1.105
+Block  Spread at port registers          0.163            not reported   not reported
+Block  Range over its own registers      2.636 to 2.866   not reported   1.039 to 1.131
+Block  Mean at the lanes' registers      2.257 to 2.269   not reported   1.001 to 1.010
+Lane   Mean arrival at port registers    1.375            0.898          0.620
+Lane   Spread at port registers          0.138            not reported   not reported
+Lane   Range over all registers          1.253 to 1.481   not reported   0.543 to 0.683
 =====  ================================  ===============  =============  ===============
 
 The mean arrival and the spread at the port registers are the sign-off's,
@@ -270,8 +273,12 @@ lane, from the flat timing of both routed netlists. These come from other
 timing sessions than the sign-off's and are not directly comparable with its
 figures.
 
-The block's port budgets count from the mean arrival at its port
-registers, 2.544 ns after its ``clk`` pin at the slow corner. They are given
+The block's tree reaches the lanes' ``clk`` pins from a branch of its own at
+the ``clk`` port, with four buffers between the port and the rest of the
+tree, so that the lanes' registers lead the block's by the offset of
+Picabo-ACQ Specification, section 10.8. The block's port budgets count from
+the mean arrival at its port registers, 2.745 ns after its ``clk`` pin at the
+slow corner. They are given
 in Picabo-ACQ Specification, section 10.2 (3.1 ns for ``smp_``, 3.9 ns for
 ``cmd_``, ``res_`` and the other ports in functional mode, 10 ns under test),
 with inputs driven by sg13g2_buf_4 and outputs loaded with 20 fF.
@@ -682,10 +689,10 @@ cluster's number.
 .. Generated by scripts/spare_list.py, begin
 
 This part is generated by ``scripts/spare_list.py`` (``make spare-list``) from
-the final DEFs of both levels (the first layouts with spare cells, built on four
-threads). Places are the lower left corners of the cells, in each level's own
-coordinates, and a lane instance's spares stand where its origin and orientation
-(section 2.1) put them.
+the final DEFs of both levels (run 20, the layouts of commit 1e5f9ae). Places
+are the lower left corners of the cells, in each level's own coordinates, and a
+lane instance's spares stand where its origin and orientation (section 2.1) put
+them.
 
 The spare cells of ``search_lane`` (20 clusters, 220 cells) are listed in the
 following table.
@@ -693,226 +700,226 @@ following table.
 =======  ======================  ==============  ========  ======  ===========
 Cluster  Instance                Cell            x (um)    y (um)  Orientation
 =======  ======================  ==============  ========  ======  ===========
-00       ``spare_00_a21o_1``     sg13g2_a21o_1   44.16     563.22  MX
-00       ``spare_00_buf_1``      sg13g2_buf_1    46.08     559.44  R0
-00       ``spare_00_dfrbp_1``    sg13g2_dfrbp_1  35.04     567.00  R0
-00       ``spare_00_inv_1``      sg13g2_inv_1    47.52     563.22  MX
-00       ``spare_00_mux2_1``     sg13g2_mux2_1   50.40     563.22  MX
-00       ``spare_00_nand2_1``    sg13g2_nand2_1  36.96     563.22  MX
-00       ``spare_00_nor2_1``     sg13g2_nor2_1   38.88     563.22  MX
-00       ``spare_00_tiehigh_0``  sg13g2_tiehi    35.04     563.22  MX
-00       ``spare_00_tielow_0``   sg13g2_tielo    26.88     563.22  MX
-00       ``spare_00_tielow_1``   sg13g2_tielo    30.24     563.22  MX
-00       ``spare_00_xor2_1``     sg13g2_xor2_1   31.20     567.00  R0
-01       ``spare_01_a21o_1``     sg13g2_a21o_1   126.72    559.44  R0
-01       ``spare_01_buf_1``      sg13g2_buf_1    133.92    559.44  R0
-01       ``spare_01_dfrbp_1``    sg13g2_dfrbp_1  122.88    567.00  R0
-01       ``spare_01_inv_1``      sg13g2_inv_1    130.08    559.44  R0
-01       ``spare_01_mux2_1``     sg13g2_mux2_1   135.84    563.22  MX
-01       ``spare_01_nand2_1``    sg13g2_nand2_1  122.40    563.22  MX
-01       ``spare_01_nor2_1``     sg13g2_nor2_1   126.72    563.22  MX
-01       ``spare_01_tiehigh_0``  sg13g2_tiehi    120.48    563.22  MX
-01       ``spare_01_tielow_0``   sg13g2_tielo    114.72    559.44  R0
-01       ``spare_01_tielow_1``   sg13g2_tielo    114.24    563.22  MX
-01       ``spare_01_xor2_1``     sg13g2_xor2_1   120.00    570.78  MX
-02       ``spare_02_a21o_1``     sg13g2_a21o_1   210.24    559.44  R0
-02       ``spare_02_buf_1``      sg13g2_buf_1    215.04    559.44  R0
-02       ``spare_02_dfrbp_1``    sg13g2_dfrbp_1  208.80    567.00  R0
-02       ``spare_02_inv_1``      sg13g2_inv_1    221.76    563.22  MX
-02       ``spare_02_mux2_1``     sg13g2_mux2_1   224.64    559.44  R0
-02       ``spare_02_nand2_1``    sg13g2_nand2_1  209.28    563.22  MX
-02       ``spare_02_nor2_1``     sg13g2_nor2_1   213.60    563.22  MX
-02       ``spare_02_tiehigh_0``  sg13g2_tiehi    206.40    559.44  R0
-02       ``spare_02_tielow_0``   sg13g2_tielo    202.08    559.44  R0
-02       ``spare_02_tielow_1``   sg13g2_tielo    204.00    559.44  R0
-02       ``spare_02_xor2_1``     sg13g2_xor2_1   203.04    570.78  MX
-03       ``spare_03_a21o_1``     sg13g2_a21o_1   299.52    563.22  MX
-03       ``spare_03_buf_1``      sg13g2_buf_1    304.32    563.22  MX
-03       ``spare_03_dfrbp_1``    sg13g2_dfrbp_1  296.16    567.00  R0
-03       ``spare_03_inv_1``      sg13g2_inv_1    302.88    563.22  MX
-03       ``spare_03_mux2_1``     sg13g2_mux2_1   306.24    563.22  MX
-03       ``spare_03_nand2_1``    sg13g2_nand2_1  295.68    563.22  MX
-03       ``spare_03_nor2_1``     sg13g2_nor2_1   297.60    563.22  MX
-03       ``spare_03_tiehigh_0``  sg13g2_tiehi    293.76    563.22  MX
-03       ``spare_03_tielow_0``   sg13g2_tielo    286.08    559.44  R0
-03       ``spare_03_tielow_1``   sg13g2_tielo    288.00    559.44  R0
-03       ``spare_03_xor2_1``     sg13g2_xor2_1   289.44    567.00  R0
-04       ``spare_04_a21o_1``     sg13g2_a21o_1   384.00    559.44  R0
-04       ``spare_04_buf_1``      sg13g2_buf_1    389.28    559.44  R0
-04       ``spare_04_dfrbp_1``    sg13g2_dfrbp_1  380.16    567.00  R0
-04       ``spare_04_inv_1``      sg13g2_inv_1    387.36    563.22  MX
-04       ``spare_04_mux2_1``     sg13g2_mux2_1   391.20    559.44  R0
-04       ``spare_04_nand2_1``    sg13g2_nand2_1  377.76    563.22  MX
-04       ``spare_04_nor2_1``     sg13g2_nor2_1   381.60    563.22  MX
-04       ``spare_04_tiehigh_0``  sg13g2_tiehi    374.40    563.22  MX
-04       ``spare_04_tielow_0``   sg13g2_tielo    371.04    563.22  MX
-04       ``spare_04_tielow_1``   sg13g2_tielo    379.68    559.44  R0
-04       ``spare_04_xor2_1``     sg13g2_xor2_1   375.36    570.78  MX
-05       ``spare_05_a21o_1``     sg13g2_a21o_1   468.48    563.22  MX
-05       ``spare_05_buf_1``      sg13g2_buf_1    474.72    563.22  MX
-05       ``spare_05_dfrbp_1``    sg13g2_dfrbp_1  466.56    570.78  MX
-05       ``spare_05_inv_1``      sg13g2_inv_1    473.28    563.22  MX
-05       ``spare_05_mux2_1``     sg13g2_mux2_1   479.04    559.44  R0
-05       ``spare_05_nand2_1``    sg13g2_nand2_1  465.12    559.44  R0
-05       ``spare_05_nor2_1``     sg13g2_nor2_1   467.52    559.44  R0
-05       ``spare_05_tiehigh_0``  sg13g2_tiehi    465.60    555.66  MX
-05       ``spare_05_tielow_0``   sg13g2_tielo    461.76    555.66  MX
-05       ``spare_05_tielow_1``   sg13g2_tielo    463.68    555.66  MX
-05       ``spare_05_xor2_1``     sg13g2_xor2_1   460.80    570.78  MX
-06       ``spare_06_a21o_1``     sg13g2_a21o_1   553.44    559.44  R0
-06       ``spare_06_buf_1``      sg13g2_buf_1    564.48    559.44  R0
-06       ``spare_06_dfrbp_1``    sg13g2_dfrbp_1  544.80    567.00  R0
-06       ``spare_06_inv_1``      sg13g2_inv_1    567.84    563.22  MX
-06       ``spare_06_mux2_1``     sg13g2_mux2_1   566.40    559.44  R0
-06       ``spare_06_nand2_1``    sg13g2_nand2_1  547.20    563.22  MX
-06       ``spare_06_nor2_1``     sg13g2_nor2_1   549.12    563.22  MX
-06       ``spare_06_tiehigh_0``  sg13g2_tiehi    551.52    559.44  R0
-06       ``spare_06_tielow_0``   sg13g2_tielo    539.04    567.00  R0
-06       ``spare_06_tielow_1``   sg13g2_tielo    549.60    559.44  R0
-06       ``spare_06_xor2_1``     sg13g2_xor2_1   540.96    567.00  R0
-07       ``spare_07_a21o_1``     sg13g2_a21o_1   640.32    563.22  MX
-07       ``spare_07_buf_1``      sg13g2_buf_1    647.04    559.44  R0
+00       ``spare_00_a21o_1``     sg13g2_a21o_1   40.32     559.44  R0
+00       ``spare_00_buf_1``      sg13g2_buf_1    49.92     563.22  MX
+00       ``spare_00_dfrbp_1``    sg13g2_dfrbp_1  36.00     567.00  R0
+00       ``spare_00_inv_1``      sg13g2_inv_1    45.60     559.44  R0
+00       ``spare_00_mux2_1``     sg13g2_mux2_1   47.04     559.44  R0
+00       ``spare_00_nand2_1``    sg13g2_nand2_1  37.92     563.22  MX
+00       ``spare_00_nor2_1``     sg13g2_nor2_1   38.40     559.44  R0
+00       ``spare_00_tiehigh_0``  sg13g2_tiehi    36.00     563.22  MX
+00       ``spare_00_tielow_0``   sg13g2_tielo    30.72     563.22  MX
+00       ``spare_00_tielow_1``   sg13g2_tielo    34.08     563.22  MX
+00       ``spare_00_xor2_1``     sg13g2_xor2_1   31.20     570.78  MX
+01       ``spare_01_a21o_1``     sg13g2_a21o_1   127.20    563.22  MX
+01       ``spare_01_buf_1``      sg13g2_buf_1    134.40    563.22  MX
+01       ``spare_01_dfrbp_1``    sg13g2_dfrbp_1  121.44    567.00  R0
+01       ``spare_01_inv_1``      sg13g2_inv_1    130.56    563.22  MX
+01       ``spare_01_mux2_1``     sg13g2_mux2_1   136.32    563.22  MX
+01       ``spare_01_nand2_1``    sg13g2_nand2_1  123.36    559.44  R0
+01       ``spare_01_nor2_1``     sg13g2_nor2_1   123.84    563.22  MX
+01       ``spare_01_tiehigh_0``  sg13g2_tiehi    120.00    563.22  MX
+01       ``spare_01_tielow_0``   sg13g2_tielo    116.16    563.22  MX
+01       ``spare_01_tielow_1``   sg13g2_tielo    118.08    563.22  MX
+01       ``spare_01_xor2_1``     sg13g2_xor2_1   122.40    570.78  MX
+02       ``spare_02_a21o_1``     sg13g2_a21o_1   210.72    563.22  MX
+02       ``spare_02_buf_1``      sg13g2_buf_1    221.76    567.00  R0
+02       ``spare_02_dfrbp_1``    sg13g2_dfrbp_1  215.52    563.22  MX
+02       ``spare_02_inv_1``      sg13g2_inv_1    214.08    563.22  MX
+02       ``spare_02_mux2_1``     sg13g2_mux2_1   223.68    567.00  R0
+02       ``spare_02_nand2_1``    sg13g2_nand2_1  205.44    559.44  R0
+02       ``spare_02_nor2_1``     sg13g2_nor2_1   208.80    563.22  MX
+02       ``spare_02_tiehigh_0``  sg13g2_tiehi    206.88    563.22  MX
+02       ``spare_02_tielow_0``   sg13g2_tielo    199.20    563.22  MX
+02       ``spare_02_tielow_1``   sg13g2_tielo    201.12    563.22  MX
+02       ``spare_02_xor2_1``     sg13g2_xor2_1   203.04    563.22  MX
+03       ``spare_03_a21o_1``     sg13g2_a21o_1   301.92    559.44  R0
+03       ``spare_03_buf_1``      sg13g2_buf_1    310.56    559.44  R0
+03       ``spare_03_dfrbp_1``    sg13g2_dfrbp_1  293.76    570.78  MX
+03       ``spare_03_inv_1``      sg13g2_inv_1    309.12    559.44  R0
+03       ``spare_03_mux2_1``     sg13g2_mux2_1   304.80    563.22  MX
+03       ``spare_03_nand2_1``    sg13g2_nand2_1  296.64    563.22  MX
+03       ``spare_03_nor2_1``     sg13g2_nor2_1   297.60    559.44  R0
+03       ``spare_03_tiehigh_0``  sg13g2_tiehi    294.72    563.22  MX
+03       ``spare_03_tielow_0``   sg13g2_tielo    280.80    559.44  R0
+03       ``spare_03_tielow_1``   sg13g2_tielo    288.96    563.22  MX
+03       ``spare_03_xor2_1``     sg13g2_xor2_1   291.84    567.00  R0
+04       ``spare_04_a21o_1``     sg13g2_a21o_1   385.92    559.44  R0
+04       ``spare_04_buf_1``      sg13g2_buf_1    390.72    559.44  R0
+04       ``spare_04_dfrbp_1``    sg13g2_dfrbp_1  382.08    567.00  R0
+04       ``spare_04_inv_1``      sg13g2_inv_1    389.28    559.44  R0
+04       ``spare_04_mux2_1``     sg13g2_mux2_1   390.72    563.22  MX
+04       ``spare_04_nand2_1``    sg13g2_nand2_1  380.16    559.44  R0
+04       ``spare_04_nor2_1``     sg13g2_nor2_1   383.52    563.22  MX
+04       ``spare_04_tiehigh_0``  sg13g2_tiehi    376.32    563.22  MX
+04       ``spare_04_tielow_0``   sg13g2_tielo    374.40    563.22  MX
+04       ``spare_04_tielow_1``   sg13g2_tielo    372.96    559.44  R0
+04       ``spare_04_xor2_1``     sg13g2_xor2_1   373.92    570.78  MX
+05       ``spare_05_a21o_1``     sg13g2_a21o_1   468.00    559.44  R0
+05       ``spare_05_buf_1``      sg13g2_buf_1    476.16    563.22  MX
+05       ``spare_05_dfrbp_1``    sg13g2_dfrbp_1  466.08    567.00  R0
+05       ``spare_05_inv_1``      sg13g2_inv_1    473.76    559.44  R0
+05       ``spare_05_mux2_1``     sg13g2_mux2_1   478.08    563.22  MX
+05       ``spare_05_nand2_1``    sg13g2_nand2_1  465.12    563.22  MX
+05       ``spare_05_nor2_1``     sg13g2_nor2_1   467.04    563.22  MX
+05       ``spare_05_tiehigh_0``  sg13g2_tiehi    463.20    563.22  MX
+05       ``spare_05_tielow_0``   sg13g2_tielo    456.96    563.22  MX
+05       ``spare_05_tielow_1``   sg13g2_tielo    461.28    563.22  MX
+05       ``spare_05_xor2_1``     sg13g2_xor2_1   459.36    570.78  MX
+06       ``spare_06_a21o_1``     sg13g2_a21o_1   553.92    563.22  MX
+06       ``spare_06_buf_1``      sg13g2_buf_1    559.68    563.22  MX
+06       ``spare_06_dfrbp_1``    sg13g2_dfrbp_1  551.52    567.00  R0
+06       ``spare_06_inv_1``      sg13g2_inv_1    557.76    563.22  MX
+06       ``spare_06_mux2_1``     sg13g2_mux2_1   561.60    563.22  MX
+06       ``spare_06_nand2_1``    sg13g2_nand2_1  552.00    563.22  MX
+06       ``spare_06_nor2_1``     sg13g2_nor2_1   551.04    559.44  R0
+06       ``spare_06_tiehigh_0``  sg13g2_tiehi    549.12    559.44  R0
+06       ``spare_06_tielow_0``   sg13g2_tielo    544.32    563.22  MX
+06       ``spare_06_tielow_1``   sg13g2_tielo    546.24    563.22  MX
+06       ``spare_06_xor2_1``     sg13g2_xor2_1   548.64    570.78  MX
+07       ``spare_07_a21o_1``     sg13g2_a21o_1   641.76    563.22  MX
+07       ``spare_07_buf_1``      sg13g2_buf_1    645.12    559.44  R0
 07       ``spare_07_dfrbp_1``    sg13g2_dfrbp_1  637.44    570.78  MX
-07       ``spare_07_inv_1``      sg13g2_inv_1    645.60    559.44  R0
-07       ``spare_07_mux2_1``     sg13g2_mux2_1   647.52    563.22  MX
-07       ``spare_07_nand2_1``    sg13g2_nand2_1  636.48    563.22  MX
-07       ``spare_07_nor2_1``     sg13g2_nor2_1   638.40    563.22  MX
-07       ``spare_07_tiehigh_0``  sg13g2_tiehi    634.56    563.22  MX
-07       ``spare_07_tielow_0``   sg13g2_tielo    630.72    563.22  MX
-07       ``spare_07_tielow_1``   sg13g2_tielo    632.64    563.22  MX
-07       ``spare_07_xor2_1``     sg13g2_xor2_1   627.84    570.78  MX
-08       ``spare_08_a21o_1``     sg13g2_a21o_1   726.24    559.44  R0
-08       ``spare_08_buf_1``      sg13g2_buf_1    730.56    563.22  MX
-08       ``spare_08_dfrbp_1``    sg13g2_dfrbp_1  725.28    567.00  R0
-08       ``spare_08_inv_1``      sg13g2_inv_1    729.60    559.44  R0
-08       ``spare_08_mux2_1``     sg13g2_mux2_1   734.88    563.22  MX
-08       ``spare_08_nand2_1``    sg13g2_nand2_1  720.00    563.22  MX
-08       ``spare_08_nor2_1``     sg13g2_nor2_1   721.92    563.22  MX
-08       ``spare_08_tiehigh_0``  sg13g2_tiehi    718.08    563.22  MX
-08       ``spare_08_tielow_0``   sg13g2_tielo    709.92    563.22  MX
-08       ``spare_08_tielow_1``   sg13g2_tielo    716.16    563.22  MX
-08       ``spare_08_xor2_1``     sg13g2_xor2_1   719.52    570.78  MX
-09       ``spare_09_a21o_1``     sg13g2_a21o_1   811.20    563.22  MX
-09       ``spare_09_buf_1``      sg13g2_buf_1    816.00    563.22  MX
-09       ``spare_09_dfrbp_1``    sg13g2_dfrbp_1  811.20    567.00  R0
-09       ``spare_09_inv_1``      sg13g2_inv_1    814.56    563.22  MX
-09       ``spare_09_mux2_1``     sg13g2_mux2_1   828.96    567.00  R0
-09       ``spare_09_nand2_1``    sg13g2_nand2_1  807.36    563.22  MX
-09       ``spare_09_nor2_1``     sg13g2_nor2_1   809.28    563.22  MX
-09       ``spare_09_tiehigh_0``  sg13g2_tiehi    805.44    563.22  MX
-09       ``spare_09_tielow_0``   sg13g2_tielo    801.12    563.22  MX
-09       ``spare_09_tielow_1``   sg13g2_tielo    803.04    563.22  MX
-09       ``spare_09_xor2_1``     sg13g2_xor2_1   802.56    570.78  MX
-10       ``spare_10_a21o_1``     sg13g2_a21o_1   894.24    559.44  R0
-10       ``spare_10_buf_1``      sg13g2_buf_1    900.96    563.22  MX
-10       ``spare_10_dfrbp_1``    sg13g2_dfrbp_1  892.32    567.00  R0
-10       ``spare_10_inv_1``      sg13g2_inv_1    900.00    559.44  R0
-10       ``spare_10_mux2_1``     sg13g2_mux2_1   904.80    563.22  MX
-10       ``spare_10_nand2_1``    sg13g2_nand2_1  892.32    563.22  MX
-10       ``spare_10_nor2_1``     sg13g2_nor2_1   894.24    563.22  MX
-10       ``spare_10_tiehigh_0``  sg13g2_tiehi    890.40    567.00  R0
-10       ``spare_10_tielow_0``   sg13g2_tielo    884.64    567.00  R0
-10       ``spare_10_tielow_1``   sg13g2_tielo    888.96    563.22  MX
-10       ``spare_10_xor2_1``     sg13g2_xor2_1   886.56    567.00  R0
-11       ``spare_11_a21o_1``     sg13g2_a21o_1   984.00    563.22  MX
-11       ``spare_11_buf_1``      sg13g2_buf_1    989.76    563.22  MX
-11       ``spare_11_dfrbp_1``    sg13g2_dfrbp_1  980.16    567.00  R0
-11       ``spare_11_inv_1``      sg13g2_inv_1    985.44    559.44  R0
-11       ``spare_11_mux2_1``     sg13g2_mux2_1   991.68    563.22  MX
-11       ``spare_11_nand2_1``    sg13g2_nand2_1  979.20    563.22  MX
-11       ``spare_11_nor2_1``     sg13g2_nor2_1   980.64    559.44  R0
-11       ``spare_11_tiehigh_0``  sg13g2_tiehi    977.28    563.22  MX
-11       ``spare_11_tielow_0``   sg13g2_tielo    972.96    559.44  R0
-11       ``spare_11_tielow_1``   sg13g2_tielo    977.76    555.66  MX
-11       ``spare_11_xor2_1``     sg13g2_xor2_1   973.44    563.22  MX
-12       ``spare_12_a21o_1``     sg13g2_a21o_1   1,068.96  563.22  MX
-12       ``spare_12_buf_1``      sg13g2_buf_1    1,073.76  563.22  MX
-12       ``spare_12_dfrbp_1``    sg13g2_dfrbp_1  1,066.56  570.78  MX
-12       ``spare_12_inv_1``      sg13g2_inv_1    1,072.32  563.22  MX
-12       ``spare_12_mux2_1``     sg13g2_mux2_1   1,078.08  563.22  MX
-12       ``spare_12_nand2_1``    sg13g2_nand2_1  1,062.24  563.22  MX
-12       ``spare_12_nor2_1``     sg13g2_nor2_1   1,067.04  563.22  MX
-12       ``spare_12_tiehigh_0``  sg13g2_tiehi    1,057.44  559.44  R0
-12       ``spare_12_tielow_0``   sg13g2_tielo    1,058.40  563.22  MX
-12       ``spare_12_tielow_1``   sg13g2_tielo    1,060.32  563.22  MX
-12       ``spare_12_xor2_1``     sg13g2_xor2_1   1,059.84  570.78  MX
-13       ``spare_13_a21o_1``     sg13g2_a21o_1   1,151.52  559.44  R0
-13       ``spare_13_buf_1``      sg13g2_buf_1    1,160.64  559.44  R0
-13       ``spare_13_dfrbp_1``    sg13g2_dfrbp_1  1,152.96  567.00  R0
-13       ``spare_13_inv_1``      sg13g2_inv_1    1,157.28  559.44  R0
-13       ``spare_13_mux2_1``     sg13g2_mux2_1   1,158.72  563.22  MX
-13       ``spare_13_nand2_1``    sg13g2_nand2_1  1,149.60  563.22  MX
-13       ``spare_13_nor2_1``     sg13g2_nor2_1   1,149.60  559.44  R0
-13       ``spare_13_tiehigh_0``  sg13g2_tiehi    1,147.68  563.22  MX
-13       ``spare_13_tielow_0``   sg13g2_tielo    1,142.88  563.22  MX
+07       ``spare_07_inv_1``      sg13g2_inv_1    645.12    563.22  MX
+07       ``spare_07_mux2_1``     sg13g2_mux2_1   647.52    555.66  MX
+07       ``spare_07_nand2_1``    sg13g2_nand2_1  637.92    563.22  MX
+07       ``spare_07_nor2_1``     sg13g2_nor2_1   639.84    563.22  MX
+07       ``spare_07_tiehigh_0``  sg13g2_tiehi    632.16    563.22  MX
+07       ``spare_07_tielow_0``   sg13g2_tielo    625.92    563.22  MX
+07       ``spare_07_tielow_1``   sg13g2_tielo    627.84    563.22  MX
+07       ``spare_07_xor2_1``     sg13g2_xor2_1   627.36    570.78  MX
+08       ``spare_08_a21o_1``     sg13g2_a21o_1   724.32    563.22  MX
+08       ``spare_08_buf_1``      sg13g2_buf_1    732.96    563.22  MX
+08       ``spare_08_dfrbp_1``    sg13g2_dfrbp_1  722.88    567.00  R0
+08       ``spare_08_inv_1``      sg13g2_inv_1    731.52    563.22  MX
+08       ``spare_08_mux2_1``     sg13g2_mux2_1   734.40    559.44  R0
+08       ``spare_08_nand2_1``    sg13g2_nand2_1  720.48    563.22  MX
+08       ``spare_08_nor2_1``     sg13g2_nor2_1   722.40    563.22  MX
+08       ``spare_08_tiehigh_0``  sg13g2_tiehi    718.56    563.22  MX
+08       ``spare_08_tielow_0``   sg13g2_tielo    713.76    555.66  MX
+08       ``spare_08_tielow_1``   sg13g2_tielo    712.80    567.00  R0
+08       ``spare_08_xor2_1``     sg13g2_xor2_1   716.64    567.00  R0
+09       ``spare_09_a21o_1``     sg13g2_a21o_1   812.64    559.44  R0
+09       ``spare_09_buf_1``      sg13g2_buf_1    817.44    559.44  R0
+09       ``spare_09_dfrbp_1``    sg13g2_dfrbp_1  800.64    570.78  MX
+09       ``spare_09_inv_1``      sg13g2_inv_1    816.00    559.44  R0
+09       ``spare_09_mux2_1``     sg13g2_mux2_1   820.32    563.22  MX
+09       ``spare_09_nand2_1``    sg13g2_nand2_1  809.76    563.22  MX
+09       ``spare_09_nor2_1``     sg13g2_nor2_1   808.32    559.44  R0
+09       ``spare_09_tiehigh_0``  sg13g2_tiehi    804.00    559.44  R0
+09       ``spare_09_tielow_0``   sg13g2_tielo    802.08    559.44  R0
+09       ``spare_09_tielow_1``   sg13g2_tielo    805.92    563.22  MX
+09       ``spare_09_xor2_1``     sg13g2_xor2_1   801.60    574.56  R0
+10       ``spare_10_a21o_1``     sg13g2_a21o_1   898.56    563.22  MX
+10       ``spare_10_buf_1``      sg13g2_buf_1    903.36    563.22  MX
+10       ``spare_10_dfrbp_1``    sg13g2_dfrbp_1  890.40    567.00  R0
+10       ``spare_10_inv_1``      sg13g2_inv_1    901.92    563.22  MX
+10       ``spare_10_mux2_1``     sg13g2_mux2_1   905.28    563.22  MX
+10       ``spare_10_nand2_1``    sg13g2_nand2_1  894.72    563.22  MX
+10       ``spare_10_nor2_1``     sg13g2_nor2_1   893.76    559.44  R0
+10       ``spare_10_tiehigh_0``  sg13g2_tiehi    892.80    563.22  MX
+10       ``spare_10_tielow_0``   sg13g2_tielo    885.12    563.22  MX
+10       ``spare_10_tielow_1``   sg13g2_tielo    887.04    563.22  MX
+10       ``spare_10_xor2_1``     sg13g2_xor2_1   888.96    563.22  MX
+11       ``spare_11_a21o_1``     sg13g2_a21o_1   983.52    563.22  MX
+11       ``spare_11_buf_1``      sg13g2_buf_1    987.84    559.44  R0
+11       ``spare_11_dfrbp_1``    sg13g2_dfrbp_1  979.20    567.00  R0
+11       ``spare_11_inv_1``      sg13g2_inv_1    986.88    563.22  MX
+11       ``spare_11_mux2_1``     sg13g2_mux2_1   993.12    563.22  MX
+11       ``spare_11_nand2_1``    sg13g2_nand2_1  976.80    559.44  R0
+11       ``spare_11_nor2_1``     sg13g2_nor2_1   978.72    559.44  R0
+11       ``spare_11_tiehigh_0``  sg13g2_tiehi    976.80    563.22  MX
+11       ``spare_11_tielow_0``   sg13g2_tielo    972.96    563.22  MX
+11       ``spare_11_tielow_1``   sg13g2_tielo    974.88    563.22  MX
+11       ``spare_11_xor2_1``     sg13g2_xor2_1   970.56    567.00  R0
+12       ``spare_12_a21o_1``     sg13g2_a21o_1   1,068.48  563.22  MX
+12       ``spare_12_buf_1``      sg13g2_buf_1    1,073.28  563.22  MX
+12       ``spare_12_dfrbp_1``    sg13g2_dfrbp_1  1,068.96  567.00  R0
+12       ``spare_12_inv_1``      sg13g2_inv_1    1,071.84  563.22  MX
+12       ``spare_12_mux2_1``     sg13g2_mux2_1   1,077.60  563.22  MX
+12       ``spare_12_nand2_1``    sg13g2_nand2_1  1,064.64  563.22  MX
+12       ``spare_12_nor2_1``     sg13g2_nor2_1   1,066.56  563.22  MX
+12       ``spare_12_tiehigh_0``  sg13g2_tiehi    1,062.72  563.22  MX
+12       ``spare_12_tielow_0``   sg13g2_tielo    1,055.04  563.22  MX
+12       ``spare_12_tielow_1``   sg13g2_tielo    1,056.96  563.22  MX
+12       ``spare_12_xor2_1``     sg13g2_xor2_1   1,058.88  563.22  MX
+13       ``spare_13_a21o_1``     sg13g2_a21o_1   1,153.44  563.22  MX
+13       ``spare_13_buf_1``      sg13g2_buf_1    1,156.32  559.44  R0
+13       ``spare_13_dfrbp_1``    sg13g2_dfrbp_1  1,149.12  567.00  R0
+13       ``spare_13_inv_1``      sg13g2_inv_1    1,158.24  563.22  MX
+13       ``spare_13_mux2_1``     sg13g2_mux2_1   1,163.52  559.44  R0
+13       ``spare_13_nand2_1``    sg13g2_nand2_1  1,147.68  563.22  MX
+13       ``spare_13_nor2_1``     sg13g2_nor2_1   1,149.60  563.22  MX
+13       ``spare_13_tiehigh_0``  sg13g2_tiehi    1,148.16  559.44  R0
+13       ``spare_13_tielow_0``   sg13g2_tielo    1,143.84  563.22  MX
 13       ``spare_13_tielow_1``   sg13g2_tielo    1,145.76  563.22  MX
-13       ``spare_13_xor2_1``     sg13g2_xor2_1   1,147.68  570.78  MX
-14       ``spare_14_a21o_1``     sg13g2_a21o_1   1,238.88  563.22  MX
-14       ``spare_14_buf_1``      sg13g2_buf_1    1,246.56  563.22  MX
-14       ``spare_14_dfrbp_1``    sg13g2_dfrbp_1  1,235.04  567.00  R0
-14       ``spare_14_inv_1``      sg13g2_inv_1    1,242.24  563.22  MX
-14       ``spare_14_mux2_1``     sg13g2_mux2_1   1,248.48  563.22  MX
-14       ``spare_14_nand2_1``    sg13g2_nand2_1  1,235.04  563.22  MX
-14       ``spare_14_nor2_1``     sg13g2_nor2_1   1,236.96  563.22  MX
-14       ``spare_14_tiehigh_0``  sg13g2_tiehi    1,233.12  563.22  MX
-14       ``spare_14_tielow_0``   sg13g2_tielo    1,226.40  563.22  MX
-14       ``spare_14_tielow_1``   sg13g2_tielo    1,231.20  563.22  MX
+13       ``spare_13_xor2_1``     sg13g2_xor2_1   1,142.88  570.78  MX
+14       ``spare_14_a21o_1``     sg13g2_a21o_1   1,243.68  559.44  R0
+14       ``spare_14_buf_1``      sg13g2_buf_1    1,243.20  563.22  MX
+14       ``spare_14_dfrbp_1``    sg13g2_dfrbp_1  1,236.00  570.78  MX
+14       ``spare_14_inv_1``      sg13g2_inv_1    1,241.76  563.22  MX
+14       ``spare_14_mux2_1``     sg13g2_mux2_1   1,245.12  563.22  MX
+14       ``spare_14_nand2_1``    sg13g2_nand2_1  1,234.08  563.22  MX
+14       ``spare_14_nor2_1``     sg13g2_nor2_1   1,236.00  563.22  MX
+14       ``spare_14_tiehigh_0``  sg13g2_tiehi    1,232.16  563.22  MX
+14       ``spare_14_tielow_0``   sg13g2_tielo    1,228.32  563.22  MX
+14       ``spare_14_tielow_1``   sg13g2_tielo    1,230.24  563.22  MX
 14       ``spare_14_xor2_1``     sg13g2_xor2_1   1,231.20  567.00  R0
-15       ``spare_15_a21o_1``     sg13g2_a21o_1   1,329.60  563.22  MX
-15       ``spare_15_buf_1``      sg13g2_buf_1    1,334.40  563.22  MX
-15       ``spare_15_dfrbp_1``    sg13g2_dfrbp_1  1,320.48  567.00  R0
-15       ``spare_15_inv_1``      sg13g2_inv_1    1,332.96  563.22  MX
-15       ``spare_15_mux2_1``     sg13g2_mux2_1   1,334.88  559.44  R0
-15       ``spare_15_nand2_1``    sg13g2_nand2_1  1,319.04  563.22  MX
-15       ``spare_15_nor2_1``     sg13g2_nor2_1   1,327.68  563.22  MX
-15       ``spare_15_tiehigh_0``  sg13g2_tiehi    1,317.12  563.22  MX
-15       ``spare_15_tielow_0``   sg13g2_tielo    1,309.92  563.22  MX
-15       ``spare_15_tielow_1``   sg13g2_tielo    1,316.16  559.44  R0
-15       ``spare_15_xor2_1``     sg13g2_xor2_1   1,313.76  570.78  MX
-16       ``spare_16_a21o_1``     sg13g2_a21o_1   1,412.16  563.22  MX
-16       ``spare_16_buf_1``      sg13g2_buf_1    1,416.48  559.44  R0
-16       ``spare_16_dfrbp_1``    sg13g2_dfrbp_1  1,408.32  567.00  R0
-16       ``spare_16_inv_1``      sg13g2_inv_1    1,415.52  563.22  MX
-16       ``spare_16_mux2_1``     sg13g2_mux2_1   1,419.84  563.22  MX
+15       ``spare_15_a21o_1``     sg13g2_a21o_1   1,325.28  559.44  R0
+15       ``spare_15_buf_1``      sg13g2_buf_1    1,330.56  563.22  MX
+15       ``spare_15_dfrbp_1``    sg13g2_dfrbp_1  1,317.12  567.00  R0
+15       ``spare_15_inv_1``      sg13g2_inv_1    1,330.56  559.44  R0
+15       ``spare_15_mux2_1``     sg13g2_mux2_1   1,332.48  563.22  MX
+15       ``spare_15_nand2_1``    sg13g2_nand2_1  1,322.88  563.22  MX
+15       ``spare_15_nor2_1``     sg13g2_nor2_1   1,324.80  563.22  MX
+15       ``spare_15_tiehigh_0``  sg13g2_tiehi    1,320.96  563.22  MX
+15       ``spare_15_tielow_0``   sg13g2_tielo    1,310.88  559.44  R0
+15       ``spare_15_tielow_1``   sg13g2_tielo    1,319.04  563.22  MX
+15       ``spare_15_xor2_1``     sg13g2_xor2_1   1,315.20  570.78  MX
+16       ``spare_16_a21o_1``     sg13g2_a21o_1   1,410.24  559.44  R0
+16       ``spare_16_buf_1``      sg13g2_buf_1    1,415.04  559.44  R0
+16       ``spare_16_dfrbp_1``    sg13g2_dfrbp_1  1,406.40  567.00  R0
+16       ``spare_16_inv_1``      sg13g2_inv_1    1,413.60  559.44  R0
+16       ``spare_16_mux2_1``     sg13g2_mux2_1   1,420.32  563.22  MX
 16       ``spare_16_nand2_1``    sg13g2_nand2_1  1,404.48  563.22  MX
-16       ``spare_16_nor2_1``     sg13g2_nor2_1   1,406.40  563.22  MX
+16       ``spare_16_nor2_1``     sg13g2_nor2_1   1,410.24  563.22  MX
 16       ``spare_16_tiehigh_0``  sg13g2_tiehi    1,402.56  563.22  MX
 16       ``spare_16_tielow_0``   sg13g2_tielo    1,398.72  563.22  MX
 16       ``spare_16_tielow_1``   sg13g2_tielo    1,400.64  563.22  MX
-16       ``spare_16_xor2_1``     sg13g2_xor2_1   1,400.64  567.00  R0
-17       ``spare_17_a21o_1``     sg13g2_a21o_1   198.72    219.24  R0
-17       ``spare_17_buf_1``      sg13g2_buf_1    203.52    219.24  R0
-17       ``spare_17_dfrbp_1``    sg13g2_dfrbp_1  192.00    223.02  MX
-17       ``spare_17_inv_1``      sg13g2_inv_1    202.08    219.24  R0
-17       ``spare_17_mux2_1``     sg13g2_mux2_1   205.44    219.24  R0
-17       ``spare_17_nand2_1``    sg13g2_nand2_1  192.96    219.24  R0
-17       ``spare_17_nor2_1``     sg13g2_nor2_1   196.80    219.24  R0
-17       ``spare_17_tiehigh_0``  sg13g2_tiehi    191.04    219.24  R0
-17       ``spare_17_tielow_0``   sg13g2_tielo    191.04    211.68  R0
-17       ``spare_17_tielow_1``   sg13g2_tielo    189.12    219.24  R0
-17       ``spare_17_xor2_1``     sg13g2_xor2_1   189.60    226.80  R0
-18       ``spare_18_a21o_1``     sg13g2_a21o_1   588.96    219.24  R0
-18       ``spare_18_buf_1``      sg13g2_buf_1    599.52    223.02  MX
-18       ``spare_18_dfrbp_1``    sg13g2_dfrbp_1  585.60    223.02  MX
-18       ``spare_18_inv_1``      sg13g2_inv_1    592.32    219.24  R0
-18       ``spare_18_mux2_1``     sg13g2_mux2_1   593.76    219.24  R0
-18       ``spare_18_nand2_1``    sg13g2_nand2_1  585.12    219.24  R0
-18       ``spare_18_nor2_1``     sg13g2_nor2_1   587.04    219.24  R0
-18       ``spare_18_tiehigh_0``  sg13g2_tiehi    581.28    219.24  R0
-18       ``spare_18_tielow_0``   sg13g2_tielo    577.44    219.24  R0
-18       ``spare_18_tielow_1``   sg13g2_tielo    579.36    219.24  R0
-18       ``spare_18_xor2_1``     sg13g2_xor2_1   574.56    226.80  R0
-19       ``spare_19_a21o_1``     sg13g2_a21o_1   726.72    801.36  R0
-19       ``spare_19_buf_1``      sg13g2_buf_1    734.88    801.36  R0
-19       ``spare_19_dfrbp_1``    sg13g2_dfrbp_1  717.60    805.14  MX
-19       ``spare_19_inv_1``      sg13g2_inv_1    734.40    793.80  R0
-19       ``spare_19_mux2_1``     sg13g2_mux2_1   738.72    801.36  R0
-19       ``spare_19_nand2_1``    sg13g2_nand2_1  720.96    801.36  R0
-19       ``spare_19_nor2_1``     sg13g2_nor2_1   726.24    797.58  MX
-19       ``spare_19_tiehigh_0``  sg13g2_tiehi    721.92    797.58  MX
-19       ``spare_19_tielow_0``   sg13g2_tielo    712.80    797.58  MX
-19       ``spare_19_tielow_1``   sg13g2_tielo    720.00    797.58  MX
-19       ``spare_19_xor2_1``     sg13g2_xor2_1   713.28    808.92  R0
+16       ``spare_16_xor2_1``     sg13g2_xor2_1   1,399.68  570.78  MX
+17       ``spare_17_a21o_1``     sg13g2_a21o_1   197.76    219.24  R0
+17       ``spare_17_buf_1``      sg13g2_buf_1    207.84    219.24  R0
+17       ``spare_17_dfrbp_1``    sg13g2_dfrbp_1  193.92    223.02  MX
+17       ``spare_17_inv_1``      sg13g2_inv_1    201.12    219.24  R0
+17       ``spare_17_mux2_1``     sg13g2_mux2_1   208.32    211.68  R0
+17       ``spare_17_nand2_1``    sg13g2_nand2_1  190.56    219.24  R0
+17       ``spare_17_nor2_1``     sg13g2_nor2_1   193.92    219.24  R0
+17       ``spare_17_tiehigh_0``  sg13g2_tiehi    188.64    219.24  R0
+17       ``spare_17_tielow_0``   sg13g2_tielo    183.36    219.24  R0
+17       ``spare_17_tielow_1``   sg13g2_tielo    185.28    219.24  R0
+17       ``spare_17_xor2_1``     sg13g2_xor2_1   190.56    230.58  MX
+18       ``spare_18_a21o_1``     sg13g2_a21o_1   592.32    219.24  R0
+18       ``spare_18_buf_1``      sg13g2_buf_1    595.68    219.24  R0
+18       ``spare_18_dfrbp_1``    sg13g2_dfrbp_1  584.64    226.80  R0
+18       ``spare_18_inv_1``      sg13g2_inv_1    585.60    223.02  MX
+18       ``spare_18_mux2_1``     sg13g2_mux2_1   599.04    219.24  R0
+18       ``spare_18_nand2_1``    sg13g2_nand2_1  590.40    219.24  R0
+18       ``spare_18_nor2_1``     sg13g2_nor2_1   584.64    219.24  R0
+18       ``spare_18_tiehigh_0``  sg13g2_tiehi    582.72    219.24  R0
+18       ``spare_18_tielow_0``   sg13g2_tielo    578.88    219.24  R0
+18       ``spare_18_tielow_1``   sg13g2_tielo    580.80    219.24  R0
+18       ``spare_18_xor2_1``     sg13g2_xor2_1   588.00    230.58  MX
+19       ``spare_19_a21o_1``     sg13g2_a21o_1   726.24    801.36  R0
+19       ``spare_19_buf_1``      sg13g2_buf_1    733.44    801.36  R0
+19       ``spare_19_dfrbp_1``    sg13g2_dfrbp_1  723.36    805.14  MX
+19       ``spare_19_inv_1``      sg13g2_inv_1    729.60    801.36  R0
+19       ``spare_19_mux2_1``     sg13g2_mux2_1   735.36    801.36  R0
+19       ``spare_19_nand2_1``    sg13g2_nand2_1  722.40    801.36  R0
+19       ``spare_19_nor2_1``     sg13g2_nor2_1   724.32    801.36  R0
+19       ``spare_19_tiehigh_0``  sg13g2_tiehi    720.48    801.36  R0
+19       ``spare_19_tielow_0``   sg13g2_tielo    714.72    801.36  R0
+19       ``spare_19_tielow_1``   sg13g2_tielo    717.12    797.58  MX
+19       ``spare_19_xor2_1``     sg13g2_xor2_1   714.72    805.14  MX
 =======  ======================  ==============  ========  ======  ===========
 
 The spare cells of ``picabo_acq`` (35 clusters, 385 cells) are listed in the
@@ -921,391 +928,391 @@ following table.
 =======  ======================  ==============  ========  ========  ===========
 Cluster  Instance                Cell            x (um)    y (um)    Orientation
 =======  ======================  ==============  ========  ========  ===========
-00       ``spare_00_a21o_1``     sg13g2_a21o_1   91.68     967.68    R0
-00       ``spare_00_buf_1``      sg13g2_buf_1    96.48     967.68    R0
-00       ``spare_00_dfrbp_1``    sg13g2_dfrbp_1  91.68     975.24    R0
-00       ``spare_00_inv_1``      sg13g2_inv_1    95.04     967.68    R0
-00       ``spare_00_mux2_1``     sg13g2_mux2_1   98.88     963.90    MX
-00       ``spare_00_nand2_1``    sg13g2_nand2_1  87.84     967.68    R0
-00       ``spare_00_nor2_1``     sg13g2_nor2_1   89.76     967.68    R0
-00       ``spare_00_tiehigh_0``  sg13g2_tiehi    85.92     967.68    R0
-00       ``spare_00_tielow_0``   sg13g2_tielo    80.16     967.68    R0
-00       ``spare_00_tielow_1``   sg13g2_tielo    84.00     967.68    R0
-00       ``spare_00_xor2_1``     sg13g2_xor2_1   84.48     979.02    MX
-01       ``spare_01_a21o_1``     sg13g2_a21o_1   275.04    963.90    MX
-01       ``spare_01_buf_1``      sg13g2_buf_1    287.52    967.68    R0
-01       ``spare_01_dfrbp_1``    sg13g2_dfrbp_1  277.92    971.46    MX
-01       ``spare_01_inv_1``      sg13g2_inv_1    281.28    963.90    MX
-01       ``spare_01_mux2_1``     sg13g2_mux2_1   289.44    967.68    R0
-01       ``spare_01_nand2_1``    sg13g2_nand2_1  271.20    963.90    MX
-01       ``spare_01_nor2_1``     sg13g2_nor2_1   273.12    963.90    MX
-01       ``spare_01_tiehigh_0``  sg13g2_tiehi    279.36    960.12    R0
-01       ``spare_01_tielow_0``   sg13g2_tielo    264.96    967.68    R0
-01       ``spare_01_tielow_1``   sg13g2_tielo    270.72    960.12    R0
-01       ``spare_01_xor2_1``     sg13g2_xor2_1   266.88    967.68    R0
-02       ``spare_02_a21o_1``     sg13g2_a21o_1   63.36     1,099.98  MX
-02       ``spare_02_buf_1``      sg13g2_buf_1    72.96     1,107.54  MX
-02       ``spare_02_dfrbp_1``    sg13g2_dfrbp_1  59.04     1,107.54  MX
-02       ``spare_02_inv_1``      sg13g2_inv_1    60.48     1,103.76  R0
-02       ``spare_02_mux2_1``     sg13g2_mux2_1   68.16     1,099.98  MX
-02       ``spare_02_nand2_1``    sg13g2_nand2_1  57.60     1,099.98  MX
-02       ``spare_02_nor2_1``     sg13g2_nor2_1   58.56     1,103.76  R0
-02       ``spare_02_tiehigh_0``  sg13g2_tiehi    56.64     1,103.76  R0
-02       ``spare_02_tielow_0``   sg13g2_tielo    47.04     1,103.76  R0
-02       ``spare_02_tielow_1``   sg13g2_tielo    48.96     1,103.76  R0
-02       ``spare_02_xor2_1``     sg13g2_xor2_1   50.88     1,103.76  R0
-03       ``spare_03_a21o_1``     sg13g2_a21o_1   185.76    1,103.76  R0
-03       ``spare_03_buf_1``      sg13g2_buf_1    190.56    1,103.76  R0
-03       ``spare_03_dfrbp_1``    sg13g2_dfrbp_1  190.08    1,107.54  MX
-03       ``spare_03_inv_1``      sg13g2_inv_1    189.12    1,103.76  R0
-03       ``spare_03_mux2_1``     sg13g2_mux2_1   192.48    1,103.76  R0
-03       ``spare_03_nand2_1``    sg13g2_nand2_1  181.92    1,103.76  R0
-03       ``spare_03_nor2_1``     sg13g2_nor2_1   183.84    1,103.76  R0
-03       ``spare_03_tiehigh_0``  sg13g2_tiehi    180.00    1,103.76  R0
-03       ``spare_03_tielow_0``   sg13g2_tielo    174.24    1,103.76  R0
-03       ``spare_03_tielow_1``   sg13g2_tielo    178.08    1,103.76  R0
-03       ``spare_03_xor2_1``     sg13g2_xor2_1   177.60    1,111.32  R0
-04       ``spare_04_a21o_1``     sg13g2_a21o_1   310.56    1,099.98  MX
-04       ``spare_04_buf_1``      sg13g2_buf_1    319.20    1,099.98  MX
-04       ``spare_04_dfrbp_1``    sg13g2_dfrbp_1  306.72    1,111.32  R0
-04       ``spare_04_inv_1``      sg13g2_inv_1    315.84    1,099.98  MX
-04       ``spare_04_mux2_1``     sg13g2_mux2_1   321.12    1,099.98  MX
-04       ``spare_04_nand2_1``    sg13g2_nand2_1  304.80    1,103.76  R0
-04       ``spare_04_nor2_1``     sg13g2_nor2_1   308.64    1,099.98  MX
-04       ``spare_04_tiehigh_0``  sg13g2_tiehi    306.72    1,099.98  MX
-04       ``spare_04_tielow_0``   sg13g2_tielo    302.88    1,103.76  R0
-04       ``spare_04_tielow_1``   sg13g2_tielo    301.92    1,099.98  MX
-04       ``spare_04_xor2_1``     sg13g2_xor2_1   298.08    1,107.54  MX
-05       ``spare_05_a21o_1``     sg13g2_a21o_1   96.00     1,239.84  R0
-05       ``spare_05_buf_1``      sg13g2_buf_1    94.08     1,239.84  R0
-05       ``spare_05_dfrbp_1``    sg13g2_dfrbp_1  87.36     1,247.40  R0
-05       ``spare_05_inv_1``      sg13g2_inv_1    92.64     1,243.62  MX
-05       ``spare_05_mux2_1``     sg13g2_mux2_1   99.36     1,239.84  R0
-05       ``spare_05_nand2_1``    sg13g2_nand2_1  89.28     1,239.84  R0
-05       ``spare_05_nor2_1``     sg13g2_nor2_1   90.72     1,243.62  MX
-05       ``spare_05_tiehigh_0``  sg13g2_tiehi    86.88     1,236.06  MX
-05       ``spare_05_tielow_0``   sg13g2_tielo    79.68     1,247.40  R0
-05       ``spare_05_tielow_1``   sg13g2_tielo    84.96     1,236.06  MX
-05       ``spare_05_xor2_1``     sg13g2_xor2_1   81.60     1,247.40  R0
-06       ``spare_06_a21o_1``     sg13g2_a21o_1   278.88    1,243.62  MX
-06       ``spare_06_buf_1``      sg13g2_buf_1    283.68    1,243.62  MX
-06       ``spare_06_dfrbp_1``    sg13g2_dfrbp_1  274.56    1,251.18  MX
-06       ``spare_06_inv_1``      sg13g2_inv_1    282.24    1,243.62  MX
-06       ``spare_06_mux2_1``     sg13g2_mux2_1   288.00    1,243.62  MX
-06       ``spare_06_nand2_1``    sg13g2_nand2_1  272.64    1,243.62  MX
-06       ``spare_06_nor2_1``     sg13g2_nor2_1   274.56    1,243.62  MX
-06       ``spare_06_tiehigh_0``  sg13g2_tiehi    270.72    1,243.62  MX
-06       ``spare_06_tielow_0``   sg13g2_tielo    269.28    1,239.84  R0
-06       ``spare_06_tielow_1``   sg13g2_tielo    271.20    1,239.84  R0
-06       ``spare_06_xor2_1``     sg13g2_xor2_1   268.80    1,251.18  MX
+00       ``spare_00_a21o_1``     sg13g2_a21o_1   93.12     967.68    R0
+00       ``spare_00_buf_1``      sg13g2_buf_1    99.36     967.68    R0
+00       ``spare_00_dfrbp_1``    sg13g2_dfrbp_1  85.92     971.46    MX
+00       ``spare_00_inv_1``      sg13g2_inv_1    96.00     963.90    MX
+00       ``spare_00_mux2_1``     sg13g2_mux2_1   101.28    967.68    R0
+00       ``spare_00_nand2_1``    sg13g2_nand2_1  91.68     963.90    MX
+00       ``spare_00_nor2_1``     sg13g2_nor2_1   91.20     967.68    R0
+00       ``spare_00_tiehigh_0``  sg13g2_tiehi    84.00     971.46    MX
+00       ``spare_00_tielow_0``   sg13g2_tielo    81.12     963.90    MX
+00       ``spare_00_tielow_1``   sg13g2_tielo    78.24     971.46    MX
+00       ``spare_00_xor2_1``     sg13g2_xor2_1   80.16     971.46    MX
+01       ``spare_01_a21o_1``     sg13g2_a21o_1   278.88    967.68    R0
+01       ``spare_01_buf_1``      sg13g2_buf_1    284.64    967.68    R0
+01       ``spare_01_dfrbp_1``    sg13g2_dfrbp_1  275.04    971.46    MX
+01       ``spare_01_inv_1``      sg13g2_inv_1    283.20    960.12    R0
+01       ``spare_01_mux2_1``     sg13g2_mux2_1   286.56    967.68    R0
+01       ``spare_01_nand2_1``    sg13g2_nand2_1  274.56    967.68    R0
+01       ``spare_01_nor2_1``     sg13g2_nor2_1   276.96    967.68    R0
+01       ``spare_01_tiehigh_0``  sg13g2_tiehi    273.60    960.12    R0
+01       ``spare_01_tielow_0``   sg13g2_tielo    266.88    967.68    R0
+01       ``spare_01_tielow_1``   sg13g2_tielo    270.72    967.68    R0
+01       ``spare_01_xor2_1``     sg13g2_xor2_1   271.20    971.46    MX
+02       ``spare_02_a21o_1``     sg13g2_a21o_1   62.40     1,103.76  R0
+02       ``spare_02_buf_1``      sg13g2_buf_1    65.76     1,103.76  R0
+02       ``spare_02_dfrbp_1``    sg13g2_dfrbp_1  62.40     1,107.54  MX
+02       ``spare_02_inv_1``      sg13g2_inv_1    65.76     1,099.98  MX
+02       ``spare_02_mux2_1``     sg13g2_mux2_1   67.20     1,099.98  MX
+02       ``spare_02_nand2_1``    sg13g2_nand2_1  56.64     1,103.76  R0
+02       ``spare_02_nor2_1``     sg13g2_nor2_1   57.60     1,099.98  MX
+02       ``spare_02_tiehigh_0``  sg13g2_tiehi    53.28     1,099.98  MX
+02       ``spare_02_tielow_0``   sg13g2_tielo    51.36     1,099.98  MX
+02       ``spare_02_tielow_1``   sg13g2_tielo    54.72     1,103.76  R0
+02       ``spare_02_xor2_1``     sg13g2_xor2_1   51.36     1,107.54  MX
+03       ``spare_03_a21o_1``     sg13g2_a21o_1   184.32    1,103.76  R0
+03       ``spare_03_buf_1``      sg13g2_buf_1    192.96    1,103.76  R0
+03       ``spare_03_dfrbp_1``    sg13g2_dfrbp_1  181.44    1,107.54  MX
+03       ``spare_03_inv_1``      sg13g2_inv_1    191.52    1,103.76  R0
+03       ``spare_03_mux2_1``     sg13g2_mux2_1   194.88    1,103.76  R0
+03       ``spare_03_nand2_1``    sg13g2_nand2_1  180.48    1,103.76  R0
+03       ``spare_03_nor2_1``     sg13g2_nor2_1   182.40    1,103.76  R0
+03       ``spare_03_tiehigh_0``  sg13g2_tiehi    178.56    1,103.76  R0
+03       ``spare_03_tielow_0``   sg13g2_tielo    172.80    1,103.76  R0
+03       ``spare_03_tielow_1``   sg13g2_tielo    176.64    1,103.76  R0
+03       ``spare_03_xor2_1``     sg13g2_xor2_1   177.60    1,107.54  MX
+04       ``spare_04_a21o_1``     sg13g2_a21o_1   307.68    1,103.76  R0
+04       ``spare_04_buf_1``      sg13g2_buf_1    316.80    1,099.98  MX
+04       ``spare_04_dfrbp_1``    sg13g2_dfrbp_1  311.04    1,107.54  MX
+04       ``spare_04_inv_1``      sg13g2_inv_1    311.04    1,103.76  R0
+04       ``spare_04_mux2_1``     sg13g2_mux2_1   318.72    1,099.98  MX
+04       ``spare_04_nand2_1``    sg13g2_nand2_1  305.76    1,103.76  R0
+04       ``spare_04_nor2_1``     sg13g2_nor2_1   307.68    1,099.98  MX
+04       ``spare_04_tiehigh_0``  sg13g2_tiehi    303.84    1,103.76  R0
+04       ``spare_04_tielow_0``   sg13g2_tielo    300.00    1,103.76  R0
+04       ``spare_04_tielow_1``   sg13g2_tielo    301.92    1,103.76  R0
+04       ``spare_04_xor2_1``     sg13g2_xor2_1   303.36    1,107.54  MX
+05       ``spare_05_a21o_1``     sg13g2_a21o_1   93.60     1,243.62  MX
+05       ``spare_05_buf_1``      sg13g2_buf_1    98.40     1,243.62  MX
+05       ``spare_05_dfrbp_1``    sg13g2_dfrbp_1  94.08     1,251.18  MX
+05       ``spare_05_inv_1``      sg13g2_inv_1    99.36     1,239.84  R0
+05       ``spare_05_mux2_1``     sg13g2_mux2_1   100.80    1,239.84  R0
+05       ``spare_05_nand2_1``    sg13g2_nand2_1  87.84     1,243.62  MX
+05       ``spare_05_nor2_1``     sg13g2_nor2_1   91.68     1,243.62  MX
+05       ``spare_05_tiehigh_0``  sg13g2_tiehi    85.92     1,243.62  MX
+05       ``spare_05_tielow_0``   sg13g2_tielo    82.08     1,243.62  MX
+05       ``spare_05_tielow_1``   sg13g2_tielo    84.00     1,243.62  MX
+05       ``spare_05_xor2_1``     sg13g2_xor2_1   87.36     1,251.18  MX
+06       ``spare_06_a21o_1``     sg13g2_a21o_1   280.32    1,236.06  MX
+06       ``spare_06_buf_1``      sg13g2_buf_1    283.68    1,236.06  MX
+06       ``spare_06_dfrbp_1``    sg13g2_dfrbp_1  280.80    1,247.40  R0
+06       ``spare_06_inv_1``      sg13g2_inv_1    286.56    1,243.62  MX
+06       ``spare_06_mux2_1``     sg13g2_mux2_1   294.72    1,247.40  R0
+06       ``spare_06_nand2_1``    sg13g2_nand2_1  273.60    1,247.40  R0
+06       ``spare_06_nor2_1``     sg13g2_nor2_1   284.64    1,243.62  MX
+06       ``spare_06_tiehigh_0``  sg13g2_tiehi    265.92    1,243.62  MX
+06       ``spare_06_tielow_0``   sg13g2_tielo    260.64    1,243.62  MX
+06       ``spare_06_tielow_1``   sg13g2_tielo    262.56    1,243.62  MX
+06       ``spare_06_xor2_1``     sg13g2_xor2_1   269.76    1,247.40  R0
 07       ``spare_07_a21o_1``     sg13g2_a21o_1   62.40     1,379.70  MX
-07       ``spare_07_buf_1``      sg13g2_buf_1    67.20     1,379.70  MX
-07       ``spare_07_dfrbp_1``    sg13g2_dfrbp_1  58.56     1,383.48  R0
+07       ``spare_07_buf_1``      sg13g2_buf_1    70.56     1,383.48  R0
+07       ``spare_07_dfrbp_1``    sg13g2_dfrbp_1  56.64     1,383.48  R0
 07       ``spare_07_inv_1``      sg13g2_inv_1    65.76     1,379.70  MX
-07       ``spare_07_mux2_1``     sg13g2_mux2_1   69.12     1,375.92  R0
+07       ``spare_07_mux2_1``     sg13g2_mux2_1   70.56     1,375.92  R0
 07       ``spare_07_nand2_1``    sg13g2_nand2_1  57.12     1,379.70  MX
-07       ``spare_07_nor2_1``     sg13g2_nor2_1   59.04     1,379.70  MX
+07       ``spare_07_nor2_1``     sg13g2_nor2_1   60.48     1,379.70  MX
 07       ``spare_07_tiehigh_0``  sg13g2_tiehi    55.20     1,379.70  MX
-07       ``spare_07_tielow_0``   sg13g2_tielo    50.40     1,375.92  R0
+07       ``spare_07_tielow_0``   sg13g2_tielo    51.36     1,379.70  MX
 07       ``spare_07_tielow_1``   sg13g2_tielo    53.28     1,379.70  MX
-07       ``spare_07_xor2_1``     sg13g2_xor2_1   48.96     1,383.48  R0
-08       ``spare_08_a21o_1``     sg13g2_a21o_1   186.72    1,375.92  R0
-08       ``spare_08_buf_1``      sg13g2_buf_1    190.08    1,375.92  R0
-08       ``spare_08_dfrbp_1``    sg13g2_dfrbp_1  178.56    1,387.26  MX
-08       ``spare_08_inv_1``      sg13g2_inv_1    187.20    1,379.70  MX
-08       ``spare_08_mux2_1``     sg13g2_mux2_1   193.44    1,379.70  MX
-08       ``spare_08_nand2_1``    sg13g2_nand2_1  178.56    1,379.70  MX
-08       ``spare_08_nor2_1``     sg13g2_nor2_1   182.40    1,379.70  MX
-08       ``spare_08_tiehigh_0``  sg13g2_tiehi    182.40    1,375.92  R0
-08       ``spare_08_tielow_0``   sg13g2_tielo    174.72    1,375.92  R0
-08       ``spare_08_tielow_1``   sg13g2_tielo    176.64    1,375.92  R0
-08       ``spare_08_xor2_1``     sg13g2_xor2_1   173.28    1,383.48  R0
-09       ``spare_09_a21o_1``     sg13g2_a21o_1   311.52    1,379.70  MX
-09       ``spare_09_buf_1``      sg13g2_buf_1    316.32    1,379.70  MX
-09       ``spare_09_dfrbp_1``    sg13g2_dfrbp_1  306.72    1,383.48  R0
-09       ``spare_09_inv_1``      sg13g2_inv_1    314.88    1,379.70  MX
-09       ``spare_09_mux2_1``     sg13g2_mux2_1   322.56    1,379.70  MX
-09       ``spare_09_nand2_1``    sg13g2_nand2_1  307.68    1,379.70  MX
-09       ``spare_09_nor2_1``     sg13g2_nor2_1   309.60    1,379.70  MX
-09       ``spare_09_tiehigh_0``  sg13g2_tiehi    300.48    1,379.70  MX
-09       ``spare_09_tielow_0``   sg13g2_tielo    293.76    1,379.70  MX
-09       ``spare_09_tielow_1``   sg13g2_tielo    295.68    1,379.70  MX
-09       ``spare_09_xor2_1``     sg13g2_xor2_1   302.88    1,383.48  R0
-10       ``spare_10_a21o_1``     sg13g2_a21o_1   625.44    1,175.58  MX
-10       ``spare_10_buf_1``      sg13g2_buf_1    628.80    1,175.58  MX
-10       ``spare_10_dfrbp_1``    sg13g2_dfrbp_1  618.24    1,179.36  R0
-10       ``spare_10_inv_1``      sg13g2_inv_1    632.16    1,179.36  R0
-10       ``spare_10_mux2_1``     sg13g2_mux2_1   630.72    1,175.58  MX
-10       ``spare_10_nand2_1``    sg13g2_nand2_1  619.20    1,175.58  MX
-10       ``spare_10_nor2_1``     sg13g2_nor2_1   621.12    1,175.58  MX
-10       ``spare_10_tiehigh_0``  sg13g2_tiehi    617.28    1,175.58  MX
-10       ``spare_10_tielow_0``   sg13g2_tielo    613.44    1,175.58  MX
-10       ``spare_10_tielow_1``   sg13g2_tielo    615.36    1,175.58  MX
-10       ``spare_10_xor2_1``     sg13g2_xor2_1   614.40    1,183.14  MX
-11       ``spare_11_a21o_1``     sg13g2_a21o_1   837.60    1,175.58  MX
-11       ``spare_11_buf_1``      sg13g2_buf_1    842.40    1,175.58  MX
-11       ``spare_11_dfrbp_1``    sg13g2_dfrbp_1  836.16    1,179.36  R0
-11       ``spare_11_inv_1``      sg13g2_inv_1    840.96    1,175.58  MX
-11       ``spare_11_mux2_1``     sg13g2_mux2_1   844.32    1,175.58  MX
-11       ``spare_11_nand2_1``    sg13g2_nand2_1  833.76    1,175.58  MX
-11       ``spare_11_nor2_1``     sg13g2_nor2_1   835.68    1,175.58  MX
-11       ``spare_11_tiehigh_0``  sg13g2_tiehi    831.84    1,175.58  MX
-11       ``spare_11_tielow_0``   sg13g2_tielo    828.00    1,175.58  MX
-11       ``spare_11_tielow_1``   sg13g2_tielo    829.92    1,175.58  MX
-11       ``spare_11_xor2_1``     sg13g2_xor2_1   832.32    1,179.36  R0
-12       ``spare_12_a21o_1``     sg13g2_a21o_1   1,050.24  1,171.80  R0
-12       ``spare_12_buf_1``      sg13g2_buf_1    1,055.04  1,171.80  R0
-12       ``spare_12_dfrbp_1``    sg13g2_dfrbp_1  1,046.40  1,183.14  MX
-12       ``spare_12_inv_1``      sg13g2_inv_1    1,053.60  1,171.80  R0
-12       ``spare_12_mux2_1``     sg13g2_mux2_1   1,060.32  1,183.14  MX
-12       ``spare_12_nand2_1``    sg13g2_nand2_1  1,046.40  1,171.80  R0
-12       ``spare_12_nor2_1``     sg13g2_nor2_1   1,048.32  1,171.80  R0
-12       ``spare_12_tiehigh_0``  sg13g2_tiehi    1,044.48  1,171.80  R0
-12       ``spare_12_tielow_0``   sg13g2_tielo    1,037.76  1,171.80  R0
-12       ``spare_12_tielow_1``   sg13g2_tielo    1,039.68  1,171.80  R0
-12       ``spare_12_xor2_1``     sg13g2_xor2_1   1,042.56  1,183.14  MX
-13       ``spare_13_a21o_1``     sg13g2_a21o_1   1,298.40  1,353.24  R0
-13       ``spare_13_buf_1``      sg13g2_buf_1    1,313.28  1,357.02  MX
-13       ``spare_13_dfrbp_1``    sg13g2_dfrbp_1  1,297.92  1,357.02  MX
-13       ``spare_13_inv_1``      sg13g2_inv_1    1,311.84  1,357.02  MX
-13       ``spare_13_mux2_1``     sg13g2_mux2_1   1,310.88  1,345.68  R0
-13       ``spare_13_nand2_1``    sg13g2_nand2_1  1,294.56  1,353.24  R0
-13       ``spare_13_nor2_1``     sg13g2_nor2_1   1,296.48  1,353.24  R0
-13       ``spare_13_tiehigh_0``  sg13g2_tiehi    1,292.64  1,353.24  R0
-13       ``spare_13_tielow_0``   sg13g2_tielo    1,288.80  1,353.24  R0
-13       ``spare_13_tielow_1``   sg13g2_tielo    1,290.72  1,353.24  R0
-13       ``spare_13_xor2_1``     sg13g2_xor2_1   1,296.48  1,360.80  R0
-14       ``spare_14_a21o_1``     sg13g2_a21o_1   1,409.76  1,357.02  MX
-14       ``spare_14_buf_1``      sg13g2_buf_1    1,423.20  1,349.46  MX
-14       ``spare_14_dfrbp_1``    sg13g2_dfrbp_1  1,419.84  1,357.02  MX
-14       ``spare_14_inv_1``      sg13g2_inv_1    1,433.76  1,357.02  MX
-14       ``spare_14_mux2_1``     sg13g2_mux2_1   1,425.12  1,349.46  MX
-14       ``spare_14_nand2_1``    sg13g2_nand2_1  1,421.28  1,349.46  MX
-14       ``spare_14_nor2_1``     sg13g2_nor2_1   1,413.60  1,353.24  R0
-14       ``spare_14_tiehigh_0``  sg13g2_tiehi    1,402.56  1,349.46  MX
-14       ``spare_14_tielow_0``   sg13g2_tielo    1,409.76  1,353.24  R0
-14       ``spare_14_tielow_1``   sg13g2_tielo    1,411.68  1,353.24  R0
-14       ``spare_14_xor2_1``     sg13g2_xor2_1   1,404.48  1,360.80  R0
-15       ``spare_15_a21o_1``     sg13g2_a21o_1   1,532.16  1,349.46  MX
-15       ``spare_15_buf_1``      sg13g2_buf_1    1,535.52  1,353.24  R0
-15       ``spare_15_dfrbp_1``    sg13g2_dfrbp_1  1,536.96  1,357.02  MX
-15       ``spare_15_inv_1``      sg13g2_inv_1    1,535.52  1,349.46  MX
-15       ``spare_15_mux2_1``     sg13g2_mux2_1   1,538.88  1,349.46  MX
-15       ``spare_15_nand2_1``    sg13g2_nand2_1  1,528.32  1,349.46  MX
-15       ``spare_15_nor2_1``     sg13g2_nor2_1   1,530.24  1,349.46  MX
-15       ``spare_15_tiehigh_0``  sg13g2_tiehi    1,526.40  1,349.46  MX
-15       ``spare_15_tielow_0``   sg13g2_tielo    1,520.64  1,349.46  MX
-15       ``spare_15_tielow_1``   sg13g2_tielo    1,522.56  1,349.46  MX
-15       ``spare_15_xor2_1``     sg13g2_xor2_1   1,525.92  1,360.80  R0
-16       ``spare_16_a21o_1``     sg13g2_a21o_1   1,651.20  1,353.24  R0
-16       ``spare_16_buf_1``      sg13g2_buf_1    1,652.16  1,345.68  R0
-16       ``spare_16_dfrbp_1``    sg13g2_dfrbp_1  1,644.00  1,360.80  R0
-16       ``spare_16_inv_1``      sg13g2_inv_1    1,648.32  1,349.46  MX
-16       ``spare_16_mux2_1``     sg13g2_mux2_1   1,654.56  1,353.24  R0
-16       ``spare_16_nand2_1``    sg13g2_nand2_1  1,644.48  1,349.46  MX
-16       ``spare_16_nor2_1``     sg13g2_nor2_1   1,649.28  1,353.24  R0
-16       ``spare_16_tiehigh_0``  sg13g2_tiehi    1,642.56  1,349.46  MX
-16       ``spare_16_tielow_0``   sg13g2_tielo    1,636.32  1,357.02  MX
-16       ``spare_16_tielow_1``   sg13g2_tielo    1,641.12  1,357.02  MX
-16       ``spare_16_xor2_1``     sg13g2_xor2_1   1,643.04  1,357.02  MX
-17       ``spare_17_a21o_1``     sg13g2_a21o_1   1,301.76  997.92    R0
-17       ``spare_17_buf_1``      sg13g2_buf_1    1,308.96  997.92    R0
+07       ``spare_07_xor2_1``     sg13g2_xor2_1   52.80     1,383.48  R0
+08       ``spare_08_a21o_1``     sg13g2_a21o_1   185.76    1,379.70  MX
+08       ``spare_08_buf_1``      sg13g2_buf_1    192.48    1,379.70  MX
+08       ``spare_08_dfrbp_1``    sg13g2_dfrbp_1  182.40    1,383.48  R0
+08       ``spare_08_inv_1``      sg13g2_inv_1    191.04    1,379.70  MX
+08       ``spare_08_mux2_1``     sg13g2_mux2_1   193.92    1,375.92  R0
+08       ``spare_08_nand2_1``    sg13g2_nand2_1  181.92    1,379.70  MX
+08       ``spare_08_nor2_1``     sg13g2_nor2_1   183.84    1,379.70  MX
+08       ``spare_08_tiehigh_0``  sg13g2_tiehi    180.00    1,379.70  MX
+08       ``spare_08_tielow_0``   sg13g2_tielo    169.44    1,375.92  R0
+08       ``spare_08_tielow_1``   sg13g2_tielo    175.20    1,379.70  MX
+08       ``spare_08_xor2_1``     sg13g2_xor2_1   175.68    1,383.48  R0
+09       ``spare_09_a21o_1``     sg13g2_a21o_1   311.04    1,375.92  R0
+09       ``spare_09_buf_1``      sg13g2_buf_1    315.84    1,375.92  R0
+09       ``spare_09_dfrbp_1``    sg13g2_dfrbp_1  308.16    1,387.26  MX
+09       ``spare_09_inv_1``      sg13g2_inv_1    314.40    1,375.92  R0
+09       ``spare_09_mux2_1``     sg13g2_mux2_1   320.16    1,375.92  R0
+09       ``spare_09_nand2_1``    sg13g2_nand2_1  311.52    1,379.70  MX
+09       ``spare_09_nor2_1``     sg13g2_nor2_1   313.44    1,379.70  MX
+09       ``spare_09_tiehigh_0``  sg13g2_tiehi    307.20    1,375.92  R0
+09       ``spare_09_tielow_0``   sg13g2_tielo    301.44    1,375.92  R0
+09       ``spare_09_tielow_1``   sg13g2_tielo    303.36    1,375.92  R0
+09       ``spare_09_xor2_1``     sg13g2_xor2_1   302.40    1,387.26  MX
+10       ``spare_10_a21o_1``     sg13g2_a21o_1   624.96    1,168.02  MX
+10       ``spare_10_buf_1``      sg13g2_buf_1    630.24    1,171.80  R0
+10       ``spare_10_dfrbp_1``    sg13g2_dfrbp_1  621.12    1,179.36  R0
+10       ``spare_10_inv_1``      sg13g2_inv_1    635.04    1,179.36  R0
+10       ``spare_10_mux2_1``     sg13g2_mux2_1   632.16    1,171.80  R0
+10       ``spare_10_nand2_1``    sg13g2_nand2_1  619.68    1,175.58  MX
+10       ``spare_10_nor2_1``     sg13g2_nor2_1   624.48    1,175.58  MX
+10       ``spare_10_tiehigh_0``  sg13g2_tiehi    617.76    1,175.58  MX
+10       ``spare_10_tielow_0``   sg13g2_tielo    613.92    1,175.58  MX
+10       ``spare_10_tielow_1``   sg13g2_tielo    615.84    1,175.58  MX
+10       ``spare_10_xor2_1``     sg13g2_xor2_1   613.92    1,179.36  R0
+11       ``spare_11_a21o_1``     sg13g2_a21o_1   838.08    1,175.58  MX
+11       ``spare_11_buf_1``      sg13g2_buf_1    842.88    1,175.58  MX
+11       ``spare_11_dfrbp_1``    sg13g2_dfrbp_1  833.28    1,179.36  R0
+11       ``spare_11_inv_1``      sg13g2_inv_1    841.44    1,175.58  MX
+11       ``spare_11_mux2_1``     sg13g2_mux2_1   845.28    1,175.58  MX
+11       ``spare_11_nand2_1``    sg13g2_nand2_1  834.24    1,175.58  MX
+11       ``spare_11_nor2_1``     sg13g2_nor2_1   836.16    1,175.58  MX
+11       ``spare_11_tiehigh_0``  sg13g2_tiehi    830.40    1,175.58  MX
+11       ``spare_11_tielow_0``   sg13g2_tielo    824.64    1,175.58  MX
+11       ``spare_11_tielow_1``   sg13g2_tielo    826.56    1,175.58  MX
+11       ``spare_11_xor2_1``     sg13g2_xor2_1   828.48    1,179.36  R0
+12       ``spare_12_a21o_1``     sg13g2_a21o_1   1,051.68  1,175.58  MX
+12       ``spare_12_buf_1``      sg13g2_buf_1    1,056.48  1,175.58  MX
+12       ``spare_12_dfrbp_1``    sg13g2_dfrbp_1  1,052.16  1,179.36  R0
+12       ``spare_12_inv_1``      sg13g2_inv_1    1,055.04  1,175.58  MX
+12       ``spare_12_mux2_1``     sg13g2_mux2_1   1,058.40  1,175.58  MX
+12       ``spare_12_nand2_1``    sg13g2_nand2_1  1,045.92  1,175.58  MX
+12       ``spare_12_nor2_1``     sg13g2_nor2_1   1,049.76  1,175.58  MX
+12       ``spare_12_tiehigh_0``  sg13g2_tiehi    1,044.00  1,175.58  MX
+12       ``spare_12_tielow_0``   sg13g2_tielo    1,040.16  1,175.58  MX
+12       ``spare_12_tielow_1``   sg13g2_tielo    1,042.08  1,175.58  MX
+12       ``spare_12_xor2_1``     sg13g2_xor2_1   1,042.08  1,179.36  R0
+13       ``spare_13_a21o_1``     sg13g2_a21o_1   1,300.80  1,349.46  MX
+13       ``spare_13_buf_1``      sg13g2_buf_1    1,307.04  1,349.46  MX
+13       ``spare_13_dfrbp_1``    sg13g2_dfrbp_1  1,297.44  1,357.02  MX
+13       ``spare_13_inv_1``      sg13g2_inv_1    1,308.96  1,353.24  R0
+13       ``spare_13_mux2_1``     sg13g2_mux2_1   1,312.32  1,353.24  R0
+13       ``spare_13_nand2_1``    sg13g2_nand2_1  1,296.96  1,349.46  MX
+13       ``spare_13_nor2_1``     sg13g2_nor2_1   1,298.88  1,349.46  MX
+13       ``spare_13_tiehigh_0``  sg13g2_tiehi    1,295.04  1,349.46  MX
+13       ``spare_13_tielow_0``   sg13g2_tielo    1,288.32  1,353.24  R0
+13       ``spare_13_tielow_1``   sg13g2_tielo    1,290.24  1,353.24  R0
+13       ``spare_13_xor2_1``     sg13g2_xor2_1   1,292.64  1,357.02  MX
+14       ``spare_14_a21o_1``     sg13g2_a21o_1   1,414.56  1,353.24  R0
+14       ``spare_14_buf_1``      sg13g2_buf_1    1,419.36  1,353.24  R0
+14       ``spare_14_dfrbp_1``    sg13g2_dfrbp_1  1,415.04  1,357.02  MX
+14       ``spare_14_inv_1``      sg13g2_inv_1    1,417.92  1,353.24  R0
+14       ``spare_14_mux2_1``     sg13g2_mux2_1   1,421.28  1,353.24  R0
+14       ``spare_14_nand2_1``    sg13g2_nand2_1  1,410.72  1,353.24  R0
+14       ``spare_14_nor2_1``     sg13g2_nor2_1   1,412.64  1,353.24  R0
+14       ``spare_14_tiehigh_0``  sg13g2_tiehi    1,410.72  1,349.46  MX
+14       ``spare_14_tielow_0``   sg13g2_tielo    1,406.88  1,353.24  R0
+14       ``spare_14_tielow_1``   sg13g2_tielo    1,408.80  1,353.24  R0
+14       ``spare_14_xor2_1``     sg13g2_xor2_1   1,411.20  1,357.02  MX
+15       ``spare_15_a21o_1``     sg13g2_a21o_1   1,531.20  1,353.24  R0
+15       ``spare_15_buf_1``      sg13g2_buf_1    1,536.96  1,345.68  R0
+15       ``spare_15_dfrbp_1``    sg13g2_dfrbp_1  1,519.68  1,360.80  R0
+15       ``spare_15_inv_1``      sg13g2_inv_1    1,535.52  1,345.68  R0
+15       ``spare_15_mux2_1``     sg13g2_mux2_1   1,540.32  1,345.68  R0
+15       ``spare_15_nand2_1``    sg13g2_nand2_1  1,527.36  1,353.24  R0
+15       ``spare_15_nor2_1``     sg13g2_nor2_1   1,529.28  1,353.24  R0
+15       ``spare_15_tiehigh_0``  sg13g2_tiehi    1,525.44  1,353.24  R0
+15       ``spare_15_tielow_0``   sg13g2_tielo    1,517.76  1,357.02  MX
+15       ``spare_15_tielow_1``   sg13g2_tielo    1,528.32  1,345.68  R0
+15       ``spare_15_xor2_1``     sg13g2_xor2_1   1,523.04  1,364.58  MX
+16       ``spare_16_a21o_1``     sg13g2_a21o_1   1,649.76  1,353.24  R0
+16       ``spare_16_buf_1``      sg13g2_buf_1    1,654.56  1,353.24  R0
+16       ``spare_16_dfrbp_1``    sg13g2_dfrbp_1  1,640.16  1,357.02  MX
+16       ``spare_16_inv_1``      sg13g2_inv_1    1,653.12  1,353.24  R0
+16       ``spare_16_mux2_1``     sg13g2_mux2_1   1,656.48  1,353.24  R0
+16       ``spare_16_nand2_1``    sg13g2_nand2_1  1,641.60  1,353.24  R0
+16       ``spare_16_nor2_1``     sg13g2_nor2_1   1,643.52  1,353.24  R0
+16       ``spare_16_tiehigh_0``  sg13g2_tiehi    1,639.68  1,353.24  R0
+16       ``spare_16_tielow_0``   sg13g2_tielo    1,635.84  1,353.24  R0
+16       ``spare_16_tielow_1``   sg13g2_tielo    1,637.76  1,353.24  R0
+16       ``spare_16_xor2_1``     sg13g2_xor2_1   1,632.48  1,357.02  MX
+17       ``spare_17_a21o_1``     sg13g2_a21o_1   1,302.24  997.92    R0
+17       ``spare_17_buf_1``      sg13g2_buf_1    1,307.52  997.92    R0
 17       ``spare_17_dfrbp_1``    sg13g2_dfrbp_1  1,296.96  1,005.48  R0
-17       ``spare_17_inv_1``      sg13g2_inv_1    1,307.52  997.92    R0
-17       ``spare_17_mux2_1``     sg13g2_mux2_1   1,310.88  997.92    R0
-17       ``spare_17_nand2_1``    sg13g2_nand2_1  1,297.92  997.92    R0
+17       ``spare_17_inv_1``      sg13g2_inv_1    1,305.60  997.92    R0
+17       ``spare_17_mux2_1``     sg13g2_mux2_1   1,309.44  997.92    R0
+17       ``spare_17_nand2_1``    sg13g2_nand2_1  1,297.44  997.92    R0
 17       ``spare_17_nor2_1``     sg13g2_nor2_1   1,299.84  997.92    R0
-17       ``spare_17_tiehigh_0``  sg13g2_tiehi    1,296.00  997.92    R0
-17       ``spare_17_tielow_0``   sg13g2_tielo    1,286.88  997.92    R0
-17       ``spare_17_tielow_1``   sg13g2_tielo    1,294.08  997.92    R0
-17       ``spare_17_xor2_1``     sg13g2_xor2_1   1,291.20  1,005.48  R0
-18       ``spare_18_a21o_1``     sg13g2_a21o_1   1,416.96  997.92    R0
-18       ``spare_18_buf_1``      sg13g2_buf_1    1,423.68  997.92    R0
-18       ``spare_18_dfrbp_1``    sg13g2_dfrbp_1  1,416.00  1,001.70  MX
-18       ``spare_18_inv_1``      sg13g2_inv_1    1,420.32  997.92    R0
-18       ``spare_18_mux2_1``     sg13g2_mux2_1   1,425.12  994.14    MX
-18       ``spare_18_nand2_1``    sg13g2_nand2_1  1,413.12  997.92    R0
-18       ``spare_18_nor2_1``     sg13g2_nor2_1   1,415.04  997.92    R0
-18       ``spare_18_tiehigh_0``  sg13g2_tiehi    1,411.20  997.92    R0
-18       ``spare_18_tielow_0``   sg13g2_tielo    1,403.52  997.92    R0
-18       ``spare_18_tielow_1``   sg13g2_tielo    1,405.44  997.92    R0
-18       ``spare_18_xor2_1``     sg13g2_xor2_1   1,407.36  997.92    R0
-19       ``spare_19_a21o_1``     sg13g2_a21o_1   1,530.72  994.14    MX
-19       ``spare_19_buf_1``      sg13g2_buf_1    1,539.84  994.14    MX
-19       ``spare_19_dfrbp_1``    sg13g2_dfrbp_1  1,529.76  1,001.70  MX
-19       ``spare_19_inv_1``      sg13g2_inv_1    1,541.76  997.92    R0
-19       ``spare_19_mux2_1``     sg13g2_mux2_1   1,543.68  1,001.70  MX
-19       ``spare_19_nand2_1``    sg13g2_nand2_1  1,526.88  994.14    MX
-19       ``spare_19_nor2_1``     sg13g2_nor2_1   1,521.12  997.92    R0
-19       ``spare_19_tiehigh_0``  sg13g2_tiehi    1,524.96  994.14    MX
-19       ``spare_19_tielow_0``   sg13g2_tielo    1,511.52  997.92    R0
-19       ``spare_19_tielow_1``   sg13g2_tielo    1,519.20  997.92    R0
-19       ``spare_19_xor2_1``     sg13g2_xor2_1   1,524.00  1,001.70  MX
-20       ``spare_20_a21o_1``     sg13g2_a21o_1   1,648.32  997.92    R0
-20       ``spare_20_buf_1``      sg13g2_buf_1    1,656.00  997.92    R0
-20       ``spare_20_dfrbp_1``    sg13g2_dfrbp_1  1,643.52  1,001.70  MX
-20       ``spare_20_inv_1``      sg13g2_inv_1    1,651.68  997.92    R0
-20       ``spare_20_mux2_1``     sg13g2_mux2_1   1,657.92  997.92    R0
-20       ``spare_20_nand2_1``    sg13g2_nand2_1  1,644.48  994.14    MX
-20       ``spare_20_nor2_1``     sg13g2_nor2_1   1,646.40  994.14    MX
-20       ``spare_20_tiehigh_0``  sg13g2_tiehi    1,639.20  994.14    MX
-20       ``spare_20_tielow_0``   sg13g2_tielo    1,637.28  994.14    MX
-20       ``spare_20_tielow_1``   sg13g2_tielo    1,629.60  997.92    R0
-20       ``spare_20_xor2_1``     sg13g2_xor2_1   1,639.68  1,001.70  MX
-21       ``spare_21_a21o_1``     sg13g2_a21o_1   1,871.52  1,175.58  MX
-21       ``spare_21_buf_1``      sg13g2_buf_1    1,876.32  1,175.58  MX
-21       ``spare_21_dfrbp_1``    sg13g2_dfrbp_1  1,869.12  1,183.14  MX
-21       ``spare_21_inv_1``      sg13g2_inv_1    1,874.88  1,175.58  MX
-21       ``spare_21_mux2_1``     sg13g2_mux2_1   1,878.24  1,175.58  MX
-21       ``spare_21_nand2_1``    sg13g2_nand2_1  1,867.68  1,175.58  MX
-21       ``spare_21_nor2_1``     sg13g2_nor2_1   1,869.60  1,175.58  MX
-21       ``spare_21_tiehigh_0``  sg13g2_tiehi    1,865.76  1,175.58  MX
-21       ``spare_21_tielow_0``   sg13g2_tielo    1,861.92  1,175.58  MX
-21       ``spare_21_tielow_1``   sg13g2_tielo    1,863.84  1,175.58  MX
-21       ``spare_21_xor2_1``     sg13g2_xor2_1   1,865.28  1,183.14  MX
-22       ``spare_22_a21o_1``     sg13g2_a21o_1   2,030.40  1,171.80  R0
+17       ``spare_17_tiehigh_0``  sg13g2_tiehi    1,295.52  997.92    R0
+17       ``spare_17_tielow_0``   sg13g2_tielo    1,290.72  997.92    R0
+17       ``spare_17_tielow_1``   sg13g2_tielo    1,293.12  997.92    R0
+17       ``spare_17_xor2_1``     sg13g2_xor2_1   1,289.76  1,005.48  R0
+18       ``spare_18_a21o_1``     sg13g2_a21o_1   1,417.44  997.92    R0
+18       ``spare_18_buf_1``      sg13g2_buf_1    1,422.24  997.92    R0
+18       ``spare_18_dfrbp_1``    sg13g2_dfrbp_1  1,415.04  1,009.26  MX
+18       ``spare_18_inv_1``      sg13g2_inv_1    1,420.80  997.92    R0
+18       ``spare_18_mux2_1``     sg13g2_mux2_1   1,424.16  997.92    R0
+18       ``spare_18_nand2_1``    sg13g2_nand2_1  1,413.60  997.92    R0
+18       ``spare_18_nor2_1``     sg13g2_nor2_1   1,415.52  997.92    R0
+18       ``spare_18_tiehigh_0``  sg13g2_tiehi    1,411.68  997.92    R0
+18       ``spare_18_tielow_0``   sg13g2_tielo    1,402.08  997.92    R0
+18       ``spare_18_tielow_1``   sg13g2_tielo    1,405.92  997.92    R0
+18       ``spare_18_xor2_1``     sg13g2_xor2_1   1,407.84  997.92    R0
+19       ``spare_19_a21o_1``     sg13g2_a21o_1   1,531.20  997.92    R0
+19       ``spare_19_buf_1``      sg13g2_buf_1    1,541.28  1,001.70  MX
+19       ``spare_19_dfrbp_1``    sg13g2_dfrbp_1  1,527.36  1,001.70  MX
+19       ``spare_19_inv_1``      sg13g2_inv_1    1,540.32  997.92    R0
+19       ``spare_19_mux2_1``     sg13g2_mux2_1   1,545.60  997.92    R0
+19       ``spare_19_nand2_1``    sg13g2_nand2_1  1,527.36  997.92    R0
+19       ``spare_19_nor2_1``     sg13g2_nor2_1   1,529.28  997.92    R0
+19       ``spare_19_tiehigh_0``  sg13g2_tiehi    1,525.44  997.92    R0
+19       ``spare_19_tielow_0``   sg13g2_tielo    1,521.60  997.92    R0
+19       ``spare_19_tielow_1``   sg13g2_tielo    1,523.52  997.92    R0
+19       ``spare_19_xor2_1``     sg13g2_xor2_1   1,523.52  1,001.70  MX
+20       ``spare_20_a21o_1``     sg13g2_a21o_1   1,647.36  994.14    MX
+20       ``spare_20_buf_1``      sg13g2_buf_1    1,653.12  997.92    R0
+20       ``spare_20_dfrbp_1``    sg13g2_dfrbp_1  1,643.04  1,005.48  R0
+20       ``spare_20_inv_1``      sg13g2_inv_1    1,650.72  994.14    MX
+20       ``spare_20_mux2_1``     sg13g2_mux2_1   1,657.92  994.14    MX
+20       ``spare_20_nand2_1``    sg13g2_nand2_1  1,643.52  994.14    MX
+20       ``spare_20_nor2_1``     sg13g2_nor2_1   1,645.44  994.14    MX
+20       ``spare_20_tiehigh_0``  sg13g2_tiehi    1,641.60  994.14    MX
+20       ``spare_20_tielow_0``   sg13g2_tielo    1,633.92  994.14    MX
+20       ``spare_20_tielow_1``   sg13g2_tielo    1,639.68  994.14    MX
+20       ``spare_20_xor2_1``     sg13g2_xor2_1   1,634.88  1,005.48  R0
+21       ``spare_21_a21o_1``     sg13g2_a21o_1   1,871.52  1,171.80  R0
+21       ``spare_21_buf_1``      sg13g2_buf_1    1,875.36  1,171.80  R0
+21       ``spare_21_dfrbp_1``    sg13g2_dfrbp_1  1,867.68  1,179.36  R0
+21       ``spare_21_inv_1``      sg13g2_inv_1    1,885.92  1,175.58  MX
+21       ``spare_21_mux2_1``     sg13g2_mux2_1   1,877.28  1,171.80  R0
+21       ``spare_21_nand2_1``    sg13g2_nand2_1  1,865.28  1,175.58  MX
+21       ``spare_21_nor2_1``     sg13g2_nor2_1   1,869.12  1,171.80  R0
+21       ``spare_21_tiehigh_0``  sg13g2_tiehi    1,866.72  1,171.80  R0
+21       ``spare_21_tielow_0``   sg13g2_tielo    1,858.56  1,171.80  R0
+21       ``spare_21_tielow_1``   sg13g2_tielo    1,864.80  1,171.80  R0
+21       ``spare_21_xor2_1``     sg13g2_xor2_1   1,861.92  1,183.14  MX
+22       ``spare_22_a21o_1``     sg13g2_a21o_1   2,031.84  1,175.58  MX
 22       ``spare_22_buf_1``      sg13g2_buf_1    2,036.64  1,171.80  R0
-22       ``spare_22_dfrbp_1``    sg13g2_dfrbp_1  2,021.76  1,183.14  MX
-22       ``spare_22_inv_1``      sg13g2_inv_1    2,044.32  1,175.58  MX
-22       ``spare_22_mux2_1``     sg13g2_mux2_1   2,045.76  1,175.58  MX
-22       ``spare_22_nand2_1``    sg13g2_nand2_1  2,023.68  1,175.58  MX
-22       ``spare_22_nor2_1``     sg13g2_nor2_1   2,025.60  1,175.58  MX
-22       ``spare_22_tiehigh_0``  sg13g2_tiehi    2,021.76  1,175.58  MX
-22       ``spare_22_tielow_0``   sg13g2_tielo    2,016.00  1,175.58  MX
-22       ``spare_22_tielow_1``   sg13g2_tielo    2,025.60  1,171.80  R0
-22       ``spare_22_xor2_1``     sg13g2_xor2_1   2,017.92  1,175.58  MX
-23       ``spare_23_a21o_1``     sg13g2_a21o_1   2,191.20  1,175.58  MX
-23       ``spare_23_buf_1``      sg13g2_buf_1    2,196.00  1,175.58  MX
-23       ``spare_23_dfrbp_1``    sg13g2_dfrbp_1  2,194.56  1,179.36  R0
-23       ``spare_23_inv_1``      sg13g2_inv_1    2,194.56  1,175.58  MX
-23       ``spare_23_mux2_1``     sg13g2_mux2_1   2,197.92  1,175.58  MX
-23       ``spare_23_nand2_1``    sg13g2_nand2_1  2,187.36  1,175.58  MX
-23       ``spare_23_nor2_1``     sg13g2_nor2_1   2,189.28  1,175.58  MX
-23       ``spare_23_tiehigh_0``  sg13g2_tiehi    2,181.60  1,179.36  R0
-23       ``spare_23_tielow_0``   sg13g2_tielo    2,185.44  1,175.58  MX
-23       ``spare_23_tielow_1``   sg13g2_tielo    2,186.40  1,171.80  R0
-23       ``spare_23_xor2_1``     sg13g2_xor2_1   2,177.76  1,179.36  R0
-24       ``spare_24_a21o_1``     sg13g2_a21o_1   2,351.04  1,175.58  MX
-24       ``spare_24_buf_1``      sg13g2_buf_1    2,361.12  1,175.58  MX
-24       ``spare_24_dfrbp_1``    sg13g2_dfrbp_1  2,348.16  1,183.14  MX
+22       ``spare_22_dfrbp_1``    sg13g2_dfrbp_1  2,027.52  1,183.14  MX
+22       ``spare_22_inv_1``      sg13g2_inv_1    2,035.20  1,175.58  MX
+22       ``spare_22_mux2_1``     sg13g2_mux2_1   2,040.48  1,171.80  R0
+22       ``spare_22_nand2_1``    sg13g2_nand2_1  2,028.00  1,175.58  MX
+22       ``spare_22_nor2_1``     sg13g2_nor2_1   2,029.92  1,175.58  MX
+22       ``spare_22_tiehigh_0``  sg13g2_tiehi    2,026.08  1,175.58  MX
+22       ``spare_22_tielow_0``   sg13g2_tielo    2,022.24  1,175.58  MX
+22       ``spare_22_tielow_1``   sg13g2_tielo    2,024.16  1,175.58  MX
+22       ``spare_22_xor2_1``     sg13g2_xor2_1   2,018.88  1,179.36  R0
+23       ``spare_23_a21o_1``     sg13g2_a21o_1   2,194.08  1,175.58  MX
+23       ``spare_23_buf_1``      sg13g2_buf_1    2,198.88  1,175.58  MX
+23       ``spare_23_dfrbp_1``    sg13g2_dfrbp_1  2,188.32  1,179.36  R0
+23       ``spare_23_inv_1``      sg13g2_inv_1    2,197.44  1,175.58  MX
+23       ``spare_23_mux2_1``     sg13g2_mux2_1   2,200.80  1,175.58  MX
+23       ``spare_23_nand2_1``    sg13g2_nand2_1  2,184.48  1,175.58  MX
+23       ``spare_23_nor2_1``     sg13g2_nor2_1   2,186.40  1,175.58  MX
+23       ``spare_23_tiehigh_0``  sg13g2_tiehi    2,182.56  1,175.58  MX
+23       ``spare_23_tielow_0``   sg13g2_tielo    2,178.72  1,175.58  MX
+23       ``spare_23_tielow_1``   sg13g2_tielo    2,180.64  1,175.58  MX
+23       ``spare_23_xor2_1``     sg13g2_xor2_1   2,182.56  1,179.36  R0
+24       ``spare_24_a21o_1``     sg13g2_a21o_1   2,354.88  1,175.58  MX
+24       ``spare_24_buf_1``      sg13g2_buf_1    2,359.68  1,175.58  MX
+24       ``spare_24_dfrbp_1``    sg13g2_dfrbp_1  2,348.64  1,179.36  R0
 24       ``spare_24_inv_1``      sg13g2_inv_1    2,358.24  1,175.58  MX
-24       ``spare_24_mux2_1``     sg13g2_mux2_1   2,359.20  1,179.36  R0
+24       ``spare_24_mux2_1``     sg13g2_mux2_1   2,361.60  1,175.58  MX
 24       ``spare_24_nand2_1``    sg13g2_nand2_1  2,347.20  1,175.58  MX
-24       ``spare_24_nor2_1``     sg13g2_nor2_1   2,349.12  1,175.58  MX
-24       ``spare_24_tiehigh_0``  sg13g2_tiehi    2,345.28  1,175.58  MX
-24       ``spare_24_tielow_0``   sg13g2_tielo    2,341.44  1,175.58  MX
-24       ``spare_24_tielow_1``   sg13g2_tielo    2,343.36  1,175.58  MX
-24       ``spare_24_xor2_1``     sg13g2_xor2_1   2,344.32  1,183.14  MX
-25       ``spare_25_a21o_1``     sg13g2_a21o_1   2,672.64  967.68    R0
-25       ``spare_25_buf_1``      sg13g2_buf_1    2,675.04  963.90    MX
-25       ``spare_25_dfrbp_1``    sg13g2_dfrbp_1  2,664.96  979.02    MX
-25       ``spare_25_inv_1``      sg13g2_inv_1    2,676.00  967.68    R0
+24       ``spare_24_nor2_1``     sg13g2_nor2_1   2,352.96  1,175.58  MX
+24       ``spare_24_tiehigh_0``  sg13g2_tiehi    2,346.72  1,179.36  R0
+24       ``spare_24_tielow_0``   sg13g2_tielo    2,336.16  1,175.58  MX
+24       ``spare_24_tielow_1``   sg13g2_tielo    2,338.08  1,175.58  MX
+24       ``spare_24_xor2_1``     sg13g2_xor2_1   2,342.88  1,179.36  R0
+25       ``spare_25_a21o_1``     sg13g2_a21o_1   2,670.24  963.90    MX
+25       ``spare_25_buf_1``      sg13g2_buf_1    2,675.52  967.68    R0
+25       ``spare_25_dfrbp_1``    sg13g2_dfrbp_1  2,669.76  975.24    R0
+25       ``spare_25_inv_1``      sg13g2_inv_1    2,674.08  967.68    R0
 25       ``spare_25_mux2_1``     sg13g2_mux2_1   2,677.44  967.68    R0
-25       ``spare_25_nand2_1``    sg13g2_nand2_1  2,668.32  963.90    MX
-25       ``spare_25_nor2_1``     sg13g2_nor2_1   2,668.80  967.68    R0
-25       ``spare_25_tiehigh_0``  sg13g2_tiehi    2,664.48  963.90    MX
-25       ``spare_25_tielow_0``   sg13g2_tielo    2,660.64  963.90    MX
-25       ``spare_25_tielow_1``   sg13g2_tielo    2,662.56  963.90    MX
-25       ``spare_25_xor2_1``     sg13g2_xor2_1   2,656.80  971.46    MX
-26       ``spare_26_a21o_1``     sg13g2_a21o_1   2,857.44  960.12    R0
-26       ``spare_26_buf_1``      sg13g2_buf_1    2,863.68  967.68    R0
-26       ``spare_26_dfrbp_1``    sg13g2_dfrbp_1  2,850.72  971.46    MX
-26       ``spare_26_inv_1``      sg13g2_inv_1    2,862.24  967.68    R0
-26       ``spare_26_mux2_1``     sg13g2_mux2_1   2,865.60  967.68    R0
-26       ``spare_26_nand2_1``    sg13g2_nand2_1  2,858.40  967.68    R0
-26       ``spare_26_nor2_1``     sg13g2_nor2_1   2,860.32  967.68    R0
-26       ``spare_26_tiehigh_0``  sg13g2_tiehi    2,855.04  967.68    R0
-26       ``spare_26_tielow_0``   sg13g2_tielo    2,847.36  967.68    R0
-26       ``spare_26_tielow_1``   sg13g2_tielo    2,848.32  963.90    MX
-26       ``spare_26_xor2_1``     sg13g2_xor2_1   2,845.92  975.24    R0
+25       ``spare_25_nand2_1``    sg13g2_nand2_1  2,664.48  967.68    R0
+25       ``spare_25_nor2_1``     sg13g2_nor2_1   2,668.32  967.68    R0
+25       ``spare_25_tiehigh_0``  sg13g2_tiehi    2,664.00  963.90    MX
+25       ``spare_25_tielow_0``   sg13g2_tielo    2,660.64  967.68    R0
+25       ``spare_25_tielow_1``   sg13g2_tielo    2,662.56  967.68    R0
+25       ``spare_25_xor2_1``     sg13g2_xor2_1   2,659.20  975.24    R0
+26       ``spare_26_a21o_1``     sg13g2_a21o_1   2,858.40  967.68    R0
+26       ``spare_26_buf_1``      sg13g2_buf_1    2,863.20  967.68    R0
+26       ``spare_26_dfrbp_1``    sg13g2_dfrbp_1  2,854.08  971.46    MX
+26       ``spare_26_inv_1``      sg13g2_inv_1    2,861.76  967.68    R0
+26       ``spare_26_mux2_1``     sg13g2_mux2_1   2,865.12  967.68    R0
+26       ``spare_26_nand2_1``    sg13g2_nand2_1  2,854.56  967.68    R0
+26       ``spare_26_nor2_1``     sg13g2_nor2_1   2,856.48  967.68    R0
+26       ``spare_26_tiehigh_0``  sg13g2_tiehi    2,852.64  967.68    R0
+26       ``spare_26_tielow_0``   sg13g2_tielo    2,848.80  967.68    R0
+26       ``spare_26_tielow_1``   sg13g2_tielo    2,850.72  967.68    R0
+26       ``spare_26_xor2_1``     sg13g2_xor2_1   2,850.24  971.46    MX
 27       ``spare_27_a21o_1``     sg13g2_a21o_1   2,638.56  1,103.76  R0
-27       ``spare_27_buf_1``      sg13g2_buf_1    2,643.36  1,103.76  R0
-27       ``spare_27_dfrbp_1``    sg13g2_dfrbp_1  2,634.72  1,107.54  MX
-27       ``spare_27_inv_1``      sg13g2_inv_1    2,641.92  1,103.76  R0
-27       ``spare_27_mux2_1``     sg13g2_mux2_1   2,649.12  1,099.98  MX
-27       ``spare_27_nand2_1``    sg13g2_nand2_1  2,634.72  1,103.76  R0
-27       ``spare_27_nor2_1``     sg13g2_nor2_1   2,636.64  1,103.76  R0
-27       ``spare_27_tiehigh_0``  sg13g2_tiehi    2,632.80  1,103.76  R0
-27       ``spare_27_tielow_0``   sg13g2_tielo    2,628.96  1,103.76  R0
-27       ``spare_27_tielow_1``   sg13g2_tielo    2,630.88  1,103.76  R0
-27       ``spare_27_xor2_1``     sg13g2_xor2_1   2,630.88  1,107.54  MX
-28       ``spare_28_a21o_1``     sg13g2_a21o_1   2,765.28  1,103.76  R0
-28       ``spare_28_buf_1``      sg13g2_buf_1    2,770.08  1,103.76  R0
-28       ``spare_28_dfrbp_1``    sg13g2_dfrbp_1  2,756.64  1,107.54  MX
-28       ``spare_28_inv_1``      sg13g2_inv_1    2,768.64  1,103.76  R0
-28       ``spare_28_mux2_1``     sg13g2_mux2_1   2,772.00  1,103.76  R0
-28       ``spare_28_nand2_1``    sg13g2_nand2_1  2,759.04  1,099.98  MX
-28       ``spare_28_nor2_1``     sg13g2_nor2_1   2,764.80  1,099.98  MX
-28       ``spare_28_tiehigh_0``  sg13g2_tiehi    2,758.56  1,103.76  R0
-28       ``spare_28_tielow_0``   sg13g2_tielo    2,756.64  1,099.98  MX
-28       ``spare_28_tielow_1``   sg13g2_tielo    2,756.64  1,103.76  R0
-28       ``spare_28_xor2_1``     sg13g2_xor2_1   2,752.80  1,107.54  MX
-29       ``spare_29_a21o_1``     sg13g2_a21o_1   2,890.56  1,103.76  R0
-29       ``spare_29_buf_1``      sg13g2_buf_1    2,896.32  1,099.98  MX
-29       ``spare_29_dfrbp_1``    sg13g2_dfrbp_1  2,880.96  1,107.54  MX
-29       ``spare_29_inv_1``      sg13g2_inv_1    2,896.80  1,103.76  R0
-29       ``spare_29_mux2_1``     sg13g2_mux2_1   2,898.24  1,103.76  R0
-29       ``spare_29_nand2_1``    sg13g2_nand2_1  2,886.72  1,103.76  R0
-29       ``spare_29_nor2_1``     sg13g2_nor2_1   2,888.64  1,103.76  R0
-29       ``spare_29_tiehigh_0``  sg13g2_tiehi    2,884.32  1,099.98  MX
-29       ``spare_29_tielow_0``   sg13g2_tielo    2,878.08  1,103.76  R0
-29       ``spare_29_tielow_1``   sg13g2_tielo    2,880.00  1,103.76  R0
-29       ``spare_29_xor2_1``     sg13g2_xor2_1   2,877.12  1,107.54  MX
-30       ``spare_30_a21o_1``     sg13g2_a21o_1   2,670.24  1,236.06  MX
-30       ``spare_30_buf_1``      sg13g2_buf_1    2,676.48  1,239.84  R0
-30       ``spare_30_dfrbp_1``    sg13g2_dfrbp_1  2,669.28  1,247.40  R0
-30       ``spare_30_inv_1``      sg13g2_inv_1    2,675.04  1,239.84  R0
-30       ``spare_30_mux2_1``     sg13g2_mux2_1   2,681.28  1,239.84  R0
-30       ``spare_30_nand2_1``    sg13g2_nand2_1  2,664.48  1,243.62  MX
-30       ``spare_30_nor2_1``     sg13g2_nor2_1   2,669.76  1,243.62  MX
-30       ``spare_30_tiehigh_0``  sg13g2_tiehi    2,662.56  1,243.62  MX
-30       ``spare_30_tielow_0``   sg13g2_tielo    2,658.72  1,243.62  MX
-30       ``spare_30_tielow_1``   sg13g2_tielo    2,660.64  1,243.62  MX
+27       ``spare_27_buf_1``      sg13g2_buf_1    2,645.76  1,107.54  MX
+27       ``spare_27_dfrbp_1``    sg13g2_dfrbp_1  2,631.84  1,107.54  MX
+27       ``spare_27_inv_1``      sg13g2_inv_1    2,642.40  1,103.76  R0
+27       ``spare_27_mux2_1``     sg13g2_mux2_1   2,646.24  1,103.76  R0
+27       ``spare_27_nand2_1``    sg13g2_nand2_1  2,634.24  1,103.76  R0
+27       ``spare_27_nor2_1``     sg13g2_nor2_1   2,636.16  1,103.76  R0
+27       ``spare_27_tiehigh_0``  sg13g2_tiehi    2,631.84  1,103.76  R0
+27       ``spare_27_tielow_0``   sg13g2_tielo    2,625.60  1,099.98  MX
+27       ``spare_27_tielow_1``   sg13g2_tielo    2,627.52  1,099.98  MX
+27       ``spare_27_xor2_1``     sg13g2_xor2_1   2,628.00  1,107.54  MX
+28       ``spare_28_a21o_1``     sg13g2_a21o_1   2,764.80  1,096.20  R0
+28       ``spare_28_buf_1``      sg13g2_buf_1    2,779.20  1,103.76  R0
+28       ``spare_28_dfrbp_1``    sg13g2_dfrbp_1  2,760.48  1,107.54  MX
+28       ``spare_28_inv_1``      sg13g2_inv_1    2,760.96  1,103.76  R0
+28       ``spare_28_mux2_1``     sg13g2_mux2_1   2,772.48  1,096.20  R0
+28       ``spare_28_nand2_1``    sg13g2_nand2_1  2,760.00  1,096.20  R0
+28       ``spare_28_nor2_1``     sg13g2_nor2_1   2,762.40  1,096.20  R0
+28       ``spare_28_tiehigh_0``  sg13g2_tiehi    2,753.76  1,099.98  MX
+28       ``spare_28_tielow_0``   sg13g2_tielo    2,752.80  1,107.54  MX
+28       ``spare_28_tielow_1``   sg13g2_tielo    2,754.72  1,107.54  MX
+28       ``spare_28_xor2_1``     sg13g2_xor2_1   2,756.64  1,107.54  MX
+29       ``spare_29_a21o_1``     sg13g2_a21o_1   2,892.00  1,099.98  MX
+29       ``spare_29_buf_1``      sg13g2_buf_1    2,896.80  1,099.98  MX
+29       ``spare_29_dfrbp_1``    sg13g2_dfrbp_1  2,887.20  1,107.54  MX
+29       ``spare_29_inv_1``      sg13g2_inv_1    2,895.36  1,099.98  MX
+29       ``spare_29_mux2_1``     sg13g2_mux2_1   2,897.28  1,103.76  R0
+29       ``spare_29_nand2_1``    sg13g2_nand2_1  2,884.80  1,099.98  MX
+29       ``spare_29_nor2_1``     sg13g2_nor2_1   2,886.72  1,099.98  MX
+29       ``spare_29_tiehigh_0``  sg13g2_tiehi    2,882.88  1,099.98  MX
+29       ``spare_29_tielow_0``   sg13g2_tielo    2,880.48  1,103.76  R0
+29       ``spare_29_tielow_1``   sg13g2_tielo    2,880.96  1,099.98  MX
+29       ``spare_29_xor2_1``     sg13g2_xor2_1   2,880.48  1,111.32  R0
+30       ``spare_30_a21o_1``     sg13g2_a21o_1   2,670.72  1,239.84  R0
+30       ``spare_30_buf_1``      sg13g2_buf_1    2,675.52  1,243.62  MX
+30       ``spare_30_dfrbp_1``    sg13g2_dfrbp_1  2,667.36  1,251.18  MX
+30       ``spare_30_inv_1``      sg13g2_inv_1    2,674.08  1,243.62  MX
+30       ``spare_30_mux2_1``     sg13g2_mux2_1   2,677.44  1,243.62  MX
+30       ``spare_30_nand2_1``    sg13g2_nand2_1  2,665.44  1,243.62  MX
+30       ``spare_30_nor2_1``     sg13g2_nor2_1   2,669.28  1,243.62  MX
+30       ``spare_30_tiehigh_0``  sg13g2_tiehi    2,664.00  1,239.84  R0
+30       ``spare_30_tielow_0``   sg13g2_tielo    2,660.16  1,239.84  R0
+30       ``spare_30_tielow_1``   sg13g2_tielo    2,662.08  1,239.84  R0
 30       ``spare_30_xor2_1``     sg13g2_xor2_1   2,659.68  1,251.18  MX
-31       ``spare_31_a21o_1``     sg13g2_a21o_1   2,857.44  1,239.84  R0
-31       ``spare_31_buf_1``      sg13g2_buf_1    2,865.12  1,243.62  MX
-31       ``spare_31_dfrbp_1``    sg13g2_dfrbp_1  2,856.48  1,247.40  R0
-31       ``spare_31_inv_1``      sg13g2_inv_1    2,863.68  1,243.62  MX
-31       ``spare_31_mux2_1``     sg13g2_mux2_1   2,867.04  1,243.62  MX
-31       ``spare_31_nand2_1``    sg13g2_nand2_1  2,853.12  1,243.62  MX
-31       ``spare_31_nor2_1``     sg13g2_nor2_1   2,858.88  1,243.62  MX
-31       ``spare_31_tiehigh_0``  sg13g2_tiehi    2,855.52  1,239.84  R0
-31       ``spare_31_tielow_0``   sg13g2_tielo    2,844.00  1,239.84  R0
-31       ``spare_31_tielow_1``   sg13g2_tielo    2,846.88  1,243.62  MX
-31       ``spare_31_xor2_1``     sg13g2_xor2_1   2,847.84  1,247.40  R0
-32       ``spare_32_a21o_1``     sg13g2_a21o_1   2,638.08  1,375.92  R0
-32       ``spare_32_buf_1``      sg13g2_buf_1    2,644.32  1,379.70  MX
-32       ``spare_32_dfrbp_1``    sg13g2_dfrbp_1  2,634.72  1,383.48  R0
-32       ``spare_32_inv_1``      sg13g2_inv_1    2,640.48  1,379.70  MX
-32       ``spare_32_mux2_1``     sg13g2_mux2_1   2,644.80  1,375.92  R0
-32       ``spare_32_nand2_1``    sg13g2_nand2_1  2,634.72  1,379.70  MX
-32       ``spare_32_nor2_1``     sg13g2_nor2_1   2,636.64  1,379.70  MX
-32       ``spare_32_tiehigh_0``  sg13g2_tiehi    2,632.80  1,379.70  MX
-32       ``spare_32_tielow_0``   sg13g2_tielo    2,628.96  1,379.70  MX
-32       ``spare_32_tielow_1``   sg13g2_tielo    2,630.88  1,379.70  MX
-32       ``spare_32_xor2_1``     sg13g2_xor2_1   2,630.88  1,387.26  MX
-33       ``spare_33_a21o_1``     sg13g2_a21o_1   2,764.32  1,379.70  MX
-33       ``spare_33_buf_1``      sg13g2_buf_1    2,769.12  1,379.70  MX
-33       ``spare_33_dfrbp_1``    sg13g2_dfrbp_1  2,760.00  1,383.48  R0
-33       ``spare_33_inv_1``      sg13g2_inv_1    2,767.68  1,379.70  MX
-33       ``spare_33_mux2_1``     sg13g2_mux2_1   2,771.04  1,379.70  MX
-33       ``spare_33_nand2_1``    sg13g2_nand2_1  2,760.48  1,379.70  MX
-33       ``spare_33_nor2_1``     sg13g2_nor2_1   2,762.40  1,379.70  MX
-33       ``spare_33_tiehigh_0``  sg13g2_tiehi    2,758.56  1,379.70  MX
-33       ``spare_33_tielow_0``   sg13g2_tielo    2,754.72  1,379.70  MX
-33       ``spare_33_tielow_1``   sg13g2_tielo    2,756.64  1,379.70  MX
-33       ``spare_33_xor2_1``     sg13g2_xor2_1   2,756.16  1,383.48  R0
-34       ``spare_34_a21o_1``     sg13g2_a21o_1   2,889.60  1,379.70  MX
-34       ``spare_34_buf_1``      sg13g2_buf_1    2,894.40  1,379.70  MX
-34       ``spare_34_dfrbp_1``    sg13g2_dfrbp_1  2,885.28  1,383.48  R0
-34       ``spare_34_inv_1``      sg13g2_inv_1    2,892.96  1,379.70  MX
-34       ``spare_34_mux2_1``     sg13g2_mux2_1   2,896.32  1,379.70  MX
-34       ``spare_34_nand2_1``    sg13g2_nand2_1  2,885.76  1,379.70  MX
-34       ``spare_34_nor2_1``     sg13g2_nor2_1   2,887.68  1,379.70  MX
-34       ``spare_34_tiehigh_0``  sg13g2_tiehi    2,883.84  1,379.70  MX
-34       ``spare_34_tielow_0``   sg13g2_tielo    2,880.00  1,379.70  MX
-34       ``spare_34_tielow_1``   sg13g2_tielo    2,881.92  1,379.70  MX
-34       ``spare_34_xor2_1``     sg13g2_xor2_1   2,881.44  1,383.48  R0
+31       ``spare_31_a21o_1``     sg13g2_a21o_1   2,857.92  1,239.84  R0
+31       ``spare_31_buf_1``      sg13g2_buf_1    2,864.16  1,243.62  MX
+31       ``spare_31_dfrbp_1``    sg13g2_dfrbp_1  2,852.16  1,251.18  MX
+31       ``spare_31_inv_1``      sg13g2_inv_1    2,861.28  1,243.62  MX
+31       ``spare_31_mux2_1``     sg13g2_mux2_1   2,868.48  1,243.62  MX
+31       ``spare_31_nand2_1``    sg13g2_nand2_1  2,854.56  1,243.62  MX
+31       ``spare_31_nor2_1``     sg13g2_nor2_1   2,856.00  1,239.84  R0
+31       ``spare_31_tiehigh_0``  sg13g2_tiehi    2,852.64  1,243.62  MX
+31       ``spare_31_tielow_0``   sg13g2_tielo    2,845.92  1,243.62  MX
+31       ``spare_31_tielow_1``   sg13g2_tielo    2,850.72  1,243.62  MX
+31       ``spare_31_xor2_1``     sg13g2_xor2_1   2,852.16  1,247.40  R0
+32       ``spare_32_a21o_1``     sg13g2_a21o_1   2,638.08  1,379.70  MX
+32       ``spare_32_buf_1``      sg13g2_buf_1    2,644.80  1,379.70  MX
+32       ``spare_32_dfrbp_1``    sg13g2_dfrbp_1  2,635.20  1,391.04  R0
+32       ``spare_32_inv_1``      sg13g2_inv_1    2,641.44  1,379.70  MX
+32       ``spare_32_mux2_1``     sg13g2_mux2_1   2,646.72  1,379.70  MX
+32       ``spare_32_nand2_1``    sg13g2_nand2_1  2,632.80  1,375.92  R0
+32       ``spare_32_nor2_1``     sg13g2_nor2_1   2,636.16  1,379.70  MX
+32       ``spare_32_tiehigh_0``  sg13g2_tiehi    2,630.88  1,375.92  R0
+32       ``spare_32_tielow_0``   sg13g2_tielo    2,627.04  1,375.92  R0
+32       ``spare_32_tielow_1``   sg13g2_tielo    2,628.96  1,375.92  R0
+32       ``spare_32_xor2_1``     sg13g2_xor2_1   2,628.00  1,387.26  MX
+33       ``spare_33_a21o_1``     sg13g2_a21o_1   2,762.88  1,375.92  R0
+33       ``spare_33_buf_1``      sg13g2_buf_1    2,775.36  1,375.92  R0
+33       ``spare_33_dfrbp_1``    sg13g2_dfrbp_1  2,758.08  1,383.48  R0
+33       ``spare_33_inv_1``      sg13g2_inv_1    2,768.16  1,375.92  R0
+33       ``spare_33_mux2_1``     sg13g2_mux2_1   2,769.12  1,379.70  MX
+33       ``spare_33_nand2_1``    sg13g2_nand2_1  2,767.20  1,379.70  MX
+33       ``spare_33_nor2_1``     sg13g2_nor2_1   2,760.96  1,375.92  R0
+33       ``spare_33_tiehigh_0``  sg13g2_tiehi    2,759.04  1,375.92  R0
+33       ``spare_33_tielow_0``   sg13g2_tielo    2,755.20  1,375.92  R0
+33       ``spare_33_tielow_1``   sg13g2_tielo    2,757.12  1,375.92  R0
+33       ``spare_33_xor2_1``     sg13g2_xor2_1   2,754.24  1,383.48  R0
+34       ``spare_34_a21o_1``     sg13g2_a21o_1   2,889.12  1,379.70  MX
+34       ``spare_34_buf_1``      sg13g2_buf_1    2,897.76  1,379.70  MX
+34       ``spare_34_dfrbp_1``    sg13g2_dfrbp_1  2,882.40  1,383.48  R0
+34       ``spare_34_inv_1``      sg13g2_inv_1    2,892.48  1,379.70  MX
+34       ``spare_34_mux2_1``     sg13g2_mux2_1   2,899.68  1,379.70  MX
+34       ``spare_34_nand2_1``    sg13g2_nand2_1  2,885.28  1,379.70  MX
+34       ``spare_34_nor2_1``     sg13g2_nor2_1   2,887.20  1,379.70  MX
+34       ``spare_34_tiehigh_0``  sg13g2_tiehi    2,883.36  1,379.70  MX
+34       ``spare_34_tielow_0``   sg13g2_tielo    2,879.52  1,379.70  MX
+34       ``spare_34_tielow_1``   sg13g2_tielo    2,881.44  1,379.70  MX
+34       ``spare_34_xor2_1``     sg13g2_xor2_1   2,878.56  1,383.48  R0
 =======  ======================  ==============  ========  ========  ===========
 
 .. Generated by scripts/spare_list.py, end
