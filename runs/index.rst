@@ -67,6 +67,8 @@ X2   picabo_acq   5_1_grt     -0.277    -1.745     +0.079     1         -      6
 17   picabo_acq   6_final     +0.330    0          +0.069     0         0      640,612   record 17, commit dec47f3
 18   search_lane  6_final     +0.126    0          +0.076     0         0      415,659   record 18, commit fdc69ac, release 1.1
 18   picabo_acq   6_final     +0.330    0          +0.069     0         0      640,612   record 18, commit fdc69ac, release 1.1
+20   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 20, commit cb6871a
+20   picabo_acq   6_final     +0.145    0          +0.080     0         0      636,390   record 20, commit cb6871a, open
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -107,3 +109,13 @@ kept. Its lane equals that of run 16 by its DEF file.
 Run 18 is the second cut of release 1.1, built and signed off from a clean
 checkout of commit fdc69ac (Run 18: release 1.1, second cut). Its layouts
 equal those of run 17 by their DEF files.
+
+Run 19 split release 1.1's energy by unit, class and phase without a layout
+run of its own (Run 19: where release 1.1's energy goes).
+
+Run 20 gated both levels' clocks, put spare cells into both levels and
+brought the flow's timing to the sign-off's (Run 20: energy recovery, spare
+cells and clock window). Its trials of the clock window (N, I1 to I7) are
+not in the table, since their logs were overwritten by the next trial in the
+same build folder. The lane of run 20 passed the sign-off, and the top left
+two checks open.
