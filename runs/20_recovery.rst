@@ -220,10 +220,13 @@ The top's sign-off run failed two checks, which ``signoff/pending`` lists:
   did not prove or set aside the first two. The locked testbench cannot
   change in this release. A run with more patience for that analysis did
   not finish before this record.
-* ``parasitics``: one net of the top (``_14811_``) is routed to both ends of
-  an inverter's input pin and joined only through the pin's shape. The
-  router and its checks accept that, and the sign-off's extraction leaves
-  the net in two parts. Rerouting the net alone gave the same route.
+* ``parasitics``: the sign-off's extraction leaves one net of the top
+  (``_14811_``, a NOR2 driving five loads) in two parts, the driver's and
+  the loads', which the router and the routing check take as joined. The
+  net carries the router's patch shapes, which that extraction leaves out,
+  and its route ends at both sides of an inverter's input pin, so the parts
+  meet through a patch or a pin shape; which of the two was not settled.
+  Rerouting the net alone gave the same split.
 
 The top's record was therefore not written, and ``runs/signoff.csv`` keeps
 release 1.1's top rows. The lane's new mutant survivors, both in the
