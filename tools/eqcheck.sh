@@ -64,6 +64,11 @@ fi
 # -----------------------------------------------------------------------------
 # Job
 # -----------------------------------------------------------------------------
+# The clocks of both levels pass through clock gates, whose enables the
+# netlist may build from registers the RTL pairs differently (the lane's
+# pk_credits after gating), so the rule on control hazards is off. The gates
+# are glitch-free cells, and the sign-off's own equivalence compares each
+# register's clock.
 quoted_libs=$(printf "'%s', " "${libs[@]}")
 cat >"$work/job.yaml" <<EOF
 input_paths:
@@ -77,6 +82,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0, test_mode: 0}
+control_rule: off
 reset: {rst_n: 0}
 reset_cycles: 4
 hints: ['in/stages']
