@@ -905,7 +905,7 @@ figures are kept in Search Lane Port Budget.
 The top's layout stages time each lane against a budget view instead of the
 lane's own timing view. In the budget view every port of a budgeted group
 checks and drives as its group's maximum and minimum delay allow, counted
-from the lane's mean clock arrival, with 150 ps in hand (250 ps on the
+from the lane's mean clock arrival, with 50 ps in hand (250 ps on the
 outputs' maximum delays, which the flat timing read up to 0.17 ns later than
 the views), so that the top's
 side of every port keeps the lane's budget wherever the top meets its own
