@@ -113,18 +113,18 @@ the following table, as the offset of ``u_lane0`` to ``u_lane3`` at the slow
 and fast corners in the flat timing (ns), with the verdicts of ``make
 check-clock-window``, ``make check-budget`` and ``make flat-timing``.
 
-=====  ============================================  ================  ================  ======  ======  ====
-Trial  Build                                         Slow              Fast              Window  Budget  Flat
-=====  ============================================  ================  ================  ======  ======  ====
-N      lane gated, tree builder's own balance        -0.036 to -0.004  +0.023 to +0.043  fail    fail    pass
-I1     lane gated, lanes on a branch buffer          +0.195 to +0.205  +0.122 to +0.130  fail    -       fail
-I2     lanes hung on the port, tree delayed          -0.389 to -0.343  -0.071 to -0.042  fail    -       fail
-I3     top repaired to 0.03 ns on global routes      -0.436 to -0.417  -0.075 to -0.060  pass    fail    fail
-I4     top gated, outputs' margin 0.25 ns            -0.389 to -0.376  -0.045 to -0.035  fail    fail    fail
-I5     top repaired to 0.1 ns, views' margin 0.1 ns  -0.404 to -0.354  -0.055 to -0.023  fail    pass    pass
-I6     aimed 0.16 ns early                           -0.546 to -0.534  -0.128 to -0.118  pass    fail    fail
-I7     aimed 0.135 ns early, views' margin 0.15 ns   -0.443 to -0.431  -0.090 to -0.081  pass    pass    pass
-=====  ============================================  ================  ================  ======  ======  ====
+=====  ========================================  ================  ================  ======  ======  ====
+Trial  Build                                     Slow              Fast              Window  Budget  Flat
+=====  ========================================  ================  ================  ======  ======  ====
+N      lane gated, tree builder's own balance    -0.036 to -0.004  +0.023 to +0.043  fail    fail    pass
+I1     lane gated, lanes on a branch buffer      +0.195 to +0.205  +0.122 to +0.130  fail    -       fail
+I2     lanes hung on the port, tree delayed      -0.389 to -0.343  -0.071 to -0.042  fail    -       fail
+I3     top repaired to 0.03 ns on global routes  -0.436 to -0.417  -0.075 to -0.060  pass    fail    fail
+I4     top gated, outputs' margin 0.25 ns        -0.389 to -0.376  -0.045 to -0.035  fail    fail    fail
+I5     top repaired to 0.1 ns                    -0.404 to -0.354  -0.055 to -0.023  fail    pass    pass
+I6     aimed 0.16 ns early                       -0.546 to -0.534  -0.128 to -0.118  pass    fail    fail
+I7     aimed 0.135 ns early                      -0.443 to -0.431  -0.090 to -0.081  pass    pass    pass
+=====  ========================================  ================  ================  ======  ======  ====
 
 Left to the tree builder (trial N) the gated lanes came out 0.35 ns later
 against the top than in release 1.1, so each lane's clock pin is now hung
@@ -134,10 +134,14 @@ while no tap is early enough (four buffers in trial I7). The offsets at
 the tree stage read 0.05 to 0.12 ns earlier than the flat timing, and the
 fast corner moves about half as far as the slow one, because the lanes'
 clock runs mostly on wire from the port and the top's on cells. The budget
-views of the lane keep 0.15 ns in hand, and 0.25 ns on the outputs' latest
-figures, since ``hyp_credit``'s earliest figure read up to 0.09 ns under
-them and ``scan_out``'s latest up to 0.17 ns over. Trial I7 is the layout
-signed off (section 6).
+views of the lane keep 0.05 ns in hand, and 0.25 ns on the outputs' latest
+figures, since ``scan_out``'s latest figure read up to 0.17 ns over them.
+Trials I5 and I7 were meant to raise the views' margin to 0.1 and 0.15 ns,
+after ``hyp_credit``'s earliest figure read 0.05 and 0.09 ns under them in
+trials I4 and I6, but the build folder kept the views of trial I4, since no
+file that they depend on had changed, so trials I4 to I7 all ran with
+0.05 ns. A clean build found it, and the margins are now stamped. Trial I7
+is the layout of section 6.
 
 5 Spare cells
 =============
@@ -159,8 +163,10 @@ and clock, and fails on four altered placed DEFs.
 ===================
 
 The layouts of trial I7 were built on six threads from commit cb6871a's
-scripts, which later commits change only outside the layout, and each level
-was given a sign-off run with ``--record``. The lane passed (SIGNOFF PASS,
+scripts with the budget views of 50 ps (section 4). A clean checkout of
+commit e82e612, which sets that margin, gave the same DEF and GDS files of
+both levels on six threads. Each level was given a sign-off run with
+``--record``. The lane passed (SIGNOFF PASS,
 29 passed, record written). The top failed on two checks (section 7), so its
 record was not written. The main figures are given in the following table.
 
