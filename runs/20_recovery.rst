@@ -166,9 +166,10 @@ The layouts of trial I7 were built on six threads from commit cb6871a's
 scripts with the budget views of 50 ps (section 4). A clean checkout of
 commit e82e612, which sets that margin, gave the same DEF and GDS files of
 both levels on six threads. Each level was given a sign-off run with
-``--record``. The lane passed (SIGNOFF PASS,
-29 passed, record written). The top failed on two checks (section 7), so its
-record was not written. The main figures are given in the following table.
+``--record``. The lane passed (SIGNOFF PASS, 29 passed, record written).
+The top failed on two checks (section 7), and its record was written all
+the same, so ``runs/signoff.csv`` holds run 20's figures of both levels.
+The main figures are given in the following table.
 
 ==========================  =========  ============  ==========  =============
 Figure                      Lane, 1.1  Lane, run 20  Block, 1.1  Block, run 20
@@ -234,8 +235,7 @@ The top's sign-off run failed two checks, which ``signoff/pending`` lists:
   meet through a patch or a pin shape; which of the two was not settled.
   Rerouting the net alone gave the same split.
 
-The top's record was therefore not written, and ``runs/signoff.csv`` keeps
-release 1.1's top rows. The lane's new mutant survivors, both in the
+The lane's new mutant survivors, both in the
 control draw and within its bar, open a gate through reset that the
 registers' own clears already settle (``u_power_unit.u_cg_power`` and
 ``u_cg_control`` with their ``!rst_n`` or ``engine_busy`` term stuck at 0).
