@@ -213,6 +213,13 @@ the waiting block, whose power fell by 63 %. The search window gains least
 (7 %), since the working memories' accesses and the butterflies' switching
 stay.
 
+``make signoff`` ran on a clean checkout of commit 3ca6fbb with an empty
+build folder in 49 minutes on six threads. The lane ended SIGNOFF PASS (30
+passed, its record compared), and every one of the project's own checks
+passed, the strict antenna deck, the grid's current density and the sum of
+both levels' IR drops included. The top ended with its two open items and a
+pending row for its record that matched nothing, which was then removed.
+
 7 Open items and weaknesses
 ===========================
 
