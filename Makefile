@@ -6,7 +6,7 @@
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth model-check bench equivalence early floorplan-targets route-targets ci signoff lock clean FORCE
+.PHONY: all synth model-check bench equivalence early floorplan-targets route-targets def-junctions-test ci signoff lock clean FORCE
 
 BUILD   ?= build
 # Layout runs repeat exactly only at a fixed thread count
@@ -67,7 +67,7 @@ lock:
 # -----------------------------------------------------------------------------
 # Every step runs, even after a failure, and the last line counts them. The
 # sign-off runs of both levels include the mutants, which take most of the time.
-CI_STEPS := design-search_lane design-picabo_acq model-check bench synth place early floorplan-targets \
+CI_STEPS := design-search_lane design-picabo_acq model-check bench def-junctions-test synth place early floorplan-targets \
             route route-targets gds views equivalence mutant-proofs flat-timing budget-targets check-clock-window handoff \
             check-tm2 read-loop check-phases check-lane-idle \
             scan-flush reset-xcheck sim-checks-fail
@@ -88,6 +88,10 @@ route-targets:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory check-route 2>&1 | tee $(BUILD)/check_route.log || true
 	python3 scripts/open_items.py check_route signoff/pending $(BUILD)/check_route.log
+
+# The final DEF's junction rewrite (scripts/def_junctions.py) on its cases
+def-junctions-test:
+	python3 tests/unit/def_junctions_test.py -v
 
 ci:
 	@mkdir -p $(BUILD); : > $(CI_TIMES); passed=0; failed=0; \

@@ -42,17 +42,25 @@ define run_stage
 	echo "pnr: $(1) $(3) took $$(( $$(date +%s) - start )) s"
 endef
 
-# $(call later_stage,LEVEL,SCRIPT,OUTPUT,INPUT,ENVIRONMENT) makes OUTPUT.odb
-# from INPUT.odb with flow/LEVEL/SCRIPT.tcl, again whenever the script, the
-# settings or the input change.
+# $(call later_stage,LEVEL,SCRIPT,OUTPUT,INPUT,ENVIRONMENT[,DEF_SCRIPT]) makes
+# OUTPUT.odb from INPUT.odb with flow/LEVEL/SCRIPT.tcl, again whenever the
+# script, the settings or the input change. A DEF_SCRIPT then rewrites the
+# stage's DEF in place, and counts among the stage's inputs.
 define later_stage
 $(BUILD)/$(1)/pnr/$(2).sha256: FORCE
 	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl \
-	    $$(wildcard $$(FLOW_HOOKS)/$(1).$(2).tcl)
+	    $$(wildcard $$(FLOW_HOOKS)/$(1).$(2).tcl) $(6)
 
 $(BUILD)/$(1)/pnr/$(3).odb: $(BUILD)/$(1)/pnr/$(2).sha256 $(BUILD)/$(1)/pnr/$(4).odb
 	$$(call run_stage,$(1),$(2),$(2),$$($(5)))
+	$(if $(6),@python3 $(6) $(BUILD)/$(1)/pnr/$(3).def > $(BUILD)/$(1)/pnr/logs/$(notdir $(basename $(6))).log \
+	    || { cat $(BUILD)/$(1)/pnr/logs/$(notdir $(basename $(6))).log; exit 1; }; \
+	    cat $(BUILD)/$(1)/pnr/logs/$(notdir $(basename $(6))).log)
 endef
+
+# The final DEF, which the sign-off and the GDS read, gets straight wires
+# through each junction of four wire ends and a via (the script's own notes).
+FINAL_DEF_SCRIPT := scripts/def_junctions.py
 
 # $(call extract_stage,LEVEL,ENVIRONMENT) extracts the routed layout and
 # times it, in a session of its own.
@@ -94,7 +102,7 @@ $(LANE_PNR)/3_place.odb: $(LANE_PNR)/place.sha256 $(LANE_PNR)/2_pdn.odb
 $(eval $(call later_stage,search_lane,clock,4_cts,3_place,LANE_ENV))
 $(eval $(call later_stage,search_lane,global_route,5_1_grt,4_cts,LANE_ENV))
 $(eval $(call later_stage,search_lane,route,5_5_route,5_1_grt,LANE_ENV))
-$(eval $(call later_stage,search_lane,eco,6_final,5_5_route,LANE_ENV))
+$(eval $(call later_stage,search_lane,eco,6_final,5_5_route,LANE_ENV,$(FINAL_DEF_SCRIPT)))
 $(eval $(call extract_stage,search_lane,LANE_ENV))
 
 # Views of the lane, one session a corner. The LEF comes with the slow view.
@@ -184,7 +192,7 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/place.sha256 $(TOP_PNR)/2_pdn.odb
 $(eval $(call later_stage,picabo_acq,clock,4_cts,3_place,TOP_BUDGET_ENV))
 $(eval $(call later_stage,picabo_acq,global_route,5_1_grt,4_cts,TOP_BUDGET_ENV))
 $(eval $(call later_stage,picabo_acq,route,5_5_route,5_1_grt,TOP_BUDGET_ENV))
-$(eval $(call later_stage,picabo_acq,eco,6_final,5_5_route,TOP_BUDGET_ENV))
+$(eval $(call later_stage,picabo_acq,eco,6_final,5_5_route,TOP_BUDGET_ENV,$(FINAL_DEF_SCRIPT)))
 $(eval $(call extract_stage,picabo_acq,TOP_ENV))
 
 # Views of the top for the chip, one session a corner, each with the lanes'
