@@ -321,3 +321,36 @@ check-floorplan: $(LANE_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 
 check-route: $(LANE_PNR)/6_final.spef $(TOP_PNR)/6_final.spef
 	python3 scripts/check_route.py --build $(BUILD) search_lane picabo_acq
+
+# -----------------------------------------------------------------------------
+# Placement seed check
+# -----------------------------------------------------------------------------
+# The top is placed, given its tree and routed globally again from its power
+# grid with four other placement seeds, two threads each, and must reach no
+# overflow at either global route (Picabo-ACQ Design Review, R5). A seed's
+# result holds for that thread count only.
+SEEDS        := 2 3 4 5
+SEED_THREADS := 2
+SEED_CHECK   := $(BUILD)/seeds
+
+.PHONY: seed-check
+seed-check: $(foreach seed,$(SEEDS),$(SEED_CHECK)/seed$(seed)/reports/5_1_grt.overflow.rpt)
+	@for seed in $(SEEDS); do \
+	    sed "s/^/seed $$seed /" $(SEED_CHECK)/seed$$seed/reports/5_1_grt.overflow.rpt; \
+	done | tee $(SEED_CHECK)/overflow.txt
+	@awk 'NF < 5 || $$5 !~ /^[0-9]+$$/ { print "seed-check: line not read: " $$0; bad = 1 } \
+	      $$5 != 0 { bad = 1 } END { exit bad }' $(SEED_CHECK)/overflow.txt
+	@test $$(wc -l < $(SEED_CHECK)/overflow.txt) -eq $$(( 2 * $(words $(SEEDS)) ))
+
+$(SEED_CHECK)/seed%/reports/5_1_grt.overflow.rpt: $(TOP_PNR)/2_pdn.odb $(TOP_PNR)/place.sha256 \
+        $(TOP_PNR)/clock.sha256 $(TOP_PNR)/global_route.sha256
+	@rm -rf $(SEED_CHECK)/seed$*; mkdir -p $(SEED_CHECK)/seed$*/logs
+	cp $(TOP_PNR)/2_pdn.odb $(SEED_CHECK)/seed$*/
+	@for stage in place clock global_route; do \
+	    echo "seed $*: picabo_acq $$stage"; \
+	    RESULTS_DIR=$(SEED_CHECK)/seed$* PLACE_SEED=$* $(TOP_BUDGET_ENV) \
+	        $(subst -threads $(THREADS),-threads $(SEED_THREADS),$(PNR_RUN)) flow/picabo_acq/$$stage.tcl \
+	        > $(SEED_CHECK)/seed$*/logs/$$stage.log 2>&1 \
+	        || { tail -20 $(SEED_CHECK)/seed$*/logs/$$stage.log; exit 1; }; \
+	done
+	@grep -q "placement seed $*" $(SEED_CHECK)/seed$*/logs/place.log
