@@ -10,7 +10,7 @@ Copies the RTL of the mutation's level into OUT_DIR/rtl, applies the edits of
 mutation NAME and writes OUT_DIR/files.txt with the copied file list, in the
 order of the design description. Every edit must match its file exactly
 once, so a mutation that no longer fits the RTL stops the script. --list
-prints each mutation with the module of tests/mutants/harness.sv that its
+prints each mutation with the harness module of tests/mutants that its
 proof compares and the expected verdict.
 """
 
@@ -24,6 +24,21 @@ import sys
 # Each one restates a sign-off mutant in RTL. A lost reset becomes a plain
 # flip-flop with the same next-state logic, which is what the mutant does
 # while the rest of the level is held in reset.
+# A stuck register bit takes the stuck value at its reset as well. A net
+# stuck in one instance of a shared module becomes a parameter of the module
+# that only that instance sets.
+STUCK_READ_ENABLE = [
+    ("rtl/common/sram_1p_512x64.sv",
+     "module sram_1p_512x64 (\n",
+     "module sram_1p_512x64 #(\n  parameter bit READ_STUCK = 1'b0\n) (\n"),
+    ("rtl/common/sram_1p_512x64.sv",
+     "  assign read_enable = en & ~we;\n",
+     "  assign read_enable = READ_STUCK | (en & ~we);\n"),
+    ("rtl/top/picabo_acq.sv",
+     "  sram_1p_512x64 u_bank2 (\n",
+     "  sram_1p_512x64 #(.READ_STUCK(1'b1)) u_bank2 (\n"),
+]
+
 MUTATIONS = {
     "upper_word_unreset": {
         "level": "search_lane",
@@ -85,6 +100,47 @@ MUTATIONS = {
         ],
     },
 
+    "read_done_stuck_high": {
+        "level": "picabo_acq",
+        "change": "read_xbar read_done[3] stuck at 1",
+        "proof": ("bank_read_path", "equivalent"),
+        "edits": [
+            ("rtl/top/read_xbar.sv",
+             "      read_done <= '0;\n",
+             "      read_done <= 4'b1000;\n"),
+            ("rtl/top/read_xbar.sv",
+             "      read_done <= bank_read;\n",
+             "      read_done <= bank_read | 4'b1000;\n"),
+        ],
+    },
+    # With REN held high a write drives its word onto A_DOUT. bank_data[2]
+    # takes that word at the first edge after a reset or while scan_en opens
+    # the gate, so fft_rdata[2] differs until bank 2 is read again.
+    "bank2_read_enable_stuck": {
+        "level": "picabo_acq",
+        "change": "u_bank2 read_enable stuck at 1 at A_REN",
+        "proof": ("bank_read_path", "different"),
+        "edits": STUCK_READ_ENABLE,
+    },
+
+    # Harmless changes that the same proofs must pass
+    "bank2_read_enable_idle": {
+        "level": "picabo_acq",
+        "change": "u_bank2 read_enable also high while the bank is idle",
+        "proof": ("bank_read_path", "equivalent"),
+        "edits": [
+            ("rtl/common/sram_1p_512x64.sv",
+             "module sram_1p_512x64 (\n",
+             "module sram_1p_512x64 #(\n  parameter bit READ_IDLE = 1'b0\n) (\n"),
+            ("rtl/common/sram_1p_512x64.sv",
+             "  assign read_enable = en & ~we;\n",
+             "  assign read_enable = (READ_IDLE & ~en) | (en & ~we);\n"),
+            ("rtl/top/picabo_acq.sv",
+             "  sram_1p_512x64 u_bank2 (\n",
+             "  sram_1p_512x64 #(.READ_IDLE(1'b1)) u_bank2 (\n"),
+        ],
+    },
+
     # Faults that the same proofs must find
     "upper_word_not_cleared": {
         "level": "search_lane",
@@ -117,6 +173,26 @@ MUTATIONS = {
             ("rtl/lane/fft_engine.sv",
              "|| item_product.valid || item_sum.valid || item_result.valid;",
              "|| item_product.valid || item_sum.valid;"),
+        ],
+    },
+    "read_done_stuck_low": {
+        "level": "picabo_acq",
+        "change": "read_xbar read_done[3] stuck at 0",
+        "proof": ("bank_read_path", "different"),
+        "edits": [
+            ("rtl/top/read_xbar.sv",
+             "      read_done <= bank_read;\n",
+             "      read_done <= bank_read & 4'b0111;\n"),
+        ],
+    },
+    "bank2_write_loaded": {
+        "level": "picabo_acq",
+        "change": "u_bank2 read_enable stuck at 1 and bank_read[2] set by writes",
+        "proof": ("bank_read_path", "different"),
+        "edits": STUCK_READ_ENABLE + [
+            ("rtl/top/picabo_acq.sv",
+             "  assign bank_read = bank_en & ~bank_we;\n",
+             "  assign bank_read = bank_en & ~(bank_we & 4'b1011);\n"),
         ],
     },
 }
