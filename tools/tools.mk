@@ -187,12 +187,18 @@ endef
 # pair is equal only while the port is active, and ends without an answer at
 # any budget. That proof runs by k-induction with the open tools instead, and
 # that proof must also find upper_word_not_cleared.
+#
+# The top's read_xbar mutants match only through the held A_DOUT of the bank
+# macros, which eqcheck cuts out. They run with the open tools on the banks
+# and read_xbar, with a model of the macro pins.
 .PHONY: mutant-proofs
 
 MUTANTS          := $(BUILD)/mutants
 MUTANT_KEYS      := -hold test_mode=0 -key 'race: hold' -key 'unset_registers: chosen_after_reset' \
                     -key 'control_rule: off'
 INDUCTION_PROOFS := upper_word_unreset
+BANK_PROOFS      := read_done_stuck_high bank2_read_enable_stuck bank2_read_enable_idle \
+                    read_done_stuck_low bank2_write_loaded
 
 mutant-proofs:
 	@mkdir -p $(MUTANTS); : > $(MUTANTS)/verdicts.txt
@@ -202,6 +208,8 @@ mutant-proofs:
 	    status=0; \
 	    if echo " $(INDUCTION_PROOFS) " | grep -q " $$name "; then \
 	        tests/mutants/product_port_proof.sh $(MUTANTS)/$$name || status=$$?; \
+	    elif echo " $(BANK_PROOFS) " | grep -q " $$name "; then \
+	        TMPDIR=/tmp tests/mutants/bank_read_path_proof.sh $(MUTANTS)/$$name || status=$$?; \
 	    else \
 	        tools/mutant_eq.sh -top $$top -sdc constraints/search_lane/flow.sdc -out $(MUTANTS)/$$name \
 	            $(MUTANT_KEYS) -threads 1 -wall 900 -golden $(LANE_RTL) tests/mutants/harness.sv \
