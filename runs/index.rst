@@ -69,6 +69,8 @@ X2   picabo_acq   5_1_grt     -0.277    -1.745     +0.079     1         -      6
 18   picabo_acq   6_final     +0.330    0          +0.069     0         0      640,612   record 18, commit fdc69ac, release 1.1
 20   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 20, commit cb6871a
 20   picabo_acq   6_final     +0.145    0          +0.080     0         0      636,390   record 20, commit cb6871a, open
+21   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 21, commit 3559480, candidate
+21   picabo_acq   6_final     +0.145    0          +0.080     0         0      636,390   record 21, commit 3559480, open
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -119,3 +121,9 @@ cells and clock window). Its trials of the clock window (N, I1 to I7) are
 not in the table, since their logs were overwritten by the next trial in the
 same build folder. The lane of run 20 passed the sign-off, and the top left
 two checks open.
+
+Run 21 is the candidate of release 1.2, built from a clean checkout of
+commit 3559480 (Run 21: release 1.2, candidate). Its lane equals that of run
+20 by its DEF and GDS files, and its top by its DEF but for the wires of one
+net, which the final DEF writes as straight wires. The lane passed the
+sign-off under the release bars, and the top failed on its mutants only.
