@@ -16,7 +16,11 @@ The block uses every metal layer of the kit up to TopMetal2. Its supply pins
 are TopMetal2 straps that run across the whole die, and all its signal pins sit
 on the west edge. The block is delivered without metal fill.
 
-Unless a table names another source, the figures of these notes come from
+The block's release 1.2 candidate (run 21, commit 3559480) is not signed
+off: the block's sign-off fails on its mutants alone (README, section 1).
+Sections 4.4, 5.1, 12.1, 12.6 and 13 give the figures of its layouts, which
+are those of run 20. Unless a table names another source, the other figures
+of these notes come from
 the ``make signoff`` run of release 1.1 (commit fdc69ac) on a clean checkout,
 whose layouts are those of commit dec47f3 (Run 17: top route and reset under
 test). That run ended with SIGNOFF PASS at ``search_lane`` and at
@@ -231,8 +235,9 @@ lane's 21.46 mW, 8.08 mW are taken by its five SRAMs, 2.15 mW by its clock
 network and 0.007 mW by leakage. The clock gating of Picabo-ACQ
 Specification, section 8.4 makes the current depend on the phase: an idle
 lane and a waiting block draw far less than the mean (the run 19 record gives
-release 1.1's figures by phase). The top's sign-off run of run 20 left two
-items open (README, section 1), and its power figures are those of that run.
+release 1.1's figures by phase). The candidate's sign-off runs of run 21
+gave the same power figures as run 20 and leave the block's mutants open
+(README, section 1).
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The block's figure counts each lane with the power of the lane's own
@@ -550,8 +555,8 @@ pin was found in all three modes. The pins are given in the following table.
 =====  ==========================================================
 Level  Reference pin
 =====  ==========================================================
-Block  ``u_result_writer.lane_second[50]$_DFFE_PP0P_/CLK``
-Lane   ``u_peak_tracker.list_power[3]$_DFF_PP0_/CLK``
+Block  ``u_code_gen.staging[49]$_DFF_PP0_/CLK``
+Lane   ``u_fft_engine.u_butterfly_0.raw_im[17]$_DFF_P_/CLK``
 =====  ==========================================================
 
 The arrival of each pin and the mean over all registers of its level are
@@ -562,19 +567,19 @@ over every register, and differ from the sign-off's figures of section 5.1.
 =====  ===============  ======  ======  ===========
 Level  Corner           Mean    Pin     Offset (ps)
 =====  ===============  ======  ======  ===========
-Block  slow_1p08V_125C  2.4345  2.4333  -1.2
-Block  typ_1p20V_25C    1.5006  1.4977  -2.8
-Block  fast_1p32V_m40C  0.9657  0.9647  -1.0
-Lane   slow_1p08V_125C  1.3876  1.3996  +12.0
-Lane   typ_1p20V_25C    0.8581  0.8470  -11.1
-Lane   fast_1p32V_m40C  0.5570  0.5377  -19.3
+Block  slow_1p08V_125C  2.7009  2.7009  -0.0
+Block  typ_1p20V_25C    1.6658  1.6454  -20.5
+Block  fast_1p32V_m40C  1.0915  1.0627  -28.8
+Lane   slow_1p08V_125C  1.3600  1.3606  +0.6
+Lane   typ_1p20V_25C    0.8884  0.8893  +0.9
+Lane   fast_1p32V_m40C  0.6136  0.6139  +0.3
 =====  ===============  ======  ======  ===========
 
 The pin is the one that the project's constraints choose in a session at the
 slow corner, where setup is signed off and where the hand-off SDCs are read
 back (section 12.2), so that their port slacks there equal those of the
 project's constraints. The sign-off chooses its pin in each corner's session
-anew, and at the typical and fast corners the hand-off pin arrives up to 19 ps
+anew, and at the typical and fast corners the hand-off pin arrives up to 29 ps
 from the mean. A read-back at the fast corner on layouts of an earlier build,
 which ``make handoff`` does not run, found every port's hold slack within
 3.1 ps of the project's constraints and its setup slack within 23.3 ps. A pin
@@ -582,7 +587,11 @@ chosen at the slow and fast corners together moved the lane's port slacks at
 the slow corner by 21 ps there, because a port slack follows the pin's late
 or early arrival and not their midpoint.
 
-The figures come from ``make handoff`` on the layouts of release 1.1. Each
+The figures come from ``make handoff`` on the layouts of the release 1.2
+candidate (run 21). Release 1.1's pins were
+``u_result_writer.lane_second[50]$_DFFE_PP0P_/CLK`` at the block and
+``u_peak_tracker.list_power[3]$_DFF_PP0_/CLK`` at the lane, each within
+20 ps of its mean. Each
 hand-off SDC states its reference pin and the pin's arrival at the slow
 corner in a comment above its port delays, and ``make handoff`` prints the
 arrivals at every corner.
@@ -671,6 +680,30 @@ another layout of the block. The block's delivery files changed as follows.
 * The block's worst setup slack at the slow corner is 0.342 ns (was
   0.202 ns), its worst hold slack at the fast corner 0.102 ns (was 0.081 ns),
   and its workload power 117.78 mW (was 117.64 mW).
+
+12.6 Changes in release 1.2
+---------------------------
+
+Release 1.2's candidate changes the delivery files of both levels as
+follows.
+
+* Both levels gate their clocks by phase (Picabo-ACQ Specification, section
+  8.4), so the supply current follows the phase. The block's workload power
+  is 99.57 mW (was 117.78 mW) and the lane's 21.46 mW (was 23.78 mW)
+  (section 4.4), and a block that waits with its clock running draws
+  12.9 mW (was 35.0 mW, the run 20 record).
+* Both levels carry spare cells (section 13), which add cells to the
+  netlists and the GDS and no port.
+* The block's mean clock arrival at its port registers at the slow corner is
+  2.745 ns (was 2.544 ns), and its tree hangs the lanes' clock pins at a set
+  offset ahead of its own registers (section 5.1). The hand-off SDCs name new
+  reference pins (section 12.1).
+* The block's worst setup slack at the slow corner is 0.149 ns (was
+  0.342 ns) and its worst hold slack at the fast corner 0.081 ns (was
+  0.102 ns). The lane's are 0.133 ns and 0.079 ns.
+* The final DEF, from which the GDS is merged, writes the straight wires
+  through a junction of four wire ends and a via as single wires. The GDS
+  shapes are the same.
 
 13 Spare cells
 ==============
