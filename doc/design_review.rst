@@ -261,3 +261,5 @@ in the plan before the RTL changed.
        where the lane's density asks for it.
      - The floorplan check, both global-route figures at 0, and the
        five-seed route check repeated on the top with its spares
+       (``make seed-check``). Seeds 2 and 4 still overflow in the hub (run
+       21 record, section 6), so this fault is not yet covered in full
