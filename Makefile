@@ -427,23 +427,37 @@ release-top-good:
 	tests/equivalence/release_top.sh $(RELEASE_COMMIT) rtl/top $(RELEASE_EQ)/good $(IDLE_CHANGED) \
 	    | tee $(RELEASE_EQ)/good.log
 
-# The lane's RTL against that of release 1.1 in the same way, with its
-# memories modelled. The bad copy's port gate misses the read data that
-# returns after the last request, and must fail there.
+# The lane's RTL against that of release 1.1, with its memories modelled and
+# the proof run on a sequential miter from reset. One bad copy's port gate
+# misses the read data that returns after the last request, the other's
+# engine goes idle with a valid result still in its last stage. Each must
+# fail there. The bad copies take a shorter limit per check, because the
+# engine's fault lies a whole pass deep and is found only as an undecided
+# check. The runs use two cores each, so run them one after the other.
 RELEASE_LANE_EQ   := $(BUILD)/search_lane/release_equivalence
 IDLE_CHANGED_LANE := tests/equivalence/idle_changed_lane.txt
 
-.PHONY: equivalence-release-lane release-lane-bad release-lane-good
-equivalence-release-lane: release-lane-bad release-lane-good
+.PHONY: equivalence-release-lane release-lane-bad release-lane-bad-engine release-lane-good
+equivalence-release-lane: release-lane-bad release-lane-bad-engine release-lane-good
 
 release-lane-bad:
 	@rm -rf $(RELEASE_LANE_EQ)/bad $(RELEASE_LANE_EQ)/bad_rtl; mkdir -p $(RELEASE_LANE_EQ)/bad_rtl
 	cp rtl/lane/*.sv $(RELEASE_LANE_EQ)/bad_rtl/
 	sed -i 's/ || active || rd_data_valid_q),/ || active),/' $(RELEASE_LANE_EQ)/bad_rtl/product_port.sv
 	! cmp -s rtl/lane/product_port.sv $(RELEASE_LANE_EQ)/bad_rtl/product_port.sv
-	! tests/equivalence/release_lane.sh $(RELEASE_COMMIT) $(RELEASE_LANE_EQ)/bad_rtl $(RELEASE_LANE_EQ)/bad \
-	    $(IDLE_CHANGED_LANE) > $(RELEASE_LANE_EQ)/bad.log 2>&1
+	! LANE_PROOF_SECONDS=30 tests/equivalence/release_lane.sh $(RELEASE_COMMIT) $(RELEASE_LANE_EQ)/bad_rtl \
+	    $(RELEASE_LANE_EQ)/bad $(IDLE_CHANGED_LANE) > $(RELEASE_LANE_EQ)/bad.log 2>&1
 	grep -E '^  FAIL +u_product_port\.' $(RELEASE_LANE_EQ)/bad.log
+
+release-lane-bad-engine:
+	@rm -rf $(RELEASE_LANE_EQ)/bad_engine $(RELEASE_LANE_EQ)/bad_engine_rtl
+	@mkdir -p $(RELEASE_LANE_EQ)/bad_engine_rtl
+	cp rtl/lane/*.sv $(RELEASE_LANE_EQ)/bad_engine_rtl/
+	sed -i 's/ || item_sum.valid || item_result.valid;/ || item_sum.valid;/' $(RELEASE_LANE_EQ)/bad_engine_rtl/fft_engine.sv
+	! cmp -s rtl/lane/fft_engine.sv $(RELEASE_LANE_EQ)/bad_engine_rtl/fft_engine.sv
+	! LANE_PROOF_SECONDS=30 tests/equivalence/release_lane.sh $(RELEASE_COMMIT) $(RELEASE_LANE_EQ)/bad_engine_rtl \
+	    $(RELEASE_LANE_EQ)/bad_engine $(IDLE_CHANGED_LANE) > $(RELEASE_LANE_EQ)/bad_engine.log 2>&1
+	grep -E '^  FAIL +u_fft_engine\.' $(RELEASE_LANE_EQ)/bad_engine.log
 
 release-lane-good:
 	@rm -rf $(RELEASE_LANE_EQ)/good; mkdir -p $(RELEASE_LANE_EQ)

@@ -4,10 +4,11 @@
 # Lane RTL against a release, register by register
 # =============================================================================
 # release_lane.sh COMMIT RTL_DIR OUT_DIR EXPECTED
-# Both lanes are read with the memories modelled, the gated clocks
-# as register enables, and every register and named net of one paired with
-# the same name in the other. The check fails unless every pair is proved
-# equal from the common reset, apart from the names that EXPECTED lists.
+# Both lanes are read with the memories modelled and the gated clocks as
+# register enables, and every register, output and memory pin of one is
+# paired with the same name in the other. The check fails unless every pair
+# is proved equal in every cycle from reset, apart from the names that
+# EXPECTED lists, which must be equal wherever their condition holds.
 set -euo pipefail
 
 commit=$1
@@ -55,21 +56,14 @@ for side in gold gate; do
     python3 "$here/ungate.py" "$out/$side.json" "$out/${side}_enables.json" "$side"
 done
 
+# Miter
+yosys -q -l "$out/sides.log" -p "read_json $out/gold_enables.json; read_json $out/gate_enables.json;
+    memory_map; opt_clean; write_json $out/sides.json" > /dev/null
+python3 "$here/lane_miter.py" "$out/sides.json" "$expected" u_reset_sync.sync_stage "$out/miter.json" \
+    "$out/checks.txt"
+yosys -q -l "$out/aiger.log" -p "read_json $out/miter.json; hierarchy -top miter; setundef -anyseq;
+    opt_clean; techmap; opt -fast -nodffe -nosdff; dffunmap; aigmap; opt_clean;
+    write_aiger -zinit $out/miter.aig" > /dev/null 2>&1
+
 # Proof
-python3 "$here/gate_nets.py" "$out/gold_enables.json" gold "$out/gate_enables.json" gate "$out/gate_nets.txt"
-cat > "$out/proof.ys" <<EOS
-read_json $out/gold_enables.json
-read_json $out/gate_enables.json
-memory_map
-opt_clean
-equiv_make -blacklist $out/gate_nets.txt gold gate equiv
-hierarchy -top equiv
-opt_clean
-equiv_struct
-equiv_simple -seq 2
-equiv_struct
-equiv_induct -seq 4
-equiv_status
-EOS
-yosys -q -l "$out/proof.log" "$out/proof.ys" > /dev/null
-python3 "$here/equiv_verdict.py" "$out/proof.log" "$expected"
+python3 "$here/lane_proof.py" "$out/miter.aig" "$out/checks.txt" "$out/proof"

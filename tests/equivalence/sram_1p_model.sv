@@ -24,11 +24,15 @@ module sram_1p_512x64 (
     end
   end
 
-  // Address and data, shown only where the macro uses them
+  // Enables, and address and data where the macro uses them
+  logic        seen_en;
+  logic        seen_we;
   logic [8:0]  seen_addr;
   logic [63:0] seen_wdata;
   logic [63:0] seen_wmask;
 
+  assign seen_en    = en;
+  assign seen_we    = en && we;
   assign seen_addr  = en ? addr : '0;
   assign seen_wdata = (en && we) ? wdata & wmask : '0;
   assign seen_wmask = (en && we) ? wmask : '0;

@@ -27,11 +27,15 @@ module sram_2p_512x32 (
     end
   end
 
-  // Address and data, shown only where the macro uses them
+  // Enables, and address and data where the macro uses them
+  logic        seen_rd_en;
+  logic        seen_wr_en;
   logic [8:0]  seen_rd_addr;
   logic [8:0]  seen_wr_addr;
   logic [31:0] seen_wr_data;
 
+  assign seen_rd_en   = rd_en;
+  assign seen_wr_en   = wr_en;
   assign seen_rd_addr = rd_en ? rd_addr : '0;
   assign seen_wr_addr = wr_en ? wr_addr : '0;
   assign seen_wr_data = wr_en ? wr_data : '0;
