@@ -174,3 +174,45 @@ The edges over capacity at seeds 2 and 4 lie in the hub, between x = 2,362
 and 2,534 um and y = 1,100 and 1,267 um, on the nets of the bank arbiter's
 FIFOs, the read crossbar's bank registers and the snapshot FFT's result
 registers. The layout was not changed for them in this release.
+
+7 Lane proof against release 1.1
+================================
+
+The lane's register-by-register proof against release 1.1 (``make
+equivalence-release-lane``) now runs from reset on one sequential miter of
+both lanes, written as AIGER by Yosys and solved by ABC. The working
+memories are cut, both sides read one free word, and every memory pin pair,
+enables included, is a proof obligation. Each register of the current lane
+that has a partner of the same name is replaced by that partner, and the
+proof shows that their next states never differ, so the pairs stay equal
+from reset. Each register of the idle-changed list keeps its own state and
+is proved equal in the cycles that use its contents, which the list gives
+as release 1.1 register bits. ABC's ``&scorr`` runs on the whole miter and
+``pdr`` on each check that remains, 300 s each. An undecided check fails the
+run.
+
+In a run on a copy of this commit's RTL, 104 of the 107 pairs were proved,
+among them the item pipeline, the butterflies' product and result kinds and
+the power unit's stream registers that the induction of run 20 left open.
+The peak tracker's ``pk_peak``, ``pk_second`` and ``pk_phase`` stayed
+undecided. They load from the whole peak list when the lane sends its
+result, and their proof needs the fact that the list is full then, which
+holds only after a whole pass. ``pdr`` left that fact undecided after 600 s
+on release 1.1 alone.
+
+The new proof found three groups of registers whose idle contents really
+differ, now listed with the cycles that use them: the peak list's entries (a
+clear loads them from the power unit's sum, which differs after reset; a
+difference from reset in 5 cycles for entries 0 to 3), ``u_power_unit.sum_c``
+(after a block-0 pass the lane holds phase 511 where release 1.1 reloads 0,
+read only with a valid sum), and the twiddle operand nets, compared as nets.
+``negate_m2`` and ``negate_m3`` of both butterflies were proved equal and
+left the list. A listed register whose difference is not found within the
+limit is reported as not shown and does not fail the run, which was the case
+for ``sum_c`` and four list slices.
+
+Both bad copies failed: the product port's gate without the returning read
+data (counterexamples on ``lower_steps``, ``outstanding`` and ``tag_read``)
+and a new copy whose engine goes idle with a valid result in its last stage
+(undecided on ``item_result``, which the good run proves in 0.12 s). The
+whole target took 41 minutes on two cores.
