@@ -191,11 +191,24 @@ as release 1.1 register bits. ABC's ``&scorr`` runs on the whole miter and
 ``pdr`` on each check that remains, 300 s each. An undecided check fails the
 run.
 
-In a run on a copy of this commit's RTL, 104 of the 107 pairs were proved,
-among them the item pipeline, the butterflies' product and result kinds and
-the power unit's stream registers that the induction of run 20 left open.
-The peak tracker's ``pk_peak``, ``pk_second`` and ``pk_phase`` stayed
-undecided. They load from the whole peak list when the lane sends its
+In a run on a clean clone of commit f8ed3c9 (41 minutes on two cores), 104
+of the 107 pairs were proved, among them the item pipeline, the butterflies'
+product and result kinds and the power unit's stream registers that the
+induction of run 20 left open. The peak tracker's ``pk_peak``, ``pk_second``
+and ``pk_phase`` stayed undecided, and so did the listed slice
+``u_peak_tracker.list_power[101:85]`` in the cycles that use it, which an
+earlier run on the same RTL proved; ``pdr`` on two workers with 300 s a
+check does not give the same verdicts on every run, so the target's verdict
+on that slice can change between runs::
+
+    lane_proof: 104 of 107 pairs proved equal (1429 s)
+      FAIL     u_lane_ctrl.pk_peak (1 more names): equal, undecided
+      FAIL     u_lane_ctrl.pk_second (1 more names): equal, undecided
+      FAIL     u_peak_tracker.list_power[101:85]: equal where used, open, exact undecided
+      FAIL     u_lane_ctrl.pk_phase (1 more names): equal, undecided
+      lane_proof: FAIL
+
+The three peaks load from the whole peak list when the lane sends its
 result, and their proof needs the fact that the list is full then, which
 holds only after a whole pass. ``pdr`` left that fact undecided after 600 s
 on release 1.1 alone.
@@ -215,4 +228,6 @@ Both bad copies failed: the product port's gate without the returning read
 data (counterexamples on ``lower_steps``, ``outstanding`` and ``tag_read``)
 and a new copy whose engine goes idle with a valid result in its last stage
 (undecided on ``item_result``, which the good run proves in 0.12 s). The
-whole target took 41 minutes on two cores.
+whole target took 41 minutes. The product port's bad copy also left the
+three peaks and four slices of the peak list undecided at its 30 s limit, so
+its failure is shown by the two counterexamples, not by the undecided checks.
