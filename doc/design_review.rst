@@ -261,5 +261,7 @@ in the plan before the RTL changed.
        where the lane's density asks for it.
      - The floorplan check, both global-route figures at 0, and the
        five-seed route check repeated on the top with its spares
-       (``make seed-check``). Seeds 2 and 4 still overflow in the hub (run
-       21 record, section 6), so this fault is not yet covered in full
+       (``make seed-check``). Seeds 2 and 4 still overflow at the east
+       corridor's mouth (run 21 record, section 6). Run 22 found the cause
+       and a placement that routes to 0 at all five seeds, but that layout
+       left the lane's port budget, so this fault is not yet covered in full

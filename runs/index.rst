@@ -71,6 +71,15 @@ X2   picabo_acq   5_1_grt     -0.277    -1.745     +0.079     1         -      6
 20   picabo_acq   6_final     +0.145    0          +0.080     0         0      636,390   record 20, commit cb6871a, open
 21   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 21, commit 3559480, candidate
 21   picabo_acq   6_final     +0.145    0          +0.080     0         0      636,390   record 21, commit 3559480, open
+Y1   picabo_acq   5_1_grt     -0.166    -2.016     +0.080     1         -      637,600   record 22, not kept
+Y2   picabo_acq   5_1_grt     -0.256    -1.011     +0.100     0         -      634,351   record 22, not kept
+Y3   picabo_acq   5_1_grt     -0.092    -0.254     +0.100     1         -      640,966   record 22, not kept
+Y4   picabo_acq   5_1_grt     -0.073    -0.481     +0.100     4         -      635,450   record 22, not kept
+Y5   picabo_acq   5_1_grt     -0.002    -0.002     +0.100     0         -      629,657   record 22, not kept
+Y6   picabo_acq   5_1_grt     +0.009    0          +0.100     1         -      626,454   record 22, not kept
+Y7   picabo_acq   5_1_grt     +0.004    0          +0.100     0         -      628,597   record 22, not kept
+Y8   picabo_acq   5_1_grt     -0.026    -0.145     +0.101     0         -      630,186   record 22, not kept
+Y9   picabo_acq   6_final     -0.049    -0.118     +0.110     0         0      639,523   record 22, step e, not kept
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -127,3 +136,10 @@ commit 3559480 (Run 21: release 1.2, candidate). Its lane equals that of run
 20 by its DEF and GDS files, and its top by its DEF but for the wires of one
 net, which the final DEF writes as straight wires. The lane passed the
 sign-off under the release bars, and the top failed on its mutants only.
+
+Run 22 looked for the cause of the top's overflow at other placement seeds
+(Run 22: placement seeds). Its trials Y1 to Y8 stopped at global route at
+the top's own seed, and Y9 is the last of its full layouts. The layouts of
+its steps a to d are not in the table, since each step's logs were
+overwritten by the next in the same build folder. No layout of run 22 was
+kept.
