@@ -434,11 +434,47 @@ release-top-good:
 # fail there. The bad copies take a shorter limit per check, because the
 # engine's fault lies a whole pass deep and is found only as an undecided
 # check. The runs use two cores each, so run them one after the other.
+#
+# The pair proof holds release 1.1 to its peak list invariant, which each
+# run first proves on both lanes. Two bad copies break it. One controller
+# leaves reset in the send state with an empty list, and the proof must
+# show the counterexample. The other peak tracker ranks two samples of equal
+# power alike, which leaves a hole in the list only after a whole pass, and
+# the proof must fail at its step.
 RELEASE_LANE_EQ   := $(BUILD)/search_lane/release_equivalence
 IDLE_CHANGED_LANE := tests/equivalence/idle_changed_lane.txt
 
-.PHONY: equivalence-release-lane release-lane-bad release-lane-bad-engine release-lane-good
-equivalence-release-lane: release-lane-bad release-lane-bad-engine release-lane-good
+.PHONY: equivalence-release-lane release-lane-bad release-lane-bad-engine release-lane-good \
+        release-lane-bad-invariant release-lane-bad-order
+equivalence-release-lane: release-lane-bad-invariant release-lane-bad-order release-lane-bad \
+                          release-lane-bad-engine release-lane-good
+
+release-lane-bad-invariant:
+	@rm -rf $(RELEASE_LANE_EQ)/bad_invariant $(RELEASE_LANE_EQ)/bad_invariant_rtl
+	@mkdir -p $(RELEASE_LANE_EQ)/bad_invariant_rtl
+	cp rtl/lane/*.sv $(RELEASE_LANE_EQ)/bad_invariant_rtl/
+	sed -i 's/^      state        <= ST_IDLE;/      state        <= ST_SEND;/' \
+	    $(RELEASE_LANE_EQ)/bad_invariant_rtl/lane_ctrl.sv
+	! cmp -s rtl/lane/lane_ctrl.sv $(RELEASE_LANE_EQ)/bad_invariant_rtl/lane_ctrl.sv
+	! LANE_INVARIANT_ONLY=1 tests/equivalence/release_lane.sh $(RELEASE_COMMIT) \
+	    $(RELEASE_LANE_EQ)/bad_invariant_rtl $(RELEASE_LANE_EQ)/bad_invariant $(IDLE_CHANGED_LANE) \
+	    > $(RELEASE_LANE_EQ)/bad_invariant.log 2>&1
+	grep -E '^invariant_proof: gold: PASS' $(RELEASE_LANE_EQ)/bad_invariant.log
+	grep -E '^invariant_proof: gate: FAIL, u_lane_invariant\.broken_send rises' \
+	    $(RELEASE_LANE_EQ)/bad_invariant.log
+
+release-lane-bad-order:
+	@rm -rf $(RELEASE_LANE_EQ)/bad_order $(RELEASE_LANE_EQ)/bad_order_rtl
+	@mkdir -p $(RELEASE_LANE_EQ)/bad_order_rtl
+	cp rtl/lane/*.sv $(RELEASE_LANE_EQ)/bad_order_rtl/
+	sed -i 's/(sum_power\[k\] >= sum_power\[i\]);/(sum_power[k] > sum_power[i]);/' \
+	    $(RELEASE_LANE_EQ)/bad_order_rtl/peak_tracker.sv
+	! cmp -s rtl/lane/peak_tracker.sv $(RELEASE_LANE_EQ)/bad_order_rtl/peak_tracker.sv
+	! LANE_INVARIANT_ONLY=1 tests/equivalence/release_lane.sh $(RELEASE_COMMIT) \
+	    $(RELEASE_LANE_EQ)/bad_order_rtl $(RELEASE_LANE_EQ)/bad_order $(IDLE_CHANGED_LANE) \
+	    > $(RELEASE_LANE_EQ)/bad_order.log 2>&1
+	grep -E '^invariant_proof: gold: PASS' $(RELEASE_LANE_EQ)/bad_order.log
+	grep -E '^invariant_proof: gate: FAIL, no counterexample .* not inductive' $(RELEASE_LANE_EQ)/bad_order.log
 
 release-lane-bad:
 	@rm -rf $(RELEASE_LANE_EQ)/bad $(RELEASE_LANE_EQ)/bad_rtl; mkdir -p $(RELEASE_LANE_EQ)/bad_rtl

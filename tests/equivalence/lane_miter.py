@@ -13,6 +13,13 @@ state of a gate copy that reads gold values throughout, which keeps both
 sides' multipliers identical, and fails where a condition that copy relies
 on is missing. The exact form compares with the gate as it runs.
 
+Every check but a "differs" one counts only while the gold net ASSUMED has
+been high in every cycle so far. That net must be an invariant of release
+1.1 proved from reset on its own, since the gold half of the miter runs
+exactly as release 1.1 does. The history keeps an induction from starting
+in a state that no run of release 1.1 reaches. The nets of the invariant's
+monitor pair nothing.
+
 The table gives for each output check_N its kind and the names it pairs.
 """
 
@@ -161,7 +168,7 @@ def read_expected(path):
 
 
 def main():
-    source, expected_file, asserted_names, output, table = sys.argv[1:6]
+    source, expected_file, asserted_names, assumed_name, output, table = sys.argv[1:7]
     design = json.load(open(source))["modules"]
     gold, gate = Netlist(design["gold"]), Netlist(design["gate"])
 
@@ -188,9 +195,10 @@ def main():
     # Pairs by name, each set of bit pairs once, inside its largest superset
     expected = read_expected(expected_file)
     expected_names = {name for name, _ in expected}
+    monitor = assumed_name.rsplit(".", 1)[0] + "."
     groups = {}
     for name, entry in gold.netnames.items():
-        if name.startswith("$") or GATE_NET.search(name) or name not in gate.netnames:
+        if name.startswith("$") or GATE_NET.search(name) or name.startswith(monitor) or name not in gate.netnames:
             continue
         other = gate.netnames[name]["bits"]
         if len(other) != len(entry["bits"]):
@@ -204,7 +212,7 @@ def main():
                 pairs.add((a, b))
         if pairs:
             groups.setdefault(frozenset(pairs), []).append(name)
-    for name in expected_names:
+    for name, _ in expected:
         match = SLICE.match(name)
         if not match or match.group(1) not in gold.netnames or match.group(1) not in gate.netnames:
             continue
@@ -464,6 +472,17 @@ def main():
                     terms.append(build.differ(a, gate_value(b)))
             outputs.append(("equal", names, build.any_of(terms)))
 
+    # Invariant of release 1.1, held in every cycle so far
+    if assumed_name not in gold.netnames or len(gold.netnames[assumed_name]["bits"]) != 1:
+        sys.exit(f"lane_miter: invariant {assumed_name} not found")
+    assumed = gold.netnames[assumed_name]["bits"][0]
+    broken = build.fresh()[0]
+    build.add("$dff", {"CLK": build.ports["clk"]["bits"], "D": [build.any_of([broken, build.invert(assumed)])],
+                       "Q": [broken]}, {"WIDTH": 1, "CLK_POLARITY": 1})
+    build.netnames["invariant_broken"] = {"bits": [broken], "attributes": {"init": "0"}}
+    kept = build.both(assumed, build.invert(broken))
+    outputs = [(kind, names, bit if kind == "differs" else build.both(bit, kept)) for kind, names, bit in outputs]
+
     lines = []
     for index, (kind, names, bit) in enumerate(outputs):
         build.ports[f"check_{index}"] = {"direction": "output", "bits": [bit]}
@@ -474,7 +493,7 @@ def main():
                                      "netnames": build.netnames}}}, open(output, "w"))
     open(table, "w").write("\n".join(lines) + "\n")
     print(f"lane_miter: {len(outputs)} checks, {len(merge)} register bits merged, "
-          f"{len(condition_of)} bits compared where used")
+          f"{len(condition_of)} bits compared where used, under {assumed_name}")
 
 
 if __name__ == "__main__":

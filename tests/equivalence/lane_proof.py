@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # =============================================================================
 # lane_proof.py
-# Miter outputs proved one by one with ABC
+# Miter outputs proved with ABC
 # =============================================================================
-"""Runs signal correspondence on the whole miter and property directed
-reachability on every output it leaves open, then gives the verdict.
+"""Runs signal correspondence on the whole miter, one induction step over the
+exact checks it leaves open, and property directed reachability on every
+output still open, then gives the verdict.
 
 An "equal" or "equal where used" check passes only when it is proved. A
 "differs" check of an expected name must not be proved: a counterexample
@@ -18,9 +19,11 @@ import subprocess
 import sys
 import time
 
-PROOF_SECONDS = int(os.environ.get("LANE_PROOF_SECONDS", "300"))
+PROOF_SECONDS  = int(os.environ.get("LANE_PROOF_SECONDS", "600"))
+JOINT_SECONDS  = int(os.environ.get("LANE_JOINT_SECONDS", "1200"))
+BASE_FRAMES    = 3
 SEARCH_SECONDS = int(os.environ.get("LANE_SEARCH_SECONDS", "60"))
-WORKERS = int(os.environ.get("LANE_PROOF_WORKERS", "2"))
+WORKERS        = int(os.environ.get("LANE_PROOF_WORKERS", "2"))
 
 
 def abc(script, log):
@@ -44,11 +47,24 @@ def open_outputs(aiger):
 def decide(folder, reduced, index, seconds):
     log = os.path.join(folder, f"check_{index}.log")
     text = abc(f"&r {reduced}; &put; cone -O {index}; strash; scleanup; pdr -T {seconds}", log)
-    if "Property proved" in text:
+    # pdr reports a proof even where its time ran out while it checked the
+    # invariant it found, so only a checked invariant counts.
+    if "Property proved" in text and re.search(r"Verification of invariant with \d+ clauses was successful", text):
         return "proved"
     if re.search(r"was asserted in frame \d+", text):
         return "differs"
     return "undecided"
+
+
+def joint(folder, reduced, batch, total):
+    # The base case needs only the first frame, the rest is margin
+    others = "".join(f"zeropo -N {index}; " for index in range(total) if index not in batch)
+    network = f"&r {reduced}; &put; {others}orpos; scleanup"
+    text = abc(f"{network}; bmc3 -F {BASE_FRAMES}", os.path.join(folder, "joint_base.log"))
+    if f"No output asserted in {BASE_FRAMES} frames" not in text:
+        return False
+    text = abc(f"{network}; ind -F 2 -T {JOINT_SECONDS}", os.path.join(folder, "joint_step.log"))
+    return "Networks are equivalent" in text
 
 
 def main():
@@ -88,6 +104,20 @@ def main():
             result[i] = "open"
         elif kind == "equal where used exact" and result.get(i - 1) == "open":
             proofs.append(i)
+    # The exact checks of a listed register's slices rest on each other, so
+    # they are first proved together. Any left open go to pdr one by one.
+    kind_of = {i: kind for i, kind, _ in checks}
+    exact = [i for i in proofs if kind_of[i] == "equal where used exact"]
+    if len(exact) > 1:
+        started = time.time()
+        if joint(folder, reduced, set(exact), len(checks)):
+            result.update({i: "proved" for i in exact})
+            proofs = [i for i in proofs if i not in exact]
+            print(f"lane_proof: {len(exact)} exact checks proved together by induction "
+                  f"({time.time() - started:.0f} s)")
+        else:
+            print(f"lane_proof: {len(exact)} exact checks not proved together "
+                  f"({time.time() - started:.0f} s)")
     run(proofs, PROOF_SECONDS)
     run([i for i, kind, _ in checks if i in still_open and kind == "differs"], SEARCH_SECONDS)
     for i, kind, names in checks:
