@@ -779,6 +779,19 @@ the mix, the regions, the ties, the open outputs and that no spare flop is
 on a chain or on the clock. The places of all spare cells are listed in
 Picabo-ACQ Integration Notes, section 13.
 
+9.6 Top placement
+-----------------
+
+The corridors carry the nets between the hub and the end parts on Metal3 and
+Metal5, because the banks block Metal2 to Metal4. Global placement therefore
+fills each corridor, and 72 um (ten gcells) past each of its ends, to at most
+40 % of its free area, and the limit is lifted before the cells are
+legalized. Each bank output register is then set beside its read data pin,
+in the second row from the pin halo, because under the limit the placer
+spread some of them far from the pins, on the top's path of least slack.
+The top must route globally with no overflow at its own placement seed and
+at four others (``make seed-check``).
+
 10 Timing plan
 ==============
 
@@ -916,6 +929,15 @@ top's layout times these inputs from the clock edge itself, so their budget
 views check setup at the group's maximum less 10 ns, as well as hold at the
 group's minimum. Extraction, the top's views, the flat timing and the
 sign-off read the lane's own views.
+
+The slow corner's early paths read a second budget view, whose outputs drive
+at their earliest, because the top's capture clock trails the lanes most at
+that corner and the earliest figure of ``hyp_credit`` is reached there. In
+the layout's stages the top's ports count from a register of the top, which
+arrives about 0.33 ns after the register near the mean of every register,
+lanes included, that the flat timing and the lane budget count from at the
+slow corner. The chain outputs, which the lanes drive straight, are
+therefore timed 0.15 ns tighter in the layout than their port budget.
 
 10.7 Reset and test timing
 --------------------------
@@ -1082,9 +1104,12 @@ because wider stacks took most of the vertical tracks of every gcell that a
 supply column crosses. The lane's TopMetal1 straps stand 107.52 um apart. At
 the top each rail is fed at every fourth TopMetal1 column of its net (one in
 215 um), the neighbouring rails at the columns between, and a rail piece that
-would lose all its stacks keeps the one nearest its middle. Columns closer
-than two gcells (14.4 um) to a bank's edge that faces the hub carry no
-stacks, because there the corridors' nets turn up into the hub.
+would lose all its stacks keeps the one nearest its middle. Within the
+corridors a rail is fed at every eighth column, because each stack there
+also takes horizontal tracks from the nets that run the corridor's length.
+Columns closer than two gcells (14.4 um) to a bank's edge at either end of a
+corridor carry no stacks, because there the corridors' nets turn into the
+hub and the end parts.
 
 Every lane instance has the same number of feed points, and the lane is
 analysed with those of ``u_lane0``. For each lane instance and rail, the top's

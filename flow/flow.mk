@@ -147,6 +147,17 @@ $(LANE_BUDGET)/search_lane_%.lib: $(LANE_PNR)/search_lane_%.lib $(LANE_PNR)/sear
 	    --sdc constraints/picabo_acq/picabo_acq.sdc --doc doc/budget.rst --corner $* --margin $(BUDGET_MARGIN) --output-margin $(BUDGET_OUTPUT_MARGIN) \
 	    --test-delay $(TEST_INPUT_DELAY)
 
+# The slow corner's early paths read the outputs at their earliest, since
+# one view per corner gave them the latest figure there, and hyp_credit's
+# earliest figure binds at that corner.
+$(LANE_BUDGET)/search_lane_slow_min.lib: $(LANE_PNR)/search_lane_slow.lib $(LANE_PNR)/search_lane_slow.clock doc/budget.rst \
+        scripts/budget_view.py scripts/check_budget.py scripts/port_budget.py constraints/picabo_acq/picabo_acq.sdc \
+        $(LANE_BUDGET)/margins.sha256
+	@mkdir -p $(@D)
+	python3 scripts/budget_view.py $< $@ --clock $(LANE_PNR)/search_lane_slow.clock \
+	    --sdc constraints/picabo_acq/picabo_acq.sdc --doc doc/budget.rst --corner slow --margin $(BUDGET_MARGIN) --output-margin $(BUDGET_OUTPUT_MARGIN) \
+	    --test-delay $(TEST_INPUT_DELAY) --minimum
+
 # The lane's LEF gives each input's gate area on the layer where the lane
 # joins the gate, and the router's antenna check counts it from that layer up
 # only. The sign-off's check counts it on every layer, and found a top wire
@@ -168,7 +179,8 @@ TOP_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc
 TOP_BUDGET_ENV := NETLIST=$(TOP_SYNTH)/picabo_acq.v SDC=constraints/picabo_acq/flow.sdc LANE_VIEWS=$(LANE_BUDGET) \
     LANE_CLOCKS=$(LANE_PNR)
 LANE_VIEW_FILES := $(LANE_PNR)/search_lane.lef $(foreach corner,$(CORNERS),$(LANE_PNR)/search_lane_$(corner).lib)
-LANE_BUDGET_FILES := $(LANE_BUDGET)/search_lane.lef $(foreach corner,slow fast,$(LANE_BUDGET)/search_lane_$(corner).lib)
+LANE_BUDGET_FILES := $(LANE_BUDGET)/search_lane.lef $(foreach corner,slow fast,$(LANE_BUDGET)/search_lane_$(corner).lib) \
+    $(LANE_BUDGET)/search_lane_slow_min.lib
 
 $(TOP_PNR)/floorplan.sha256: FORCE $(TOP_SYNTH)/picabo_acq.v
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- $(FLOW_LIB) flow/picabo_acq/setup.tcl \

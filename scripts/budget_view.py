@@ -16,7 +16,9 @@ Max and Min gets, at the slow corner,
   inputs:  setup T - Us - L - Max, hold L + Min - Uh
   outputs: clock to output (L + T - Us - Max) / late derate
 and at the fast corner the same checks, and a clock to output of
-(L + Uh - Min) / early derate. The top's cell delay derates apply to the
+(L + Uh - Min) / early derate. With --minimum the slow corner's outputs get
+that clock to output too, for a view that times the slow corner's early
+paths, since the top's capture clock trails the lane most at that corner. The top's cell delay derates apply to the
 view's arcs too, and are divided out. A group that only the test modes
 time (scan_en, rst_n) counts its maximum delay from the tester's input
 delay under test, while the top's layout times those inputs from the clock
@@ -122,6 +124,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.0)
     parser.add_argument("--output-margin", type=float, default=None,
                         help="the margin of the outputs' maximum delay, if other than --margin")
+    parser.add_argument("--minimum", action="store_true",
+                        help="outputs drive at their earliest, for the early paths of the corner")
     parser.add_argument("--test-delay", type=float, default=None,
                         help="the input delay of the test-only inputs under test, which the layout times from 0")
     options = parser.parse_args()
@@ -151,7 +155,7 @@ def main():
             setup = period - constraints["setup"] - mean - limit_max + options.margin
             if options.corner == "slow":
                 delay = (mean + period - constraints["setup"] - limit_max + output_margin) / constraints["late"]
-        if options.corner == "fast":
+        if options.corner == "fast" or options.minimum:
             delay = (mean + constraints["hold"] - limit_min - options.margin) / constraints["early"]
 
         tables = 0
@@ -193,7 +197,8 @@ def main():
         fail(f"{options.lib} has no pin of {', '.join(missing)}")
     Path(options.out).write_text("".join(output))
     print(f"budget_view: {len(changed)} pins of {len(budget)} ports set from the budget "
-          f"({sum(changed.values())} tables), period {period} ns, mean clock arrival {mean} ns, {options.corner}")
+          f"({sum(changed.values())} tables), period {period} ns, mean clock arrival {mean} ns, {options.corner}"
+          f"{', earliest outputs' if options.minimum else ''}")
     return 0
 
 

@@ -110,8 +110,19 @@ set_input_delay  {*}$outside -max $control_budget $test_controls
 set_input_delay  {*}$outside -min 0.0             $test_controls
 set_input_delay  {*}$outside -max $other_budget   $chain_inputs
 set_input_delay  {*}$outside -min 0.0             $chain_inputs
-set_output_delay {*}$outside -max $other_budget $test_outputs
-set_output_delay {*}$outside -min 0.0           $test_outputs
+# The layout's stages see the lanes as views, so the top's ports count from
+# a register of the top, which arrives about 0.33 ns after the register near
+# the mean of every register, lanes included, that the flat timing and the
+# lanes' port budget count from at the slow corner. The chain outputs, which
+# the lanes drive straight, are bound by that budget and are therefore timed
+# 0.15 ns tighter in the layout.
+if {$sdc_mode eq "flow"} {
+    set chain_output_budget [expr {$other_budget + 0.15}]
+} else {
+    set chain_output_budget $other_budget
+}
+set_output_delay {*}$outside -max $chain_output_budget $test_outputs
+set_output_delay {*}$outside -min 0.0                  $test_outputs
 
 # -----------------------------------------------------------------------------
 # Reset

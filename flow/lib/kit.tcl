@@ -86,7 +86,13 @@ proc read_libs {corner block_views {tagged 0}} {
     read_liberty {*}$tag [sram_lib $master $corner]
   }
   foreach view $block_views {
-    read_liberty {*}$tag ${view}_$corner.lib
+    set earliest ${view}_${corner}_min.lib
+    if {[file exists $earliest]} {
+      read_liberty {*}$tag -max ${view}_$corner.lib
+      read_liberty {*}$tag -min $earliest
+    } else {
+      read_liberty {*}$tag ${view}_$corner.lib
+    }
   }
 }
 

@@ -133,17 +133,35 @@ proc rail_piece {segments net x y} {
 
 # No stacks on the columns beside the banks' edges that face the hub, where
 # the corridors' nets turn up into the hub and a stack took the gcells'
-# last Metal4 tracks.
+# last Metal4 tracks, nor beside the edges at the corridors' outer ends,
+# where a stack on the east column took horizontal tracks of the mouth.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set hub_edges [list [lindex [macro_box u_bank0] 2] [lindex [macro_box u_bank2] 2] \
-                    [lindex [macro_box u_bank1] 0] [lindex [macro_box u_bank3] 0]]
-proc beside_hub_edge {x} {
-  foreach edge $::hub_edges {
+set bank_end_edges [list [lindex [macro_box u_bank0] 2] [lindex [macro_box u_bank2] 2] \
+                         [lindex [macro_box u_bank1] 0] [lindex [macro_box u_bank3] 0] \
+                         [lindex [macro_box u_bank0] 0] [lindex [macro_box u_bank2] 0] \
+                         [lindex [macro_box u_bank1] 2] [lindex [macro_box u_bank3] 2]]
+proc beside_bank_end {x} {
+  foreach edge $::bank_end_edges {
     if {abs($x - $edge * $::dbu) < $::hub_stack_clearance * $::dbu} {
       return 1
     }
   }
   return 0
+}
+
+# Rails through the corridors are fed at every corridor_stack_step-th column
+# there, since each stack also takes horizontal tracks from the nets that
+# run the corridor's length.
+lassign [macro_box u_bank0] bank0_x1 corridor_y2 bank0_x2
+lassign [macro_box u_bank1] bank1_x1 bank1_y1 bank1_x2
+set corridor_y1 [lindex [macro_box u_bank2] 3]
+proc in_corridor {x y} {
+  set x [expr {$x / double($::dbu)}]
+  set y [expr {$y / double($::dbu)}]
+  if {$y <= $::corridor_y1 || $y >= $::corridor_y2} {
+    return 0
+  }
+  return [expr {($x > $::bank0_x1 && $x < $::bank0_x2) || ($x > $::bank1_x1 && $x < $::bank1_x2)}]
 }
 
 set removed 0
@@ -159,13 +177,14 @@ dict for {net points} $rails {
 
   set pieces {}
   foreach {x y} $points {
-    set phase [expr {([lsearch -exact -sorted -integer $xs $x] - [lsearch -exact -sorted -integer $ys $y]) % $rail_stack_step}]
+    set step [expr {[in_corridor $x $y] ? $corridor_stack_step : $rail_stack_step}]
+    set phase [expr {([lsearch -exact -sorted -integer $xs $x] - [lsearch -exact -sorted -integer $ys $y]) % $step}]
     dict lappend pieces [rail_piece $segments $net $x $y] [list $x $y $phase]
   }
   dict for {piece members} $pieces {
     set free {}
     foreach member $members {
-      if {![beside_hub_edge [lindex $member 0]]} {
+      if {![beside_bank_end [lindex $member 0]]} {
         lappend free $member
       }
     }

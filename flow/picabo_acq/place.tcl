@@ -190,10 +190,61 @@ set_placement_padding -instances [get_cells $return_gates] -left $return_padding
 puts "crossbar: [llength $return_gates] return gates padded by $return_padding sites a side"
 
 # -----------------------------------------------------------------------------
+# Corridor density
+# -----------------------------------------------------------------------------
+
+# Global placement fills each corridor and corridor_mouth_depth beyond its
+# ends to corridor_density at most, and the limit is lifted before the cells
+# are legalized. At some 60 % the corridors' own cells took the horizontal
+# tracks that the nets between the hub and the end parts need, and two of
+# four other placement seeds overflowed at the east corridor's mouth (run 22
+# record).
+set corridor_blockages {}
+foreach band [spine_bands] {
+  lassign $band name x1 y1 x2 y2
+  if {$name ne "corridor"} continue
+  lappend corridor_blockages [create_blockage -max_density $corridor_density \
+    -region [list [expr {$x1 - $corridor_mouth_depth}] $y1 [expr {$x2 + $corridor_mouth_depth}] $y2]]
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
+# The placer judges routes on the global router's track shares
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -timing_driven -density $place_density -overflow $place_overflow
+
+foreach blockage $corridor_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# -----------------------------------------------------------------------------
+# Bank output registers
+# -----------------------------------------------------------------------------
+
+# Each bank output register is moved beside its read data pin, just clear of
+# the pin halo. Under the corridor's density cap the placer spread some of
+# them up to a millimetre from the pins, on the path of least slack.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_read_xbar\.bank_data\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+  set bank [expr {$bit / 64}]
+  set iterm [[find_macro u_bank$bank] findITerm "A_DOUT\[[expr {$bit % 64}]\]"]
+  set pin_x [lindex [iterm_center $iterm] 0]
+  lassign [macro_box u_bank$bank] bank_x1 bank_y1 bank_x2 bank_y2
+  if {$bank_y1 > $hub_y1 + ($hub_y2 - $hub_y1) / 2.0} {
+    set y [expr {floor(($bank_y1 - $sram_pin_halo) / $row_height - $bank_register_rows) * $row_height}]
+  } else {
+    set y [expr {(ceil(($bank_y2 + $sram_pin_halo) / $row_height) + $bank_register_rows - 1) * $row_height}]
+  }
+  set x [expr {floor(($pin_x - [dbu_to_um [[$inst getMaster] getWidth]] / 2.0) / $site_width) * $site_width}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr moved
+}
+puts "crossbar: $moved bank output registers moved beside their read data pins"
 
 dict for {name group} $groups {
   set region [$group getRegion]

@@ -92,7 +92,12 @@ set rail_via_columns    2
 # second column, single horizontal edges on the columns still overflowed in
 # the corridors, and the top's drop was 0.116 % of the 1.5 % budget.
 set rail_stack_step     4
-# Columns closer than two gcells to a bank's hub-side edge carry no stacks
+# Rails through the corridors at every eighth column, since with every fourth
+# the stacks left the corridors' horizontal edges one track over at other
+# placement seeds (run 22 record)
+set corridor_stack_step 8
+# Columns closer than two gcells to a bank's edge at a corridor's end carry
+# no stacks
 set hub_stack_clearance 14.4
 set sram_strap_layer    Metal5
 set sram_strap_width    2.0
@@ -113,11 +118,17 @@ set density_bin         {60.48 37.8}
 # and the 24 registers of the grant pipeline in the middle
 set return_box_size     {161.28 45.36}
 set grant_box_size      {60.48 45.36}
+# Bank output registers stand in the second row from the pin halo
+set bank_register_rows  2
 # Units held to the west end and a strip on the west side of the hub
 set west_units          {u_code_gen u_cmd_parser}
 set west_strip_width    252.0
 set unit_net_limit      60
 set unit_rounds         20
+# Density cap of the corridors and ten gcells past their ends at global
+# placement, in percent
+set corridor_density    40
+set corridor_mouth_depth 72.0
 # The read crossbar's return multiplexers of all four lanes meet in the
 # middle of the hub. One site of padding a side spreads their return bits
 # over more gcell columns.
@@ -207,18 +218,18 @@ set sram_clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 # that puts the lane's registers (its pin plus its own mean clock latency)
 # nearest the wanted offset from the top's registers. Where no tap is early
 # enough, the tree behind the clock port is delayed one buffer at a time.
-# The flat timing read the lanes about 0.12 ns later against the top than
-# this estimate on placed wires at the slow corner and 0.11 ns later at the
-# fast corner, where the window is narrowest. The offsets are therefore set
-# 0.135 ns earlier than release 1.1's, to land some 0.05 ns earlier than
-# them at the slow corner and inside the window at the fast one. The window of
-# the specification (section 10.8) allows 40 ps later and 240 ps earlier at
-# the slow corner.
+# The flat timing read the lanes 0.04 to 0.12 ns later against the top than
+# this estimate on placed wires at the slow corner and about 0.11 ns later at
+# the fast corner, where the window is narrowest. The offsets are set 0.085
+# ns earlier than release 1.1's. Lanes that landed 0.05 ns earlier than
+# run 21's took the top's side of their scan_out past its budget in the flat
+# timing (run 22 record). The window of the specification (section 10.8)
+# allows 40 ps later and 240 ps earlier at the slow corner.
 set lane_clock_offsets {
-  u_lane0 -0.511
-  u_lane1 -0.512
-  u_lane2 -0.531
-  u_lane3 -0.531
+  u_lane0 -0.461
+  u_lane1 -0.462
+  u_lane2 -0.481
+  u_lane3 -0.481
 }
 set lane_tap_trials     12
 set lane_clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
