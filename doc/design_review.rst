@@ -261,7 +261,9 @@ in the plan before the RTL changed.
        where the lane's density asks for it.
      - The floorplan check, both global-route figures at 0, and the
        five-seed route check repeated on the top with its spares
-       (``make seed-check``). Seeds 2 and 4 still overflow at the east
-       corridor's mouth (run 21 record, section 6). Run 22 found the cause
-       and a placement that routes to 0 at all five seeds, but that layout
-       left the lane's port budget, so this fault is not yet covered in full
+       (``make seed-check``). Run 21's top overflowed at seeds 2 and 4 at
+       the east corridor's mouth (17 and 34 tracks). Run 22 found the cause,
+       and the top of commit 69d0d35 routes to 0 at its own seed and at
+       seeds 2 to 4, but seed 5 stays 2 tracks over at the first global
+       route and 1 after repair (run 24 record), so this fault is not yet
+       covered in full

@@ -4,15 +4,16 @@ Run 22: placement seeds
 
 Run 21's top routed with no overflow at its own placement seed and at seeds
 3 and 5, but overflowed at seeds 2 (17 tracks at the first global route, 15
-after repair) and 4 (34 and 26). This run found the cause and a layout that
-routes to 0 at all five seeds, but no such layout also kept the lane's port
-budget and the top's setup, so none was kept. The layouts of run 21 stay
-the release 1.2 candidate, and ``make seed-check`` still fails on them.
+after repair) and 4 (34 and 26). This run found the cause and a placement
+and power grid that routed to 0 at all five seeds. Four companion changes
+then brought the read data path, the lane port budget and the top's setup
+back, and the result is commit 69d0d35, whose layouts run 24 signs off. On
+that layout a clean run of the seed check still leaves seed 5 two tracks
+over at the first global route and one after repair (section 4).
 
 Every trial ran in a clone of commit 6b24bc5 with the build of run 21, on
 six threads at the top's own seed and two at the other seeds, and started
-from the top's power grid. The flow changes of the trials are not on the
-main line.
+from the top's power grid.
 
 1 Cause
 =======
@@ -92,6 +93,8 @@ d     outputs' latest figures kept 0.35 ns         -0.098      +0.097     setup 
                                                                           snapshot transform
 e     c, with the lanes' clock offsets 0.04 ns     -0.049      +0.110     setup fails on ``u_cmd_parser`` to
       earlier                                                             ``u_sequencer``
+f     c, chain outputs timed 0.15 ns tighter and   +0.107      +0.102     every check passes, kept
+      the lanes' offsets 0.05 ns later
 ====  ===========================================  ==========  =========  ==========================================
 
 Step a's slack sat on ``u_bank0.u_sram`` to ``u_read_xbar.bank_data[10]``,
@@ -120,19 +123,44 @@ early paths and took ``hyp_credit`` to -0.012 ns, but ``scan_out`` of
     FAIL scan_out output func  latest 5.292 (u_lane0 scan_out, func) against 5.27, ...
     FAIL scan_out output capture_shift  latest 11.392 (u_lane0 scan_out, shift) against 11.37, ...
 
-Steps d and e each moved the top's timing-driven placement as a whole, and
-each left a different path short after the ECO, so the search was stopped
-there. The changes of steps a to c are the candidate fix of this fault. The
-open question is why the top's side of ``scan_out`` reads 0.2 to 0.37 ns
-later in the flat timing than in the flow's view, which its margin of 0.25
-ns was set to cover.
+Steps d and e each moved the top's timing-driven placement as a whole and
+left a different path short after the ECO. They did show which way the
+lanes' clocks move ``scan_out``: with the lanes 0.04 ns earlier (step e)
+its top's side grew to 5.532 ns. The cause is the reference of the top's
+ports. The flat timing counts them from the register nearest the mean
+arrival of every register, lanes included, which was a lane register
+(``u_lane3/u_lane_ctrl.pk_peak[8]``, 2.241 ns at the slow corner), while the
+layout's stages, which see the lanes as views, count them from a register of
+the top (``u_sequencer.waiting[1]``, 2.578 ns). A chain output of a lane
+therefore had 0.34 ns less room in the flat timing than the layout gave it,
+and the earlier the lanes, the less. Step f kept step c, timed the chain
+outputs 0.15 ns tighter in the layout and set the lanes' clock offsets
+0.05 ns later than run 21's (-0.461 to -0.481 ns at the tree's estimate),
+and all its checks passed::
+
+    PASS picabo_acq setup  WNS +0.107 ns, TNS 0.000 ns on extracted wires
+    PASS picabo_acq hold  worst hold +0.102 ns
+    PASS hyp_ output all  latest 0.452 (u_lane1 hyp_credit, shift) against 0.56, earliest 0.032 (u_lane0 hyp_credit, capture) against -0.22
+    PASS scan_out output func  latest 5.105 (u_lane1 scan_out, func) against 5.27, earliest 0.218 (u_lane2 scan_out, func) against -0.02
+    check_budget: 0 failed
+    check_clock_window: PASS
+
+Its lanes landed 0.447 to 0.469 ns before the top at the slow corner and
+0.093 to 0.111 ns at the fast corner, inside the window. Step f is Y10 of
+the run table and the layout of commit 69d0d35.
 
 4 Not checked
 =============
 
-No trial was signed off, and none was run through the energy, IR drop or
-current density checks, although pdn8 removes 168 more rail stacks than run
-21 (3,870 against 3,702). ``make seed-check`` routed steps a, d and e to 0
-at seeds 2 to 5, and trial pin, which is step b's placement, did so as well.
-Step c's seed check was not run. The trials' logs are outside the
+No trial was signed off in this run, and none was run through the energy,
+IR drop or current density checks, although pdn8 removes 168 more rail
+stacks than run 21 (3,870 against 3,702). Run 24 signs off step f's
+layout. ``make seed-check`` routed steps a, d and e to 0 at seeds 2 to 5,
+and trial pin, which is step b's placement, did so as well. Step c's seed
+check was not run. Step f's seed check in the clone ran while the previous
+step's seed check still ran in the same build folder, so its seed 5 figure
+(0) was that of step e's netlist. Run 24's seed check on a clean build of
+step f gave 0 at seeds 2 to 4, and at seed 5 two tracks at the first route
+(one horizontal edge at the west corridor's east end and one vertical edge
+in the west part) and one after repair. The trials' logs are outside the
 repository, and only the figures above were kept.

@@ -95,3 +95,13 @@ limit, where an earlier run took 22 s. The limit per check is now 600 s,
 which was not yet run. Five listed slices or nets were not shown to differ
 within their 60 s search, which does not fail the run. The miter's AIGER
 file was the same byte for byte in two runs.
+
+A run of ``make equivalence-release-lane`` on a clean clone of commit
+95082dd, with the limit of 600 s, passed in 28.8 minutes on two cores while
+layout runs shared the machine. All four bad copies failed as above, both
+invariants were proved (69 s and 59 s), and the pair proof gave::
+
+    lane_proof: 12 exact checks proved together by induction (74 s)
+    lane_proof: 107 of 107 pairs proved equal (542 s)
+    lane_proof: PASS
+

@@ -80,6 +80,10 @@ Y6   picabo_acq   5_1_grt     +0.009    0          +0.100     1         -      6
 Y7   picabo_acq   5_1_grt     +0.004    0          +0.100     0         -      628,597   record 22, not kept
 Y8   picabo_acq   5_1_grt     -0.026    -0.145     +0.101     0         -      630,186   record 22, not kept
 Y9   picabo_acq   6_final     -0.049    -0.118     +0.110     0         0      639,523   record 22, step e, not kept
+Y10  search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 22, step f
+Y10  picabo_acq   6_final     +0.107    0          +0.102     0         0      638,535   record 22, step f, commit 69d0d35
+24   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 24, commit 69d0d35, candidate
+24   picabo_acq   6_final     +0.107    0          +0.102     0         0      638,535   record 24, commit 69d0d35, open
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -137,9 +141,18 @@ commit 3559480 (Run 21: release 1.2, candidate). Its lane equals that of run
 net, which the final DEF writes as straight wires. The lane passed the
 sign-off under the release bars, and the top failed on its mutants only.
 
-Run 22 looked for the cause of the top's overflow at other placement seeds
-(Run 22: placement seeds). Its trials Y1 to Y8 stopped at global route at
-the top's own seed, and Y9 is the last of its full layouts. The layouts of
-its steps a to d are not in the table, since each step's logs were
-overwritten by the next in the same build folder. No layout of run 22 was
-kept.
+Run 22 found the cause of the top's overflow at other placement seeds and
+took it from 17 and 34 tracks to at most 2 (Run 22: placement seeds). Its trials Y1 to Y8
+stopped at global route at the top's own seed, Y9 and Y10 are its steps e
+and f, and Y10 is the layout of commit 69d0d35. The layouts of its steps a
+to d are not in the table, since each step's logs were overwritten by the
+next in the same build folder.
+
+Run 23 proved the lane's registers against release 1.1's without a layout
+run (Run 23: lane proof against release 1.1).
+
+Run 24 is the second candidate of release 1.2, built from a clean checkout
+of commit 69d0d35 (Run 24: release 1.2, second candidate). Its lane equals
+that of run 21 by its DEF and GDS files, and its top that of Y10 by its DEF
+file. The lane passed the sign-off under the release bars, and the top
+failed on its mutants only.
