@@ -689,8 +689,8 @@ follows.
 * Both levels gate their clocks by phase (Picabo-ACQ Specification, section
   8.4), so the supply current follows the phase. The block's workload power
   is 99.51 mW (was 117.78 mW) and the lane's 21.46 mW (was 23.78 mW)
-  (section 4.4), and a block that waits with its clock running drew
-  12.9 mW (was 35.0 mW) on run 20's layouts (the run 20 record).
+  (section 4.4), and a block that waits with its clock running draws
+  13.0 mW (was 35.0 mW, run 24 record).
 * Both levels carry spare cells (section 13), which add cells to the
   netlists and the GDS and no port.
 * The block's mean clock arrival at its port registers at the slow corner is

@@ -91,8 +91,22 @@ Spread at port registers (ns)    0.163       0.285
 The top's synthesis reads the constraints, whose chain outputs changed, so
 its netlist is new, and the sign-off's equivalence and register checks
 passed on it. The block's ``workload_energy_nj`` stays 15.5 % below release
-1.1's 47,503.0 nJ. The waiting power and the live-rate energy were not
-measured again on this layout.
+1.1's 47,503.0 nJ.
+
+``make wait-power``, ``make energy-windows`` and ``make energy-model`` ran
+on the same build after the release runs. The block waits at 12.99 mW (run
+20: 12.89 mW), and one re-acquisition at the live rate takes 79,913 nJ (run
+20: 79,752 nJ)::
+
+    P_wait, block                                      12.987 mW
+    search of four hypotheses                         47779.3
+    re-acquisition                                    79913.2
+
+A first run of the top's windows went side by side with the lane's release
+run, which empties the lane's sign-off folder first. Three of its windows
+gave the block less than its four lanes, so the top's energy came out
+negative there. The top's five windows were run again alone and gave the
+figures above.
 
 3 Not checked
 =============
