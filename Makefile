@@ -66,11 +66,14 @@ lock:
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Every step runs, even after a failure, and the last line counts them. The
-# sign-off runs of both levels include the mutants, which take most of the time.
-CI_STEPS := design-search_lane design-picabo_acq model-check bench def-junctions-test synth place early floorplan-targets \
-            route route-targets gds views equivalence mutant-proofs flat-timing budget-targets check-clock-window handoff \
-            check-tm2 read-loop check-phases check-lane-idle \
-            scan-flush reset-xcheck sim-checks-fail
+# sign-off runs of both levels include the mutants, which take most of the
+# time and read only the sources, so they run beside the other steps, each
+# group at $(THREADS) threads (scripts/ci_steps.sh).
+CI_BESIDE := design-search_lane design-picabo_acq
+CI_STEPS  := model-check bench def-junctions-test synth place early floorplan-targets \
+             route route-targets gds views equivalence mutant-proofs flat-timing budget-targets check-clock-window handoff \
+             check-tm2 read-loop check-phases check-lane-idle \
+             scan-flush reset-xcheck sim-checks-fail
 CI_TIMES := $(BUILD)/ci_times.txt
 
 design-%:
@@ -94,23 +97,18 @@ def-junctions-test:
 	python3 tests/unit/def_junctions_test.py -v
 
 ci:
-	@mkdir -p $(BUILD); : > $(CI_TIMES); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step < /dev/null; then \
-	        passed=$$((passed + 1)); verdict=passed; \
-	    elif grep -q "^$$step " signoff/pending; then \
-	        verdict=listed; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAILED; \
-	    fi; \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    echo "=== $$step $$verdict in $$seconds s"; \
-	    printf '%-20s %-7s %6d s\n' $$step $$verdict $$seconds >> $(CI_TIMES); \
-	done; \
-	cat $(CI_TIMES); \
-	echo "$$passed passed, $$failed failed"; \
+	@mkdir -p $(BUILD); rm -f $(CI_TIMES) $(CI_TIMES).beside $(CI_TIMES).steps; start=$$(date +%s); \
+	scripts/ci_steps.sh "$(MAKE)" $(CI_TIMES).beside $(CI_BESIDE) > $(BUILD)/ci_beside.log 2>&1 & \
+	scripts/ci_steps.sh "$(MAKE)" $(CI_TIMES).steps $(CI_STEPS); \
+	wait; \
+	echo "=== output of the steps that ran beside the others"; cat $(BUILD)/ci_beside.log; \
+	cat $(CI_TIMES).beside $(CI_TIMES).steps > $(CI_TIMES); cat $(CI_TIMES); \
+	steps=$$(echo $(CI_BESIDE) $(CI_STEPS) | wc -w); \
+	passed=$$(awk '$$2 == "passed"' $(CI_TIMES) | wc -l); \
+	failed=$$(awk '$$2 != "passed" && $$2 != "listed"' $(CI_TIMES) | wc -l); \
+	ran=$$(wc -l < $(CI_TIMES)); \
+	if [ $$ran -ne $$steps ]; then echo "ci: $$ran of $$steps steps recorded"; failed=$$((failed + steps - ran)); fi; \
+	echo "$$passed passed, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
