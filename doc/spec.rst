@@ -790,7 +790,11 @@ legalized. Each bank output register is then set beside its read data pin,
 in the second row from the pin halo, because under the limit the placer
 spread some of them far from the pins, on the top's path of least slack.
 The top must route globally with no overflow at its own placement seed and
-at four others (``make seed-check``).
+at four others (``make seed-check``). Global routing keeps the upper layers
+on their tracks at both levels: the router's last resort of routing them off
+their tracks, at the least pitch that their rules allow, left one of the
+other seeds two tracks over, where on its tracks it reached none (run 25
+record).
 
 10 Timing plan
 ==============
