@@ -118,7 +118,8 @@ ci:
 # Then the project's own checks run, every one even after a failure, and the
 # target fails if any did.
 SIGNOFF_CHECKS := floorplan-targets route-targets flat-timing budget-targets check-clock-window check-tm2 check-current \
-                  check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop check-phases check-lane-idle sim-checks-fail
+                  check-ir-sum check-antenna-strict scan-flush reset-xcheck read-loop check-phases check-lane-idle sim-checks-fail \
+                  seed-check
 
 signoff: gds views
 	@mkdir -p $(BUILD); : > $(BUILD)/signoff_checks.txt

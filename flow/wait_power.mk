@@ -50,7 +50,8 @@ total_mw = $$(awk '$$1 == "total" { print $$5 }' $(1))
 # -----------------------------------------------------------------------------
 # Waiting block
 # -----------------------------------------------------------------------------
-wait-power:
+# The typical-corner copies of the extractions come with the typical views.
+wait-power: $(WAIT_LAYOUT)/search_lane/pnr/search_lane_typ.lib $(WAIT_LAYOUT)/picabo_acq/pnr/picabo_acq_typ.lib
 	@mkdir -p $(WAIT_POWER)
 	$(call activity_run,tests/phase/wait_gate.f,wait_tb,$(WAIT_POWER)/wait.vcd,both,$(word 1,$(WAIT_WINDOW)),$(word 2,$(WAIT_WINDOW)),$(WAIT_NETLISTS))
 	$(call power_read,search_lane,$(WAIT_POWER)/wait.vcd,wait_tb/dut/u_lane0,$(WAIT_WINDOW),$(WAIT_POWER)/wait_lane.rpt)
