@@ -263,7 +263,10 @@ in the plan before the RTL changed.
        five-seed route check repeated on the top with its spares
        (``make seed-check``). Run 21's top overflowed at seeds 2 and 4 at
        the east corridor's mouth (17 and 34 tracks). Run 22 found the cause,
-       and the top of commit 69d0d35 routes to 0 at its own seed and at
-       seeds 2 to 4, but seed 5 stays 2 tracks over at the first global
-       route and 1 after repair (run 24 record), so this fault is not yet
-       covered in full
+       and the top of commit 69d0d35 routed to 0 at its own seed and at
+       seeds 2 to 4, but seed 5 stayed 2 tracks over at the first global
+       route and 1 after repair (run 24 record), where the router had
+       routed upper layers off their tracks as a last resort. With the
+       top's global route kept on its tracks, the layout of commit 94e3df3
+       routes to 0 at both global routes at its own seed and at seeds 2 to
+       5 (run 25 record), and ``make signoff`` now runs the seed check
