@@ -16,10 +16,10 @@ The block uses every metal layer of the kit up to TopMetal2. Its supply pins
 are TopMetal2 straps that run across the whole die, and all its signal pins sit
 on the west edge. The block is delivered without metal fill.
 
-The block's release 1.2 candidate (run 24, commit 69d0d35) is not signed
+The block's release 1.2 candidate (run 26, commit 702117e) is not signed
 off: the block's sign-off fails on its mutants alone (README, section 1).
 Sections 4.4, 5.1, 12.1, 12.6 and 13 give the figures of its layouts, whose
-lane is that of run 20 and whose block is that of run 22. Unless a table names another source, the other figures
+lane is that of run 20 and whose block is that of run 25. Unless a table names another source, the other figures
 of these notes come from
 the ``make signoff`` run of release 1.1 (commit fdc69ac) on a clean checkout,
 whose layouts are those of commit dec47f3 (Run 17: top route and reset under
@@ -219,15 +219,15 @@ energy of the whole run. It is computed at the typical corner (typ_1p20V_25C)
 from the switching activity of that run over 403.3 us, with the extracted
 wires. The current is the power over 1.20 V and is the same in VDD and VSS,
 since both levels have one supply. The figures are those of the sign-off runs
-of run 24, with release 1.1's beside them.
+of run 26, with release 1.1's beside them.
 
 =====================================  ==========  =========  ===========  ===========
 Part                                   Power (mW)  Current    Energy (nJ)  Release 1.1
                                                    (mA)                    (mW)
 =====================================  ==========  =========  ===========  ===========
 One lane                               21.46       17.9       8,654.6      23.78
-Block without its lanes                13.68       11.4       5,516.3      22.66
-Block with its four lanes              99.51       82.9       40,134.8     117.78
+Block without its lanes                13.68       11.4       5,516.4      22.66
+Block with its four lanes              99.51       82.9       40,134.9     117.78
 =====================================  ==========  =========  ===========  ===========
 
 The block without its lanes is the difference, 99.51 - 4 x 21.46 mW. Of the
@@ -235,7 +235,7 @@ lane's 21.46 mW, 8.08 mW are taken by its five SRAMs, 2.15 mW by its clock
 network and 0.007 mW by leakage. The clock gating of Picabo-ACQ
 Specification, section 8.4 makes the current depend on the phase: an idle
 lane and a waiting block draw far less than the mean (the run 19 record gives
-release 1.1's figures by phase). The candidate's sign-off runs of run 24
+release 1.1's figures by phase). The candidate's sign-off runs of run 26
 leave the block's mutants open (README, section 1).
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -259,8 +259,8 @@ Level  Figure                            slow_1p08V_125C  typ_1p20V_25C  fast_1p
 =====  ================================  ===============  =============  ===============
 Block  Mean arrival at port registers    2.684            1.653          1.084
 Block  Spread at port registers          0.285            not reported   not reported
-Block  Range over its own registers      2.527 to 2.921   not reported   1.000 to 1.164
-Block  Mean at the lanes' registers      2.181 to 2.203   not reported   0.960 to 0.978
+Block  Range over its own registers      2.526 to 2.921   not reported   1.000 to 1.164
+Block  Mean at the lanes' registers      2.180 to 2.202   not reported   0.960 to 0.978
 Lane   Mean arrival at port registers    1.375            0.898          0.620
 Lane   Spread at port registers          0.138            not reported   not reported
 Lane   Range over all registers          1.253 to 1.481   not reported   0.543 to 0.683
@@ -554,7 +554,7 @@ pin was found in all three modes. The pins are given in the following table.
 =====  ==========================================================
 Level  Reference pin
 =====  ==========================================================
-Block  ``u_snapshot_fft.real_lower[0]$_DFF_PP0_/CLK``
+Block  ``u_code_gen.g_lane[2].offset_q[0]$_DFF_PP0_/CLK``
 Lane   ``u_fft_engine.u_butterfly_0.raw_im[17]$_DFF_P_/CLK``
 =====  ==========================================================
 
@@ -566,9 +566,9 @@ over every register, and differ from the sign-off's figures of section 5.1.
 =====  ===============  ======  ======  ===========
 Level  Corner           Mean    Pin     Offset (ps)
 =====  ===============  ======  ======  ===========
-Block  slow_1p08V_125C  2.6515  2.6516  +0.1
-Block  typ_1p20V_25C    1.6324  1.6333  +0.9
-Block  fast_1p32V_m40C  1.0720  1.0701  -1.8
+Block  slow_1p08V_125C  2.6510  2.6509  -0.1
+Block  typ_1p20V_25C    1.6322  1.6179  -14.3
+Block  fast_1p32V_m40C  1.0719  1.0551  -16.8
 Lane   slow_1p08V_125C  1.3600  1.3606  +0.6
 Lane   typ_1p20V_25C    0.8884  0.8893  +0.9
 Lane   fast_1p32V_m40C  0.6136  0.6139  +0.3
@@ -578,8 +578,8 @@ The pin is the one that the project's constraints choose in a session at the
 slow corner, where setup is signed off and where the hand-off SDCs are read
 back (section 12.2), so that their port slacks there equal those of the
 project's constraints. The sign-off chooses its pin in each corner's session
-anew, and at the typical and fast corners the hand-off pin arrives up to 2 ps
-from the mean. A read-back at the fast corner on layouts of an earlier build,
+anew, and at the typical and fast corners the block's hand-off pin arrives
+14.3 and 16.8 ps before the mean, the lane's within 1 ps of it. A read-back at the fast corner on layouts of an earlier build,
 which ``make handoff`` does not run, found every port's hold slack within
 3.1 ps of the project's constraints and its setup slack within 23.3 ps. A pin
 chosen at the slow and fast corners together moved the lane's port slacks at
@@ -587,7 +587,7 @@ the slow corner by 21 ps there, because a port slack follows the pin's late
 or early arrival and not their midpoint.
 
 The figures come from ``make handoff`` on the layouts of the release 1.2
-candidate (run 24). Release 1.1's pins were
+candidate (run 26). Release 1.1's pins were
 ``u_result_writer.lane_second[50]$_DFFE_PP0P_/CLK`` at the block and
 ``u_peak_tracker.list_power[3]$_DFF_PP0_/CLK`` at the lane, each within
 20 ps of its mean. Each
@@ -690,7 +690,7 @@ follows.
   8.4), so the supply current follows the phase. The block's workload power
   is 99.51 mW (was 117.78 mW) and the lane's 21.46 mW (was 23.78 mW)
   (section 4.4), and a block that waits with its clock running draws
-  13.0 mW (was 35.0 mW, run 24 record).
+  13.0 mW (was 35.0 mW, run 26 record).
 * Both levels carry spare cells (section 13), which add cells to the
   netlists and the GDS and no port.
 * The block's mean clock arrival at its port registers at the slow corner is
@@ -698,14 +698,16 @@ follows.
   tree hangs the lanes' clock pins at a set offset ahead of its own
   registers (section 5.1). The hand-off SDCs name new reference pins
   (section 12.1).
-* The block's worst setup slack at the slow corner is 0.135 ns (was
+* The block's worst setup slack at the slow corner is 0.139 ns (was
   0.342 ns) and its worst hold slack at the fast corner 0.101 ns (was
   0.102 ns). The lane's are 0.133 ns and 0.079 ns.
 * The block's corridors hold fewer cells and its rails through them fewer
   via stacks (Picabo-ACQ Specification, sections 9.6 and 12), and its
   synthesized netlist has 30,175 cells, since synthesis reads the changed
   constraints of the chain outputs. Its worst static IR drop in the
-  sign-off is 0.47 % of the supply (limit 1.5 %, section 4.3).
+  sign-off is 0.47 % of the supply (limit 1.5 %, section 4.3). Its global
+  route keeps the upper layers on their tracks, which changed the block's
+  wires but not its placement.
 * The final DEF, from which the GDS is merged, writes the straight wires
   through a junction of four wire ends and a via as single wires. The GDS
   shapes are the same.
@@ -727,7 +729,7 @@ cluster's number.
 .. Generated by scripts/spare_list.py, begin
 
 This part is generated by ``scripts/spare_list.py`` (``make spare-list``) from
-the final DEFs of both levels (run 24, the layouts of commit 69d0d35). Places
+the final DEFs of both levels (run 26, the layouts of commit 702117e). Places
 are the lower left corners of the cells, in each level's own coordinates, and a
 lane instance's spares stand where its origin and orientation (section 2.1) put
 them.

@@ -84,6 +84,10 @@ Y10  search_lane  6_final     +0.129    0          +0.077     0         0      4
 Y10  picabo_acq   6_final     +0.107    0          +0.102     0         0      638,535   record 22, step f, commit 69d0d35
 24   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 24, commit 69d0d35, candidate
 24   picabo_acq   6_final     +0.107    0          +0.102     0         0      638,535   record 24, commit 69d0d35, open
+25   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 25, commit 94e3df3
+25   picabo_acq   6_final     +0.111    0          +0.102     0         0      638,538   record 25, commit 94e3df3
+26   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 26, commit 702117e, candidate
+26   picabo_acq   6_final     +0.111    0          +0.102     0         0      638,538   record 26, commit 702117e, open
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -156,3 +160,15 @@ of commit 69d0d35 (Run 24: release 1.2, second candidate). Its lane equals
 that of run 21 by its DEF and GDS files, and its top that of Y10 by its DEF
 file. The lane passed the sign-off under the release bars, and the top
 failed on its mutants only.
+
+Run 25 found why the top's global route left seed 5 two tracks over, kept
+the top's global route on its tracks, and built and signed off the layout
+of commit 94e3df3 from a clean checkout (Run 25: placement seeds on
+tracks). Its lane equals that of run 21 by its DEF and GDS files, and its
+top that of run 24 up to global route; the top's wires are new. Its
+trials stopped at global route on two threads and are not in the table.
+
+Run 26 is the third candidate of release 1.2, built from a clean checkout
+of commit 702117e (Run 26: release 1.2, third candidate). Its layouts
+equal run 25's by their DEF and GDS files. The lane passed the sign-off
+under the release bars, and the top failed on its mutants only.
