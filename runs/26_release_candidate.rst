@@ -85,8 +85,18 @@ nJ)::
     search of four hypotheses                         47779.4
     re-acquisition                                    79913.3
 
-3 Not checked
-=============
+3 Misses and not checked
+========================
+
+``make check-antenna-strict`` passed, since it fails only at the kit's
+ratio of 200, but release 1.1's target of 10 % in hand (180) is missed at
+the top: its worst gate reads 195.7 on Metal5, and eight gate shapes stand
+over 180, all on Metal5, at (2,607 to 2,611, 1,255 to 1,262) um and
+(1,236 to 1,239, 1,089 to 1,096) um. The lane's worst gate in the same
+GDS reads 169.8 on Metal4. Run 21's top read 194.8, so the target has been
+missed since the gating; it was not seen until this run's figures were
+read against the target table, and no change was made for it.
+
 
 The energy figures were not made again on this build, whose layouts equal
 run 25's by their DEF and GDS files. No release 1.2 tag was set, since the
