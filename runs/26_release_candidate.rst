@@ -93,9 +93,13 @@ ratio of 200, but release 1.1's target of 10 % in hand (180) is missed at
 the top: its worst gate reads 195.7 on Metal5, and eight gate shapes stand
 over 180, all on Metal5, at (2,607 to 2,611, 1,255 to 1,262) um and
 (1,236 to 1,239, 1,089 to 1,096) um. The lane's worst gate in the same
-GDS reads 169.8 on Metal4. Run 21's top read 194.8, so the target has been
-missed since the gating; it was not seen until this run's figures were
-read against the target table, and no change was made for it.
+GDS reads 169.8 on Metal4. Each flagged gate shape lies in one of four
+``sg13g2_a22oi_1`` cells, each of which has an input on a net of 0.50 to
+1.05 mm with no antenna diode (``net6795``, ``net1582`` and ``net1468`` in
+the east part, ``net1216`` and ``net8461`` in the hub), read from the final
+database. Run 21's top read 194.8, so the target has been missed since the
+gating; it was not seen until this run's figures were read against the
+target table, and no change was made for it.
 
 
 The energy figures were not made again on this build, whose layouts equal
