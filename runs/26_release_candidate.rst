@@ -65,7 +65,9 @@ runs both levels' function sign-off beside its other steps, gave 26
 passed, 0 failed, in 16.9 minutes with the package step. The first
 release run of the top ran beside it for eight of those minutes. Both
 function steps took 14.3 minutes together, and the other steps 16.9
-minutes.
+minutes. On a fresh clone of commit d489861, which changes only documents
+after commit 702117e, ``make ci`` gave 26 passed, 0 failed, in 16.2
+minutes with the package step on an idle machine.
 
 2 Figures
 =========
