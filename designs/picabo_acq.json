@@ -51,7 +51,10 @@
       "+test=convoy",
       "+test=reset",
       "+test=recapture",
-      "+test=stagger"
+      "+test=stagger",
+      "+test=empty_start",
+      "+test=release_edge",
+      "+test=bad_length"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1513,6 +1513,266 @@ module picabo_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Phase changes at both ports
+  // ---------------------------------------------------------------------------
+
+  // A command's last word is transferred at edge E. A beat or header
+  // transferred at E is judged in the phase before the command, and one
+  // transferred at any later edge in the phase after it (Picabo-ACQ
+  // Interfaces, section 5.2). Each run below tries every spacing from E to
+  // E + 4. On cmd_ the next header follows at E + 1 at the earliest, so its
+  // spacings start at 1.
+  localparam int LAST_SPACING = 4;
+
+  // The header of a LIST of two entries with three body words, which is
+  // rejected with BAD_LENGTH and leaves the list empty
+  function automatic word_queue_t short_list_packet();
+    word_queue_t packet;
+    packet.push_back({TYPE_LIST, 24'h000002});
+    for (int i = 0; i < 3; i++) begin
+      packet.push_back(next_random(command_state));
+    end
+    return packet;
+  endfunction
+
+  // Drives a one-word command on cmd_ and, spacing edges after its transfer,
+  // a beat with smp_tuser = 1 on smp_; both ports must be ready. Returns
+  // whether the capture writer stored the beat, which it shows by holding
+  // smp_tready at 0 in the cycle after the beat.
+  task automatic command_then_beat(input word_t command, input int spacing, input logic [31:0] data,
+                                   output bit stored);
+    bit command_ready;
+    bit beat_ready;
+
+    cmd_tvalid = 1'b1;
+    cmd_tdata = command;
+    cmd_tlast = 1'b1;
+    if (spacing == 0) begin
+      smp_tvalid = 1'b1;
+      smp_tdata = data;
+      smp_tuser = 1'b1;
+    end
+    @(negedge clk);
+    command_ready = cmd_tready === 1'b1;
+    beat_ready = smp_tready === 1'b1;
+    next_cycle();
+    cmd_tvalid = 1'b0;
+    cmd_tlast = 1'b0;
+    if (spacing > 0) begin
+      smp_tvalid = 1'b0;
+      wait_cycles(spacing - 1);
+      smp_tvalid = 1'b1;
+      smp_tdata = data;
+      smp_tuser = 1'b1;
+      @(negedge clk);
+      beat_ready = smp_tready === 1'b1;
+      next_cycle();
+    end
+    smp_tvalid = 1'b0;
+    smp_tuser = 1'b0;
+    check(command_ready && beat_ready, $sformatf("command %08h and a tuser beat %0d edges later transferred",
+                                                 command, spacing));
+    @(negedge clk);
+    stored = smp_tready === 1'b0;
+    next_cycle();
+  endtask
+
+  // The other 1,023 beats of a snapshot whose first beat has been stored
+  task automatic finish_snapshot();
+    int stalls;
+    for (int beat = 1; beat < 1024; beat++) begin
+      send_sample(sample_beat(next_samples, beat), 1'b0, stalls);
+    end
+    smp_tvalid = 1'b0;
+    smp_tuser = 1'b0;
+    capture_end_cycle = cycle;
+    snapshot_spectrum(next_samples, spectrum_re, spectrum_im);
+  endtask
+
+  // A new snapshot from the same signals at other delays
+  task automatic shift_signals(input real delay);
+    foreach (signals[i]) begin
+      signals[i].delay = signals[i].delay + delay;
+      design_phase[i] = signal_phase(signals[i].delay);
+    end
+    synthesize(1.0);
+  endtask
+
+  // Searches the current snapshot with the whole list, which leaves READY
+  task automatic search_snapshot();
+    int start_cycle;
+    int last_cycle;
+    int first_cycle;
+    load_list(entries, "CAPTURE or TRANSFORM");
+    start_when_ready(1'b0, start_cycle);
+    check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+  endtask
+
+  // Polls with START until READY, searching the list, which ends in READY
+  task automatic wait_until_ready();
+    int start_cycle;
+    int last_cycle;
+    int first_cycle;
+    start_when_ready(1'b0, start_cycle);
+    check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+  endtask
+
+  // A beat with smp_tuser = 1 at the START's edge or later, where the START
+  // on an empty list returns to IDLE at once; the beat starts the capture
+  // from E + 1 on
+  task automatic capture_after_command(input word_t command, input int spacing, input string what);
+    bit stored;
+    bit completed;
+    command_then_beat(command, spacing, sample_beat(next_samples, 0), stored);
+    if (spacing == 0) begin
+      check(!stored, $sformatf("%s: tuser beat at the same edge discarded in READY", what));
+      send_snapshot(0, completed);
+      check(completed, $sformatf("%s: snapshot captured from a later tuser beat", what));
+    end else begin
+      check(stored, $sformatf("%s: tuser beat %0d edges later starts the capture", what, spacing));
+      if (!stored) begin
+        finish_bench();
+      end
+      finish_snapshot();
+    end
+  endtask
+
+  // A START on an empty list ends at once, and leaves READY, or IDLE with
+  // its release flag, for the header or beat at the next edge
+  task automatic run_empty_start();
+    logic [127:0] keys [$];
+    logic [5:0]   sats [$];
+    bit           completed;
+    int           start_cycle;
+    int           last_cycle;
+    int           first_cycle;
+    int           slot;
+
+    sample_gap_percent = 10;
+    command_gap_percent = 0;
+    result_mode = RES_ALWAYS;
+    clear_stimulus();
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(random_key(stimulus_state));
+      sats.push_back(6'(5 + 11 * i));
+      add_target(8'(8'hc0 + i), sats[i], keys[i], 40 - 150 * i, real'(6 + 40 * i), 1.5);
+    end
+    synthesize(1.0);
+
+    // a list without keys answers KEY_ABSENT once READY
+    fork
+      send_snapshot(0, completed);
+      load_list(entries, "IDLE or CAPTURE");
+    join
+    check(completed, "snapshot captured");
+    start_when_ready(1'b0, start_cycle);
+    check_search(design_phase, SEARCH_LIMIT, last_cycle, first_cycle);
+
+    // the KEY header at each spacing after a START on the emptied list
+    command_rejected(short_list_packet(), REASON_BAD_LENGTH, TYPE_LIST, "LIST of two with three body words");
+    current_list.delete();
+    for (int spacing = 1; spacing <= LAST_SPACING; spacing++) begin
+      slot = 4 - spacing;
+      send_command(start_packet(1'b0, '0), last_cycle);
+      wait_cycles(spacing - 1);
+      send_command(key_packet(2'(slot), sats[slot], keys[slot], '0), last_cycle);
+      expect_accepted($sformatf("KEY %0d edges after a START on an empty list", spacing));
+      key_valid[slot] = 1'b1;
+      key_sat[slot] = sats[slot];
+      key_value[slot] = keys[slot];
+    end
+    load_list(entries, "READY");
+    start_when_ready(1'b0, start_cycle);
+    check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+
+    // with the release flag, the tuser beat at each spacing
+    for (int spacing = 0; spacing <= LAST_SPACING; spacing++) begin
+      command_rejected(short_list_packet(), REASON_BAD_LENGTH, TYPE_LIST, "LIST of two with three body words");
+      current_list.delete();
+      shift_signals(real'(150 + 90 * spacing));
+      capture_after_command({TYPE_START, 24'h000001}, spacing, "START with release on an empty list");
+      search_snapshot();
+    end
+  endtask
+
+  // RELEASE returns to IDLE for the beat at the next edge
+  task automatic run_release_edge();
+    logic [127:0] keys [$];
+    logic [5:0]   sats [$];
+
+    sample_gap_percent = 10;
+    command_gap_percent = 0;
+    result_mode = RES_ALWAYS;
+    clear_stimulus();
+    for (int i = 0; i < 2; i++) begin
+      keys.push_back(random_key(stimulus_state));
+      sats.push_back(6'(21 + 17 * i));
+      add_target(8'(8'hd0 + i), sats[i], keys[i], -300 + 410 * i, real'(12 + 70 * i), 1.5);
+    end
+    synthesize(1.0);
+    capture_and_load(0, keys, sats);
+    wait_until_ready();
+
+    for (int spacing = 0; spacing <= LAST_SPACING; spacing++) begin
+      shift_signals(real'(210 + 60 * spacing));
+      capture_after_command({TYPE_RELEASE, 24'h000000}, spacing, "RELEASE");
+      search_snapshot();
+    end
+  endtask
+
+  // A LIST rejected with BAD_LENGTH empties the list, whatever its count, so
+  // a START at each spacing after it ends at once with no packet
+  task automatic run_bad_length();
+    logic [127:0] keys [$];
+    logic [5:0]   sats [$];
+    word_queue_t  packet;
+    int           counts [4] = '{0, 20, 31, 17};
+    int           start_cycle;
+    int           last_cycle;
+    int           first_cycle;
+
+    sample_gap_percent = 10;
+    command_gap_percent = 0;
+    result_mode = RES_ALWAYS;
+    clear_stimulus();
+    for (int i = 0; i < 2; i++) begin
+      keys.push_back(random_key(stimulus_state));
+      sats.push_back(6'(9 + 20 * i));
+      add_target(8'(8'he0 + i), sats[i], keys[i], 77 - 200 * i, real'(30 + 25 * i), 1.5);
+    end
+    synthesize(1.0);
+    capture_and_load(0, keys, sats);
+    wait_until_ready();
+
+    for (int spacing = 1; spacing <= LAST_SPACING; spacing++) begin
+      load_list(entries, "READY");
+      packet.delete();
+      packet.push_back({TYPE_LIST, 19'd0, 5'(counts[spacing - 1])});
+      repeat (counts[spacing - 1] == 0 ? 1 : 5) begin
+        packet.push_back(next_random(command_state));
+      end
+      send_command(packet, last_cycle);
+      current_list.delete();
+      wait_cycles(spacing - 1);
+      send_command(start_packet(1'b0, '0), start_cycle);
+      wait_cycles(5);
+      send_command(key_packet(2'd0, sats[0], keys[0], '0), last_cycle);
+      expect_status(REASON_BAD_LENGTH, TYPE_LIST, $sformatf("LIST of count %0d in %0d words",
+                                                            counts[spacing - 1], packet.size()));
+      expect_accepted($sformatf("KEY 6 edges after a START %0d edges after the rejected LIST", spacing));
+    end
+
+    // no search ran: nothing arrives within a search's time
+    wait_cycles(SEARCH_LIMIT);
+    check(received.size() == 0, $sformatf("no packet within %0d cycles of the STARTs on emptied lists",
+                                          SEARCH_LIMIT));
+
+    // the keys and the snapshot are kept, and a new list searches them
+    load_list(entries, "READY");
+    wait_until_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
@@ -1572,6 +1832,9 @@ module picabo_tb;
       "reset":        run_reset();
       "recapture":    run_recapture();
       "stagger":      run_stagger();
+      "empty_start":  run_empty_start();
+      "release_edge": run_release_edge();
+      "bad_length":   run_bad_length();
       default:        check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 

@@ -12,7 +12,7 @@ module acq_sequencer (
   input  logic             capture_done,
   output logic             fft_start,
   input  logic             fft_done,
-  output logic             phase_idle,
+  output logic             phase_idle_next,
   output logic             phase_capture,
   output logic             phase_transform,
   output logic             phase_ready,
@@ -55,11 +55,32 @@ module acq_sequencer (
   // Phases
   // -------------------------------------------------------------------------
 
-  logic search_end;
-  logic release_after;
+  logic       phase_idle;
+  logic       search_end;
+  logic       release_after;
+  logic [4:0] list_count;
+  logic       list_empty;
+  logic       start_empty;
 
   // Every flop clears at reset, so IDLE is the absence of the other phases
   assign phase_idle = !(phase_capture || phase_transform || phase_ready || phase_search);
+
+  // A START on an empty list ends at once: the sequencer stays in READY, or
+  // returns to IDLE with the release flag, and never enters SEARCH.
+  assign list_empty  = list_count == 5'd0;
+  assign start_empty = phase_ready && start_search && list_empty;
+
+  // IDLE after this edge, as a command or the end of a search leaves it. The
+  // parser acts on a command in the cycle after its last word, and judges the
+  // next header a cycle after that header's transfer, in the phase that the
+  // command has set. The capture writer judges a beat in the cycle before its
+  // transfer, by this signal, so that a beat and a header transferred at the
+  // same edge meet the same phase. A capture that starts at this edge is the
+  // capture writer's own, and it is not counted here.
+  assign phase_idle_next = phase_idle
+                        || (phase_ready && release_snapshot)
+                        || (start_empty && start_release)
+                        || (search_end && release_after);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,9 +108,13 @@ module acq_sequencer (
       end
 
       if (phase_ready && start_search) begin
-        phase_ready   <= 1'b0;
-        phase_search  <= 1'b1;
-        release_after <= start_release;
+        if (list_empty) begin
+          phase_ready <= !start_release;
+        end else begin
+          phase_ready   <= 1'b0;
+          phase_search  <= 1'b1;
+          release_after <= start_release;
+        end
       end
 
       if (phase_ready && release_snapshot) begin
@@ -120,7 +145,6 @@ module acq_sequencer (
   logic [31:0] epoch_tail;
   logic [31:0] start_tail;
   logic [3:0]  ring_count;
-  logic [4:0]  list_count;
   logic [4:0]  dispatch_index;
   logic        writing;
   logic        shift;

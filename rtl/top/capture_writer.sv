@@ -13,7 +13,7 @@ module capture_writer (
   input  logic        smp_tuser,
   output logic        smp_tready,
 
-  input  logic        phase_idle,
+  input  logic        phase_idle_next,
   output logic        capture_start,
   output logic        capture_done,
 
@@ -54,7 +54,7 @@ module capture_writer (
 
   clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (phase_idle || capturing || holding || cw_we || !settled),
+    .enable    (phase_idle_next || capturing || holding || cw_we || !settled),
     .test_en   (scan_en),
     .gated_clk (beat_clk)
   );
@@ -64,11 +64,13 @@ module capture_writer (
   // -------------------------------------------------------------------------
 
   // Beats are always taken; outside a capture they are dropped. A capture
-  // starts at a tuser beat seen in IDLE and takes 1,024 beats. A beat taken
+  // starts at a tuser beat seen in IDLE and takes 1,024 beats. A beat is
+  // judged in the phase that stands after its transfer edge, so that a
+  // command changes the phase at both ports at the same edge. A beat taken
   // while the previous one writes its last byte is numbered beat + 1, since
   // the counter steps on that same edge.
   assign accept = smp_tvalid && smp_tready;
-  assign take   = accept && (capturing || (phase_idle && smp_tuser));
+  assign take   = accept && (capturing || (phase_idle_next && smp_tuser));
 
   assign holding_next = take || (holding && sample != 2'd3);
   assign sample_next  = take ? 2'd0 : sample + 2'd1;

@@ -264,7 +264,9 @@ module cmd_parser (
   assign list_data   = head_data;
   assign list_commit = consume && last_word && reason == 8'h00 && is_list;
   assign list_length = stored_count;
-  assign list_abort  = consume && last_word && reason != 8'h00 && writes_enabled;
+  // Every LIST rejected with BAD_LENGTH empties the list, whatever its count,
+  // except one whose header came in SEARCH, since the search uses the list.
+  assign list_abort  = consume && last_word && reason == BAD_LENGTH && is_list && !busy;
 
   assign start_search     = consume && last_word && reason == 8'h00 && is_start;
   assign start_release    = head_data[0];

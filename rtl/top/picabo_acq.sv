@@ -220,7 +220,7 @@ module picabo_acq (
   // Capture and shared transform
   // ---------------------------------------------------------------------------
 
-  logic             phase_idle;
+  logic             phase_idle_next;
   logic             phase_capture;
   logic             phase_transform;
   logic             phase_ready;
@@ -244,20 +244,20 @@ module picabo_acq (
   logic [3:0]       lane_busy;
 
   capture_writer u_capture_writer (
-    .clk           (clk),
-    .rst_n         (rst_n_sync),
-    .scan_en       (scan_en),
-    .smp_tdata     (smp_tdata),
-    .smp_tvalid    (smp_tvalid),
-    .smp_tuser     (smp_tuser),
-    .smp_tready    (smp_tready),
-    .phase_idle    (phase_idle),
-    .capture_start (capture_start),
-    .capture_done  (capture_done),
-    .cw_we         (cw_we),
-    .cw_addr       (cw_addr),
-    .cw_byte       (cw_byte),
-    .cw_data       (cw_data)
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
+    .smp_tdata       (smp_tdata),
+    .smp_tvalid      (smp_tvalid),
+    .smp_tuser       (smp_tuser),
+    .smp_tready      (smp_tready),
+    .phase_idle_next (phase_idle_next),
+    .capture_start   (capture_start),
+    .capture_done    (capture_done),
+    .cw_we           (cw_we),
+    .cw_addr         (cw_addr),
+    .cw_byte         (cw_byte),
+    .cw_data         (cw_data)
   );
 
   snapshot_fft u_snapshot_fft (
@@ -389,7 +389,7 @@ module picabo_acq (
     .capture_done     (capture_done),
     .fft_start        (fft_start),
     .fft_done         (fft_done),
-    .phase_idle       (phase_idle),
+    .phase_idle_next  (phase_idle_next),
     .phase_capture    (phase_capture),
     .phase_transform  (phase_transform),
     .phase_ready      (phase_ready),
