@@ -56,6 +56,15 @@ $(BUILD)/model/model_check.passed: $(BUILD)/model/inputs.sha256
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/model/model_check.log
 	touch $@
 
+# Saturation of a matched signal in the model's lane arithmetic, for the
+# figures of Picabo-ACQ Specification, section 4.7
+.PHONY: saturation-figures
+saturation-figures:
+	@mkdir -p $(BUILD)/model
+	poppy sim model/picabo_model_pkg.sv tests/model/saturation_probe.sv --top saturation_probe 2>&1 \
+	    | tee $(BUILD)/model/saturation.log | grep '^SUMMARY'
+	test $$(grep -c '^SUMMARY' $(BUILD)/model/saturation.log) -eq 6
+
 $(BUILD)/bench/inputs.sha256: FORCE
 	@scripts/stamp.sh $@ "$(SIM_VERSION)" $(BENCH_RUNS) -- designs/picabo_acq.json tb/bench.f \
 	    $(TOP_RTL) $(BENCH_FILES)
