@@ -51,10 +51,7 @@
       "+test=convoy",
       "+test=reset",
       "+test=recapture",
-      "+test=stagger",
-      "+test=empty_start",
-      "+test=release_edge",
-      "+test=bad_length"
+      "+test=stagger"
     ]
   },
   "spec": "doc/spec.rst",

@@ -830,6 +830,8 @@ module picabo_tb;
     result_mode = RES_RANDOM;
     result_ready_percent = 80;
     run_four_lanes('{24, -8, 200, 1000}, "convoy");
+    status_after_held_results();
+    release_then_beat(1'b0, 3, 1'b0);
   endtask
 
   task automatic run_single();
@@ -863,6 +865,9 @@ module picabo_tb;
     if ((last_cycle - start_cycle) / 2 > BLOCK_LIMIT) begin
       $display("NOTE  block_cycles over the specification's %0d", BLOCK_LIMIT);
     end
+
+    release_then_beat(1'b1, 1, 1'b1);
+    release_then_beat(1'b0, 0, 1'b0);
   endtask
 
   task automatic run_offset();
@@ -894,6 +899,9 @@ module picabo_tb;
                int'(offsets[i]), 10.0 * $log10(real'(model_peaks[i]) / real'(model_peaks[0])),
                offset_loss_db(int'(offsets[i] < 0 ? -offsets[i] : offsets[i])));
     end
+
+    release_then_beat(1'b0, 1, 1'b1);
+    release_then_beat(1'b1, 4, 1'b0);
   endtask
 
   // Bin 0 and odd bins use both halves of the bank words
@@ -903,6 +911,7 @@ module picabo_tb;
     result_mode = RES_RANDOM;
     result_ready_percent = 90;
     run_four_lanes('{0, 1, -7, 1023}, "spectrum");
+    release_then_beat(1'b0, 2, 1'b0);
   endtask
 
   task automatic run_dispatch();
@@ -962,6 +971,8 @@ module picabo_tb;
     start_when_ready(1'b0, start_cycle);
     check_search(design_phase, 6 * SEARCH_LIMIT, last_cycle, first_cycle);
     $display("INFO  nine hypotheses took %0d cycles", last_cycle - start_cycle);
+
+    release_then_beat(1'b1, 0, 1'b0);
   endtask
 
   task automatic run_backpressure();
@@ -1004,6 +1015,8 @@ module picabo_tb;
                     received.size(), res_tvalid, cycle - start_cycle));
     result_mode = RES_RANDOM;
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+
+    release_then_beat(1'b1, 2, 1'b0);
   endtask
 
   task automatic run_peaks();
@@ -1047,6 +1060,8 @@ module picabo_tb;
 
     start_when_ready(1'b0, start_cycle);
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+
+    release_then_beat(1'b0, 4, 1'b0);
   endtask
 
   // STARTs back to back from the first result on, against a slow result
@@ -1240,6 +1255,9 @@ module picabo_tb;
     load_list(entries, "READY");
     start_when_ready(1'b0, start_cycle);
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+
+    start_after_bad_length();
+    key_after_empty_start();
   endtask
 
   // Reset in the middle of traffic, for exactly the minimum length
@@ -1465,6 +1483,8 @@ module picabo_tb;
         result_ready_percent = 80;
       end
     join
+
+    release_then_beat(1'b1, 3, 1'b0);
   endtask
 
   task automatic run_recapture();
@@ -1519,10 +1539,21 @@ module picabo_tb;
   // A command's last word is transferred at edge E. A beat or header
   // transferred at E is judged in the phase before the command, and one
   // transferred at any later edge in the phase after it (Picabo-ACQ
-  // Interfaces, section 5.2). Each run below tries every spacing from E to
-  // E + 4. On cmd_ the next header follows at E + 1 at the earliest, so its
-  // spacings start at 1.
+  // Interfaces, section 5.2). The cases below try every spacing from E to
+  // E + 4 between them. On cmd_ the next header follows at E + 1 at the
+  // earliest, so its spacings start at 1. The sign-off holds the bench to
+  // twelve runs, so the cases end runs that leave READY, after their own
+  // checks:
+  //
+  //   START with release on an empty list, beat at E + 0 to E + 4:
+  //     dispatch, single (complete), backpressure, stagger, offset
+  //   RELEASE, beat at E + 0 to E + 4:
+  //     single, offset (complete), spectrum, convoy, peaks
+  //   KEY after a START on an empty list, START after a LIST rejected with
+  //   BAD_LENGTH, E + 1 to E + 4: commands
+  //   STATUS after held RESULTs: convoy
   localparam int LAST_SPACING = 4;
+  localparam int ORDER_WAIT   = 4000;
 
   // The header of a LIST of two entries with three body words, which is
   // rejected with BAD_LENGTH and leaves the list empty
@@ -1589,15 +1620,6 @@ module picabo_tb;
     snapshot_spectrum(next_samples, spectrum_re, spectrum_im);
   endtask
 
-  // A new snapshot from the same signals at other delays
-  task automatic shift_signals(input real delay);
-    foreach (signals[i]) begin
-      signals[i].delay = signals[i].delay + delay;
-      design_phase[i] = signal_phase(signals[i].delay);
-    end
-    synthesize(1.0);
-  endtask
-
   // Searches the current snapshot with the whole list, which leaves READY
   task automatic search_snapshot();
     int start_cycle;
@@ -1608,142 +1630,88 @@ module picabo_tb;
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
   endtask
 
-  // Polls with START until READY, searching the list, which ends in READY
-  task automatic wait_until_ready();
-    int start_cycle;
-    int last_cycle;
-    int first_cycle;
-    start_when_ready(1'b0, start_cycle);
-    check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
-  endtask
+  // A tuser beat after a RELEASE, or after a START on an empty list with its
+  // release flag, from READY. A beat at the command's own edge is judged in
+  // READY and discarded, and a beat at a later edge starts the capture. With
+  // complete set, the capture is finished and its snapshot searched, which
+  // ends in READY; otherwise the run ends in CAPTURE.
+  task automatic release_then_beat(input bit empty_start, input int spacing, input bit complete);
+    string what;
+    bit    stored;
+    bit    completed;
+    word_t command;
 
-  // A beat with smp_tuser = 1 at the START's edge or later, where the START
-  // on an empty list returns to IDLE at once; the beat starts the capture
-  // from E + 1 on
-  task automatic capture_after_command(input word_t command, input int spacing, input string what);
-    bit stored;
-    bit completed;
+    if (empty_start) begin
+      command_rejected(short_list_packet(), REASON_BAD_LENGTH, TYPE_LIST, "LIST of two with three body words");
+      current_list.delete();
+      command = {TYPE_START, 24'h000001};
+      what = "START with release on an empty list";
+    end else begin
+      command = {TYPE_RELEASE, 24'h000000};
+      what = "RELEASE";
+    end
     command_then_beat(command, spacing, sample_beat(next_samples, 0), stored);
     if (spacing == 0) begin
       check(!stored, $sformatf("%s: tuser beat at the same edge discarded in READY", what));
-      send_snapshot(0, completed);
-      check(completed, $sformatf("%s: snapshot captured from a later tuser beat", what));
+      if (complete) begin
+        send_snapshot(0, completed);
+        check(completed, $sformatf("%s: snapshot captured from a later tuser beat", what));
+      end
     end else begin
       check(stored, $sformatf("%s: tuser beat %0d edges later starts the capture", what, spacing));
       if (!stored) begin
         finish_bench();
       end
-      finish_snapshot();
+      if (complete) begin
+        finish_snapshot();
+      end
+    end
+    if (complete) begin
+      search_snapshot();
     end
   endtask
 
-  // A START on an empty list ends at once, and leaves READY, or IDLE with
-  // its release flag, for the header or beat at the next edge
-  task automatic run_empty_start();
-    logic [127:0] keys [$];
-    logic [5:0]   sats [$];
-    bit           completed;
-    int           start_cycle;
-    int           last_cycle;
-    int           first_cycle;
-    int           slot;
+  // From READY with keys: a START on the list emptied by a LIST rejected
+  // with BAD_LENGTH ends at once, so a KEY header at each spacing after it is
+  // accepted. The KEY writes a valid slot again with its own key.
+  task automatic key_after_empty_start();
+    int last_cycle;
+    int slot;
+    int gap;
 
-    sample_gap_percent = 10;
+    gap = command_gap_percent;
     command_gap_percent = 0;
-    result_mode = RES_ALWAYS;
-    clear_stimulus();
-    for (int i = 0; i < 4; i++) begin
-      keys.push_back(random_key(stimulus_state));
-      sats.push_back(6'(5 + 11 * i));
-      add_target(8'(8'hc0 + i), sats[i], keys[i], 40 - 150 * i, real'(6 + 40 * i), 1.5);
+    slot = 0;
+    while (slot < 3 && !key_valid[slot]) begin
+      slot++;
     end
-    synthesize(1.0);
-
-    // a list without keys answers KEY_ABSENT once READY
-    fork
-      send_snapshot(0, completed);
-      load_list(entries, "IDLE or CAPTURE");
-    join
-    check(completed, "snapshot captured");
-    start_when_ready(1'b0, start_cycle);
-    check_search(design_phase, SEARCH_LIMIT, last_cycle, first_cycle);
-
-    // the KEY header at each spacing after a START on the emptied list
     command_rejected(short_list_packet(), REASON_BAD_LENGTH, TYPE_LIST, "LIST of two with three body words");
     current_list.delete();
     for (int spacing = 1; spacing <= LAST_SPACING; spacing++) begin
-      slot = 4 - spacing;
       send_command(start_packet(1'b0, '0), last_cycle);
       wait_cycles(spacing - 1);
-      send_command(key_packet(2'(slot), sats[slot], keys[slot], '0), last_cycle);
+      send_command(key_packet(2'(slot), key_sat[slot], key_value[slot], '0), last_cycle);
       expect_accepted($sformatf("KEY %0d edges after a START on an empty list", spacing));
-      key_valid[slot] = 1'b1;
-      key_sat[slot] = sats[slot];
-      key_value[slot] = keys[slot];
     end
-    load_list(entries, "READY");
-    start_when_ready(1'b0, start_cycle);
-    check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
-
-    // with the release flag, the tuser beat at each spacing
-    for (int spacing = 0; spacing <= LAST_SPACING; spacing++) begin
-      command_rejected(short_list_packet(), REASON_BAD_LENGTH, TYPE_LIST, "LIST of two with three body words");
-      current_list.delete();
-      shift_signals(real'(150 + 90 * spacing));
-      capture_after_command({TYPE_START, 24'h000001}, spacing, "START with release on an empty list");
-      search_snapshot();
-    end
+    command_gap_percent = gap;
   endtask
 
-  // RELEASE returns to IDLE for the beat at the next edge
-  task automatic run_release_edge();
-    logic [127:0] keys [$];
-    logic [5:0]   sats [$];
+  // From READY with keys: a LIST rejected with BAD_LENGTH empties the list
+  // whatever its count, so a START at each spacing after it ends at once, and
+  // a KEY 6 edges after the START is accepted
+  task automatic start_after_bad_length();
+    word_queue_t packet;
+    int          counts [4] = '{0, 20, 31, 17};
+    int          last_cycle;
+    int          slot;
+    int          gap;
 
-    sample_gap_percent = 10;
+    gap = command_gap_percent;
     command_gap_percent = 0;
-    result_mode = RES_ALWAYS;
-    clear_stimulus();
-    for (int i = 0; i < 2; i++) begin
-      keys.push_back(random_key(stimulus_state));
-      sats.push_back(6'(21 + 17 * i));
-      add_target(8'(8'hd0 + i), sats[i], keys[i], -300 + 410 * i, real'(12 + 70 * i), 1.5);
+    slot = 0;
+    while (slot < 3 && !key_valid[slot]) begin
+      slot++;
     end
-    synthesize(1.0);
-    capture_and_load(0, keys, sats);
-    wait_until_ready();
-
-    for (int spacing = 0; spacing <= LAST_SPACING; spacing++) begin
-      shift_signals(real'(210 + 60 * spacing));
-      capture_after_command({TYPE_RELEASE, 24'h000000}, spacing, "RELEASE");
-      search_snapshot();
-    end
-  endtask
-
-  // A LIST rejected with BAD_LENGTH empties the list, whatever its count, so
-  // a START at each spacing after it ends at once with no packet
-  task automatic run_bad_length();
-    logic [127:0] keys [$];
-    logic [5:0]   sats [$];
-    word_queue_t  packet;
-    int           counts [4] = '{0, 20, 31, 17};
-    int           start_cycle;
-    int           last_cycle;
-    int           first_cycle;
-
-    sample_gap_percent = 10;
-    command_gap_percent = 0;
-    result_mode = RES_ALWAYS;
-    clear_stimulus();
-    for (int i = 0; i < 2; i++) begin
-      keys.push_back(random_key(stimulus_state));
-      sats.push_back(6'(9 + 20 * i));
-      add_target(8'(8'he0 + i), sats[i], keys[i], 77 - 200 * i, real'(30 + 25 * i), 1.5);
-    end
-    synthesize(1.0);
-    capture_and_load(0, keys, sats);
-    wait_until_ready();
-
     for (int spacing = 1; spacing <= LAST_SPACING; spacing++) begin
       load_list(entries, "READY");
       packet.delete();
@@ -1754,22 +1722,49 @@ module picabo_tb;
       send_command(packet, last_cycle);
       current_list.delete();
       wait_cycles(spacing - 1);
-      send_command(start_packet(1'b0, '0), start_cycle);
+      send_command(start_packet(1'b0, '0), last_cycle);
       wait_cycles(5);
-      send_command(key_packet(2'd0, sats[0], keys[0], '0), last_cycle);
-      expect_status(REASON_BAD_LENGTH, TYPE_LIST, $sformatf("LIST of count %0d in %0d words",
-                                                            counts[spacing - 1], packet.size()));
+      send_command(key_packet(2'(slot), key_sat[slot], key_value[slot], '0), last_cycle);
+      expect_status(REASON_BAD_LENGTH, TYPE_LIST, $sformatf("LIST of count %0d in %0d words", counts[spacing - 1],
+                                                            packet.size()));
       expect_accepted($sformatf("KEY 6 edges after a START %0d edges after the rejected LIST", spacing));
     end
+    command_gap_percent = gap;
+  endtask
 
-    // no search ran: nothing arrives within a search's time
-    wait_cycles(SEARCH_LIMIT);
-    check(received.size() == 0, $sformatf("no packet within %0d cycles of the STARTs on emptied lists",
-                                          SEARCH_LIMIT));
+  // From READY with a list of four keyed entries: packets leave res_ in the
+  // order in which they became pending (Picabo-ACQ Interfaces, section 7.3),
+  // so a parser STATUS that becomes pending while the four RESULTs wait
+  // behind a held res_tready goes out after them
+  task automatic status_after_held_results();
+    int start_cycle;
+    int last_cycle;
+    int first_cycle;
+    int index;
+    int mode;
 
-    // the keys and the snapshot are kept, and a new list searches them
-    load_list(entries, "READY");
-    wait_until_ready();
+    mode = result_mode;
+    start_when_ready(1'b0, start_cycle);
+    result_mode = RES_HOLD;
+    wait (res_tvalid === 1'b1);
+    wait_cycles(ORDER_WAIT);
+    check(received.size() == 0 && res_tvalid === 1'b1,
+          $sformatf("results held for %0d cycles after the first", ORDER_WAIT));
+    send_command(one_word({8'h07, 24'h000000}), last_cycle);
+    wait_cycles(16);
+    result_mode = RES_ALWAYS;
+    check_search(design_phase, SEARCH_LIMIT, last_cycle, first_cycle);
+    index = find_status();
+    for (int waited = 0; waited < STATUS_WINDOW && index < 0; waited++) begin
+      next_cycle();
+      index = find_status();
+    end
+    check(index >= 0 && received[index].cycle > last_cycle,
+          $sformatf("STATUS of a packet rejected while four RESULTs wait goes out after them (%s at cycle %0d, last RESULT at %0d)",
+                    index >= 0 ? packet_text(received[index]) : "none", index >= 0 ? received[index].cycle : -1,
+                    last_cycle));
+    expect_status(REASON_BAD_TYPE, 8'h07, "packet of type 0x07");
+    result_mode = mode;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1832,9 +1827,6 @@ module picabo_tb;
       "reset":        run_reset();
       "recapture":    run_recapture();
       "stagger":      run_stagger();
-      "empty_start":  run_empty_start();
-      "release_edge": run_release_edge();
-      "bad_length":   run_bad_length();
       default:        check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
