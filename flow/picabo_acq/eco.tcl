@@ -23,6 +23,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set eco_rules [scale_rules $rcx_rules $results_dir/rcx_slow.rules [rc_factor slow]]
 run_hook eco
 
+# Cells that the repair left short on a path it did not reach, each given
+# its new cell; the placement is legalized and the touched nets routed
+# again. A name that the layout lacks stops the stage.
+if {[llength $eco_sizes] > 0} {
+  global_route -start_incremental
+  foreach {name master} $eco_sizes {
+    set inst [get_cells -quiet $name]
+    if {[llength $inst] != 1} {
+      error "eco: no instance $name in the layout"
+    }
+    replace_cell $inst $master
+    puts "eco: $name sized to $master"
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  reroute_violations $reports_dir/5_6_size $eco_rounds $min_routing_layer $max_routing_layer
+}
+
 # The repair judges hold at the fast corner on the slow corner's wires too,
 # and takes each load up to its limit. Loads are then held a share under
 # their limits, and hold is met, on each corner's own capacitance.
