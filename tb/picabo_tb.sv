@@ -911,6 +911,7 @@ module picabo_tb;
     result_mode = RES_RANDOM;
     result_ready_percent = 90;
     run_four_lanes('{0, 1, -7, 1023}, "spectrum");
+    absent_after_held_results();
     release_then_beat(1'b0, 2, 1'b0);
   endtask
 
@@ -1552,6 +1553,7 @@ module picabo_tb;
   //   KEY after a START on an empty list, START after a LIST rejected with
   //   BAD_LENGTH, E + 1 to E + 4: commands
   //   STATUS after held RESULTs: convoy
+  //   KEY_ABSENT after held RESULTs: spectrum
   localparam int LAST_SPACING = 4;
   localparam int ORDER_WAIT   = 4000;
 
@@ -1730,6 +1732,53 @@ module picabo_tb;
       expect_accepted($sformatf("KEY 6 edges after a START %0d edges after the rejected LIST", spacing));
     end
     command_gap_percent = gap;
+  endtask
+
+  // From READY with a list of four keyed entries: a KEY_ABSENT STATUS that
+  // becomes pending behind waiting RESULTs goes out after them (Picabo-ACQ
+  // Interfaces, section 7.3). A second round of the four entries takes each
+  // lane as its first result arrives, so the entry without a key behind them
+  // is reached just after lane 3's first RESULT, while res_tready holds all
+  // four first RESULTs.
+  task automatic absent_after_held_results();
+    hypothesis_t list [$];
+    hypothesis_t entry;
+    int          start_cycle;
+    int          last_cycle;
+    int          first_cycle;
+    int          absent_index;
+    int          mode;
+
+    mode = result_mode;
+    list = entries;
+    for (int i = 0; i < 4; i++) begin
+      entry = entries[i];
+      entry.tag = 8'(entries[i].tag + 8'h40);
+      list.push_back(entry);
+    end
+    entry.tag = 8'(entries[0].tag + 8'h80);
+    entry.sat = 6'd63;
+    list.push_back(entry);
+    load_list(list, "READY");
+
+    start_when_ready(1'b0, start_cycle);
+    result_mode = RES_HOLD;
+    wait (res_tvalid === 1'b1);
+    wait_cycles(ORDER_WAIT);
+    check(received.size() == 0 && res_tvalid === 1'b1,
+          $sformatf("results held for %0d cycles after the first", ORDER_WAIT));
+    result_mode = RES_ALWAYS;
+    wait (received.size() >= 5);
+    absent_index = -1;
+    for (int i = 0; i < 5; i++) begin
+      if (is_key_absent(received[i])) begin
+        absent_index = i;
+      end
+    end
+    check(absent_index == 4, $sformatf("KEY_ABSENT reached behind four held RESULTs goes out after them (packet %0d of 5)",
+                                       absent_index + 1));
+    check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
+    result_mode = mode;
   endtask
 
   // From READY with a list of four keyed entries: packets leave res_ in the
