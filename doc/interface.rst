@@ -205,8 +205,9 @@ returns the sequencer to ``IDLE`` at once.
 
 A packet that breaks a rule is rejected, and one STATUS packet reports it. A
 rejected packet has no effect, except that a LIST rejected with BAD_LENGTH
-leaves the hypothesis list empty. Its entries are stored as they arrive, and
-the length is known to be wrong only at its last word. A packet whose
+leaves the hypothesis list empty unless its header came in ``SEARCH`` (section
+5.1). Its entries are stored as they arrive, and the length is known to be
+wrong only at its last word. A packet whose
 ``cmd_tlast`` comes later than its length is discarded up to and including that
 word. The reasons are listed in the following table.
 
@@ -284,20 +285,24 @@ Other type    BAD_TYPE     BAD_TYPE     BAD_TYPE     BAD_TYPE            BAD_TYP
 
 An accepted LIST replaces the whole list, which persists across searches and
 releases until a reset, the next accepted LIST or a LIST rejected with
-BAD_LENGTH. A LIST rejected with BAD_COUNT or BUSY leaves the current list as it
-was, because these reasons are decided at the header. A START searches the whole
-current list. A START on an empty list, after reset or after a LIST rejected
-with BAD_LENGTH, ends the search at once with no packet. The parser can hold
-``cmd_tready`` low outside reset while a STATUS waits for the result writer. A
-host that holds ``res_tready`` low can therefore stall ``cmd_``. No command word
-is lost.
+BAD_LENGTH. A LIST rejected with BAD_COUNT leaves the current list as it was,
+because that reason is decided at the header. A LIST whose header came in
+``SEARCH`` leaves the list as it was, whatever its reason, BAD_LENGTH included.
+A START searches the whole current list. A START on an empty list, after reset
+or after a LIST rejected with BAD_LENGTH, ends the search at once with no
+packet: the sequencer stays in ``READY``, or with the release flag returns to
+``IDLE``, and a header transferred at the next edge is judged in that phase.
+Outside reset, ``cmd_tready`` is 0 only while a STATUS from the parser is
+pending or on ``res_``, and for at most 2 cycles after it is accepted. A host
+that holds ``res_tready`` low can therefore stall ``cmd_``. No command word is
+lost.
 
 5.2 Samples
 -----------
 
 ``smp_tready`` is 1 outside reset, except while the capture writer stores a
-beat. What happens to an accepted beat in each phase is given in the following
-table.
+beat, which holds it at 0 for the 3 cycles after each stored beat. What happens
+to an accepted beat in each phase is given in the following table.
 
 =============  =====================================================================
 Phase          Accepted beat
@@ -311,7 +316,14 @@ Phase          Accepted beat
 
 In ``CAPTURE`` the writer makes four byte writes to one bank for each beat and
 accepts at most one beat every 4 cycles. A new capture can begin only after the
-snapshot has been released, at the next beat with ``smp_tuser`` = 1.
+snapshot has been released, at the next beat with ``smp_tuser`` = 1. A beat is
+judged in the phase that a header transferred at the same edge meets on
+``cmd_``: a beat transferred at the same edge as the last word of a RELEASE, or
+of a START that ends at once with its release flag, is judged in ``READY``, and
+a beat at any later edge in ``IDLE``. The command takes effect when the parser
+acts on it, one cycle after its last word; a command that waits in the parser
+behind a STATUS for the result writer (section 5.1) takes effect only when that
+STATUS has left, and until then beats are judged in ``READY``.
 
 6 Reset
 =======
@@ -340,7 +352,9 @@ Each level releases its logic at the second rising edge of ``clk`` after
 In ``test_mode`` the release follows ``rst_n`` directly. A beat on ``smp_`` or
 a word on ``cmd_`` offered from the first cycle after ``rst_n`` rises is
 accepted in the first cycle in which its ``tready`` is 1, and is handled as in
-any other cycle.
+any other cycle. ``smp_tready`` and ``cmd_tready`` first rise at the first
+rising edge after the release, which is the third after ``rst_n`` rises, or the
+first in ``test_mode``.
 
 The synchronizers of a lane and of the top resolve the release separately, and
 the two levels can leave reset one cycle apart. This is harmless, because the

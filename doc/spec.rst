@@ -299,10 +299,28 @@ Value           Scaling                           Equals
 ``r_b[n]``      inverse pass / 2,048              Circular correlation of code and samples
 ==============  ================================  ===========================================
 
-A signal of amplitude ``a`` sample steps that matches the replica in phase and
-Doppler gives ``|r| = 2048 a``, and ``pw`` saturates at 65,535 from ``|r|`` =
-8,192 (``a`` = 4) on. Only a near full-scale input can saturate a product or a
-butterfly, and the saturation rules above then apply as written.
+Without saturation, a signal of amplitude ``a`` sample steps that matches the
+replica in phase and Doppler would give ``|r| = 2048 a``, and ``pw`` would reach
+65,535 at ``|r|`` = 8,192 (``a`` = 4). The code spectrum's strongest bins are
+several times its mean, however, so the products of step 3 saturate first, and
+the saturation rules of section 4.6 apply as written. For a matched signal
+(``I`` = +a or -a by the keyed code, ``Q`` = 0, offset and Doppler 0) the model
+gives the figures of the following table over 32 random keys at each amplitude
+(``make saturation-figures``, on the model of this release).
+
+===  =====================  ===================  ==============================
+a    Summed peak            Without saturation   Products saturated, of 4,096
+===  =====================  ===================  ==============================
+1    8,184 to 8,224         8,192                0 to 2
+2    31,807 to 32,576       32,768               10 to 32
+3    65,584 to 71,054       73,728               70 to 104
+4    107,837 to 115,251     131,070              162 to 219
+5    131,070                131,070              280 to 339
+===  =====================  ===================  ==============================
+
+A matched signal therefore saturates products from ``a`` = 2 on, and some codes
+already at ``a`` = 1, and ``pw`` saturates only from ``a`` = 5 on. The main peak
+stays at phase 0 for every key and amplitude of the table.
 
 5 Keyed code
 ============
@@ -394,7 +412,7 @@ meet. The phases are listed in the following table.
 =============  ===============================================  ==========================================
 Phase          Entered                                          Left
 =============  ===============================================  ==========================================
-``IDLE``       After reset, RELEASE, or a search with release   At a ``smp_`` beat with ``smp_tuser`` = 1
+``IDLE``       After reset, RELEASE, or a START with release    At a ``smp_`` beat with ``smp_tuser`` = 1
 ``CAPTURE``    At that beat, which is stored as samples 0 to 3  After the 1,024th beat is written
 ``TRANSFORM``  After capture                                    After both blocks are transformed
 ``READY``      After the transform or a search                  At START or RELEASE
@@ -428,10 +446,13 @@ KEY_ABSENT status instead and uses no lane. The code generator serves the lanes
 that hold a code credit in round-robin order, which keeps a lane that waits for
 credits from blocking the others. A search ends when all entries have been
 dispatched or rejected and every dispatched result has been taken by the result
-writer. A START on an empty list ends at once. The list is empty after reset
-and after a LIST rejected with BAD_LENGTH (Picabo-ACQ Interfaces, section 4.2).
-Each list entry yields one packet on ``res_``, a RESULT or a KEY_ABSENT STATUS,
-and the host knows that a search has ended when it has counted them.
+writer. A START on an empty list ends at once, without entering ``SEARCH``.
+The list is empty after reset and after a LIST rejected with BAD_LENGTH outside
+``SEARCH`` (Picabo-ACQ Interfaces, section 5.1). Each list entry yields one
+packet on ``res_``, a RESULT or a KEY_ABSENT STATUS, and the host knows that a
+search has ended when it has counted them. A header transferred at the same
+edge as the last word of the search's last packet, or later, is judged after
+the search.
 
 8 Clocks, reset and modes
 =========================
@@ -547,7 +568,8 @@ Gate                                  Registers                                 
                                                                                         is sent
 ``u_cmd_parser.u_skid_gate``,         skid register, packet state                       a word waits or is taken
 ``u_packet_gate``
-``u_capture_writer.u_beat_gate``      beat data, beat counter, byte writes              in ``IDLE``, during a capture
+``u_capture_writer.u_beat_gate``      beat data, beat counter, byte writes              in ``IDLE`` or the cycle that
+                                                                                        enters it, during a capture
                                                                                         and one edge after a last byte
 ``u_code_gen.u_chips_gate``           chip register                                     beats go out and one edge after
 ``u_sequencer.u_entry_gate``          Doppler and tag of the offered entry              the edge after a ring shift
@@ -1058,21 +1080,30 @@ following table.
 =========================  ===========================================================  ======
 Figure                     Measured                                                     Limit
 =========================  ===========================================================  ======
-``block_cycles``           Half the cycles from START to the result, one lane alone     13,000
+``block_cycles``           Half the cycles from START to the RESULT's last word, one    13,000
+                           lane alone
 ``search_cycles``          From the accepted START to the last beat of the fourth       30,000
-                           result, four hypotheses on unrelated Doppler bins, one a
+                           result, four hypotheses on any four Doppler bins, one a
                            lane
 =========================  ===========================================================  ======
 
-START is accepted at the handshake of its ``cmd_tlast`` beat. The four lanes of
+START is accepted at the handshake of its ``cmd_tlast`` beat. The limit of
+``search_cycles`` is stated for any four bins. The testbench measures it on
+bins 3, -70, 149 and 604 (run ``workload``), 0, 1, -7 and 1,023
+(``spectrum``) and 24, -8, 200 and 1,000, equal modulo 8 (``convoy``), and the
+workload with four equal bins, bins 0 to 3, bins 512 apart, bins 204 to 396 in
+steps of 64 and two random sets takes 23,684 to 23,694 cycles (run 27 record).
+No bound has been derived for every choice of bins. The four lanes of
 the workload leave about 5,800 cycles for bank collisions, for the staggered
 start of code generation (99 cycles a lane and block) and for the result
 output. With ``BUTTERFLIES`` = 1 each FFT stage and the fused pass take twice
 as long, and both limits double.
 
 The shared transform runs once per snapshot with one butterfly, 22,528
-butterflies for both blocks, in about 23,000 to 30,000 cycles. It lies outside
-both figures.
+butterflies for both blocks. It lies outside both figures. The sequencer
+enters ``READY`` when it ends: a START whose last word is transferred 22,667
+edges or more after the edge of the capture's last beat is accepted, and one
+transferred earlier is refused with NOT_READY (run 27 record).
 
 12 Power grid
 =============
@@ -1137,8 +1168,9 @@ Lane ``k``        4 each       ``scan_in[4k+7:4k+4]``, ``scan_out[4k+7:4k+4]``
 ================  ===========  ===========================================
 
 Each chain has a port pair of its own, and ``scan_in`` and ``scan_out`` are 20
-bits wide. The lane's chains are ports of its RTL, and ``scan_out`` is tied to
-0 in the RTL until the chains are stitched. The flops are swapped for their
+bits wide. The chains are ports of the RTL at both levels, and ``scan_out`` is
+tied to 0 in the RTL of both until the chains are stitched: the lane's
+``scan_out[3:0]`` and the top's own ``scan_out[3:0]``. The flops are swapped for their
 scan versions after the floorplan, and the chains are stitched by location
 after the first global placement. No chain ends on the first stage of a
 synchronizer.

@@ -88,6 +88,9 @@ Y10  picabo_acq   6_final     +0.107    0          +0.102     0         0      6
 25   picabo_acq   6_final     +0.111    0          +0.102     0         0      638,538   record 25, commit 94e3df3
 26   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 26, commit 702117e, candidate
 26   picabo_acq   6_final     +0.111    0          +0.102     0         0      638,538   record 26, commit 702117e, open
+27   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 27, commit 89c9bbe, candidate
+27   picabo_acq   6_final     -0.014    -0.014     +0.092     0         0      645,364   record 27, commit 9f03264, before the ECO
+27   picabo_acq   6_final     +0.042    0          +0.092     0         0      645,413   record 27, commit 89c9bbe, candidate
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -172,3 +175,10 @@ Run 26 is the third candidate of release 1.2, built from a clean checkout
 of commit 702117e (Run 26: release 1.2, third candidate). Its layouts
 equal run 25's by their DEF and GDS files. The lane passed the sign-off
 under the release bars, and the top failed on its mutants only.
+
+Run 27 mended three faults of the top's control logic and laid out the top
+again, with the lane of run 26 (Run 27: control faults at the command and
+sample ports). Its first top layout, of commits a6f0eae and 9f03264, missed
+the route target's setup by 0.014 ns on the flow's final timing; an ECO
+step that sizes eleven cells made the layout of commit 2efa14c, which
+commit 89c9bbe keeps, built and signed off from a clean checkout.
