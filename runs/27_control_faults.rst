@@ -3,7 +3,7 @@ Run 27: control faults at the command and sample ports
 ======================================================
 
 Three rules of Picabo-ACQ Interfaces, sections 4.1, 4.2, 5.1 and 5.2, were
-broken by the top's control logic. This run mended them in the RTL, added a
+broken by the top's control logic. This run mended them in the RTL, added
 testbench cases for each, laid out the top again from the new netlist with
 the lane unchanged, and signed it off from a clean checkout (section 4).
 
