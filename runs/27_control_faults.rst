@@ -195,6 +195,14 @@ reference pin is ``u_bank_arbiter.g_fifo[2].entry[0][0]$_DFFE_PP0P_/CLK``
 (slow +0.0 ps, typical +0.5 ps, fast +2.7 ps from the mean); the lane's is
 unchanged.
 
+After the hand-off, ``signoff run --record`` on the top, with an ``--out``
+of its own in the same checkout and build, ended SIGNOFF PASS (30 passed,
+the record itself not applicable) and renewed the top's rows of
+``runs/signoff.csv`` for these layouts (setup 0.069455 ns, hold 0.097352 ns,
+100.052 mW, cell area 645,413 um2); the lane's rows, of the same lane, stay
+as they were. The record check of ``make signoff`` had passed against the
+third candidate's rows, whose figures lie within its 2 %.
+
 ``make wait-power``, the top's phase windows and ``make energy-model`` ran
 on a build of commit 2efa14c, whose layouts are the candidate's, with the
 whole-run figures of the candidate's sign-off. The block waits at 13.421 mW
