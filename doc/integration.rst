@@ -467,22 +467,24 @@ the following table (ns).
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 Level  Setup, slow  Hold, slow  Setup, typ   Hold, typ   Setup, fast  Hold, fast
 =====  ===========  ==========  ===========  ==========  ===========  ==========
-Block  0.342        0.331       1.873        0.190       2.534        0.102
-Lane   0.489        0.286       1.283        0.175       1.588        0.099
+Block  0.069        0.300       1.898        0.189       2.508        0.097
+Lane   0.133        0.345       1.163        0.187       1.587        0.079
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 
 The lane's worst setup path at the slow corner runs from
-``u_fft_engine.item_result[12]`` to the write data of ``u_wm3``, and the
-block's from the read data of ``u_bank0`` into the crossbar's
-``bank_data[51]`` register. Under test (``capture`` and ``shift`` at 40 ns)
-the least setup slack is 23.05 ns in the lane and 22.84 ns in the block, and
-the least hold slack the same as in functional mode.
+``u_fft_engine.u_butterfly_0.x_re[4]`` into the butterfly's product
+register, and the block's from the shared transform's operand register
+``u_snapshot_fft.operand_b[10]`` through its multiplier into
+``imag_lower[16]``. Under test (``capture`` and ``shift`` at 40 ns) the
+least setup slack is 22.13 ns in the lane and 22.47 ns in the block, and the
+least hold slack at the slow corner 0.345 ns and 0.300 ns. These figures
+come from the sign-off runs of run 27 (commit 89c9bbe).
 
 The flat timing of both routed netlists (``make flat-timing``) reported no
-failure in any mode at the slow and fast corners. In functional mode it gave
-the worst slack in each region that Search Lane Port Budget, section 5
-records, with 0.522 ns of setup and 0.219 ns of hold as the least across a
-lane boundary.
+failure in any mode at the slow and fast corners on the layouts of run 27.
+Search Lane Port Budget, section 5 records the worst slack of each region on
+release 1.1's layouts, with 0.522 ns of setup and 0.219 ns of hold as the
+least across a lane boundary there.
 
 The standard cells are timed on revision 0.1.3 of their Liberty, the flow
 platform's copy, which the sign-off reads. The layout flow, the sign-off, the
