@@ -317,7 +317,7 @@ Phase          Accepted beat
 In ``CAPTURE`` the writer makes four byte writes to one bank for each beat and
 accepts at most one beat every 4 cycles. A new capture can begin only after the
 snapshot has been released, at the next beat with ``smp_tuser`` = 1. A beat is
-judged in the phase that a header transferred at the same edge meets on
+judged in the phase that a header transferred at the same edge would meet on
 ``cmd_``: a beat transferred at the same edge as the last word of a RELEASE, or
 of a START that ends at once with its release flag, is judged in ``READY``, and
 a beat at any later edge in ``IDLE``. The command takes effect when the parser

@@ -212,6 +212,14 @@ phase windows were first run on a build without the lane's sign-off folder,
 where the sign-off counted the lanes at no power, and were run again with
 that folder in place; only the second run is used.
 
+``make ci`` on a fresh clone of commit d33bdeb with an empty HOME, in a
+folder of its own, gave 26 passed, 0 failed, in 20 minutes (16 to 17
+minutes on the third candidate; the bench's runs are longer). A first try,
+started in a folder that an earlier, stopped try had used, failed its step
+``design-search_lane`` at once, because the stopped try had left files in
+``build/signoff/search_lane`` (the sign-off refuses a folder that holds
+files it did not write); it is not counted.
+
 ``make equivalence-release-top``, which proves the top's RTL register by
 register against release 1.1's where release 1.2 only gated clocks, was run
 on the present RTL with a limit of 30 minutes and stopped there without a
