@@ -831,6 +831,7 @@ module picabo_tb;
     result_ready_percent = 80;
     run_four_lanes('{24, -8, 200, 1000}, "convoy");
     status_after_held_results();
+    rejects_then_release_spacings(2, 1'b0, 1'b0);
     release_then_beat(1'b0, 3, 1'b0);
   endtask
 
@@ -867,6 +868,7 @@ module picabo_tb;
     end
 
     release_then_beat(1'b1, 1, 1'b1);
+    rejects_then_release_spacings(3, 1'b0, 1'b0);
     release_then_beat(1'b0, 0, 1'b0);
   endtask
 
@@ -901,6 +903,7 @@ module picabo_tb;
     end
 
     release_then_beat(1'b0, 1, 1'b1);
+    rejects_then_release_spacings(2, 1'b1, 1'b0);
     release_then_beat(1'b1, 4, 1'b0);
   endtask
 
@@ -912,6 +915,7 @@ module picabo_tb;
     result_ready_percent = 90;
     run_four_lanes('{0, 1, -7, 1023}, "spectrum");
     absent_after_held_results();
+    rejects_then_release_spacings(3, 1'b1, 1'b0);
     release_then_beat(1'b0, 2, 1'b0);
   endtask
 
@@ -973,6 +977,7 @@ module picabo_tb;
     check_search(design_phase, 6 * SEARCH_LIMIT, last_cycle, first_cycle);
     $display("INFO  nine hypotheses took %0d cycles", last_cycle - start_cycle);
 
+    rejects_then_release_spacings(2, 1'b0, 1'b1);
     release_then_beat(1'b1, 0, 1'b0);
   endtask
 
@@ -1017,6 +1022,7 @@ module picabo_tb;
     result_mode = RES_RANDOM;
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
 
+    rejects_then_release_spacings(3, 1'b0, 1'b1);
     release_then_beat(1'b1, 2, 1'b0);
   endtask
 
@@ -1062,6 +1068,7 @@ module picabo_tb;
     start_when_ready(1'b0, start_cycle);
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
 
+    rejects_then_release_spacings(2, 1'b1, 1'b1);
     release_then_beat(1'b0, 4, 1'b0);
   endtask
 
@@ -1485,6 +1492,7 @@ module picabo_tb;
       end
     join
 
+    rejects_then_release_spacings(3, 1'b1, 1'b1);
     release_then_beat(1'b1, 3, 1'b0);
   endtask
 
@@ -1814,6 +1822,102 @@ module picabo_tb;
                     last_cycle));
     expect_status(REASON_BAD_TYPE, 8'h07, "packet of type 0x07");
     result_mode = mode;
+  endtask
+
+  // From READY with a snapshot: two or three one-word packets of unknown
+  // types right before a RELEASE, or before a START with release on the
+  // emptied list, and a tuser beat spacing edges after the edge of the
+  // command's last word (E). With hold set, res_tready is low for the first
+  // 30 cycles, so the STATUS packets of the rejected packets wait. The beat
+  // must start the capture whatever waits ahead of the command (Picabo-ACQ
+  // Interfaces, section 5.2). The capture is finished and the transform
+  // awaited, so the case ends in READY with the same snapshot.
+  task automatic rejects_then_release(input int rejects, input bit empty_start, input bit hold, input int spacing);
+    logic [7:0] types [3] = '{8'h0E, 8'h89, 8'hA7};
+    word_t      command;
+    string      what;
+    bit         command_ready;
+    bit         beat_ready;
+    bit         stored;
+    int         last_cycle;
+    int         ready_cycle;
+    int         command_cycle;
+    int         mode;
+    int         command_gap;
+    int         sample_gap;
+
+    mode = result_mode;
+    command_gap = command_gap_percent;
+    sample_gap = sample_gap_percent;
+    command_gap_percent = 0;
+    sample_gap_percent = 0;
+    command = empty_start ? {TYPE_START, 24'h000001} : {TYPE_RELEASE, 24'h000000};
+    what = $sformatf("%s behind %0d rejected packets, res_tready %s", empty_start ?
+                     "START with release on an empty list" : "RELEASE", rejects, hold ? "low for 30 cycles" : "high");
+
+    result_mode = hold ? RES_HOLD : RES_ALWAYS;
+    fork
+      begin
+        if (hold) begin
+          wait_cycles(30);
+          result_mode = RES_ALWAYS;
+        end
+      end
+      begin
+        for (int i = 0; i < rejects; i++) begin
+          send_command(one_word({types[i], 24'(next_random(command_state))}), last_cycle);
+        end
+        cmd_tvalid = 1'b1;
+        cmd_tdata = command;
+        cmd_tlast = 1'b1;
+        do begin
+          @(negedge clk);
+          command_ready = cmd_tready === 1'b1;
+          command_cycle = cycle;
+          next_cycle();
+        end while (!command_ready);
+        cmd_tvalid = 1'b0;
+        cmd_tlast = 1'b0;
+        wait_cycles(spacing - 1);
+        smp_tvalid = 1'b1;
+        smp_tdata = sample_beat(next_samples, 0);
+        smp_tuser = 1'b1;
+        @(negedge clk);
+        beat_ready = smp_tready === 1'b1;
+        next_cycle();
+        smp_tvalid = 1'b0;
+        smp_tuser = 1'b0;
+        @(negedge clk);
+        stored = smp_tready === 1'b0;
+        next_cycle();
+      end
+    join
+
+    $display("INFO  %s: last word at cycle %0d, tuser beat at E + %0d", what, command_cycle, spacing);
+    check(beat_ready, $sformatf("%s: tuser beat %0d edges later transferred", what, spacing));
+    check(stored, $sformatf("%s: tuser beat %0d edges later starts the capture", what, spacing));
+    if (!stored) begin
+      finish_bench();
+    end
+    finish_snapshot();
+    for (int i = 0; i < rejects; i++) begin
+      expect_status(REASON_BAD_TYPE, types[i], $sformatf("packet of type %02h before the command", types[i]));
+    end
+    send_when_ready(start_packet(1'b0, '0), TYPE_START, ready_cycle);
+
+    result_mode = mode;
+    command_gap_percent = command_gap;
+    sample_gap_percent = sample_gap;
+  endtask
+
+  // From READY with a snapshot: the four spacings of one arrangement of
+  // rejected packets and command, on the emptied list
+  task automatic rejects_then_release_spacings(input int rejects, input bit empty_start, input bit hold);
+    command_rejected(short_list_packet(), REASON_BAD_LENGTH, TYPE_LIST, "LIST of two with three body words");
+    current_list.delete();
+    for (int spacing = 1; spacing <= LAST_SPACING; spacing++) begin
+      rejects_then_release(rejects, empty_start, hold, spacing);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
