@@ -293,9 +293,12 @@ or after a LIST rejected with BAD_LENGTH, ends the search at once with no
 packet: the sequencer stays in ``READY``, or with the release flag returns to
 ``IDLE``, and a header transferred at the next edge is judged in that phase.
 Outside reset, ``cmd_tready`` is 0 only while a STATUS from the parser is
-pending or on ``res_``, and for at most 2 cycles after it is accepted. A host
-that holds ``res_tready`` low can therefore stall ``cmd_``. No command word is
-lost.
+pending, and in the first cycle that the STATUS stands on ``res_``. It falls
+at the edge after the parser acts on a rejected packet's last word. Such a
+word can wait in the parser for the parser's STATUS slot, and ``cmd_tready``
+stays 0 while it waits, so every other word is acted on in the cycle after
+the edge that transfers it, whatever was sent ahead of it. A host that holds
+``res_tready`` low can therefore stall ``cmd_``. No command word is lost.
 
 5.2 Samples
 -----------
@@ -320,10 +323,8 @@ snapshot has been released, at the next beat with ``smp_tuser`` = 1. A beat is
 judged in the phase that a header transferred at the same edge would meet on
 ``cmd_``: a beat transferred at the same edge as the last word of a RELEASE, or
 of a START that ends at once with its release flag, is judged in ``READY``, and
-a beat at any later edge in ``IDLE``. The command takes effect when the parser
-acts on it, one cycle after its last word; a command that waits in the parser
-behind a STATUS for the result writer (section 5.1) takes effect only when that
-STATUS has left, and until then beats are judged in ``READY``.
+a beat at any later edge in ``IDLE``, whatever packets were sent ahead of the
+command (section 5.1).
 
 6 Reset
 =======

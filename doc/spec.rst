@@ -566,8 +566,8 @@ Gate                                  Registers                                 
 ``u_absent_gate``
 ``u_result_writer.u_writer_gate``     ordering and output                               a result is pending, arrives or
                                                                                         is sent
-``u_cmd_parser.u_skid_gate``,         skid register, packet state                       a word waits or is taken
-``u_packet_gate``
+``u_cmd_parser.u_packet_gate``        packet state                                      a word stands in the head
+                                                                                        register
 ``u_capture_writer.u_beat_gate``      beat data, beat counter, byte writes              in ``IDLE`` or the cycle that
                                                                                         enters it, during a capture
                                                                                         and one edge after a last byte

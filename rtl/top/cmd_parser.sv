@@ -74,16 +74,17 @@ module cmd_parser (
   logic        head_valid;
   logic [31:0] head_data;
   logic        head_last;
-  logic        skid_valid;
-  logic [31:0] skid_data;
-  logic        skid_last;
   logic        accept;
   logic        consume;
   logic        stall;
   logic        head_free;
 
-  // cmd_tready comes from a flop, so one more beat can arrive after the
-  // parser stalls; the skid register takes it.
+  // cmd_tready comes from a flop. The parser stalls only on a rejected
+  // packet's last word while its STATUS slot in the result writer is full,
+  // so cmd_tready falls while that slot is full or is being filled. Every
+  // word that the port admits is then acted on in the cycle after its
+  // transfer, and a command changes the phase at the next edge, whatever
+  // waits ahead of it (Picabo-ACQ Interfaces, sections 5.1 and 5.2).
   assign accept    = cmd_tvalid && cmd_tready;
   assign consume   = head_valid && !stall;
   assign head_free = !head_valid || consume;
@@ -96,46 +97,18 @@ module cmd_parser (
       cmd_tready <= 1'b0;
     end else begin
       if (head_free) begin
-        if (skid_valid) begin
-          head_valid <= 1'b1;
-          head_data  <= skid_data;
-          head_last  <= skid_last;
-        end else begin
-          head_valid <= accept;
-          head_data  <= cmd_tdata;
-          head_last  <= cmd_tlast;
-        end
+        head_valid <= accept;
+        head_data  <= cmd_tdata;
+        head_last  <= cmd_tlast;
       end
 
-      cmd_tready <= !(accept && (skid_valid || !head_free)) && !(skid_valid && !head_free);
+      cmd_tready <= status_ready && !status_valid;
     end
   end
 
-  // The skid register fills only from a ready port with a full head
-  logic skid_clk;
-
-  clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_valid || (cmd_tready && head_valid) || !settled),
-    .test_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-      skid_data  <= '0;
-      skid_last  <= 1'b0;
-    end else begin
-      if (accept && (skid_valid || !head_free)) begin
-        skid_valid <= 1'b1;
-        skid_data  <= cmd_tdata;
-        skid_last  <= cmd_tlast;
-      end else if (head_free) begin
-        skid_valid <= 1'b0;
-      end
-    end
-  end
+  // A word is admitted only into a head that is free at its edge
+  head_free_at_accept : assert property (@(posedge clk) disable iff (!rst_n)
+    accept |-> head_free);
 
   // -------------------------------------------------------------------------
   // Packet state
