@@ -298,26 +298,12 @@ set antenna_eco_margin  15
 set route_iterations    64
 set eco_rounds          2
 
-# Cells sized after the routed repair, each given with its new cell. The
-# routed repair judges its rounds by the worst path under the lanes' budget
-# views, an output of u_lane3 that it cannot mend, and so kept none of its
-# rounds on the shared transform's multiplier, which ended 0.014 ns short
-# on the lanes' real views in the final timing of the layout of commit
-# 9f03264 (run 27 record, section 4). These cells lie on the paths from the
-# twiddle and operand registers into imag_lower[16] and their shared tail.
-set eco_sizes {
-  _44588_      sg13g2_nor2_2
-  rebuffer2647 sg13g2_buf_4
-  _47178_      sg13g2_nand2b_2
-  rebuffer9616 sg13g2_buf_4
-  rebuffer1876 sg13g2_buf_4
-  rebuffer1877 sg13g2_buf_4
-  rebuffer9109 sg13g2_inv_2
-  remap11566   sg13g2_a21o_2
-  _47388_      sg13g2_a21o_2
-  _47623_      sg13g2_a21o_2
-  _47399_      sg13g2_nand2_2
-}
+# Cells sized after the routed repair, each given with its new cell, as
+# names of this netlist and layout. The stage stops on a name that the
+# layout lacks. The layout of the present netlist needs none; the list that
+# the layout of commit 89c9bbe took is kept, outside the build, in
+# flow/picabo_acq/eco_sizes_89c9bbe.tcl.
+set eco_sizes {}
 
 # Fill cells only, since the decap cells break rule M1.b
 set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
