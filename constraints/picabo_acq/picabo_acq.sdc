@@ -116,13 +116,20 @@ set_input_delay  {*}$outside -min 0.0             $chain_inputs
 # lanes' port budget count from at the slow corner. The chain outputs, which
 # the lanes drive straight, are bound by that budget and are therefore timed
 # 0.15 ns tighter in the layout.
+# At the fast corner the same register of the top arrives about 0.12 ns
+# after the flat timing's reference, so the layout held the chain outputs'
+# earliest figure that much above the lanes' budget, and its hold repair
+# padded them with delay that their latest figure then lacked. Their
+# earliest figure is therefore held 0.1 ns looser in the layout.
 if {$sdc_mode eq "flow"} {
     set chain_output_budget [expr {$other_budget + 0.15}]
+    set chain_output_floor  0.1
 } else {
     set chain_output_budget $other_budget
+    set chain_output_floor  0.0
 }
 set_output_delay {*}$outside -max $chain_output_budget $test_outputs
-set_output_delay {*}$outside -min 0.0                  $test_outputs
+set_output_delay {*}$outside -min $chain_output_floor  $test_outputs
 
 # -----------------------------------------------------------------------------
 # Reset
