@@ -91,6 +91,9 @@ Y10  picabo_acq   6_final     +0.107    0          +0.102     0         0      6
 27   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 27, commit 89c9bbe, candidate
 27   picabo_acq   6_final     -0.014    -0.014     +0.092     0         0      645,364   record 27, commit 9f03264, before the ECO
 27   picabo_acq   6_final     +0.042    0          +0.092     0         0      645,413   record 27, commit 89c9bbe, candidate
+28   picabo_acq   6_final     +0.049    0          +0.101     0         0      640,799   record 28, commit 358bceb, budget check failed
+28   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 28, commit 1a961bb, candidate
+28   picabo_acq   6_final     +0.190    0          +0.100     0         0      637,244   record 28, commit 1a961bb, candidate
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -182,3 +185,11 @@ sample ports). Its first top layout, of commits a6f0eae and 9f03264, missed
 the route target's setup by 0.014 ns on the flow's final timing; an ECO
 step that sizes eleven cells made the layout of commit 2efa14c, which
 commit 89c9bbe keeps, built and signed off from a clean checkout.
+
+Run 28 mended the command parser so that a command right behind rejected
+packets changes the phase at the edge after its last word, and laid out the
+top again with the lane of run 26 (Run 28: a command behind rejected packets
+at the sample port). Its first top layout, of commit 358bceb, failed the
+lane port budget on the chain outputs; the layout of commit b0388b5, which
+holds those outputs 0.1 ns looser for hold, was built and signed off from a
+clean checkout of commit 1a961bb.
