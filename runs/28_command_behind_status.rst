@@ -216,6 +216,10 @@ lane's and the top's Liberty views is written by a stage run of its own
 with one corner's libraries loaded (``flow/search_lane/abstract.tcl`` and
 ``flow/picabo_acq/abstract.tcl``, one make target a corner).
 
+``make ci`` on a fresh clone of commit 7b9eedf with an empty HOME, in a
+folder of its own, gave 26 passed, 0 failed, in 26 minutes (20 in run 27;
+the bench's runs are longer).
+
 Excerpts of the clean run's log::
 
     SIGNOFF PASS search_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
