@@ -12,15 +12,17 @@ unchanged, and signed it off from a clean checkout (section 4).
 1 Fault and cause
 =================
 
-With the sequencer in ``READY`` holding a snapshot, two one-word packets of
-unknown types were sent at E - 2 and E - 1 and a RELEASE at E, with
-``res_tready`` at 1 throughout, and a beat with ``smp_tuser`` = 1 at E + 1.
-Both STATUS words came out, but the beat was discarded and no capture
-started; a beat at E + 2 or later started it. With ``res_tready`` held at 0,
-the beat was discarded at every edge until the host took the STATUS words
-ahead of the command. A START with release on an empty list behaved the
-same. Picabo-ACQ Interfaces, sections 4.1, 5.1 and 5.2 require the capture
-to start with the beat at E + 1.
+The testbench cases of section 3 show the fault on the parser of commit
+c166dd5. With the sequencer in ``READY`` holding a snapshot, two or three
+one-word packets of unknown types sent right before a RELEASE, or before a
+START with release on an empty list, left a beat with ``smp_tuser`` = 1 at
+E + 1 discarded, and no capture started, with ``res_tready`` at 1 and with
+``res_tready`` held at 0 alike. Each run stops at its first failing check,
+so the later spacings were not run on that parser. By the cause below, the
+beats are judged in ``READY`` until the STATUS ahead of the command has
+entered the parser's slot, which a host that holds ``res_tready`` low can
+put off for as long as it holds it. Picabo-ACQ Interfaces, sections 4.1,
+5.1 and 5.2 require the capture to start with the beat at E + 1.
 
 The capture writer judges a beat by ``phase_idle_next`` of the sequencer,
 which counts a RELEASE or an ending START only in the cycle in which the
