@@ -831,6 +831,7 @@ module picabo_tb;
     result_ready_percent = 80;
     run_four_lanes('{24, -8, 200, 1000}, "convoy");
     status_after_held_results();
+    reject_at_search_end_ready(entries[0], {TYPE_START, 24'h000000}, REASON_BUSY);
     rejects_then_release_spacings(2, 1'b0, 1'b0);
     release_then_beat(1'b0, 3, 1'b0);
   endtask
@@ -867,6 +868,7 @@ module picabo_tb;
       $display("NOTE  block_cycles over the specification's %0d", BLOCK_LIMIT);
     end
 
+    reject_at_search_end_ready(entries[0], {TYPE_LIST, 24'h000001}, REASON_BAD_LENGTH);
     release_then_beat(1'b1, 1, 1'b1);
     rejects_then_release_spacings(3, 1'b0, 1'b0);
     release_then_beat(1'b0, 0, 1'b0);
@@ -894,7 +896,7 @@ module picabo_tb;
     synthesize(1.0);
     capture_and_load(0, keys, sats);
 
-    start_when_ready(1'b0, start_cycle);
+    reject_at_transform_end({TYPE_START, 24'h000001}, 1'b0, start_cycle);
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
     for (int i = 1; i < 3; i++) begin
       $display("INFO  offset %0d samples: model peak %.2f dB against no offset, expected loss %.2f dB",
@@ -915,6 +917,7 @@ module picabo_tb;
     result_ready_percent = 90;
     run_four_lanes('{0, 1, -7, 1023}, "spectrum");
     absent_after_held_results();
+    reject_at_search_end_ready(entries[0], {TYPE_RELEASE, 24'h000000}, REASON_BUSY);
     rejects_then_release_spacings(3, 1'b1, 1'b0);
     release_then_beat(1'b0, 2, 1'b0);
   endtask
@@ -973,7 +976,7 @@ module picabo_tb;
       end
     join
 
-    start_when_ready(1'b0, start_cycle);
+    reject_at_transform_end({TYPE_RELEASE, 24'h000000}, 1'b0, start_cycle);
     check_search(design_phase, 6 * SEARCH_LIMIT, last_cycle, first_cycle);
     $display("INFO  nine hypotheses took %0d cycles", last_cycle - start_cycle);
 
@@ -1012,7 +1015,7 @@ module picabo_tb;
 
     // The hold outlasts a second round of hypotheses, so every lane ends it
     // with a result that has no free slot in the result writer.
-    start_when_ready(1'b0, start_cycle);
+    reject_at_transform_end({TYPE_START, 24'h000001}, 1'b1, start_cycle);
     result_mode = RES_HOLD;
     wait (res_tvalid === 1'b1);
     wait_cycles(HOLD_AFTER_FIRST);
@@ -1065,7 +1068,7 @@ module picabo_tb;
     synthesize(1.0);
     capture_and_load(0, keys, sats);
 
-    start_when_ready(1'b0, start_cycle);
+    reject_at_transform_end({TYPE_RELEASE, 24'h000000}, 1'b1, start_cycle);
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
 
     rejects_then_release_spacings(2, 1'b1, 1'b1);
@@ -1266,6 +1269,7 @@ module picabo_tb;
 
     start_after_bad_length();
     key_after_empty_start();
+    reject_at_search_end_idle(entries[0], {TYPE_START, 24'h000000}, REASON_BUSY);
   endtask
 
   // Reset in the middle of traffic, for exactly the minimum length
@@ -1427,6 +1431,14 @@ module picabo_tb;
                      "START in the first cycle after a test-mode reset");
     next_cycle();
     test_mode = 1'b0;
+
+    // the list is kept through a LIST header that waited past the end of a
+    // search with release
+    load_key(2'd0, sats[0], keys[0], "IDLE");
+    capture_to_ready();
+    reject_at_search_end_idle(entries[0], {TYPE_LIST, 24'h000001}, REASON_BAD_LENGTH);
+    capture_to_ready();
+    search_again("LIST header that waited past the end of a search with release");
   endtask
 
   // Lets count packets through the result port, then holds it again.
@@ -1539,6 +1551,9 @@ module picabo_tb;
     check_search(design_phase, 4 * SEARCH_LIMIT, last_cycle, first_cycle);
     command_rejected(start_packet(1'b0, header_junk()), REASON_NOT_READY, TYPE_START, "START after release search");
     command_rejected(release_packet(header_junk()), REASON_NOT_READY, TYPE_RELEASE, "RELEASE in IDLE");
+
+    capture_to_ready();
+    reject_at_search_end_idle(entries[0], {TYPE_RELEASE, 24'h000000}, REASON_BUSY);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1918,6 +1933,209 @@ module picabo_tb;
     for (int spacing = 1; spacing <= LAST_SPACING; spacing++) begin
       rejects_then_release(rejects, empty_start, hold, spacing);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Rejected words that wait across a change of phase
+  // ---------------------------------------------------------------------------
+
+  // A packet is judged in the phase in which its header is accepted, and a
+  // rejected last word that waits in the parser for the parser's STATUS slot
+  // keeps that outcome (Picabo-ACQ Interfaces, sections 4.2 and 5.1). Each
+  // case below makes a one-word packet wait while the phase changes, and
+  // checks its STATUS word and the phase or the list afterwards:
+  //
+  //   end of the transform, res_tready at 1, behind one rejected word:
+  //     START with release in offset, RELEASE in dispatch
+  //   end of the transform, a STATUS standing on res_ over it:
+  //     START with release in backpressure, RELEASE in peaks
+  //   end of a search, res_tready low over it, behind a KEY_ABSENT:
+  //     START in convoy, RELEASE in spectrum, LIST header in single
+  //   the same behind a search with release:
+  //     START in commands, RELEASE in recapture, LIST header in reset
+  //
+  // Edges are named by the value that cycle takes at them: capture_end_cycle
+  // is the edge of the capture's last beat (L), and a word driven while
+  // cycle is E - 1 is transferred at edge E.
+
+  // A START transferred 22,667 edges or more after L is accepted, and one
+  // transferred earlier is refused with NOT_READY (Picabo-ACQ Specification,
+  // section 11).
+  localparam int TRANSFORM_EDGES = 22667;
+  // From the START of a search of one keyed entry, past its end
+  localparam int SEARCH_HOLD     = 30000;
+  // Cycles from the end of a hold to a packet that was pending at its end
+  localparam int DRAIN_CYCLES    = 16;
+
+  task automatic wait_until(input int target);
+    while (cycle < target) begin
+      next_cycle();
+    end
+  endtask
+
+  // Changes the result port's mode on a falling edge, away from the step in
+  // which res_tready follows it, and returns a quarter period after the next
+  // rising edge
+  task automatic set_result_mode(input int mode);
+    @(negedge clk);
+    result_mode = mode;
+    next_cycle();
+  endtask
+
+  // A one-word packet transferred at edge E
+  task automatic word_at_edge(input word_t word, input int target, input string what);
+    bit ready;
+    if (cycle >= target) begin
+      check(1'b0, $sformatf("%s: edge %0d has passed (cycle %0d)", what, target, cycle));
+      return;
+    end
+    wait_until(target - 1);
+    cmd_tvalid = 1'b1;
+    cmd_tdata = word;
+    cmd_tlast = 1'b1;
+    @(negedge clk);
+    ready = cmd_tready === 1'b1;
+    next_cycle();
+    cmd_tvalid = 1'b0;
+    cmd_tlast = 1'b0;
+    check(ready, $sformatf("%s: word %08h transferred at edge %0d", what, word, target));
+  endtask
+
+  // From TRANSFORM, straight after a capture. A one-word packet of an unknown
+  // type and then a START or RELEASE that ends before T = L + 22,667, so the
+  // command is refused with NOT_READY even when it waits past T:
+  //   hold 0: the rejected word at T - 2 and the command at T - 1, res_tready
+  //           at 1, so the command waits one cycle for the STATUS ahead;
+  //   hold 1: res_tready low from T - 400 to T + 400, rejected words at
+  //           T - 398 and T - 391 and the command at T - 390, so the first
+  //           STATUS stands on res_ and the second fills the slot.
+  // The case ends with a START without release, which must be accepted at
+  // once, in READY with the same snapshot; start_cycle is its last word.
+  task automatic reject_at_transform_end(input word_t command, input bit hold, output int start_cycle);
+    logic [7:0] types [2];
+    string      what;
+    int         transform_end;
+    int         mode;
+
+    mode = result_mode;
+    transform_end = capture_end_cycle + TRANSFORM_EDGES;
+    what = $sformatf("%s type %02h at T - %0d%s", command[31:24] == TYPE_START ? "START" : "RELEASE", command[31:24],
+                     hold ? 390 : 1, hold ? " behind a STATUS standing on res_" : "");
+    set_result_mode(RES_ALWAYS);
+    if (!hold) begin
+      types = '{8'hAC, 8'hAC};
+      word_at_edge({types[0], 24'(next_random(command_state))}, transform_end - 2, what);
+      word_at_edge(command, transform_end - 1, what);
+      expect_status(REASON_BAD_TYPE, types[0], $sformatf("%s: packet of type %02h ahead", what, types[0]));
+    end else begin
+      types = '{8'hFD, 8'h7D};
+      wait_until(transform_end - 401);
+      set_result_mode(RES_HOLD);
+      word_at_edge({types[0], 24'(next_random(command_state))}, transform_end - 398, what);
+      word_at_edge({types[1], 24'(next_random(command_state))}, transform_end - 391, what);
+      word_at_edge(command, transform_end - 390, what);
+      wait_until(transform_end + 400);
+      check(received.size() == 0 && res_tvalid === 1'b1,
+            $sformatf("%s: a STATUS stands on res_ over the end of the transform", what));
+      set_result_mode(RES_ALWAYS);
+      expect_status(REASON_BAD_TYPE, types[0], $sformatf("%s: first packet of type %02h ahead", what, types[0]));
+      expect_status(REASON_BAD_TYPE, types[1], $sformatf("%s: second packet of type %02h ahead", what, types[1]));
+    end
+    expect_status(REASON_NOT_READY, command[31:24], what);
+
+    send_command(start_packet(1'b0, header_junk()), start_cycle);
+    expect_accepted($sformatf("START after the %s, so READY with the snapshot", what));
+    result_mode = mode;
+  endtask
+
+  // From READY with a snapshot, given an entry whose satellite has a key.
+  // The list becomes an entry without a key and that entry, and a START
+  // (with or without release) at edge S begins a search, with res_tready low
+  // from S to S + 30,000, past the search's end. The KEY_ABSENT STATUS stands
+  // on res_, a one-word packet of an unknown type at S + 8 fills the
+  // parser's slot, and the command at S + 9 waits there past the search's
+  // end. It must get the STATUS reason that SEARCH gives it, and start, end
+  // or empty nothing. The case ends in READY with the same snapshot and
+  // list, or in IDLE after a search with release.
+  task automatic reject_at_search_end(input hypothesis_t keyed, input bit release_search, input word_t command,
+                                      input logic [7:0] reason);
+    hypothesis_t list [$];
+    hypothesis_t absent;
+    int          no_phases [$];
+    logic [7:0]  reject_type;
+    string       what;
+    int          search_start;
+    int          hold_end;
+    int          last_cycle;
+    int          first_cycle;
+    int          mode;
+
+    mode = result_mode;
+    reject_type = 8'hC5;
+    absent = keyed;
+    absent.tag = 8'(keyed.tag + 8'h08);
+    absent.sat = 6'd62;
+    check(key_slot(keyed.sat) >= 0 && key_slot(absent.sat) < 0, "satellites with and without a key for the search");
+    list.push_back(absent);
+    list.push_back(keyed);
+    load_list(list, "READY");
+    what = $sformatf("command %08h at S + 9 behind a search %s", command, release_search ? "with release" :
+                     "without release");
+
+    set_result_mode(RES_HOLD);
+    search_start = cycle + 1;
+    word_at_edge({TYPE_START, 23'd0, release_search}, search_start, what);
+    word_at_edge({reject_type, 24'(next_random(command_state))}, search_start + 8, what);
+    word_at_edge(command, search_start + 9, what);
+    wait_until(search_start + SEARCH_HOLD);
+    check(received.size() == 0 && res_tvalid === 1'b1, $sformatf("%s: packets held over the search's end", what));
+    set_result_mode(RES_ALWAYS);
+    hold_end = cycle;
+
+    check_search(no_phases, 2 * SEARCH_LIMIT, last_cycle, first_cycle);
+    check(first_cycle >= 0 && first_cycle - hold_end <= DRAIN_CYCLES,
+          $sformatf("%s: the search ended while res_tready was low (RESULT at %0d, hold ended at %0d)", what,
+                    first_cycle, hold_end));
+    expect_status(REASON_BAD_TYPE, reject_type, $sformatf("%s: packet of type %02h ahead", what, reject_type));
+    expect_status(reason, command[31:24], what);
+    wait_cycles(2 * STATUS_WINDOW);
+    check(received.size() == 0 && res_tvalid !== 1'b1,
+          $sformatf("%s: no packet after the search's own, so no second search", what));
+    result_mode = mode;
+  endtask
+
+  // From IDLE: a new capture of the same snapshot, and a wait to the end of
+  // its transform, which leaves READY
+  task automatic capture_to_ready();
+    bit completed;
+    send_snapshot(0, completed);
+    check(completed, "snapshot captured again");
+    wait_until(capture_end_cycle + TRANSFORM_EDGES + 1);
+  endtask
+
+  // From READY: a START on the list as it stands must be accepted and
+  // searched with the snapshot
+  task automatic search_again(input string what);
+    int no_phases [$];
+    int last_cycle;
+    int first_cycle;
+    send_command(start_packet(1'b0, header_junk()), last_cycle);
+    expect_accepted($sformatf("START after the %s", what));
+    check_search(no_phases, 2 * SEARCH_LIMIT, last_cycle, first_cycle);
+  endtask
+
+  // From READY: the search-end case without release, then a search of the
+  // same list with the same snapshot
+  task automatic reject_at_search_end_ready(input hypothesis_t keyed, input word_t command, input logic [7:0] reason);
+    reject_at_search_end(keyed, 1'b0, command, reason);
+    search_again($sformatf("command %08h waited past the search's end", command));
+  endtask
+
+  // From READY: the search-end case with release, which ends in IDLE
+  task automatic reject_at_search_end_idle(input hypothesis_t keyed, input word_t command, input logic [7:0] reason);
+    reject_at_search_end(keyed, 1'b1, command, reason);
+    command_rejected(start_packet(1'b0, header_junk()), REASON_NOT_READY, TYPE_START,
+                     $sformatf("START after the search with release and the waiting %08h", command));
   endtask
 
   // ---------------------------------------------------------------------------
