@@ -138,10 +138,23 @@ module cmd_parser (
   logic [7:0] reason;
   logic       last_word;
 
+  // The phase in which the word in the head is judged. A rejected last word
+  // that waits for the STATUS slot keeps the phase of the first cycle of its
+  // wait, which is the cycle after its transfer, however long it then waits
+  // (Picabo-ACQ Interfaces, sections 4.2 and 5.1).
+  logic waiting;
+  logic held_search;
+  logic held_ready;
+  logic word_search;
+  logic word_ready;
+
+  assign word_search = waiting ? held_search : phase_search;
+  assign word_ready  = waiting ? held_ready : phase_ready;
+
   assign header      = !in_packet;
   assign packet_type = header ? head_data[31:24] : stored_type;
   assign count       = header ? head_data[4:0] : stored_count;
-  assign busy        = header ? phase_search : stored_busy;
+  assign busy        = header ? word_search : stored_busy;
   assign index       = header ? 7'd0 : stored_index;
 
   assign is_key     = packet_type == TYPE_KEY;
@@ -172,7 +185,7 @@ module cmd_parser (
       reason = BAD_COUNT;
     end else if (busy) begin
       reason = BUSY;
-    end else if ((is_start || is_release) && !phase_ready) begin
+    end else if ((is_start || is_release) && !word_ready) begin
       reason = NOT_READY;
     end
   end
@@ -181,6 +194,10 @@ module cmd_parser (
 
   // Stall for a full status slot
   assign stall = last_word && reason != 8'h00 && !status_ready;
+
+  // A waiting word keeps its outcome to the cycle that acts on it
+  judged_once : assert property (@(posedge clk) disable iff (!rst_n)
+    stall |=> reason == $past(reason));
 
   // The packet state moves only with a word in the head
   logic packet_clk;
@@ -191,6 +208,22 @@ module cmd_parser (
     .test_en   (scan_en),
     .gated_clk (packet_clk)
   );
+
+  // A word in the head either stalls or is consumed, so the wait ends at the
+  // edge that consumes the word
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting      <= 1'b0;
+      held_search  <= 1'b0;
+      held_ready   <= 1'b0;
+    end else begin
+      waiting <= stall;
+      if (!waiting) begin
+        held_search <= phase_search;
+        held_ready  <= phase_ready;
+      end
+    end
+  end
 
   always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +242,7 @@ module cmd_parser (
         stored_count <= head_data[4:0];
         stored_slot  <= head_data[1:0];
         stored_sat   <= head_data[13:8];
-        stored_busy  <= phase_search;
+        stored_busy  <= word_search;
         stored_index <= 7'd1;
         field        <= 2'd0;
       end else begin
