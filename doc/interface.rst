@@ -224,12 +224,12 @@ Code    Reason            Raised when
 
 When several reasons apply, the first in the order BAD_TYPE, BAD_LENGTH,
 BAD_COUNT, BUSY, NOT_READY is reported. A packet is judged in the phase in
-which its header is accepted, and its STATUS becomes pending when its last word
-is accepted. A search can begin only at the last word of a START, so a packet
-that begins during a search is rejected with BUSY even if the search ends
-before its last word. KEY_ABSENT is raised by the dispatcher, not by the
-parser. The entry gets no lane and no RESULT, and the search goes on with the
-next entry.
+which its header is accepted, and its STATUS becomes pending when the parser
+acts on its last word (section 7.3). A search can begin only at the last word
+of a START, so a packet that begins during a search is rejected with BUSY even
+if the search ends before its last word. KEY_ABSENT is raised by the
+dispatcher, not by the parser. The entry gets no lane and no RESULT, and the
+search goes on with the next entry.
 
 4.3 Key table
 -------------
@@ -392,10 +392,11 @@ between lanes is not visible at the ports.
 
 Packets on ``res_`` never interleave. They go out in the order in which they
 became pending. A lane's RESULT becomes pending when its ``pk_valid`` arrives,
-a parser STATUS when the rejected packet's last word is accepted, and a
-KEY_ABSENT STATUS when the dispatcher reaches the entry. Packets that become
-pending in the same cycle go out in the following order: the parser's STATUS,
-then the dispatcher's STATUS, then the RESULTs of lanes 0 to 3.
+a parser STATUS when the parser acts on the rejected packet's last word, which
+can wait for the STATUS slot (section 5.1), and a KEY_ABSENT STATUS when the
+dispatcher reaches the entry. Packets that become pending in the same cycle go
+out in the following order: the parser's STATUS, then the dispatcher's STATUS,
+then the RESULTs of lanes 0 to 3.
 
 From this, parser statuses keep the order of the rejected packets, KEY_ABSENT
 statuses keep list order, and each lane's results keep dispatch order. The
