@@ -52,6 +52,34 @@ repair_corner_limits $results_dir/5_6_eco.spef $timing_corners $load_share $eco_
 # Antennas
 # -----------------------------------------------------------------------------
 
+# Each listed input pin gets a diode beside it, joined to its net in the
+# lower metals; the net is routed again. A name that the layout lacks stops
+# the stage.
+if {[llength $eco_diodes] > 0} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  global_route -start_incremental
+  foreach name $eco_diodes {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      error "eco: no input pin $name in the layout"
+    }
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $diode_master "eco_antenna_[string map {/ _} $name]"]
+    [$diode findITerm A] connect $net
+    place_beside $diode {*}[iterm_center $iterm]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: diode beside $name on net [$net getName]"
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  reroute_violations $reports_dir/5_7_diode $eco_rounds $min_routing_layer $max_routing_layer
+}
+
 # Every gate is held a share under the kit's antenna ratios on the final
 # wires. Earlier repairs keep that share only up to detailed routing, and the
 # layout's worst gate then came within 1 % of the ratio on a deck that

@@ -305,6 +305,13 @@ set eco_rounds          2
 # flow/picabo_acq/eco_sizes_89c9bbe.tcl.
 set eco_sizes {}
 
+# Input pins that get an antenna diode beside them after the routed repair,
+# as names of this netlist and layout. The stage stops on a name that the
+# layout lacks. The strict antenna deck, which counts a diode only below the
+# layer that it checks, read load_slew7672/A at 189.6 of 200 on TopMetal1
+# without it, over the target of 180 (run 29 record, section 4).
+set eco_diodes {load_slew7672/A}
+
 # Fill cells only, since the decap cells break rule M1.b
 set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
