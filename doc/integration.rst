@@ -16,11 +16,11 @@ The block uses every metal layer of the kit up to TopMetal2. Its supply pins
 are TopMetal2 straps that run across the whole die, and all its signal pins sit
 on the west edge. The block is delivered without metal fill.
 
-The block's release 1.2 fifth candidate (run 28, commit 1a961bb) passes
+The block's release 1.2 sixth candidate (run 29, commit 6ba0d19) passes
 the sign-off at both levels, under the release bars too (README, section 1).
 Sections 4.4, 5.1, 10, 12.1, 12.6 and 13 give the figures of its layouts,
 whose lane is that of the earlier candidates and whose block was laid out
-again in run 28. Unless a table names another source, the other figures
+again in run 29. Unless a table names another source, the other figures
 of these notes come from
 the ``make signoff`` run of release 1.1 (commit fdc69ac) on a clean checkout,
 whose layouts are those of commit dec47f3 (Run 17: top route and reset under
@@ -220,18 +220,18 @@ energy of the whole run. It is computed at the typical corner (typ_1p20V_25C)
 from the switching activity of that run over 403.3 us, with the extracted
 wires. The current is the power over 1.20 V and is the same in VDD and VSS,
 since both levels have one supply. The figures are those of the sign-off runs
-of run 28, with release 1.1's beside them.
+of run 29, with release 1.1's beside them.
 
 =====================================  ==========  =========  ===========  ===========
 Part                                   Power (mW)  Current    Energy (nJ)  Release 1.1
                                                    (mA)                    (mW)
 =====================================  ==========  =========  ===========  ===========
 One lane                               21.46       17.9       8,654.6      23.78
-Block without its lanes                13.90       11.6       5,605.8      22.66
-Block with its four lanes              99.73       83.1       40,224.3     117.78
+Block without its lanes                13.88       11.6       5,597.7      22.66
+Block with its four lanes              99.71       83.1       40,216.1     117.78
 =====================================  ==========  =========  ===========  ===========
 
-The block without its lanes is the difference, 99.73 - 4 x 21.46 mW. Of the
+The block without its lanes is the difference, 99.71 - 4 x 21.46 mW. Of the
 lane's 21.46 mW, 8.08 mW are taken by its five SRAMs, 2.15 mW by its clock
 network and 0.007 mW by leakage. The clock gating of Picabo-ACQ
 Specification, section 8.4 makes the current depend on the phase: an idle
@@ -257,10 +257,10 @@ is given in the following table (ns).
 =====  ================================  ===============  =============  ===============
 Level  Figure                            slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =====  ================================  ===============  =============  ===============
-Block  Mean arrival at port registers    2.727            1.685          1.114
-Block  Spread at port registers          0.062            not reported   not reported
-Block  Range over its own registers      2.621 to 2.791   not reported   1.044 to 1.165
-Block  Mean at the lanes' registers      2.233 to 2.258   not reported   0.981 to 1.000
+Block  Mean arrival at port registers    2.737            1.684          1.113
+Block  Spread at port registers          0.357            not reported   not reported
+Block  Range over its own registers      2.619 to 3.083   not reported   1.036 to 1.220
+Block  Mean at the lanes' registers      2.254 to 2.277   not reported   0.990 to 1.008
 Lane   Mean arrival at port registers    1.375            0.898          0.620
 Lane   Spread at port registers          0.138            not reported   not reported
 Lane   Range over all registers          1.253 to 1.481   not reported   0.543 to 0.683
@@ -275,13 +275,17 @@ registers comes from the layout flow's clock tree report of the final
 layout, and the mean at the lanes' registers inside the block, one figure a
 lane, from the flat timing of both routed netlists. These come from other
 timing sessions than the sign-off's and are not directly comparable with its
-figures.
+figures. In the present block the latest registers hang under one branch of
+the tree whose buffers at its middle levels are ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` cells; the latest port register,
+``u_result_writer.pk_credit[3]``, arrives 0.357 ns after the mean at the
+slow corner (run 29 record, section 4).
 
 The block's tree reaches the lanes' ``clk`` pins from a branch of its own at
 the ``clk`` port, with four buffers between the port and the rest of the
 tree, so that the lanes' registers lead the block's by the offset of
 Picabo-ACQ Specification, section 10.8. The block's port budgets count from
-the mean arrival at its port registers, 2.727 ns after its ``clk`` pin at the
+the mean arrival at its port registers, 2.737 ns after its ``clk`` pin at the
 slow corner. They are given
 in Picabo-ACQ Specification, section 10.2 (3.1 ns for ``smp_``, 3.9 ns for
 ``cmd_``, ``res_`` and the other ports in functional mode, 10 ns under test),
@@ -467,22 +471,23 @@ the following table (ns).
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 Level  Setup, slow  Hold, slow  Setup, typ   Hold, typ   Setup, fast  Hold, fast
 =====  ===========  ==========  ===========  ==========  ===========  ==========
-Block  0.232        0.295       1.842        0.172       2.484        0.093
+Block  0.134        0.288       1.736        0.171       2.416        0.102
 Lane   0.133        0.345       1.163        0.187       1.587        0.079
 =====  ===========  ==========  ===========  ==========  ===========  ==========
 
 The lane's worst setup path at the slow corner runs from
 ``u_fft_engine.u_butterfly_0.x_re[4]`` into the butterfly's product
-register, and the block's through the code generator's AES state, from
-``u_code_gen.state[21]`` into ``u_code_gen.state[55]``. The block's worst
-hold path at the fast corner runs from ``cmd_tdata[22]`` into the command
-parser's head register. Under test (``capture`` and ``shift`` at 40 ns) the
-least setup slack is 22.13 ns in the lane and 22.48 ns in the block, and the
-least hold slack at the slow corner 0.345 ns and 0.295 ns. These figures
-come from the sign-off runs of run 28 (commit 1a961bb).
+register, and the block's from the read crossbar's bank data register
+``u_read_xbar.bank_data[3]`` into the shared transform's
+``u_snapshot_fft.result_b[15]``. The block's worst hold path at the fast
+corner runs from ``u_snapshot_fft.result_hold[38]`` into bank 3's SRAM.
+Under test (``capture`` and ``shift`` at 40 ns) the least setup slack is
+22.13 ns in the lane and 22.55 ns in the block, and the least hold slack at
+the slow corner 0.345 ns and 0.288 ns. These figures come from the sign-off
+runs of run 29 (commit 6ba0d19).
 
 The flat timing of both routed netlists (``make flat-timing``) reported no
-failure in any mode at the slow and fast corners on the layouts of run 28.
+failure in any mode at the slow and fast corners on the layouts of run 29.
 Search Lane Port Budget, section 5 records the worst slack of each region on
 release 1.1's layouts, with 0.522 ns of setup and 0.219 ns of hold as the
 least across a lane boundary there.
@@ -498,7 +503,7 @@ sign-off times them at the slow corner in ``func`` mode with only the cells'
 Liberty changed to the kit's 0.1.4, the lane's worst setup slack reads
 -0.183 ns against 0.133 ns, with 74 endpoints below 0 (run 27 record,
 section 5), and the block's, with the lanes through their own views,
--0.062 ns against 0.232 ns, with 4 endpoints below 0 (run 28 record,
+-0.184 ns against 0.134 ns, with 7 endpoints below 0 (run 29 record,
 section 5). A chip team that times the hand-off
 netlist and SPEF with the kit's Liberty of revision 0.1.4 will see these
 setup failures; on revision 0.1.3 both levels meet timing.
@@ -573,7 +578,7 @@ pin was found in all three modes. The pins are given in the following table.
 =====  ==========================================================
 Level  Reference pin
 =====  ==========================================================
-Block  ``u_code_gen.g_slot[2].key_q[99]$_DFF_PP0_/CLK``
+Block  ``u_code_gen.g_cache[2].cache_q[43]$_DFF_PP0_/CLK``
 Lane   ``u_fft_engine.u_butterfly_0.raw_im[17]$_DFF_P_/CLK``
 =====  ==========================================================
 
@@ -585,9 +590,9 @@ over every register, and differ from the sign-off's figures of section 5.1.
 =====  ===============  ======  ======  ===========
 Level  Corner           Mean    Pin     Offset (ps)
 =====  ===============  ======  ======  ===========
-Block  slow_1p08V_125C  2.6981  2.6981  +0.0
-Block  typ_1p20V_25C    1.6695  1.6518  -17.8
-Block  fast_1p32V_m40C  1.1046  1.0786  -26.0
+Block  slow_1p08V_125C  2.7035  2.7035  -0.0
+Block  typ_1p20V_25C    1.6648  1.6693  +4.5
+Block  fast_1p32V_m40C  1.1005  1.1005  -0.1
 Lane   slow_1p08V_125C  1.3600  1.3606  +0.6
 Lane   typ_1p20V_25C    0.8884  0.8893  +0.9
 Lane   fast_1p32V_m40C  0.6136  0.6139  +0.3
@@ -598,11 +603,9 @@ slow corner, where setup is signed off and where the hand-off SDCs are read
 back (section 12.2), so that their port slacks there equal those of the
 project's constraints. The sign-off chooses its pin in each corner's session
 anew, and at the typical and fast corners the block's hand-off pin arrives
-17.8 and 26.0 ps before the mean, the lane's within 1 ps of it. A port slack
-at those corners under the block's hand-off SDC can therefore differ from
-the sign-off's by up to that much; no read-back at those corners was run on
-the present layouts. A read-back at the fast corner on layouts of an earlier
-build, which ``make handoff`` does not run, found every port's hold slack
+4.5 ps after and 0.1 ps before the mean, the lane's within 1 ps of it; no
+read-back at those corners was run on the present layouts. A read-back at
+the fast corner on layouts of an earlier build, which ``make handoff`` does not run, found every port's hold slack
 within 3.1 ps of the project's constraints and its setup slack within
 23.3 ps. A pin
 chosen at the slow and fast corners together moved the lane's port slacks at
@@ -610,7 +613,7 @@ the slow corner by 21 ps there, because a port slack follows the pin's late
 or early arrival and not their midpoint.
 
 The figures come from ``make handoff`` on the layouts of the release 1.2
-fifth candidate (run 28). Release 1.1's pins were
+sixth candidate (run 29). Release 1.1's pins were
 ``u_result_writer.lane_second[50]$_DFFE_PP0P_/CLK`` at the block and
 ``u_peak_tracker.list_power[3]$_DFF_PP0_/CLK`` at the lane, each within
 20 ps of its mean. Each
@@ -706,28 +709,28 @@ another layout of the block. The block's delivery files changed as follows.
 12.6 Changes in release 1.2
 ---------------------------
 
-Release 1.2's fifth candidate changes the delivery files of both levels as
+Release 1.2's sixth candidate changes the delivery files of both levels as
 follows.
 
 * Both levels gate their clocks by phase (Picabo-ACQ Specification, section
   8.4), so the supply current follows the phase. The block's workload power
-  is 99.73 mW (was 117.78 mW) and the lane's 21.46 mW (was 23.78 mW)
+  is 99.71 mW (was 117.78 mW) and the lane's 21.46 mW (was 23.78 mW)
   (section 4.4), and a block that waits with its clock running draws
-  13.1 mW (was 35.0 mW, run 28 record).
+  13.0 mW (was 35.0 mW, run 29 record).
 * Both levels carry spare cells (section 13), which add cells to the
   netlists and the GDS and no port.
 * The block's mean clock arrival at its port registers at the slow corner is
-  2.727 ns (was 2.544 ns), with a spread of 0.062 ns (was 0.277 ns), and its
+  2.737 ns (was 2.544 ns), with a spread of 0.357 ns (was 0.277 ns), and its
   tree hangs the lanes' clock pins at a set offset ahead of its own
   registers (section 5.1). The hand-off SDCs name new reference pins
   (section 12.1).
-* The block's worst setup slack at the slow corner is 0.232 ns (was
-  0.342 ns) and its worst hold slack at the fast corner 0.093 ns (was
-  0.102 ns). The lane's are 0.133 ns and 0.079 ns.
+* The block's worst setup slack at the slow corner is 0.134 ns (was
+  0.342 ns) and its worst hold slack at the fast corner 0.102 ns (as
+  before). The lane's are 0.133 ns and 0.079 ns.
 * The block's corridors hold fewer cells and its rails through them fewer
   via stacks (Picabo-ACQ Specification, sections 9.6 and 12), and its
-  synthesized netlist has 29,417 cells. Its worst static IR drop in the
-  sign-off is 0.52 % of the supply (limit 1.5 %, section 4.3). Its global
+  synthesized netlist has 29,481 cells. Its worst static IR drop in the
+  sign-off is 0.51 % of the supply (limit 1.5 %, section 4.3). Its global
   route keeps the upper layers on their tracks, which changed the block's
   wires but not its placement.
 * The final DEF, from which the GDS is merged, writes the straight wires
@@ -741,7 +744,13 @@ follows.
   release on an empty list, sent right behind rejected packets now changes
   the phase at the edge after its last word, since ``cmd_tready`` falls
   while the parser's STATUS slot is full or being filled (Picabo-ACQ
-  Interfaces, section 5.1; run 28 record). The block was laid out again
+  Interfaces, section 5.1; run 28 record). A rejected packet's last word
+  that waits in the parser for the parser's STATUS slot keeps the outcome
+  of the phase of its transfer, so a START or RELEASE sent in
+  ``TRANSFORM`` or ``SEARCH`` is no longer accepted, nor given NOT_READY
+  in place of BUSY, and a LIST header sent in ``SEARCH`` no longer empties
+  the list, when that phase ends during the wait (Picabo-ACQ Interfaces,
+  section 4.2; run 29 record). The block was laid out again
   for this, with new cell names and places, and its spare cells stand
   where section 13 lists them.
 
@@ -762,7 +771,7 @@ cluster's number.
 .. Generated by scripts/spare_list.py, begin
 
 This part is generated by ``scripts/spare_list.py`` (``make spare-list``) from
-the final DEFs of both levels (run 28, the layouts of commit 1a961bb). Places
+the final DEFs of both levels (run 29, the layouts of commit 6ba0d19). Places
 are the lower left corners of the cells, in each level's own coordinates, and a
 lane instance's spares stand where its origin and orientation (section 2.1) put
 them.
@@ -1001,262 +1010,262 @@ following table.
 =======  ======================  ==============  ========  ========  ===========
 Cluster  Instance                Cell            x (um)    y (um)    Orientation
 =======  ======================  ==============  ========  ========  ===========
-00       ``spare_00_a21o_1``     sg13g2_a21o_1   93.60     967.68    R0
-00       ``spare_00_buf_1``      sg13g2_buf_1    98.40     967.68    R0
-00       ``spare_00_dfrbp_1``    sg13g2_dfrbp_1  82.08     971.46    MX
-00       ``spare_00_inv_1``      sg13g2_inv_1    96.96     967.68    R0
-00       ``spare_00_mux2_1``     sg13g2_mux2_1   102.72    967.68    R0
-00       ``spare_00_nand2_1``    sg13g2_nand2_1  87.36     967.68    R0
-00       ``spare_00_nor2_1``     sg13g2_nor2_1   89.28     967.68    R0
-00       ``spare_00_tiehigh_0``  sg13g2_tiehi    86.40     963.90    MX
-00       ``spare_00_tielow_0``   sg13g2_tielo    80.16     963.90    MX
-00       ``spare_00_tielow_1``   sg13g2_tielo    84.48     963.90    MX
-00       ``spare_00_xor2_1``     sg13g2_xor2_1   78.24     971.46    MX
-01       ``spare_01_a21o_1``     sg13g2_a21o_1   278.88    967.68    R0
-01       ``spare_01_buf_1``      sg13g2_buf_1    286.08    967.68    R0
-01       ``spare_01_dfrbp_1``    sg13g2_dfrbp_1  276.48    971.46    MX
-01       ``spare_01_inv_1``      sg13g2_inv_1    282.24    967.68    R0
-01       ``spare_01_mux2_1``     sg13g2_mux2_1   290.40    971.46    MX
-01       ``spare_01_nand2_1``    sg13g2_nand2_1  274.56    967.68    R0
-01       ``spare_01_nor2_1``     sg13g2_nor2_1   274.56    971.46    MX
-01       ``spare_01_tiehigh_0``  sg13g2_tiehi    274.08    960.12    R0
-01       ``spare_01_tielow_0``   sg13g2_tielo    266.88    971.46    MX
-01       ``spare_01_tielow_1``   sg13g2_tielo    268.80    971.46    MX
-01       ``spare_01_xor2_1``     sg13g2_xor2_1   270.72    971.46    MX
+00       ``spare_00_a21o_1``     sg13g2_a21o_1   92.16     960.12    R0
+00       ``spare_00_buf_1``      sg13g2_buf_1    98.88     963.90    MX
+00       ``spare_00_dfrbp_1``    sg13g2_dfrbp_1  89.28     971.46    MX
+00       ``spare_00_inv_1``      sg13g2_inv_1    97.44     963.90    MX
+00       ``spare_00_mux2_1``     sg13g2_mux2_1   103.20    971.46    MX
+00       ``spare_00_nand2_1``    sg13g2_nand2_1  84.00     967.68    R0
+00       ``spare_00_nor2_1``     sg13g2_nor2_1   85.92     967.68    R0
+00       ``spare_00_tiehigh_0``  sg13g2_tiehi    89.76     975.24    R0
+00       ``spare_00_tielow_0``   sg13g2_tielo    83.52     971.46    MX
+00       ``spare_00_tielow_1``   sg13g2_tielo    76.80     963.90    MX
+00       ``spare_00_xor2_1``     sg13g2_xor2_1   85.44     971.46    MX
+01       ``spare_01_a21o_1``     sg13g2_a21o_1   279.84    967.68    R0
+01       ``spare_01_buf_1``      sg13g2_buf_1    284.64    967.68    R0
+01       ``spare_01_dfrbp_1``    sg13g2_dfrbp_1  274.56    971.46    MX
+01       ``spare_01_inv_1``      sg13g2_inv_1    283.20    967.68    R0
+01       ``spare_01_mux2_1``     sg13g2_mux2_1   288.48    967.68    R0
+01       ``spare_01_nand2_1``    sg13g2_nand2_1  276.00    967.68    R0
+01       ``spare_01_nor2_1``     sg13g2_nor2_1   277.92    967.68    R0
+01       ``spare_01_tiehigh_0``  sg13g2_tiehi    274.08    967.68    R0
+01       ``spare_01_tielow_0``   sg13g2_tielo    270.24    967.68    R0
+01       ``spare_01_tielow_1``   sg13g2_tielo    272.16    967.68    R0
+01       ``spare_01_xor2_1``     sg13g2_xor2_1   277.44    975.24    R0
 02       ``spare_02_a21o_1``     sg13g2_a21o_1   61.92     1,103.76  R0
-02       ``spare_02_buf_1``      sg13g2_buf_1    66.72     1,103.76  R0
-02       ``spare_02_dfrbp_1``    sg13g2_dfrbp_1  58.08     1,107.54  MX
-02       ``spare_02_inv_1``      sg13g2_inv_1    65.28     1,103.76  R0
-02       ``spare_02_mux2_1``     sg13g2_mux2_1   68.64     1,103.76  R0
+02       ``spare_02_buf_1``      sg13g2_buf_1    67.68     1,099.98  MX
+02       ``spare_02_dfrbp_1``    sg13g2_dfrbp_1  58.08     1,111.32  R0
+02       ``spare_02_inv_1``      sg13g2_inv_1    66.24     1,099.98  MX
+02       ``spare_02_mux2_1``     sg13g2_mux2_1   66.72     1,103.76  R0
 02       ``spare_02_nand2_1``    sg13g2_nand2_1  58.08     1,103.76  R0
 02       ``spare_02_nor2_1``     sg13g2_nor2_1   60.00     1,103.76  R0
-02       ``spare_02_tiehigh_0``  sg13g2_tiehi    52.32     1,103.76  R0
-02       ``spare_02_tielow_0``   sg13g2_tielo    50.40     1,103.76  R0
-02       ``spare_02_tielow_1``   sg13g2_tielo    52.32     1,107.54  MX
-02       ``spare_02_xor2_1``     sg13g2_xor2_1   54.24     1,107.54  MX
-03       ``spare_03_a21o_1``     sg13g2_a21o_1   185.28    1,103.76  R0
-03       ``spare_03_buf_1``      sg13g2_buf_1    190.08    1,103.76  R0
-03       ``spare_03_dfrbp_1``    sg13g2_dfrbp_1  184.80    1,107.54  MX
-03       ``spare_03_inv_1``      sg13g2_inv_1    188.64    1,103.76  R0
-03       ``spare_03_mux2_1``     sg13g2_mux2_1   195.84    1,103.76  R0
-03       ``spare_03_nand2_1``    sg13g2_nand2_1  181.44    1,103.76  R0
-03       ``spare_03_nor2_1``     sg13g2_nor2_1   183.36    1,103.76  R0
-03       ``spare_03_tiehigh_0``  sg13g2_tiehi    179.04    1,103.76  R0
-03       ``spare_03_tielow_0``   sg13g2_tielo    175.20    1,103.76  R0
-03       ``spare_03_tielow_1``   sg13g2_tielo    177.12    1,103.76  R0
-03       ``spare_03_xor2_1``     sg13g2_xor2_1   176.64    1,107.54  MX
-04       ``spare_04_a21o_1``     sg13g2_a21o_1   311.52    1,099.98  MX
-04       ``spare_04_buf_1``      sg13g2_buf_1    316.32    1,099.98  MX
-04       ``spare_04_dfrbp_1``    sg13g2_dfrbp_1  312.00    1,107.54  MX
-04       ``spare_04_inv_1``      sg13g2_inv_1    314.88    1,099.98  MX
-04       ``spare_04_mux2_1``     sg13g2_mux2_1   318.24    1,099.98  MX
-04       ``spare_04_nand2_1``    sg13g2_nand2_1  305.76    1,103.76  R0
-04       ``spare_04_nor2_1``     sg13g2_nor2_1   309.60    1,099.98  MX
-04       ``spare_04_tiehigh_0``  sg13g2_tiehi    303.84    1,103.76  R0
-04       ``spare_04_tielow_0``   sg13g2_tielo    300.00    1,103.76  R0
-04       ``spare_04_tielow_1``   sg13g2_tielo    301.92    1,103.76  R0
-04       ``spare_04_xor2_1``     sg13g2_xor2_1   303.36    1,111.32  R0
-05       ``spare_05_a21o_1``     sg13g2_a21o_1   92.64     1,239.84  R0
-05       ``spare_05_buf_1``      sg13g2_buf_1    97.44     1,239.84  R0
-05       ``spare_05_dfrbp_1``    sg13g2_dfrbp_1  90.72     1,247.40  R0
-05       ``spare_05_inv_1``      sg13g2_inv_1    96.00     1,239.84  R0
-05       ``spare_05_mux2_1``     sg13g2_mux2_1   102.24    1,243.62  MX
-05       ``spare_05_nand2_1``    sg13g2_nand2_1  88.80     1,239.84  R0
-05       ``spare_05_nor2_1``     sg13g2_nor2_1   90.72     1,239.84  R0
-05       ``spare_05_tiehigh_0``  sg13g2_tiehi    86.88     1,239.84  R0
-05       ``spare_05_tielow_0``   sg13g2_tielo    79.68     1,243.62  MX
-05       ``spare_05_tielow_1``   sg13g2_tielo    84.96     1,239.84  R0
-05       ``spare_05_xor2_1``     sg13g2_xor2_1   86.88     1,247.40  R0
-06       ``spare_06_a21o_1``     sg13g2_a21o_1   278.40    1,239.84  R0
-06       ``spare_06_buf_1``      sg13g2_buf_1    295.68    1,243.62  MX
-06       ``spare_06_dfrbp_1``    sg13g2_dfrbp_1  276.00    1,247.40  R0
-06       ``spare_06_inv_1``      sg13g2_inv_1    289.92    1,247.40  R0
-06       ``spare_06_mux2_1``     sg13g2_mux2_1   291.36    1,247.40  R0
-06       ``spare_06_nand2_1``    sg13g2_nand2_1  275.04    1,243.62  MX
-06       ``spare_06_nor2_1``     sg13g2_nor2_1   276.48    1,239.84  R0
-06       ``spare_06_tiehigh_0``  sg13g2_tiehi    273.12    1,243.62  MX
-06       ``spare_06_tielow_0``   sg13g2_tielo    265.44    1,247.40  R0
-06       ``spare_06_tielow_1``   sg13g2_tielo    267.36    1,247.40  R0
-06       ``spare_06_xor2_1``     sg13g2_xor2_1   269.28    1,247.40  R0
-07       ``spare_07_a21o_1``     sg13g2_a21o_1   60.96     1,375.92  R0
-07       ``spare_07_buf_1``      sg13g2_buf_1    64.32     1,375.92  R0
-07       ``spare_07_dfrbp_1``    sg13g2_dfrbp_1  57.60     1,387.26  MX
-07       ``spare_07_inv_1``      sg13g2_inv_1    59.04     1,379.70  MX
-07       ``spare_07_mux2_1``     sg13g2_mux2_1   70.56     1,372.14  MX
-07       ``spare_07_nand2_1``    sg13g2_nand2_1  55.20     1,379.70  MX
-07       ``spare_07_nor2_1``     sg13g2_nor2_1   57.12     1,379.70  MX
-07       ``spare_07_tiehigh_0``  sg13g2_tiehi    53.28     1,379.70  MX
-07       ``spare_07_tielow_0``   sg13g2_tielo    46.56     1,379.70  MX
-07       ``spare_07_tielow_1``   sg13g2_tielo    51.36     1,379.70  MX
-07       ``spare_07_xor2_1``     sg13g2_xor2_1   53.76     1,387.26  MX
-08       ``spare_08_a21o_1``     sg13g2_a21o_1   183.84    1,375.92  R0
-08       ``spare_08_buf_1``      sg13g2_buf_1    189.60    1,379.70  MX
+02       ``spare_02_tiehigh_0``  sg13g2_tiehi    56.16     1,103.76  R0
+02       ``spare_02_tielow_0``   sg13g2_tielo    51.36     1,103.76  R0
+02       ``spare_02_tielow_1``   sg13g2_tielo    54.24     1,103.76  R0
+02       ``spare_02_xor2_1``     sg13g2_xor2_1   51.36     1,107.54  MX
+03       ``spare_03_a21o_1``     sg13g2_a21o_1   188.16    1,103.76  R0
+03       ``spare_03_buf_1``      sg13g2_buf_1    191.52    1,099.98  MX
+03       ``spare_03_dfrbp_1``    sg13g2_dfrbp_1  181.92    1,107.54  MX
+03       ``spare_03_inv_1``      sg13g2_inv_1    190.08    1,099.98  MX
+03       ``spare_03_mux2_1``     sg13g2_mux2_1   193.44    1,099.98  MX
+03       ``spare_03_nand2_1``    sg13g2_nand2_1  180.48    1,103.76  R0
+03       ``spare_03_nor2_1``     sg13g2_nor2_1   182.40    1,103.76  R0
+03       ``spare_03_tiehigh_0``  sg13g2_tiehi    178.56    1,103.76  R0
+03       ``spare_03_tielow_0``   sg13g2_tielo    178.56    1,099.98  MX
+03       ``spare_03_tielow_1``   sg13g2_tielo    176.64    1,103.76  R0
+03       ``spare_03_xor2_1``     sg13g2_xor2_1   175.20    1,107.54  MX
+04       ``spare_04_a21o_1``     sg13g2_a21o_1   311.52    1,103.76  R0
+04       ``spare_04_buf_1``      sg13g2_buf_1    316.32    1,103.76  R0
+04       ``spare_04_dfrbp_1``    sg13g2_dfrbp_1  309.60    1,107.54  MX
+04       ``spare_04_inv_1``      sg13g2_inv_1    314.88    1,103.76  R0
+04       ``spare_04_mux2_1``     sg13g2_mux2_1   321.12    1,099.98  MX
+04       ``spare_04_nand2_1``    sg13g2_nand2_1  305.28    1,103.76  R0
+04       ``spare_04_nor2_1``     sg13g2_nor2_1   309.60    1,103.76  R0
+04       ``spare_04_tiehigh_0``  sg13g2_tiehi    303.36    1,103.76  R0
+04       ``spare_04_tielow_0``   sg13g2_tielo    299.52    1,103.76  R0
+04       ``spare_04_tielow_1``   sg13g2_tielo    301.44    1,103.76  R0
+04       ``spare_04_xor2_1``     sg13g2_xor2_1   301.44    1,107.54  MX
+05       ``spare_05_a21o_1``     sg13g2_a21o_1   93.60     1,239.84  R0
+05       ``spare_05_buf_1``      sg13g2_buf_1    96.96     1,239.84  R0
+05       ``spare_05_dfrbp_1``    sg13g2_dfrbp_1  91.20     1,247.40  R0
+05       ``spare_05_inv_1``      sg13g2_inv_1    95.52     1,243.62  MX
+05       ``spare_05_mux2_1``     sg13g2_mux2_1   98.88     1,239.84  R0
+05       ``spare_05_nand2_1``    sg13g2_nand2_1  88.32     1,243.62  MX
+05       ``spare_05_nor2_1``     sg13g2_nor2_1   90.72     1,243.62  MX
+05       ``spare_05_tiehigh_0``  sg13g2_tiehi    86.40     1,243.62  MX
+05       ``spare_05_tielow_0``   sg13g2_tielo    82.56     1,243.62  MX
+05       ``spare_05_tielow_1``   sg13g2_tielo    84.48     1,243.62  MX
+05       ``spare_05_xor2_1``     sg13g2_xor2_1   82.08     1,251.18  MX
+06       ``spare_06_a21o_1``     sg13g2_a21o_1   279.84    1,243.62  MX
+06       ``spare_06_buf_1``      sg13g2_buf_1    284.64    1,243.62  MX
+06       ``spare_06_dfrbp_1``    sg13g2_dfrbp_1  270.72    1,247.40  R0
+06       ``spare_06_inv_1``      sg13g2_inv_1    283.20    1,243.62  MX
+06       ``spare_06_mux2_1``     sg13g2_mux2_1   286.56    1,243.62  MX
+06       ``spare_06_nand2_1``    sg13g2_nand2_1  276.00    1,243.62  MX
+06       ``spare_06_nor2_1``     sg13g2_nor2_1   277.92    1,243.62  MX
+06       ``spare_06_tiehigh_0``  sg13g2_tiehi    274.08    1,243.62  MX
+06       ``spare_06_tielow_0``   sg13g2_tielo    267.84    1,243.62  MX
+06       ``spare_06_tielow_1``   sg13g2_tielo    269.76    1,243.62  MX
+06       ``spare_06_xor2_1``     sg13g2_xor2_1   266.88    1,247.40  R0
+07       ``spare_07_a21o_1``     sg13g2_a21o_1   65.28     1,375.92  R0
+07       ``spare_07_buf_1``      sg13g2_buf_1    70.08     1,375.92  R0
+07       ``spare_07_dfrbp_1``    sg13g2_dfrbp_1  57.12     1,383.48  R0
+07       ``spare_07_inv_1``      sg13g2_inv_1    68.64     1,375.92  R0
+07       ``spare_07_mux2_1``     sg13g2_mux2_1   71.04     1,383.48  R0
+07       ``spare_07_nand2_1``    sg13g2_nand2_1  53.28     1,379.70  MX
+07       ``spare_07_nor2_1``     sg13g2_nor2_1   58.56     1,375.92  R0
+07       ``spare_07_tiehigh_0``  sg13g2_tiehi    51.36     1,379.70  MX
+07       ``spare_07_tielow_0``   sg13g2_tielo    47.52     1,379.70  MX
+07       ``spare_07_tielow_1``   sg13g2_tielo    49.44     1,379.70  MX
+07       ``spare_07_xor2_1``     sg13g2_xor2_1   53.28     1,383.48  R0
+08       ``spare_08_a21o_1``     sg13g2_a21o_1   185.76    1,375.92  R0
+08       ``spare_08_buf_1``      sg13g2_buf_1    191.52    1,375.92  R0
 08       ``spare_08_dfrbp_1``    sg13g2_dfrbp_1  185.28    1,383.48  R0
-08       ``spare_08_inv_1``      sg13g2_inv_1    187.20    1,375.92  R0
-08       ``spare_08_mux2_1``     sg13g2_mux2_1   192.96    1,379.70  MX
-08       ``spare_08_nand2_1``    sg13g2_nand2_1  181.44    1,379.70  MX
-08       ``spare_08_nor2_1``     sg13g2_nor2_1   183.36    1,379.70  MX
-08       ``spare_08_tiehigh_0``  sg13g2_tiehi    179.52    1,379.70  MX
-08       ``spare_08_tielow_0``   sg13g2_tielo    171.36    1,379.70  MX
-08       ``spare_08_tielow_1``   sg13g2_tielo    175.68    1,379.70  MX
-08       ``spare_08_xor2_1``     sg13g2_xor2_1   175.68    1,387.26  MX
-09       ``spare_09_a21o_1``     sg13g2_a21o_1   311.04    1,375.92  R0
-09       ``spare_09_buf_1``      sg13g2_buf_1    316.32    1,375.92  R0
-09       ``spare_09_dfrbp_1``    sg13g2_dfrbp_1  303.36    1,383.48  R0
-09       ``spare_09_inv_1``      sg13g2_inv_1    315.84    1,379.70  MX
-09       ``spare_09_mux2_1``     sg13g2_mux2_1   318.72    1,387.26  MX
-09       ``spare_09_nand2_1``    sg13g2_nand2_1  314.40    1,375.92  R0
-09       ``spare_09_nor2_1``     sg13g2_nor2_1   309.12    1,375.92  R0
-09       ``spare_09_tiehigh_0``  sg13g2_tiehi    307.20    1,375.92  R0
-09       ``spare_09_tielow_0``   sg13g2_tielo    301.44    1,375.92  R0
-09       ``spare_09_tielow_1``   sg13g2_tielo    303.36    1,375.92  R0
-09       ``spare_09_xor2_1``     sg13g2_xor2_1   296.16    1,383.48  R0
-10       ``spare_10_a21o_1``     sg13g2_a21o_1   627.84    1,175.58  MX
-10       ``spare_10_buf_1``      sg13g2_buf_1    632.64    1,175.58  MX
-10       ``spare_10_dfrbp_1``    sg13g2_dfrbp_1  617.28    1,179.36  R0
-10       ``spare_10_inv_1``      sg13g2_inv_1    631.20    1,175.58  MX
-10       ``spare_10_mux2_1``     sg13g2_mux2_1   630.72    1,171.80  R0
-10       ``spare_10_nand2_1``    sg13g2_nand2_1  624.00    1,175.58  MX
-10       ``spare_10_nor2_1``     sg13g2_nor2_1   625.92    1,175.58  MX
-10       ``spare_10_tiehigh_0``  sg13g2_tiehi    605.28    1,175.58  MX
-10       ``spare_10_tielow_0``   sg13g2_tielo    614.40    1,171.80  R0
-10       ``spare_10_tielow_1``   sg13g2_tielo    616.32    1,171.80  R0
-10       ``spare_10_xor2_1``     sg13g2_xor2_1   615.84    1,183.14  MX
+08       ``spare_08_inv_1``      sg13g2_inv_1    189.60    1,375.92  R0
+08       ``spare_08_mux2_1``     sg13g2_mux2_1   193.44    1,375.92  R0
+08       ``spare_08_nand2_1``    sg13g2_nand2_1  179.04    1,379.70  MX
+08       ``spare_08_nor2_1``     sg13g2_nor2_1   183.84    1,375.92  R0
+08       ``spare_08_tiehigh_0``  sg13g2_tiehi    181.92    1,375.92  R0
+08       ``spare_08_tielow_0``   sg13g2_tielo    173.28    1,383.48  R0
+08       ``spare_08_tielow_1``   sg13g2_tielo    177.12    1,379.70  MX
+08       ``spare_08_xor2_1``     sg13g2_xor2_1   175.20    1,383.48  R0
+09       ``spare_09_a21o_1``     sg13g2_a21o_1   312.00    1,379.70  MX
+09       ``spare_09_buf_1``      sg13g2_buf_1    313.92    1,375.92  R0
+09       ``spare_09_dfrbp_1``    sg13g2_dfrbp_1  304.80    1,383.48  R0
+09       ``spare_09_inv_1``      sg13g2_inv_1    316.80    1,379.70  MX
+09       ``spare_09_mux2_1``     sg13g2_mux2_1   321.60    1,379.70  MX
+09       ``spare_09_nand2_1``    sg13g2_nand2_1  303.84    1,375.92  R0
+09       ``spare_09_nor2_1``     sg13g2_nor2_1   310.08    1,375.92  R0
+09       ``spare_09_tiehigh_0``  sg13g2_tiehi    302.88    1,379.70  MX
+09       ``spare_09_tielow_0``   sg13g2_tielo    300.00    1,375.92  R0
+09       ``spare_09_tielow_1``   sg13g2_tielo    301.92    1,375.92  R0
+09       ``spare_09_xor2_1``     sg13g2_xor2_1   299.04    1,383.48  R0
+10       ``spare_10_a21o_1``     sg13g2_a21o_1   624.00    1,175.58  MX
+10       ``spare_10_buf_1``      sg13g2_buf_1    628.80    1,175.58  MX
+10       ``spare_10_dfrbp_1``    sg13g2_dfrbp_1  620.16    1,179.36  R0
+10       ``spare_10_inv_1``      sg13g2_inv_1    627.36    1,175.58  MX
+10       ``spare_10_mux2_1``     sg13g2_mux2_1   630.72    1,175.58  MX
+10       ``spare_10_nand2_1``    sg13g2_nand2_1  620.16    1,175.58  MX
+10       ``spare_10_nor2_1``     sg13g2_nor2_1   622.08    1,175.58  MX
+10       ``spare_10_tiehigh_0``  sg13g2_tiehi    618.24    1,175.58  MX
+10       ``spare_10_tielow_0``   sg13g2_tielo    612.48    1,175.58  MX
+10       ``spare_10_tielow_1``   sg13g2_tielo    614.40    1,175.58  MX
+10       ``spare_10_xor2_1``     sg13g2_xor2_1   616.32    1,179.36  R0
 11       ``spare_11_a21o_1``     sg13g2_a21o_1   837.60    1,175.58  MX
 11       ``spare_11_buf_1``      sg13g2_buf_1    842.40    1,175.58  MX
-11       ``spare_11_dfrbp_1``    sg13g2_dfrbp_1  833.28    1,179.36  R0
+11       ``spare_11_dfrbp_1``    sg13g2_dfrbp_1  826.08    1,179.36  R0
 11       ``spare_11_inv_1``      sg13g2_inv_1    840.96    1,175.58  MX
 11       ``spare_11_mux2_1``     sg13g2_mux2_1   844.32    1,175.58  MX
 11       ``spare_11_nand2_1``    sg13g2_nand2_1  833.76    1,175.58  MX
-11       ``spare_11_nor2_1``     sg13g2_nor2_1   831.36    1,171.80  R0
-11       ``spare_11_tiehigh_0``  sg13g2_tiehi    829.44    1,171.80  R0
+11       ``spare_11_nor2_1``     sg13g2_nor2_1   835.68    1,175.58  MX
+11       ``spare_11_tiehigh_0``  sg13g2_tiehi    831.84    1,175.58  MX
 11       ``spare_11_tielow_0``   sg13g2_tielo    828.00    1,175.58  MX
 11       ``spare_11_tielow_1``   sg13g2_tielo    829.92    1,175.58  MX
 11       ``spare_11_xor2_1``     sg13g2_xor2_1   829.44    1,183.14  MX
-12       ``spare_12_a21o_1``     sg13g2_a21o_1   1,050.72  1,175.58  MX
-12       ``spare_12_buf_1``      sg13g2_buf_1    1,055.52  1,175.58  MX
+12       ``spare_12_a21o_1``     sg13g2_a21o_1   1,053.12  1,175.58  MX
+12       ``spare_12_buf_1``      sg13g2_buf_1    1,057.92  1,175.58  MX
 12       ``spare_12_dfrbp_1``    sg13g2_dfrbp_1  1,046.88  1,179.36  R0
-12       ``spare_12_inv_1``      sg13g2_inv_1    1,054.08  1,175.58  MX
-12       ``spare_12_mux2_1``     sg13g2_mux2_1   1,057.44  1,175.58  MX
-12       ``spare_12_nand2_1``    sg13g2_nand2_1  1,046.88  1,175.58  MX
-12       ``spare_12_nor2_1``     sg13g2_nor2_1   1,048.80  1,175.58  MX
-12       ``spare_12_tiehigh_0``  sg13g2_tiehi    1,044.96  1,175.58  MX
-12       ``spare_12_tielow_0``   sg13g2_tielo    1,041.12  1,175.58  MX
-12       ``spare_12_tielow_1``   sg13g2_tielo    1,043.04  1,175.58  MX
+12       ``spare_12_inv_1``      sg13g2_inv_1    1,056.48  1,175.58  MX
+12       ``spare_12_mux2_1``     sg13g2_mux2_1   1,059.84  1,175.58  MX
+12       ``spare_12_nand2_1``    sg13g2_nand2_1  1,046.88  1,171.80  R0
+12       ``spare_12_nor2_1``     sg13g2_nor2_1   1,044.48  1,175.58  MX
+12       ``spare_12_tiehigh_0``  sg13g2_tiehi    1,042.56  1,175.58  MX
+12       ``spare_12_tielow_0``   sg13g2_tielo    1,038.72  1,175.58  MX
+12       ``spare_12_tielow_1``   sg13g2_tielo    1,040.64  1,175.58  MX
 12       ``spare_12_xor2_1``     sg13g2_xor2_1   1,043.04  1,179.36  R0
-13       ``spare_13_a21o_1``     sg13g2_a21o_1   1,302.24  1,353.24  R0
-13       ``spare_13_buf_1``      sg13g2_buf_1    1,307.04  1,353.24  R0
-13       ``spare_13_dfrbp_1``    sg13g2_dfrbp_1  1,287.84  1,357.02  MX
-13       ``spare_13_inv_1``      sg13g2_inv_1    1,305.60  1,353.24  R0
-13       ``spare_13_mux2_1``     sg13g2_mux2_1   1,308.96  1,353.24  R0
-13       ``spare_13_nand2_1``    sg13g2_nand2_1  1,296.00  1,349.46  MX
-13       ``spare_13_nor2_1``     sg13g2_nor2_1   1,300.32  1,353.24  R0
-13       ``spare_13_tiehigh_0``  sg13g2_tiehi    1,294.08  1,349.46  MX
-13       ``spare_13_tielow_0``   sg13g2_tielo    1,290.24  1,349.46  MX
-13       ``spare_13_tielow_1``   sg13g2_tielo    1,292.16  1,349.46  MX
-13       ``spare_13_xor2_1``     sg13g2_xor2_1   1,284.00  1,357.02  MX
+13       ``spare_13_a21o_1``     sg13g2_a21o_1   1,301.76  1,353.24  R0
+13       ``spare_13_buf_1``      sg13g2_buf_1    1,306.56  1,353.24  R0
+13       ``spare_13_dfrbp_1``    sg13g2_dfrbp_1  1,304.16  1,357.02  MX
+13       ``spare_13_inv_1``      sg13g2_inv_1    1,305.12  1,353.24  R0
+13       ``spare_13_mux2_1``     sg13g2_mux2_1   1,319.04  1,345.68  R0
+13       ``spare_13_nand2_1``    sg13g2_nand2_1  1,297.92  1,353.24  R0
+13       ``spare_13_nor2_1``     sg13g2_nor2_1   1,299.84  1,353.24  R0
+13       ``spare_13_tiehigh_0``  sg13g2_tiehi    1,296.00  1,353.24  R0
+13       ``spare_13_tielow_0``   sg13g2_tielo    1,288.32  1,353.24  R0
+13       ``spare_13_tielow_1``   sg13g2_tielo    1,290.24  1,353.24  R0
+13       ``spare_13_xor2_1``     sg13g2_xor2_1   1,292.16  1,353.24  R0
 14       ``spare_14_a21o_1``     sg13g2_a21o_1   1,416.96  1,353.24  R0
-14       ``spare_14_buf_1``      sg13g2_buf_1    1,426.08  1,353.24  R0
-14       ``spare_14_dfrbp_1``    sg13g2_dfrbp_1  1,416.00  1,357.02  MX
-14       ``spare_14_inv_1``      sg13g2_inv_1    1,422.72  1,353.24  R0
-14       ``spare_14_mux2_1``     sg13g2_mux2_1   1,435.68  1,349.46  MX
-14       ``spare_14_nand2_1``    sg13g2_nand2_1  1,411.20  1,353.24  R0
+14       ``spare_14_buf_1``      sg13g2_buf_1    1,421.76  1,353.24  R0
+14       ``spare_14_dfrbp_1``    sg13g2_dfrbp_1  1,410.24  1,360.80  R0
+14       ``spare_14_inv_1``      sg13g2_inv_1    1,420.32  1,353.24  R0
+14       ``spare_14_mux2_1``     sg13g2_mux2_1   1,425.60  1,353.24  R0
+14       ``spare_14_nand2_1``    sg13g2_nand2_1  1,413.12  1,353.24  R0
 14       ``spare_14_nor2_1``     sg13g2_nor2_1   1,415.04  1,353.24  R0
-14       ``spare_14_tiehigh_0``  sg13g2_tiehi    1,410.72  1,349.46  MX
-14       ``spare_14_tielow_0``   sg13g2_tielo    1,406.40  1,349.46  MX
-14       ``spare_14_tielow_1``   sg13g2_tielo    1,408.80  1,349.46  MX
-14       ``spare_14_xor2_1``     sg13g2_xor2_1   1,408.80  1,360.80  R0
-15       ``spare_15_a21o_1``     sg13g2_a21o_1   1,534.56  1,353.24  R0
-15       ``spare_15_buf_1``      sg13g2_buf_1    1,539.36  1,353.24  R0
-15       ``spare_15_dfrbp_1``    sg13g2_dfrbp_1  1,527.36  1,357.02  MX
-15       ``spare_15_inv_1``      sg13g2_inv_1    1,537.92  1,353.24  R0
-15       ``spare_15_mux2_1``     sg13g2_mux2_1   1,541.28  1,353.24  R0
-15       ``spare_15_nand2_1``    sg13g2_nand2_1  1,527.84  1,353.24  R0
-15       ``spare_15_nor2_1``     sg13g2_nor2_1   1,529.76  1,353.24  R0
-15       ``spare_15_tiehigh_0``  sg13g2_tiehi    1,521.12  1,357.02  MX
-15       ``spare_15_tielow_0``   sg13g2_tielo    1,521.12  1,353.24  R0
-15       ``spare_15_tielow_1``   sg13g2_tielo    1,523.04  1,353.24  R0
-15       ``spare_15_xor2_1``     sg13g2_xor2_1   1,517.28  1,357.02  MX
-16       ``spare_16_a21o_1``     sg13g2_a21o_1   1,649.28  1,353.24  R0
-16       ``spare_16_buf_1``      sg13g2_buf_1    1,654.08  1,353.24  R0
-16       ``spare_16_dfrbp_1``    sg13g2_dfrbp_1  1,640.64  1,357.02  MX
-16       ``spare_16_inv_1``      sg13g2_inv_1    1,652.64  1,353.24  R0
-16       ``spare_16_mux2_1``     sg13g2_mux2_1   1,656.00  1,353.24  R0
-16       ``spare_16_nand2_1``    sg13g2_nand2_1  1,645.44  1,353.24  R0
-16       ``spare_16_nor2_1``     sg13g2_nor2_1   1,647.36  1,353.24  R0
-16       ``spare_16_tiehigh_0``  sg13g2_tiehi    1,640.64  1,349.46  MX
-16       ``spare_16_tielow_0``   sg13g2_tielo    1,622.88  1,353.24  R0
-16       ``spare_16_tielow_1``   sg13g2_tielo    1,643.52  1,353.24  R0
-16       ``spare_16_xor2_1``     sg13g2_xor2_1   1,636.80  1,357.02  MX
-17       ``spare_17_a21o_1``     sg13g2_a21o_1   1,302.24  997.92    R0
-17       ``spare_17_buf_1``      sg13g2_buf_1    1,308.96  997.92    R0
-17       ``spare_17_dfrbp_1``    sg13g2_dfrbp_1  1,297.44  1,001.70  MX
-17       ``spare_17_inv_1``      sg13g2_inv_1    1,305.60  997.92    R0
-17       ``spare_17_mux2_1``     sg13g2_mux2_1   1,310.88  997.92    R0
-17       ``spare_17_nand2_1``    sg13g2_nand2_1  1,298.40  997.92    R0
-17       ``spare_17_nor2_1``     sg13g2_nor2_1   1,300.32  997.92    R0
-17       ``spare_17_tiehigh_0``  sg13g2_tiehi    1,296.48  997.92    R0
-17       ``spare_17_tielow_0``   sg13g2_tielo    1,286.40  997.92    R0
-17       ``spare_17_tielow_1``   sg13g2_tielo    1,288.32  997.92    R0
-17       ``spare_17_xor2_1``     sg13g2_xor2_1   1,293.60  1,001.70  MX
-18       ``spare_18_a21o_1``     sg13g2_a21o_1   1,409.76  997.92    R0
-18       ``spare_18_buf_1``      sg13g2_buf_1    1,429.92  997.92    R0
-18       ``spare_18_dfrbp_1``    sg13g2_dfrbp_1  1,413.60  1,001.70  MX
-18       ``spare_18_inv_1``      sg13g2_inv_1    1,427.52  1,001.70  MX
-18       ``spare_18_mux2_1``     sg13g2_mux2_1   1,430.40  990.36    R0
-18       ``spare_18_nand2_1``    sg13g2_nand2_1  1,411.68  1,001.70  MX
-18       ``spare_18_nor2_1``     sg13g2_nor2_1   1,409.28  994.14    MX
-18       ``spare_18_tiehigh_0``  sg13g2_tiehi    1,407.84  990.36    R0
-18       ``spare_18_tielow_0``   sg13g2_tielo    1,403.04  990.36    R0
-18       ``spare_18_tielow_1``   sg13g2_tielo    1,409.76  1,001.70  MX
-18       ``spare_18_xor2_1``     sg13g2_xor2_1   1,405.44  1,005.48  R0
-19       ``spare_19_a21o_1``     sg13g2_a21o_1   1,533.60  997.92    R0
-19       ``spare_19_buf_1``      sg13g2_buf_1    1,539.36  994.14    MX
-19       ``spare_19_dfrbp_1``    sg13g2_dfrbp_1  1,530.72  1,001.70  MX
-19       ``spare_19_inv_1``      sg13g2_inv_1    1,537.92  994.14    MX
-19       ``spare_19_mux2_1``     sg13g2_mux2_1   1,541.28  994.14    MX
-19       ``spare_19_nand2_1``    sg13g2_nand2_1  1,528.80  997.92    R0
-19       ``spare_19_nor2_1``     sg13g2_nor2_1   1,530.72  997.92    R0
-19       ``spare_19_tiehigh_0``  sg13g2_tiehi    1,525.44  994.14    MX
-19       ``spare_19_tielow_0``   sg13g2_tielo    1,521.60  994.14    MX
-19       ``spare_19_tielow_1``   sg13g2_tielo    1,523.52  994.14    MX
-19       ``spare_19_xor2_1``     sg13g2_xor2_1   1,523.04  1,001.70  MX
-20       ``spare_20_a21o_1``     sg13g2_a21o_1   1,647.84  997.92    R0
-20       ``spare_20_buf_1``      sg13g2_buf_1    1,652.64  997.92    R0
-20       ``spare_20_dfrbp_1``    sg13g2_dfrbp_1  1,644.96  1,001.70  MX
-20       ``spare_20_inv_1``      sg13g2_inv_1    1,651.20  997.92    R0
-20       ``spare_20_mux2_1``     sg13g2_mux2_1   1,657.44  997.92    R0
-20       ``spare_20_nand2_1``    sg13g2_nand2_1  1,644.00  997.92    R0
-20       ``spare_20_nor2_1``     sg13g2_nor2_1   1,645.92  997.92    R0
-20       ``spare_20_tiehigh_0``  sg13g2_tiehi    1,642.08  997.92    R0
-20       ``spare_20_tielow_0``   sg13g2_tielo    1,634.40  997.92    R0
-20       ``spare_20_tielow_1``   sg13g2_tielo    1,636.32  997.92    R0
-20       ``spare_20_xor2_1``     sg13g2_xor2_1   1,638.24  997.92    R0
+14       ``spare_14_tiehigh_0``  sg13g2_tiehi    1,411.20  1,353.24  R0
+14       ``spare_14_tielow_0``   sg13g2_tielo    1,404.48  1,353.24  R0
+14       ``spare_14_tielow_1``   sg13g2_tielo    1,409.28  1,353.24  R0
+14       ``spare_14_xor2_1``     sg13g2_xor2_1   1,406.40  1,360.80  R0
+15       ``spare_15_a21o_1``     sg13g2_a21o_1   1,529.76  1,345.68  R0
+15       ``spare_15_buf_1``      sg13g2_buf_1    1,540.32  1,345.68  R0
+15       ``spare_15_dfrbp_1``    sg13g2_dfrbp_1  1,526.40  1,360.80  R0
+15       ``spare_15_inv_1``      sg13g2_inv_1    1,538.88  1,345.68  R0
+15       ``spare_15_mux2_1``     sg13g2_mux2_1   1,540.80  1,349.46  MX
+15       ``spare_15_nand2_1``    sg13g2_nand2_1  1,528.32  1,353.24  R0
+15       ``spare_15_nor2_1``     sg13g2_nor2_1   1,530.24  1,353.24  R0
+15       ``spare_15_tiehigh_0``  sg13g2_tiehi    1,525.44  1,357.02  MX
+15       ``spare_15_tielow_0``   sg13g2_tielo    1,518.24  1,349.46  MX
+15       ``spare_15_tielow_1``   sg13g2_tielo    1,520.16  1,349.46  MX
+15       ``spare_15_xor2_1``     sg13g2_xor2_1   1,522.56  1,360.80  R0
+16       ``spare_16_a21o_1``     sg13g2_a21o_1   1,644.48  1,345.68  R0
+16       ``spare_16_buf_1``      sg13g2_buf_1    1,650.72  1,353.24  R0
+16       ``spare_16_dfrbp_1``    sg13g2_dfrbp_1  1,644.00  1,357.02  MX
+16       ``spare_16_inv_1``      sg13g2_inv_1    1,651.20  1,349.46  MX
+16       ``spare_16_mux2_1``     sg13g2_mux2_1   1,652.64  1,349.46  MX
+16       ``spare_16_nand2_1``    sg13g2_nand2_1  1,642.56  1,345.68  R0
+16       ``spare_16_nor2_1``     sg13g2_nor2_1   1,655.04  1,338.12  R0
+16       ``spare_16_tiehigh_0``  sg13g2_tiehi    1,640.64  1,345.68  R0
+16       ``spare_16_tielow_0``   sg13g2_tielo    1,632.48  1,349.46  MX
+16       ``spare_16_tielow_1``   sg13g2_tielo    1,638.72  1,345.68  R0
+16       ``spare_16_xor2_1``     sg13g2_xor2_1   1,640.16  1,360.80  R0
+17       ``spare_17_a21o_1``     sg13g2_a21o_1   1,301.76  997.92    R0
+17       ``spare_17_buf_1``      sg13g2_buf_1    1,305.12  997.92    R0
+17       ``spare_17_dfrbp_1``    sg13g2_dfrbp_1  1,298.40  1,001.70  MX
+17       ``spare_17_inv_1``      sg13g2_inv_1    1,307.52  994.14    MX
+17       ``spare_17_mux2_1``     sg13g2_mux2_1   1,308.96  994.14    MX
+17       ``spare_17_nand2_1``    sg13g2_nand2_1  1,297.92  997.92    R0
+17       ``spare_17_nor2_1``     sg13g2_nor2_1   1,299.84  997.92    R0
+17       ``spare_17_tiehigh_0``  sg13g2_tiehi    1,296.00  997.92    R0
+17       ``spare_17_tielow_0``   sg13g2_tielo    1,288.32  997.92    R0
+17       ``spare_17_tielow_1``   sg13g2_tielo    1,290.24  997.92    R0
+17       ``spare_17_xor2_1``     sg13g2_xor2_1   1,292.16  997.92    R0
+18       ``spare_18_a21o_1``     sg13g2_a21o_1   1,414.56  997.92    R0
+18       ``spare_18_buf_1``      sg13g2_buf_1    1,421.76  997.92    R0
+18       ``spare_18_dfrbp_1``    sg13g2_dfrbp_1  1,412.16  1,001.70  MX
+18       ``spare_18_inv_1``      sg13g2_inv_1    1,423.68  994.14    MX
+18       ``spare_18_mux2_1``     sg13g2_mux2_1   1,427.04  994.14    MX
+18       ``spare_18_nand2_1``    sg13g2_nand2_1  1,410.72  997.92    R0
+18       ``spare_18_nor2_1``     sg13g2_nor2_1   1,412.64  997.92    R0
+18       ``spare_18_tiehigh_0``  sg13g2_tiehi    1,408.80  997.92    R0
+18       ``spare_18_tielow_0``   sg13g2_tielo    1,401.12  994.14    MX
+18       ``spare_18_tielow_1``   sg13g2_tielo    1,405.92  997.92    R0
+18       ``spare_18_xor2_1``     sg13g2_xor2_1   1,408.32  1,001.70  MX
+19       ``spare_19_a21o_1``     sg13g2_a21o_1   1,530.72  997.92    R0
+19       ``spare_19_buf_1``      sg13g2_buf_1    1,534.08  997.92    R0
+19       ``spare_19_dfrbp_1``    sg13g2_dfrbp_1  1,527.84  1,001.70  MX
+19       ``spare_19_inv_1``      sg13g2_inv_1    1,530.72  1,016.82  MX
+19       ``spare_19_mux2_1``     sg13g2_mux2_1   1,537.44  997.92    R0
+19       ``spare_19_nand2_1``    sg13g2_nand2_1  1,526.88  997.92    R0
+19       ``spare_19_nor2_1``     sg13g2_nor2_1   1,528.80  997.92    R0
+19       ``spare_19_tiehigh_0``  sg13g2_tiehi    1,524.96  997.92    R0
+19       ``spare_19_tielow_0``   sg13g2_tielo    1,518.24  997.92    R0
+19       ``spare_19_tielow_1``   sg13g2_tielo    1,520.16  997.92    R0
+19       ``spare_19_xor2_1``     sg13g2_xor2_1   1,522.56  1,001.70  MX
+20       ``spare_20_a21o_1``     sg13g2_a21o_1   1,644.96  994.14    MX
+20       ``spare_20_buf_1``      sg13g2_buf_1    1,651.20  994.14    MX
+20       ``spare_20_dfrbp_1``    sg13g2_dfrbp_1  1,643.04  1,009.26  MX
+20       ``spare_20_inv_1``      sg13g2_inv_1    1,648.32  994.14    MX
+20       ``spare_20_mux2_1``     sg13g2_mux2_1   1,653.12  997.92    R0
+20       ``spare_20_nand2_1``    sg13g2_nand2_1  1,641.12  994.14    MX
+20       ``spare_20_nor2_1``     sg13g2_nor2_1   1,643.04  994.14    MX
+20       ``spare_20_tiehigh_0``  sg13g2_tiehi    1,642.56  997.92    R0
+20       ``spare_20_tielow_0``   sg13g2_tielo    1,637.28  994.14    MX
+20       ``spare_20_tielow_1``   sg13g2_tielo    1,639.20  994.14    MX
+20       ``spare_20_xor2_1``     sg13g2_xor2_1   1,639.20  1,009.26  MX
 21       ``spare_21_a21o_1``     sg13g2_a21o_1   1,871.52  1,175.58  MX
 21       ``spare_21_buf_1``      sg13g2_buf_1    1,876.32  1,175.58  MX
-21       ``spare_21_dfrbp_1``    sg13g2_dfrbp_1  1,867.68  1,179.36  R0
+21       ``spare_21_dfrbp_1``    sg13g2_dfrbp_1  1,869.60  1,179.36  R0
 21       ``spare_21_inv_1``      sg13g2_inv_1    1,874.88  1,175.58  MX
-21       ``spare_21_mux2_1``     sg13g2_mux2_1   1,882.08  1,175.58  MX
+21       ``spare_21_mux2_1``     sg13g2_mux2_1   1,878.24  1,175.58  MX
 21       ``spare_21_nand2_1``    sg13g2_nand2_1  1,867.68  1,175.58  MX
 21       ``spare_21_nor2_1``     sg13g2_nor2_1   1,869.60  1,175.58  MX
 21       ``spare_21_tiehigh_0``  sg13g2_tiehi    1,865.76  1,175.58  MX
 21       ``spare_21_tielow_0``   sg13g2_tielo    1,861.92  1,175.58  MX
 21       ``spare_21_tielow_1``   sg13g2_tielo    1,863.84  1,175.58  MX
-21       ``spare_21_xor2_1``     sg13g2_xor2_1   1,863.84  1,179.36  R0
-22       ``spare_22_a21o_1``     sg13g2_a21o_1   2,031.84  1,175.58  MX
-22       ``spare_22_buf_1``      sg13g2_buf_1    2,036.64  1,175.58  MX
-22       ``spare_22_dfrbp_1``    sg13g2_dfrbp_1  2,027.52  1,179.36  R0
-22       ``spare_22_inv_1``      sg13g2_inv_1    2,035.20  1,175.58  MX
-22       ``spare_22_mux2_1``     sg13g2_mux2_1   2,038.56  1,175.58  MX
-22       ``spare_22_nand2_1``    sg13g2_nand2_1  2,028.00  1,175.58  MX
-22       ``spare_22_nor2_1``     sg13g2_nor2_1   2,029.92  1,175.58  MX
-22       ``spare_22_tiehigh_0``  sg13g2_tiehi    2,026.08  1,175.58  MX
-22       ``spare_22_tielow_0``   sg13g2_tielo    2,022.24  1,175.58  MX
-22       ``spare_22_tielow_1``   sg13g2_tielo    2,024.16  1,175.58  MX
-22       ``spare_22_xor2_1``     sg13g2_xor2_1   2,021.28  1,179.36  R0
+21       ``spare_21_xor2_1``     sg13g2_xor2_1   1,861.92  1,179.36  R0
+22       ``spare_22_a21o_1``     sg13g2_a21o_1   2,031.84  1,171.80  R0
+22       ``spare_22_buf_1``      sg13g2_buf_1    2,036.64  1,171.80  R0
+22       ``spare_22_dfrbp_1``    sg13g2_dfrbp_1  2,033.28  1,179.36  R0
+22       ``spare_22_inv_1``      sg13g2_inv_1    2,035.20  1,171.80  R0
+22       ``spare_22_mux2_1``     sg13g2_mux2_1   2,038.56  1,171.80  R0
+22       ``spare_22_nand2_1``    sg13g2_nand2_1  2,028.96  1,175.58  MX
+22       ``spare_22_nor2_1``     sg13g2_nor2_1   2,030.88  1,175.58  MX
+22       ``spare_22_tiehigh_0``  sg13g2_tiehi    2,027.04  1,175.58  MX
+22       ``spare_22_tielow_0``   sg13g2_tielo    2,019.36  1,175.58  MX
+22       ``spare_22_tielow_1``   sg13g2_tielo    2,021.28  1,175.58  MX
+22       ``spare_22_xor2_1``     sg13g2_xor2_1   2,023.20  1,175.58  MX
 23       ``spare_23_a21o_1``     sg13g2_a21o_1   2,191.68  1,175.58  MX
 23       ``spare_23_buf_1``      sg13g2_buf_1    2,196.48  1,175.58  MX
-23       ``spare_23_dfrbp_1``    sg13g2_dfrbp_1  2,188.80  1,179.36  R0
+23       ``spare_23_dfrbp_1``    sg13g2_dfrbp_1  2,186.40  1,179.36  R0
 23       ``spare_23_inv_1``      sg13g2_inv_1    2,195.04  1,175.58  MX
 23       ``spare_23_mux2_1``     sg13g2_mux2_1   2,198.40  1,175.58  MX
 23       ``spare_23_nand2_1``    sg13g2_nand2_1  2,187.84  1,175.58  MX
@@ -1264,7 +1273,7 @@ Cluster  Instance                Cell            x (um)    y (um)    Orientation
 23       ``spare_23_tiehigh_0``  sg13g2_tiehi    2,185.92  1,175.58  MX
 23       ``spare_23_tielow_0``   sg13g2_tielo    2,182.08  1,175.58  MX
 23       ``spare_23_tielow_1``   sg13g2_tielo    2,184.00  1,175.58  MX
-23       ``spare_23_xor2_1``     sg13g2_xor2_1   2,184.96  1,179.36  R0
+23       ``spare_23_xor2_1``     sg13g2_xor2_1   2,182.56  1,179.36  R0
 24       ``spare_24_a21o_1``     sg13g2_a21o_1   2,352.00  1,175.58  MX
 24       ``spare_24_buf_1``      sg13g2_buf_1    2,356.80  1,175.58  MX
 24       ``spare_24_dfrbp_1``    sg13g2_dfrbp_1  2,348.16  1,179.36  R0
@@ -1273,119 +1282,119 @@ Cluster  Instance                Cell            x (um)    y (um)    Orientation
 24       ``spare_24_nand2_1``    sg13g2_nand2_1  2,348.16  1,175.58  MX
 24       ``spare_24_nor2_1``     sg13g2_nor2_1   2,350.08  1,175.58  MX
 24       ``spare_24_tiehigh_0``  sg13g2_tiehi    2,346.24  1,175.58  MX
-24       ``spare_24_tielow_0``   sg13g2_tielo    2,342.40  1,175.58  MX
+24       ``spare_24_tielow_0``   sg13g2_tielo    2,339.52  1,175.58  MX
 24       ``spare_24_tielow_1``   sg13g2_tielo    2,344.32  1,175.58  MX
 24       ``spare_24_xor2_1``     sg13g2_xor2_1   2,344.32  1,179.36  R0
-25       ``spare_25_a21o_1``     sg13g2_a21o_1   2,670.72  967.68    R0
-25       ``spare_25_buf_1``      sg13g2_buf_1    2,676.48  967.68    R0
-25       ``spare_25_dfrbp_1``    sg13g2_dfrbp_1  2,669.76  971.46    MX
-25       ``spare_25_inv_1``      sg13g2_inv_1    2,674.56  967.68    R0
-25       ``spare_25_mux2_1``     sg13g2_mux2_1   2,679.36  963.90    MX
-25       ``spare_25_nand2_1``    sg13g2_nand2_1  2,666.40  963.90    MX
-25       ``spare_25_nor2_1``     sg13g2_nor2_1   2,666.88  967.68    R0
-25       ``spare_25_tiehigh_0``  sg13g2_tiehi    2,664.48  963.90    MX
-25       ``spare_25_tielow_0``   sg13g2_tielo    2,658.72  967.68    R0
-25       ``spare_25_tielow_1``   sg13g2_tielo    2,660.64  967.68    R0
-25       ``spare_25_xor2_1``     sg13g2_xor2_1   2,661.12  979.02    MX
-26       ``spare_26_a21o_1``     sg13g2_a21o_1   2,857.44  963.90    MX
-26       ``spare_26_buf_1``      sg13g2_buf_1    2,862.72  967.68    R0
-26       ``spare_26_dfrbp_1``    sg13g2_dfrbp_1  2,852.64  971.46    MX
-26       ``spare_26_inv_1``      sg13g2_inv_1    2,861.28  967.68    R0
-26       ``spare_26_mux2_1``     sg13g2_mux2_1   2,864.64  967.68    R0
-26       ``spare_26_nand2_1``    sg13g2_nand2_1  2,856.48  967.68    R0
-26       ``spare_26_nor2_1``     sg13g2_nor2_1   2,858.40  967.68    R0
-26       ``spare_26_tiehigh_0``  sg13g2_tiehi    2,851.68  967.68    R0
-26       ``spare_26_tielow_0``   sg13g2_tielo    2,846.88  971.46    MX
-26       ``spare_26_tielow_1``   sg13g2_tielo    2,846.88  967.68    R0
-26       ``spare_26_xor2_1``     sg13g2_xor2_1   2,848.80  971.46    MX
-27       ``spare_27_a21o_1``     sg13g2_a21o_1   2,638.08  1,103.76  R0
-27       ``spare_27_buf_1``      sg13g2_buf_1    2,645.28  1,103.76  R0
-27       ``spare_27_dfrbp_1``    sg13g2_dfrbp_1  2,636.64  1,107.54  MX
-27       ``spare_27_inv_1``      sg13g2_inv_1    2,641.44  1,103.76  R0
-27       ``spare_27_mux2_1``     sg13g2_mux2_1   2,647.20  1,103.76  R0
-27       ``spare_27_nand2_1``    sg13g2_nand2_1  2,635.68  1,099.98  MX
-27       ``spare_27_nor2_1``     sg13g2_nor2_1   2,637.60  1,099.98  MX
-27       ``spare_27_tiehigh_0``  sg13g2_tiehi    2,630.88  1,099.98  MX
-27       ``spare_27_tielow_0``   sg13g2_tielo    2,625.60  1,103.76  R0
-27       ``spare_27_tielow_1``   sg13g2_tielo    2,629.92  1,103.76  R0
-27       ``spare_27_xor2_1``     sg13g2_xor2_1   2,633.28  1,111.32  R0
-28       ``spare_28_a21o_1``     sg13g2_a21o_1   2,764.32  1,099.98  MX
-28       ``spare_28_buf_1``      sg13g2_buf_1    2,767.68  1,103.76  R0
-28       ``spare_28_dfrbp_1``    sg13g2_dfrbp_1  2,760.00  1,107.54  MX
-28       ``spare_28_inv_1``      sg13g2_inv_1    2,766.24  1,096.20  R0
-28       ``spare_28_mux2_1``     sg13g2_mux2_1   2,769.60  1,103.76  R0
-28       ``spare_28_nand2_1``    sg13g2_nand2_1  2,760.48  1,099.98  MX
-28       ``spare_28_nor2_1``     sg13g2_nor2_1   2,762.40  1,099.98  MX
-28       ``spare_28_tiehigh_0``  sg13g2_tiehi    2,758.56  1,099.98  MX
-28       ``spare_28_tielow_0``   sg13g2_tielo    2,752.32  1,103.76  R0
-28       ``spare_28_tielow_1``   sg13g2_tielo    2,754.24  1,103.76  R0
-28       ``spare_28_xor2_1``     sg13g2_xor2_1   2,751.84  1,107.54  MX
-29       ``spare_29_a21o_1``     sg13g2_a21o_1   2,891.04  1,099.98  MX
-29       ``spare_29_buf_1``      sg13g2_buf_1    2,893.44  1,107.54  MX
-29       ``spare_29_dfrbp_1``    sg13g2_dfrbp_1  2,885.28  1,111.32  R0
-29       ``spare_29_inv_1``      sg13g2_inv_1    2,894.40  1,099.98  MX
-29       ``spare_29_mux2_1``     sg13g2_mux2_1   2,892.00  1,096.20  R0
-29       ``spare_29_nand2_1``    sg13g2_nand2_1  2,887.20  1,103.76  R0
-29       ``spare_29_nor2_1``     sg13g2_nor2_1   2,889.12  1,099.98  MX
-29       ``spare_29_tiehigh_0``  sg13g2_tiehi    2,880.48  1,099.98  MX
-29       ``spare_29_tielow_0``   sg13g2_tielo    2,878.56  1,107.54  MX
-29       ``spare_29_tielow_1``   sg13g2_tielo    2,880.96  1,103.76  R0
-29       ``spare_29_xor2_1``     sg13g2_xor2_1   2,880.48  1,111.32  R0
-30       ``spare_30_a21o_1``     sg13g2_a21o_1   2,671.68  1,239.84  R0
-30       ``spare_30_buf_1``      sg13g2_buf_1    2,675.52  1,239.84  R0
-30       ``spare_30_dfrbp_1``    sg13g2_dfrbp_1  2,660.16  1,258.74  MX
-30       ``spare_30_inv_1``      sg13g2_inv_1    2,679.36  1,243.62  MX
-30       ``spare_30_mux2_1``     sg13g2_mux2_1   2,677.92  1,239.84  R0
-30       ``spare_30_nand2_1``    sg13g2_nand2_1  2,658.72  1,243.62  MX
-30       ``spare_30_nor2_1``     sg13g2_nor2_1   2,669.76  1,239.84  R0
-30       ``spare_30_tiehigh_0``  sg13g2_tiehi    2,667.84  1,239.84  R0
-30       ``spare_30_tielow_0``   sg13g2_tielo    2,664.00  1,239.84  R0
-30       ``spare_30_tielow_1``   sg13g2_tielo    2,665.92  1,239.84  R0
-30       ``spare_30_xor2_1``     sg13g2_xor2_1   2,648.64  1,251.18  MX
-31       ``spare_31_a21o_1``     sg13g2_a21o_1   2,858.40  1,243.62  MX
-31       ``spare_31_buf_1``      sg13g2_buf_1    2,863.68  1,243.62  MX
-31       ``spare_31_dfrbp_1``    sg13g2_dfrbp_1  2,855.04  1,247.40  R0
-31       ``spare_31_inv_1``      sg13g2_inv_1    2,861.76  1,243.62  MX
-31       ``spare_31_mux2_1``     sg13g2_mux2_1   2,865.60  1,243.62  MX
+25       ``spare_25_a21o_1``     sg13g2_a21o_1   2,669.76  967.68    R0
+25       ``spare_25_buf_1``      sg13g2_buf_1    2,674.56  967.68    R0
+25       ``spare_25_dfrbp_1``    sg13g2_dfrbp_1  2,665.44  971.46    MX
+25       ``spare_25_inv_1``      sg13g2_inv_1    2,673.12  967.68    R0
+25       ``spare_25_mux2_1``     sg13g2_mux2_1   2,679.36  971.46    MX
+25       ``spare_25_nand2_1``    sg13g2_nand2_1  2,665.92  967.68    R0
+25       ``spare_25_nor2_1``     sg13g2_nor2_1   2,667.84  967.68    R0
+25       ``spare_25_tiehigh_0``  sg13g2_tiehi    2,664.00  967.68    R0
+25       ``spare_25_tielow_0``   sg13g2_tielo    2,657.76  967.68    R0
+25       ``spare_25_tielow_1``   sg13g2_tielo    2,659.68  967.68    R0
+25       ``spare_25_xor2_1``     sg13g2_xor2_1   2,658.72  971.46    MX
+26       ``spare_26_a21o_1``     sg13g2_a21o_1   2,858.88  963.90    MX
+26       ``spare_26_buf_1``      sg13g2_buf_1    2,863.68  963.90    MX
+26       ``spare_26_dfrbp_1``    sg13g2_dfrbp_1  2,857.44  971.46    MX
+26       ``spare_26_inv_1``      sg13g2_inv_1    2,862.24  963.90    MX
+26       ``spare_26_mux2_1``     sg13g2_mux2_1   2,865.60  963.90    MX
+26       ``spare_26_nand2_1``    sg13g2_nand2_1  2,855.04  963.90    MX
+26       ``spare_26_nor2_1``     sg13g2_nor2_1   2,856.96  963.90    MX
+26       ``spare_26_tiehigh_0``  sg13g2_tiehi    2,853.12  963.90    MX
+26       ``spare_26_tielow_0``   sg13g2_tielo    2,847.36  967.68    R0
+26       ``spare_26_tielow_1``   sg13g2_tielo    2,849.76  967.68    R0
+26       ``spare_26_xor2_1``     sg13g2_xor2_1   2,856.48  975.24    R0
+27       ``spare_27_a21o_1``     sg13g2_a21o_1   2,638.56  1,099.98  MX
+27       ``spare_27_buf_1``      sg13g2_buf_1    2,649.60  1,103.76  R0
+27       ``spare_27_dfrbp_1``    sg13g2_dfrbp_1  2,632.80  1,107.54  MX
+27       ``spare_27_inv_1``      sg13g2_inv_1    2,642.40  1,099.98  MX
+27       ``spare_27_mux2_1``     sg13g2_mux2_1   2,651.52  1,103.76  R0
+27       ``spare_27_nand2_1``    sg13g2_nand2_1  2,630.88  1,103.76  R0
+27       ``spare_27_nor2_1``     sg13g2_nor2_1   2,635.20  1,099.98  MX
+27       ``spare_27_tiehigh_0``  sg13g2_tiehi    2,628.96  1,103.76  R0
+27       ``spare_27_tielow_0``   sg13g2_tielo    2,625.12  1,103.76  R0
+27       ``spare_27_tielow_1``   sg13g2_tielo    2,627.04  1,103.76  R0
+27       ``spare_27_xor2_1``     sg13g2_xor2_1   2,628.96  1,107.54  MX
+28       ``spare_28_a21o_1``     sg13g2_a21o_1   2,766.72  1,103.76  R0
+28       ``spare_28_buf_1``      sg13g2_buf_1    2,767.68  1,096.20  R0
+28       ``spare_28_dfrbp_1``    sg13g2_dfrbp_1  2,759.04  1,107.54  MX
+28       ``spare_28_inv_1``      sg13g2_inv_1    2,771.04  1,099.98  MX
+28       ``spare_28_mux2_1``     sg13g2_mux2_1   2,773.44  1,103.76  R0
+28       ``spare_28_nand2_1``    sg13g2_nand2_1  2,759.04  1,099.98  MX
+28       ``spare_28_nor2_1``     sg13g2_nor2_1   2,760.96  1,103.76  R0
+28       ``spare_28_tiehigh_0``  sg13g2_tiehi    2,759.04  1,103.76  R0
+28       ``spare_28_tielow_0``   sg13g2_tielo    2,749.92  1,099.98  MX
+28       ``spare_28_tielow_1``   sg13g2_tielo    2,756.64  1,099.98  MX
+28       ``spare_28_xor2_1``     sg13g2_xor2_1   2,752.80  1,107.54  MX
+29       ``spare_29_a21o_1``     sg13g2_a21o_1   2,889.12  1,099.98  MX
+29       ``spare_29_buf_1``      sg13g2_buf_1    2,894.88  1,099.98  MX
+29       ``spare_29_dfrbp_1``    sg13g2_dfrbp_1  2,881.44  1,107.54  MX
+29       ``spare_29_inv_1``      sg13g2_inv_1    2,893.92  1,103.76  R0
+29       ``spare_29_mux2_1``     sg13g2_mux2_1   2,898.24  1,103.76  R0
+29       ``spare_29_nand2_1``    sg13g2_nand2_1  2,884.80  1,099.98  MX
+29       ``spare_29_nor2_1``     sg13g2_nor2_1   2,887.20  1,099.98  MX
+29       ``spare_29_tiehigh_0``  sg13g2_tiehi    2,882.88  1,099.98  MX
+29       ``spare_29_tielow_0``   sg13g2_tielo    2,878.08  1,099.98  MX
+29       ``spare_29_tielow_1``   sg13g2_tielo    2,880.48  1,099.98  MX
+29       ``spare_29_xor2_1``     sg13g2_xor2_1   2,877.60  1,107.54  MX
+30       ``spare_30_a21o_1``     sg13g2_a21o_1   2,670.24  1,243.62  MX
+30       ``spare_30_buf_1``      sg13g2_buf_1    2,676.00  1,243.62  MX
+30       ``spare_30_dfrbp_1``    sg13g2_dfrbp_1  2,668.32  1,247.40  R0
+30       ``spare_30_inv_1``      sg13g2_inv_1    2,674.08  1,243.62  MX
+30       ``spare_30_mux2_1``     sg13g2_mux2_1   2,677.92  1,243.62  MX
+30       ``spare_30_nand2_1``    sg13g2_nand2_1  2,665.44  1,243.62  MX
+30       ``spare_30_nor2_1``     sg13g2_nor2_1   2,667.84  1,243.62  MX
+30       ``spare_30_tiehigh_0``  sg13g2_tiehi    2,663.52  1,243.62  MX
+30       ``spare_30_tielow_0``   sg13g2_tielo    2,659.20  1,243.62  MX
+30       ``spare_30_tielow_1``   sg13g2_tielo    2,661.12  1,243.62  MX
+30       ``spare_30_xor2_1``     sg13g2_xor2_1   2,661.12  1,247.40  R0
+31       ``spare_31_a21o_1``     sg13g2_a21o_1   2,857.92  1,243.62  MX
+31       ``spare_31_buf_1``      sg13g2_buf_1    2,865.60  1,243.62  MX
+31       ``spare_31_dfrbp_1``    sg13g2_dfrbp_1  2,856.96  1,247.40  R0
+31       ``spare_31_inv_1``      sg13g2_inv_1    2,864.16  1,243.62  MX
+31       ``spare_31_mux2_1``     sg13g2_mux2_1   2,867.52  1,243.62  MX
 31       ``spare_31_nand2_1``    sg13g2_nand2_1  2,854.08  1,243.62  MX
-31       ``spare_31_nor2_1``     sg13g2_nor2_1   2,856.48  1,243.62  MX
-31       ``spare_31_tiehigh_0``  sg13g2_tiehi    2,852.16  1,243.62  MX
-31       ``spare_31_tielow_0``   sg13g2_tielo    2,847.84  1,243.62  MX
-31       ``spare_31_tielow_1``   sg13g2_tielo    2,849.76  1,243.62  MX
-31       ``spare_31_xor2_1``     sg13g2_xor2_1   2,845.44  1,247.40  R0
-32       ``spare_32_a21o_1``     sg13g2_a21o_1   2,640.48  1,375.92  R0
-32       ``spare_32_buf_1``      sg13g2_buf_1    2,643.36  1,379.70  MX
-32       ``spare_32_dfrbp_1``    sg13g2_dfrbp_1  2,632.80  1,383.48  R0
-32       ``spare_32_inv_1``      sg13g2_inv_1    2,641.92  1,379.70  MX
-32       ``spare_32_mux2_1``     sg13g2_mux2_1   2,645.28  1,379.70  MX
+31       ``spare_31_nor2_1``     sg13g2_nor2_1   2,856.00  1,243.62  MX
+31       ``spare_31_tiehigh_0``  sg13g2_tiehi    2,852.16  1,239.84  R0
+31       ``spare_31_tielow_0``   sg13g2_tielo    2,846.88  1,239.84  R0
+31       ``spare_31_tielow_1``   sg13g2_tielo    2,848.80  1,239.84  R0
+31       ``spare_31_xor2_1``     sg13g2_xor2_1   2,849.28  1,247.40  R0
+32       ``spare_32_a21o_1``     sg13g2_a21o_1   2,640.48  1,379.70  MX
+32       ``spare_32_buf_1``      sg13g2_buf_1    2,643.84  1,379.70  MX
+32       ``spare_32_dfrbp_1``    sg13g2_dfrbp_1  2,642.40  1,383.48  R0
+32       ``spare_32_inv_1``      sg13g2_inv_1    2,639.04  1,375.92  R0
+32       ``spare_32_mux2_1``     sg13g2_mux2_1   2,648.16  1,375.92  R0
 32       ``spare_32_nand2_1``    sg13g2_nand2_1  2,632.80  1,379.70  MX
 32       ``spare_32_nor2_1``     sg13g2_nor2_1   2,634.72  1,379.70  MX
-32       ``spare_32_tiehigh_0``  sg13g2_tiehi    2,632.32  1,375.92  R0
-32       ``spare_32_tielow_0``   sg13g2_tielo    2,628.00  1,379.70  MX
-32       ``spare_32_tielow_1``   sg13g2_tielo    2,629.92  1,379.70  MX
-32       ``spare_32_xor2_1``     sg13g2_xor2_1   2,628.96  1,383.48  R0
-33       ``spare_33_a21o_1``     sg13g2_a21o_1   2,765.76  1,379.70  MX
-33       ``spare_33_buf_1``      sg13g2_buf_1    2,770.56  1,379.70  MX
-33       ``spare_33_dfrbp_1``    sg13g2_dfrbp_1  2,760.00  1,383.48  R0
-33       ``spare_33_inv_1``      sg13g2_inv_1    2,769.12  1,379.70  MX
-33       ``spare_33_mux2_1``     sg13g2_mux2_1   2,772.48  1,379.70  MX
-33       ``spare_33_nand2_1``    sg13g2_nand2_1  2,757.12  1,379.70  MX
-33       ``spare_33_nor2_1``     sg13g2_nor2_1   2,761.44  1,379.70  MX
-33       ``spare_33_tiehigh_0``  sg13g2_tiehi    2,755.20  1,379.70  MX
-33       ``spare_33_tielow_0``   sg13g2_tielo    2,751.36  1,379.70  MX
-33       ``spare_33_tielow_1``   sg13g2_tielo    2,753.28  1,379.70  MX
-33       ``spare_33_xor2_1``     sg13g2_xor2_1   2,751.84  1,387.26  MX
-34       ``spare_34_a21o_1``     sg13g2_a21o_1   2,889.60  1,379.70  MX
-34       ``spare_34_buf_1``      sg13g2_buf_1    2,896.32  1,379.70  MX
-34       ``spare_34_dfrbp_1``    sg13g2_dfrbp_1  2,885.28  1,383.48  R0
-34       ``spare_34_inv_1``      sg13g2_inv_1    2,894.88  1,379.70  MX
-34       ``spare_34_mux2_1``     sg13g2_mux2_1   2,898.24  1,379.70  MX
-34       ``spare_34_nand2_1``    sg13g2_nand2_1  2,885.76  1,379.70  MX
-34       ``spare_34_nor2_1``     sg13g2_nor2_1   2,887.68  1,379.70  MX
-34       ``spare_34_tiehigh_0``  sg13g2_tiehi    2,883.84  1,379.70  MX
-34       ``spare_34_tielow_0``   sg13g2_tielo    2,880.00  1,379.70  MX
-34       ``spare_34_tielow_1``   sg13g2_tielo    2,881.92  1,379.70  MX
-34       ``spare_34_xor2_1``     sg13g2_xor2_1   2,880.96  1,383.48  R0
+32       ``spare_32_tiehigh_0``  sg13g2_tiehi    2,630.88  1,379.70  MX
+32       ``spare_32_tielow_0``   sg13g2_tielo    2,627.04  1,379.70  MX
+32       ``spare_32_tielow_1``   sg13g2_tielo    2,628.96  1,379.70  MX
+32       ``spare_32_xor2_1``     sg13g2_xor2_1   2,629.92  1,387.26  MX
+33       ``spare_33_a21o_1``     sg13g2_a21o_1   2,762.88  1,375.92  R0
+33       ``spare_33_buf_1``      sg13g2_buf_1    2,769.60  1,375.92  R0
+33       ``spare_33_dfrbp_1``    sg13g2_dfrbp_1  2,765.28  1,383.48  R0
+33       ``spare_33_inv_1``      sg13g2_inv_1    2,768.16  1,375.92  R0
+33       ``spare_33_mux2_1``     sg13g2_mux2_1   2,771.52  1,375.92  R0
+33       ``spare_33_nand2_1``    sg13g2_nand2_1  2,759.04  1,379.70  MX
+33       ``spare_33_nor2_1``     sg13g2_nor2_1   2,760.96  1,375.92  R0
+33       ``spare_33_tiehigh_0``  sg13g2_tiehi    2,759.04  1,375.92  R0
+33       ``spare_33_tielow_0``   sg13g2_tielo    2,754.72  1,379.70  MX
+33       ``spare_33_tielow_1``   sg13g2_tielo    2,754.72  1,375.92  R0
+33       ``spare_33_xor2_1``     sg13g2_xor2_1   2,751.36  1,383.48  R0
+34       ``spare_34_a21o_1``     sg13g2_a21o_1   2,889.12  1,379.70  MX
+34       ``spare_34_buf_1``      sg13g2_buf_1    2,893.44  1,375.92  R0
+34       ``spare_34_dfrbp_1``    sg13g2_dfrbp_1  2,884.80  1,383.48  R0
+34       ``spare_34_inv_1``      sg13g2_inv_1    2,892.00  1,375.92  R0
+34       ``spare_34_mux2_1``     sg13g2_mux2_1   2,895.36  1,375.92  R0
+34       ``spare_34_nand2_1``    sg13g2_nand2_1  2,888.16  1,375.92  R0
+34       ``spare_34_nor2_1``     sg13g2_nor2_1   2,890.08  1,375.92  R0
+34       ``spare_34_tiehigh_0``  sg13g2_tiehi    2,881.44  1,375.92  R0
+34       ``spare_34_tielow_0``   sg13g2_tielo    2,878.56  1,379.70  MX
+34       ``spare_34_tielow_1``   sg13g2_tielo    2,879.52  1,375.92  R0
+34       ``spare_34_xor2_1``     sg13g2_xor2_1   2,876.64  1,387.26  MX
 =======  ======================  ==============  ========  ========  ===========
 
 .. Generated by scripts/spare_list.py, end

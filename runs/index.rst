@@ -94,6 +94,9 @@ Y10  picabo_acq   6_final     +0.107    0          +0.102     0         0      6
 28   picabo_acq   6_final     +0.049    0          +0.101     0         0      640,799   record 28, commit 358bceb, budget check failed
 28   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 28, commit 1a961bb, candidate
 28   picabo_acq   6_final     +0.190    0          +0.100     0         0      637,244   record 28, commit 1a961bb, candidate
+29   picabo_acq   6_final     +0.091    0          +0.103     0         0      641,966   record 29, commit 1a7bd5b, antenna target missed
+29   search_lane  6_final     +0.129    0          +0.077     0         0      423,073   record 29, commit 6ba0d19, candidate
+29   picabo_acq   6_final     +0.091    0          +0.103     0         0      641,971   record 29, commit 6ba0d19, candidate
 ===  ===========  ==========  ========  =========  =========  ========  =====  ========  ======================================
 
 Run r2's final slack was reported with no extraction annotated for the timer,
@@ -193,3 +196,11 @@ at the sample port). Its first top layout, of commit 358bceb, failed the
 lane port budget on the chain outputs; the layout of commit b0388b5, which
 holds those outputs 0.1 ns looser for hold, was built and signed off from a
 clean checkout of commit 1a961bb.
+
+Run 29 mended the command parser so that a rejected packet's last word
+that waits for the parser's STATUS slot keeps the outcome of the phase of
+its transfer, and laid out the top again with the lane of run 26 (Run 29:
+rejected words that wait across a change of phase). Its first top layout,
+of commit 1a7bd5b, missed the strict antenna deck's target of 180 at one
+gate; the layout of commit 6ba0d19, whose ECO stage places one diode there,
+was built and signed off from a clean checkout.
